@@ -1,0 +1,15 @@
+// Scan lockup latch, open while the clock is low.
+module rsmp_lockup (
+  input  logic clk,
+  input  logic data_in,
+  output logic data_out
+);
+
+  sg13g2_dllrq_1 u_latch (
+    .D       (data_in),
+    .GATE_N  (clk),
+    .RESET_B (1'b1),
+    .Q       (data_out)
+  );
+
+endmodule
