@@ -173,14 +173,14 @@ Registers are 32 bits wide. Fields not listed read as 0.
 Address  Name               Access  Reset        Fields
 =======  =================  ======  ===========  ===========================================
 0x00     ``ID``             RO      0x5253_4D50  block identifier
-0x01     ``CONTROL``        RW      0x0000_0008  3:0 ``OUT_FRAC``, output fractional bits (above 8 taken as 8)
+0x01     ``CONTROL``        RW      0x0000_0008  3:0 ``OUT_FRAC``, output fractional bits; reads as written, used as 8 above 8
 0x02     ``STATUS``         RW1C    0x0000_0000  0 ``DROP`` (sticky, write 1 to clear); 5:4 frames in flight (RO); 8 co-add set valid (RO)
 0x03     ``DROP_COUNT``     RO      0x0000_0000  15:0 dropped ``frame_start`` pulses, wraps
-0x04     ``MIN_WEIGHT``     RW      0x0000_0800  23:0 least weight sum that gives a value (0.5)
+0x04     ``MIN_WEIGHT``     RW      0x0000_0800  23:0 least weight sum that gives a value, unsigned (0.5)
 0x05     ``FRAME_COUNT``    RO      0x0000_0000  frames finished since reset, wraps
 0x08+n   ``TILE_ORIGIN``    RW      0x0000_0000  15:0 TX, 31:16 TY of lane n's tile on the sky grid, signed
-0x10+k   ``DIST_U``         RW      0x0000_0000  23:0 distortion coefficient k of the x axis, signed, 8 fractional bits
-0x18+k   ``DIST_V``         RW      0x0000_0000  23:0 distortion coefficient k of the y axis, signed, 8 fractional bits
+0x10+k   ``DIST_U``         RW      0x0000_0000  23:0 distortion coefficient k of the x axis, signed, 8 fractional bits, at most 64 pixels
+0x18+k   ``DIST_V``         RW      0x0000_0000  23:0 distortion coefficient k of the y axis, signed, 8 fractional bits, at most 64 pixels
 =======  =================  ======  ===========  ===========================================
 
 Coefficient k runs over the terms x², xy, y², x³, x²y, xy² and y³ (k = 0 to 6),
@@ -197,7 +197,13 @@ uses that set, for mapping and for normalization, whatever is written to the
 registers meanwhile. Two sets are kept, so a frame of the next co-add can load
 while the last frame of the current one resamples and flushes. Software may
 therefore write the next co-add's configuration at any time after the first
-header of the current co-add has been accepted.
+header of the current co-add has been accepted. A set stays valid until a
+core reset.
+
+A write reaches the register up to 4 clk and 3 ``ring_clk`` cycles after its
+K bit, so the last configuration write must be acknowledged at least that
+long before the last header beat of the frame that is to copy it. A read of
+the register after the writes guarantees this.
 
 Shared resources
 ----------------

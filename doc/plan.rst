@@ -98,11 +98,16 @@ and likewise YI and YP from the y axis. The pixel is skipped when XI < 0,
 XI > 58, YI < 0 or YI > HEIGHT - 6, so that every tap lies inside the window.
 A skipped pixel still does its accumulator update, adding zero.
 
-The nodes carry a rounding error of a few units of 2^-16 pixel. Lagrange
-extrapolation from nodes 0, 8, 16 and 24 to pixel 31 amplifies it by at most
-12.3 (the sum of the basis magnitudes at 31/8), so the stepped coordinate lies
-within 0.001 pixel of the exact cubic, well under the 1/32 phase step. Nodes
-four pixels apart would amplify it by 34,000.
+The stepping itself adds no error. The node values carry the rounding of Y2,
+Y3 and the Horner steps: a few units of 2^-16 pixel from the affine part, and
+about 2^-15 pixel for each pixel of distortion coefficient, through Y2 and Y3.
+Lagrange extrapolation from nodes 0, 8, 16 and 24 to pixel 31 amplifies node
+errors by at most 12.3 (the sum of the basis magnitudes at 31/8), where nodes
+four pixels apart would amplify them by 34,000. With distortion coefficients
+up to 16 pixels the model measures at most 0.0013 pixel against the exact
+cubic, and 0.004 pixel at 64 pixels, so we limit every distortion coefficient
+to 64 pixels (0x004000), which keeps the error under 1/8 of the 1/32 phase
+step.
 
 Mapper load: a lane row needs 14 multiplies for its coefficients (Y2, Y3 and
 six an axis) and 24 for its nodes, 38 in all. A frame has 64 lane rows, so
@@ -189,179 +194,11 @@ output                 32 signed     0 to 8      ±(2^25 - 1), or 0x8000_0000
 =====================  ============  ==========  ============================
 
 The largest good-tap weight of one pixel is the sum of the positive products
-of the 2-D kernel. At phase 1/2 on both axes that is 1.2718² + 0.2718² = 1.69
-(every negative tap bad). One frame at c = 1.0 therefore adds at most
-1.69 x 2^12 = 6,922 to the weight sum. Keeping the weight sum below 2^21, as
-the architecture asks, allows 2^21 / 6,922 = 302 frames; we set the largest
-co-add at 256 frames of weight up to 1.0, which reaches 1,772,000 (85% of
-2^21). The flux sum then stays below 256 x 1.69 x 65535 x 2^12 = 1.16 x 10^11,
-a fifth of 2^39, so saturation only acts on co-adds beyond the specified
-length or weights above 1.0.
-
-Lane partition ports
---------------------
-
-Every lane input and output is registered inside the lane next to its pin, and
-every pin is on the lane's south edge. Widths follow from the processing above.
-
-=================  ====  =====  ===========================================================
-Port               Dir   Width  Function
-=================  ====  =====  ===========================================================
-``clk``            in    1      core clock (the lane's group clock at the top)
-``rst_n``          in    1      reset, asserted asynchronously, released synchronously by the top
-``win_valid``      in    1      a window beat
-``win_ready``      out   1      the lane takes the beat
-``win_row``        in    6      window-relative row of the beat, 0 to 63
-``win_beat``       in    4      beat within the row, 0 to 15
-``win_data``       in    64     four samples
-``map_valid``      in    1      a pixel coordinate
-``map_ready``      out   1      the lane takes the coordinate
-``map_x``          in    11     10:5 XI, 4:0 XP
-``map_y``          in    11     10:5 YI, 4:0 YP
-``map_skip``       in    1      the pixel is skipped
-``frm_start``      in    1      one-cycle pulse: the next frame's parameters
-``frm_weight``     in    16     frame weight c
-``frm_height``     in    7      window height, 0 to 64
-``frm_first``      in    1      ``FIRST``
-``frm_last``       in    1      ``LAST``
-``frm_done``       out   1      one-cycle pulse: the frame's last accumulator update is written
-``acc_valid``      out   1      flushed sums of one pixel
-``acc_ready``      in    1      the normalizer takes them
-``acc_flux``       out   40     flux sum
-``acc_weight``     out   24     weight sum
-``test_mode``      in    1      scan test
-``scan_en``        in    1      scan shift enable
-``scan_in``        in    ``LANE_CHAINS``  chain inputs
-``scan_out``       out   ``LANE_CHAINS``  chain outputs
-=================  ====  =====  ===========================================================
-
-The lane sees frames in order. ``frm_start`` comes before any of the frame's
-window beats or coordinates, and at most two frames are open in a lane, from
-``frm_start`` to ``frm_done``. The beats of a frame arrive in row order, all of
-them before the next frame's. Coordinates arrive in pixel order, 512 a frame.
-A lane writes every pixel's accumulator word in every frame, and on a frame
-with ``LAST`` it offers the new sums on ``acc_`` in pixel order, issuing the
-accumulator read only when its flush path has room.
-
-Window banking and schedule
----------------------------
-
-Sample column c of window row r sits in column pair q = c / 2, bank q mod 4,
-word (r' x 8 + q / 4), half (c mod 2) (half 0 in bits 15:0), where r' is the
-physical row: the frame's base row plus r, modulo 64. Each frame's base follows
-the previous frame's base plus its height. Any six consecutive columns lie in
-four consecutive pairs and so in four distinct banks, and one cycle reads a
-whole row of taps. Beats 2k and 2k + 1 of a row fill word k of all four banks.
-
-At ``TAPS`` = 6 a pixel takes a slot of 7 cycles: six reads of rows YI to
-YI + 5 and one refill cycle, which writes one two-beat unit into all four
-banks. At ``TAPS`` = 3 each row takes two cycles and a pixel 14, with two
-refill cycles. ``TAPS`` of 4 or 5 also needs two cycles a row, so only 3 and 6
-are useful. The lanes together give four output pixels per 7 cycles at
-``TAPS`` = 6 and per 14 at ``TAPS`` = 3, while the stream brings each lane one
-unit per 8 cycles.
-
-A row scoreboard in each lane holds a pixel until its six rows have arrived and
-holds the loader off a physical row until no pixel of the current frame needs
-it. A frame's rows can load during the previous frame while the two heights fit
-in 64 rows; the nominal geometry needs about 22 rows, and windows up to 32 rows
-keep the full rate.
-
-Accumulator timing
-------------------
-
-A pixel's accumulator read request is issued in cycle t, the SRAM is read at
-the next edge, its data is registered at t + 2 where the 40-bit and 24-bit adds
-happen, the write is issued at t + 3 and written at the edge that ends it.
-Read request to write-back is therefore 4 cycles against the bound of 6, and a
-pixel's write lands before the lane's next read 7 cycles later, so no bypass is
-needed. An assertion in ``rsmp_coadder`` and a formal proof hold the bound.
-
-Clocking
---------
-
-``clk`` enters at the centre of the south edge. A trunk of placed buffers
-runs to the band centre and feeds one shared stagger chain with a tap for
-each of the five shift groups, in the order top, lane 0, lane 1, lane 2 and
-lane 3. Each group has its own clock select (``rsmp_shift_stagger``) that
-takes the undelayed trunk in func and capture modes and its tap in shift
-mode. The lane branches end at the lanes' ``clk`` pins, centred on their south
-edges, and the top branch feeds the top's own tree, which is balanced to the
-lanes' pin-to-flop latency.
-
-Functional budget, measured flat through the hierarchy at the slow corner:
-
-==========================  ==========
-Part                        Insertion
-==========================  ==========
-trunk to band centre        1.2 ns
-group select                0.4 ns
-lane tree, pin to flop      1.8 ns
-margin                      1.7 ns
-target                      5.1 ns
-==========================  ==========
-
-Skew is held within 0.6 ns, of which the lane trees take 0.3 ns, the
-balance of the top tree to the lanes 0.2 ns and the trunk branches 0.1 ns.
-
-Shift stagger
-^^^^^^^^^^^^^
-
-Both edges of the 50% shift clock draw current, so the groups' rising and
-falling edges must be 1.5 ns apart at the flops, at every corner, with 5%
-derates. With one shared chain, neighbouring groups differ by one step and
-the chain up to the earlier tap is common to both, so the separation is one
-step early-derated, less the intra-group skew in shift (about 0.3 ns) and the
-derate on the two branch trees after the taps (about 0.1 ns at the fast
-corner)::
-
-    0.95 s_fast - 0.3 - 0.1 >= 1.5      so  s_fast >= 2.0 ns
-
-Separate delay lines per group would not close: the derate then acts on the
-whole of each line, and lane 3's line against lane 2's at the fast corner
-leaves 7.2 x 0.95 - 5.4 x 1.05 = 1.17 ns before skew.
-
-The last group's rising edge must lead the top group's falling edge at 20 ns
-by 1.5 ns at the slow corner as well. The spread of four steps, late-derated,
-is therefore at most 20 - 1.5 - 0.3 = 18.2 ns, that is 4.55 ns a step. The
-ratio of slow to fast delay sets the choice of cell (delays of a chain of
-eight, read from the kit's Liberty with OpenSTA, 0.1 ns input slew):
-
-=========================  ===========  ===========  =======
-Cell                       Slow, each   Fast, each   Ratio
-=========================  ===========  ===========  =======
-``sg13g2_dlygate4sd3_1``   0.597 ns     0.253 ns     2.35
-``sg13g2_dlygate4sd1_1``   0.223 ns     0.094 ns     2.38
-``sg13g2_buf_1``           0.094 ns     0.042 ns     2.24
-``sg13g2_inv_1``           0.045 ns     0.021 ns     2.12
-=========================  ===========  ===========  =======
-
-A step of delay gates at 2.0 ns fast becomes 2.0 x 2.35 x 1.05 = 4.94 ns slow,
-over the 4.55 ns allowed. Buffers give 2.0 x 2.24 x 1.05 = 4.70 ns, also
-over. Inverters give 2.0 x 2.12 x 1.05 = 4.45 ns, inside by 0.1 ns a step. We
-therefore build each step from pairs of ``sg13g2_inv_1``, 48 pairs for 2.0 ns
-at the fast corner (``rsmp_pkg::STAGGER_STEP_PAIRS``), and check the built
-tree with the stagger separation script at every corner.
-
-``scan_en`` may only change with ``clk`` held low for 40 ns before and after,
-which covers the 18 ns that the last edge spends in the chain.
-
-Scan
-^^^^
-
-Every flop is a scan flop (``sg13g2_sdfrbp_1``). Chains never leave their
-group and hold at most 400 flops. The tester launches ``scan_in`` on the
-undelayed ``clk``; lane n's chain heads sit up to four steps (18 ns at the
-slow corner) later, which would take the new bit instead of the current one.
-Each lane's ``scan_in`` therefore passes a lockup latch in the top group that
-is open while ``clk`` is low, and every scan port is timed against the
-undelayed ``clk``. Each ``scan_out`` comes from its chain's last flop; lane
-3's changes about 19 ns into the 40 ns cycle at the slow corner, which leaves
-the tester 20 ns.
-
-In shift mode the SDC creates a generated clock at each group's select and
-declares functional paths between flops of different groups false. The flops
-check setup and hold on D whatever ``scan_en`` is, and those paths, clocked up
-to 18 ns apart, cannot close. The lockup latches' paths stay timed. A
-structural check that no chain crosses a group and the scan flush cover the
-exception.
+of the 2-D kernel. At phase 1/2 on both axes that is about 1.2718² + 0.2718²,
+and 1.6919 with the table's rounded weights (every negative tap bad). One
+frame at c = 1.0 therefore adds at most 1.6919 x 2^12 = 6,929 to the weight
+sum. Keeping the weight sum below 2^21, as the architecture asks, allows
+2^21 / 6,929 = 302 frames. We set the largest co-add at 256 frames of weight
+up to 1.0, which reaches 1,773,824 (84.6% of 2^21). The flux sum then stays
+below 256 x 1.6919 x 65534 x 2^12 = 1.163 x 10^11, 21% of 2^39, so saturation
+only acts on co-adds beyond the specified length or weights above 1.0.

@@ -1,0 +1,174 @@
+# MODE
+# One file serves the three modes, which share every port and most exceptions.
+if {![info exists MODE]} {
+  set MODE [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+}
+if {$MODE ni {func capture shift}} {
+  error "rsmp_top.sdc: unknown mode $MODE"
+}
+
+# CORE CLOCK
+if {$MODE eq "shift"} {
+  set clk_period 40.0
+} else {
+  set clk_period 8.695
+}
+create_clock -name clk -period $clk_period [get_ports clk]
+
+# RING CLOCK
+# In capture and shift the ring domain runs on clk through the ring clock mux, so ring_clk exists in func alone.
+if {$MODE eq "func"} {
+  set ring_period 50.0
+  create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
+}
+
+# TEST CONTROL
+if {$MODE eq "func"} {
+  set_case_analysis 0 [get_ports test_mode]  ;# functional: synchronizers in use, ring mux on ring_clk
+  set_case_analysis 0 [get_ports scan_en]    ;# functional: flops take D, group muxes on clk
+} elseif {$MODE eq "capture"} {
+  set_case_analysis 1 [get_ports test_mode]  ;# capture: reset synchronizers bypassed, ring domain on clk
+  set_case_analysis 0 [get_ports scan_en]    ;# capture: flops take D at the functional period
+} else {
+  set_case_analysis 1 [get_ports test_mode]  ;# shift: reset synchronizers bypassed, ring domain on clk
+  set_case_analysis 1 [get_ports scan_en]    ;# shift: flops take the chain, group muxes on the stagger taps
+}
+
+# SHIFT GROUP CLOCKS
+# Each group mux selects its stagger tap in shift, so every group gets a clock of its own there. They are
+# created in shift alone, where the tree builder never reads them.
+set group_names {top lane0 lane1 lane2 lane3}
+set group_muxes {
+  u_stagger_top.u_select.u_mux
+  g_stagger[0].u_stagger.u_select.u_mux
+  g_stagger[1].u_stagger.u_select.u_mux
+  g_stagger[2].u_stagger.u_select.u_mux
+  g_stagger[3].u_stagger.u_select.u_mux
+}
+if {$MODE eq "shift"} {
+  foreach group $group_names mux $group_muxes {
+    set group_pin [get_pins -of_objects [get_cells $mux] -filter "direction == output"]
+    create_generated_clock -name ${group}_group_clk -source [get_ports clk] -divide_by 1 $group_pin  ;# shift group clock at its mux
+  }
+}
+
+# CLOCK MARGINS
+set_clock_uncertainty -setup 0.26 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# PORT DRIVERS AND LOADS
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk]
+
+# PIXEL PORT
+set pixel_inputs [get_ports {pix_data[*] pix_valid}]
+set_input_delay {*}$core_outside -max 5.65 $pixel_inputs
+set_input_delay {*}$core_outside -min 0.0 $pixel_inputs
+set_output_delay {*}$core_outside -max 5.65 [get_ports pix_ready]
+set_output_delay {*}$core_outside -min 0.0 [get_ports pix_ready]
+
+# TILE PORT
+set tile_outputs [get_ports {tile_data[*] tile_valid}]
+set_input_delay {*}$core_outside -max 3.9 [get_ports tile_ready]
+set_input_delay {*}$core_outside -min 0.0 [get_ports tile_ready]
+set_output_delay {*}$core_outside -max 3.9 $tile_outputs
+set_output_delay {*}$core_outside -min 0.0 $tile_outputs
+
+# FRAME SIDEBAND
+set_input_delay {*}$core_outside -max 3.5 [get_ports frame_start]
+set_input_delay {*}$core_outside -min 0.0 [get_ports frame_start]
+set_output_delay {*}$core_outside -max 3.5 [get_ports frame_done]
+set_output_delay {*}$core_outside -min 0.0 [get_ports frame_done]
+
+# TEST PORT TIMING
+# Scan ports, and the ring ports while the ring domain runs on clk, are timed against clk at the pins with a
+# quarter of the period on each side: 10 ns in shift. Lane 3 launches its scan_out about 16.5 ns late, which
+# leaves 13.5 ns of the 40 ns cycle for its path to the pin.
+set test_budget [expr {$clk_period / 4.0}]
+set scan_inputs [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+set_input_delay -clock clk -max $test_budget $scan_inputs
+set_input_delay -clock clk -min 0.0 $scan_inputs
+set_output_delay -clock clk -max $test_budget $scan_outputs
+set_output_delay -clock clk -min 0.0 $scan_outputs
+
+# RING PORT
+if {$MODE eq "func"} {
+  set ring_outside [at_mean_arrival ring_clk]
+  set_input_delay {*}$ring_outside -max 20.0 [get_ports ring_in]
+  set_input_delay {*}$ring_outside -min 0.0 [get_ports ring_in]
+  set_output_delay {*}$ring_outside -max 20.0 [get_ports ring_out]
+  set_output_delay {*}$ring_outside -min 0.0 [get_ports ring_out]
+} else {
+  set_input_delay -clock clk -max $test_budget [get_ports ring_in]
+  set_input_delay -clock clk -min 0.0 [get_ports ring_in]
+  set_output_delay -clock clk -max $test_budget [get_ports ring_out]
+  set_output_delay -clock clk -min 0.0 [get_ports ring_out]
+}
+
+# RING CROSSING
+# The ring node and the registers exchange a toggle through two-flop synchronizers, with address and data held
+# stable until the toggle has crossed. Each path between the domains must settle within one core period, well
+# inside the synchronizers' two cycles, and has no hold relation between unrelated clocks.
+if {$MODE eq "func"} {
+  set_max_delay -ignore_clock_latency 8.695 -from [get_clocks ring_clk] -to [get_clocks clk]  ;# ring to core crossing
+  set_max_delay -ignore_clock_latency 8.695 -from [get_clocks clk] -to [get_clocks ring_clk]  ;# core to ring crossing
+  set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]  ;# asynchronous toggle handshake, bounded above
+  set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]  ;# asynchronous toggle handshake, bounded above
+}
+
+# RESETS
+# Both resets assert asynchronously. In func they reach only their reset synchronizers, in capture and shift the
+# bypass carries them to every register, so the release must settle within one core period.
+set reset_inputs [get_ports {rst_n ring_rst_n}]
+set_max_delay -ignore_clock_latency $clk_period -from $reset_inputs  ;# asynchronous reset release bound
+set_false_path -hold -from $reset_inputs  ;# asynchronous reset inputs, bounded above
+
+# The lanes' rst_n pins are bounded the same way, because a lane's timing view may carry no check on them.
+set_max_delay -ignore_clock_latency $clk_period -to [get_pins u_lane*/rst_n]  ;# lane reset release bound
+
+# SHIFT GROUPS
+# The scan flop checks setup and hold on D whatever scan_en is, and functional paths between groups would miss
+# hold by up to the whole stagger in shift. No chain crosses groups except through the lockup latches, which
+# stay timed, so functional paths from the edge-triggered registers of one group to those of another are false
+# in shift. The structural chain check and the scan flush prove that no shift path is among them.
+proc group_members {group} {
+  set members {}
+  foreach register [all_registers -edge_triggered] {
+    if {[regexp {^u_lane(\d)/} [get_full_name $register] -> index]} {
+      set owner lane$index
+    } else {
+      set owner top
+    }
+    if {$owner eq $group} {
+      lappend members $register
+    }
+  }
+  if {$group ne "top"} {
+    foreach lane [get_cells -quiet u_$group] {
+      if {![get_property $lane is_hierarchical]} {
+        lappend members $lane
+      }
+    }
+  }
+  return $members
+}
+
+if {$MODE eq "shift"} {
+  foreach launch $group_names {
+    foreach capture $group_names {
+      # Lanes exchange nothing but through the top.
+      if {$launch eq $capture || ($launch ne "top" && $capture ne "top")} {
+        continue
+      }
+      set_false_path -from [group_members $launch] -to [group_members $capture]  ;# functional paths between shift groups
+    }
+  }
+}
