@@ -75,8 +75,12 @@ Horner's rule at the four nodes i = 0, 8, 16 and 24 (X = TX_n + i)::
     U = ((H  * X) >>> 15) + P0
     f = U - (WX << 16)
 
-f0 to f3 are the node values relative to the lane's window origin. The row is
-then stepped by forward differences, exactly, with 26 fractional bits::
+f0 to f3 are the node values relative to the lane's window origin. If any
+node of a row lies 2,048 pixels or more from the window origin on either axis
+(abs(f) >= 2^27), every pixel of that row is skipped, since no useful window
+is that far from its tile. The stepping registers then only have to hold
+coordinates within about 2^15 pixels. Otherwise the row is stepped by forward
+differences, exactly, with 26 fractional bits::
 
     D1 = f1 - f0
     D2 = f2 - 2 f1 + f0
@@ -202,3 +206,187 @@ sum. Keeping the weight sum below 2^21, as the architecture asks, allows
 up to 1.0, which reaches 1,773,824 (84.6% of 2^21). The flux sum then stays
 below 256 x 1.6919 x 65534 x 2^12 = 1.163 x 10^11, 21% of 2^39, so saturation
 only acts on co-adds beyond the specified length or weights above 1.0.
+
+Lane partition ports
+--------------------
+
+Every lane input and output is registered inside the lane next to its pin, and
+every pin is on the lane's south edge. Widths follow from the processing above.
+
+=================  ====  =====  ===========================================================
+Port               Dir   Width  Function
+=================  ====  =====  ===========================================================
+``clk``            in    1      core clock (the lane's group clock at the top)
+``rst_n``          in    1      reset, asserted asynchronously, released synchronously by the top
+``win_valid``      in    1      a window beat
+``win_ready``      out   1      the lane takes the beat
+``win_row``        in    6      window-relative row of the beat, 0 to 63
+``win_beat``       in    4      beat within the row, 0 to 15
+``win_data``       in    64     four samples
+``map_valid``      in    1      a pixel coordinate
+``map_ready``      out   1      the lane takes the coordinate
+``map_x``          in    11     10:5 XI, 4:0 XP
+``map_y``          in    11     10:5 YI, 4:0 YP
+``map_skip``       in    1      the pixel is skipped
+``frm_start``      in    1      one-cycle pulse: the next frame's parameters
+``frm_weight``     in    16     frame weight c
+``frm_height``     in    7      window height, 0 to 64
+``frm_first``      in    1      ``FIRST``
+``frm_last``       in    1      ``LAST``
+``frm_done``       out   1      one-cycle pulse: the frame's last accumulator update is written
+``acc_valid``      out   1      flushed sums of one pixel
+``acc_ready``      in    1      the normalizer takes them
+``acc_flux``       out   40     flux sum
+``acc_weight``     out   24     weight sum
+``test_mode``      in    1      scan test
+``scan_en``        in    1      scan shift enable
+``scan_in``        in    ``LANE_CHAINS``  chain inputs
+``scan_out``       out   ``LANE_CHAINS``  chain outputs
+=================  ====  =====  ===========================================================
+
+The lane sees frames in order. ``frm_start`` comes before any of the frame's
+window beats or coordinates, and at most two frames are open in a lane, from
+``frm_start`` to ``frm_done``. The beats of a frame arrive in row order, all of
+them before the next frame's. Coordinates arrive in pixel order, 512 a frame.
+A lane writes every pixel's accumulator word in every frame, and on a frame
+with ``LAST`` it offers the new sums on ``acc_`` in pixel order, issuing the
+accumulator read only when its flush path has room.
+
+* ``acc_ready`` is registered at the lane's pin, so the lane drives
+  ``acc_valid`` for one cycle at a time. A word moves in a cycle with
+  ``acc_valid`` and ``acc_ready`` both high; a word not taken is offered again
+  two cycles later. One transfer every two cycles is far above the one a
+  pixel slot needs.
+* ``frm_done`` pulses once the frame's last accumulator write is done and its
+  last window beat has been taken, so a frame whose pixels never read its
+  bottom rows cannot finish while its stream still arrives.
+* The lane's base row starts at physical row 0 after reset. The current
+  frame's rows are released when its last pixel has finished reading.
+* A skipped pixel takes its full slot but reads no bank. Refill takes the
+  slot's refill cycles, and every cycle while no pixel is being processed.
+* The lane holds a 4-entry coordinate queue, a 4-entry increment queue
+  between the filters and the co-adder (which bounds the pixels in flight)
+  and a 2-entry flush queue.
+
+Window banking and schedule
+---------------------------
+
+Sample column c of window row r sits in column pair q = c / 2, bank q mod 4,
+word (r' x 8 + q / 4), half (c mod 2) (half 0 in bits 15:0), where r' is the
+physical row: the frame's base row plus r, modulo 64. Each frame's base follows
+the previous frame's base plus its height. Any six consecutive columns lie in
+four consecutive pairs and so in four distinct banks, and one cycle reads a
+whole row of taps. Beats 2k and 2k + 1 of a row fill word k of all four banks.
+
+At ``TAPS`` = 6 a pixel takes a slot of 7 cycles: six reads of rows YI to
+YI + 5 and one refill cycle, which writes one two-beat unit into all four
+banks. At ``TAPS`` = 3 each row takes two cycles and a pixel 14, with two
+refill cycles. ``TAPS`` of 4 or 5 also needs two cycles a row, so only 3 and 6
+are useful. The lanes together give four output pixels per 7 cycles at
+``TAPS`` = 6 and per 14 at ``TAPS`` = 3, while the stream brings each lane one
+unit per 8 cycles.
+
+A row scoreboard in each lane holds a pixel until its six rows have arrived and
+holds the loader off a physical row until no pixel of the current frame needs
+it. A frame's rows can load during the previous frame while the two heights fit
+in 64 rows; the nominal geometry needs about 22 rows, and windows up to 32 rows
+keep the full rate.
+
+Accumulator timing
+------------------
+
+A pixel's accumulator read request is issued in cycle t, the SRAM is read at
+the next edge, its data is registered at t + 2 where the 40-bit and 24-bit adds
+happen, the write is issued at t + 3 and written at the edge that ends it.
+Read request to write-back is therefore 4 cycles against the bound of 6, and a
+pixel's write lands before the lane's next read 7 cycles later, so no bypass is
+needed. An assertion in ``rsmp_coadder`` and a formal proof hold the bound.
+
+Clocking
+--------
+
+``clk`` enters at the centre of the south edge. A trunk of placed buffers
+runs to the band centre and feeds one shared stagger chain with a tap for
+each of the five shift groups, in the order top, lane 0, lane 1, lane 2 and
+lane 3. Each group has its own clock select (``rsmp_shift_stagger``) that
+takes the undelayed trunk in func and capture modes and its tap in shift
+mode. The lane branches end at the lanes' ``clk`` pins, centred on their south
+edges, and the top branch feeds the top's own tree, which is balanced to the
+lanes' pin-to-flop latency.
+
+Functional budget, measured flat through the hierarchy at the slow corner:
+
+==========================  ==========
+Part                        Insertion
+==========================  ==========
+trunk to band centre        1.2 ns
+group select                0.4 ns
+lane tree, pin to flop      1.8 ns
+margin                      1.7 ns
+target                      5.1 ns
+==========================  ==========
+
+Skew is held within 0.6 ns, of which the lane trees take 0.3 ns, the
+balance of the top tree to the lanes 0.2 ns and the trunk branches 0.1 ns.
+
+Shift stagger
+^^^^^^^^^^^^^
+
+Both edges of the 50% shift clock draw current, so the groups' rising and
+falling edges must be 1.5 ns apart at the flops, at every corner, with 5%
+derates. With one shared chain, neighbouring groups differ by one step and
+the chain up to the earlier tap is common to both, so the separation is one
+step early-derated, less the intra-group skew in shift (about 0.3 ns) and the
+derate on the two branch trees after the taps (about 0.1 ns at the fast
+corner)::
+
+    0.95 s_fast - 0.3 - 0.1 >= 1.5      so  s_fast >= 2.0 ns
+
+Separate delay lines per group would not close: the derate then acts on the
+whole of each line, and lane 3's line against lane 2's at the fast corner
+leaves 7.2 x 0.95 - 5.4 x 1.05 = 1.17 ns before skew.
+
+The last group's rising edge must lead the top group's falling edge at 20 ns
+by 1.5 ns at the slow corner as well. The spread of four steps, late-derated,
+is therefore at most 20 - 1.5 - 0.3 = 18.2 ns, that is 4.55 ns a step. The
+ratio of slow to fast delay sets the choice of cell (delays of a chain of
+eight, read from the kit's Liberty with OpenSTA, 0.1 ns input slew):
+
+=========================  ===========  ===========  =======
+Cell                       Slow, each   Fast, each   Ratio
+=========================  ===========  ===========  =======
+``sg13g2_dlygate4sd3_1``   0.597 ns     0.253 ns     2.35
+``sg13g2_dlygate4sd1_1``   0.223 ns     0.094 ns     2.38
+``sg13g2_buf_1``           0.094 ns     0.042 ns     2.24
+``sg13g2_inv_1``           0.045 ns     0.021 ns     2.12
+=========================  ===========  ===========  =======
+
+A step of delay gates at 2.0 ns fast becomes 2.0 x 2.35 x 1.05 = 4.94 ns slow,
+over the 4.55 ns allowed. Buffers give 2.0 x 2.24 x 1.05 = 4.70 ns, also
+over. Inverters give 2.0 x 2.12 x 1.05 = 4.45 ns, inside by 0.1 ns a step. We
+therefore build each step from pairs of ``sg13g2_inv_1``, 48 pairs for 2.0 ns
+at the fast corner (``rsmp_pkg::STAGGER_STEP_PAIRS``), and check the built
+tree with the stagger separation script at every corner.
+
+``scan_en`` may only change with ``clk`` held low for 40 ns before and after,
+which covers the 18 ns that the last edge spends in the chain.
+
+Scan
+^^^^
+
+Every flop is a scan flop (``sg13g2_sdfrbp_1``). Chains never leave their
+group and hold at most 400 flops. The tester launches ``scan_in`` on the
+undelayed ``clk``; lane n's chain heads sit up to four steps (18 ns at the
+slow corner) later, which would take the new bit instead of the current one.
+Each lane's ``scan_in`` therefore passes a lockup latch in the top group that
+is open while ``clk`` is low, and every scan port is timed against the
+undelayed ``clk``. Each ``scan_out`` comes from its chain's last flop; lane
+3's changes about 19 ns into the 40 ns cycle at the slow corner, which leaves
+the tester 20 ns.
+
+In shift mode the SDC creates a generated clock at each group's select and
+declares functional paths between flops of different groups false. The flops
+check setup and hold on D whatever ``scan_en`` is, and those paths, clocked up
+to 18 ns apart, cannot close. The lockup latches' paths stay timed. A
+structural check that no chain crosses a group and the scan flush cover the
+exception.

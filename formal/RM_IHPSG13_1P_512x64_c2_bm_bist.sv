@@ -1,4 +1,4 @@
-// Formal stand-in for the accumulator macro: any read data, and a check of the update bound at its pins.
+// Formal stand-in for the accumulator macro that returns any read data and checks the update bound at its pins.
 module RM_IHPSG13_1P_512x64_c2_bm_bist (
   input  logic        A_CLK,
   input  logic        A_MEN,
@@ -73,6 +73,11 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
     if (read_watched) begin
       no_stale_read: assert (!read_open);
     end
+  end
+
+  // A write-back of a word past the first few
+  always_comb begin
+    update_seen: cover (write_watched && read_history[3] && watched == 9'd3);
   end
 
   wire unused = &{1'b0, A_DIN, A_DLY, A_BM, A_BIST_CLK, A_BIST_EN, A_BIST_MEN, A_BIST_WEN, A_BIST_REN,

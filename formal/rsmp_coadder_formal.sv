@@ -1,4 +1,4 @@
-// Formal harness of the co-adder: free pixel stream within the lane's credits, free flush back-pressure.
+// Formal harness of the co-adder with a free pixel stream within the lane's credits and free flush back-pressure.
 module rsmp_coadder_formal
   import rsmp_pkg::*;
 (
@@ -77,6 +77,13 @@ module rsmp_coadder_formal
     if (rst_n) begin
       within_credits: assume (!pixel_valid || credits < 3'(QUEUE_DEPTH));
       pop_when_valid: assume (!flush_pop || flush_valid);
+    end
+  end
+
+  // The pixel tag is set by the earlier rows of the pixel
+  always @(posedge clk) begin
+    if (started && pixel_valid) begin
+      tag_from_rows: assume (pixel_tag == $past(pixel_tag));
     end
   end
 

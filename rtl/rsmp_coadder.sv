@@ -35,48 +35,52 @@ module rsmp_coadder
   localparam int WEIGHT_INCREMENT_WIDTH = 17;
 
   // SCALE PRODUCTS
+  // The frame weight is selected a cycle early. The tag of a pixel is already set by its earlier rows, so it does not change in that cycle.
   logic                           scale_valid;
   logic                           scale_tag;
   logic                           scale_zero;
-  logic [33:0]                    scale_flux_low;    // c x V[17:0]
-  logic signed [33:0]             scale_flux_high;   // c x V[35:18]
-  logic [29:0]                    scale_weight_low;  // c x W[13:0]
-  logic signed [29:0]             scale_weight_high; // c x W[27:14]
-  logic [FRAME_WEIGHT_WIDTH-1:0]  pixel_scale;
-
-  assign pixel_scale = frame_weight[pixel_tag];
+  logic [FRAME_WEIGHT_WIDTH-1:0]  scale_select;
+  logic [27:0]                    scale_flux_low;     // c x V[11:0]
+  logic [27:0]                    scale_flux_middle;  // c x V[23:12]
+  logic signed [28:0]             scale_flux_high;    // c x V[35:24]
+  logic [29:0]                    scale_weight_low;   // c x W[13:0]
+  logic signed [29:0]             scale_weight_high;  // c x W[27:14]
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      scale_select <= '0;
       scale_valid <= 1'b0;
       scale_tag <= 1'b0;
       scale_zero <= 1'b0;
       scale_flux_low <= '0;
+      scale_flux_middle <= '0;
       scale_flux_high <= '0;
       scale_weight_low <= '0;
       scale_weight_high <= '0;
     end else begin
+      scale_select <= frame_weight[pixel_tag];
       scale_valid <= pixel_valid;
       if (pixel_valid) begin
         scale_tag <= pixel_tag;
         scale_zero <= pixel_zero;
-        scale_flux_low <= pixel_scale * pixel_flux[17:0];
-        scale_flux_high <= $signed({1'b0, pixel_scale}) * $signed(pixel_flux[35:18]);
-        scale_weight_low <= pixel_scale * pixel_weight[13:0];
-        scale_weight_high <= $signed({1'b0, pixel_scale}) * $signed(pixel_weight[27:14]);
+        scale_flux_low <= scale_select * pixel_flux[11:0];
+        scale_flux_middle <= scale_select * pixel_flux[23:12];
+        scale_flux_high <= $signed({1'b0, scale_select}) * $signed(pixel_flux[35:24]);
+        scale_weight_low <= scale_select * pixel_weight[13:0];
+        scale_weight_high <= $signed({1'b0, scale_select}) * $signed(pixel_weight[27:14]);
       end
     end
   end
 
   // INCREMENTS
-  logic signed [51:0]                      flux_product;
+  logic signed [52:0]                       flux_product;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic signed [43:0]                      weight_product;  // fraction bits below 2^-12 fall away
+  logic signed [43:0]                       weight_product;  // fraction bits below 2^-12 fall away
   /* verilator lint_on UNUSEDSIGNAL */
-  logic signed [INCREMENT_WIDTH-1:0]       flux_increment;
+  logic signed [INCREMENT_WIDTH-1:0]        flux_increment;
   logic signed [WEIGHT_INCREMENT_WIDTH-1:0] weight_increment;
 
-  assign flux_product = {scale_flux_high, 18'd0} + $signed({18'd0, scale_flux_low});
+  assign flux_product = {scale_flux_high, 24'd0} + $signed({13'd0, scale_flux_middle, 12'd0}) + $signed({25'd0, scale_flux_low});
   assign weight_product = {scale_weight_high, 14'd0} + $signed({14'd0, scale_weight_low});
   assign flux_increment = scale_zero ? '0 : INCREMENT_WIDTH'(flux_product >>> 17);
   assign weight_increment = scale_zero ? '0 : weight_product[WEIGHT_INCREMENT_WIDTH+26:27];
@@ -260,9 +264,16 @@ module rsmp_coadder
   assign flush_flux = flush_data[flush_read][63:24];
   assign flush_weight = flush_data[flush_read][23:0];
 
+  /* verilator lint_off SYNCASYNCNET */
+  // The frame weight selected a cycle early belongs to the pixel
+  always @(posedge clk) begin
+    if (rst_n && $past(rst_n) && pixel_valid) begin
+      scale_tag_stable: assert (pixel_tag == $past(pixel_tag));
+    end
+  end
+
   // ACCUMULATOR BOUND
   // A read request is written back to the same word three cycles later, four cycles in all.
-  /* verilator lint_off SYNCASYNCNET */
   always @(posedge clk) begin
     if (rst_n && $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(acc_enable & ~acc_write, 3)) begin
       update_written_back: assert (acc_enable && acc_write && acc_address == $past(acc_address, 3));

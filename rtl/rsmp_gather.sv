@@ -76,7 +76,18 @@ module rsmp_gather
     end
   end
 
-  assign weight_load = delay_valid[3] & (delay_row[3] == 3'd0) & ~delay_half[3];
+  // Load strobes are registered because each one fans out to about a hundred flops
+  logic tap_load;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tap_load <= 1'b0;
+      weight_load <= 1'b0;
+    end else begin
+      tap_load <= delay_valid[2] & ~delay_half[2];
+      weight_load <= delay_valid[2] & (delay_row[2] == 3'd0) & ~delay_half[2];
+    end
+  end
 
   // ALIGNMENT
   logic [7:0][15:0] pair_sample;
@@ -108,7 +119,7 @@ module rsmp_gather
       tap_half <= delay_half[3];
       tap_skip <= delay_skip[3];
       tap_tag <= delay_tag[3];
-      if (delay_valid[3] && !delay_half[3]) begin
+      if (tap_load) begin
         for (int k = 0; k < 6; k++) begin
           tap_good[k] <= aligned[k] != BAD_SAMPLE;
           tap_sample[k] <= (aligned[k] == BAD_SAMPLE) ? 16'd0 : aligned[k];

@@ -1,4 +1,4 @@
-// Horizontal pass: TAPS multiply-accumulates a cycle and the good-tap weight of each row.
+// Horizontal filter pass with TAPS multiply-accumulates a cycle and the good-tap weight of each row.
 module rsmp_hfilter
   import rsmp_pkg::*;
 (

@@ -1,4 +1,4 @@
-// Lane partition: window, filters and co-adder for one 32 x 16 output tile.
+// Lane partition with the window, filters and co-adder of one 32 x 16 output tile.
 module rsmp_lane
   import rsmp_pkg::*;
 (
@@ -44,7 +44,7 @@ module rsmp_lane
 
   localparam int QUEUE_DEPTH = 4;
 
-  // Scan chains are stitched after synthesis; test_mode needs no logic in the lane.
+  // Scan chains are stitched after synthesis, and test_mode needs no logic in the lane.
   assign scan_out = '0;
 
   // INPUT REGISTERS

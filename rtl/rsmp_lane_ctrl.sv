@@ -55,7 +55,8 @@ module rsmp_lane_ctrl
   localparam int COORD_DEPTH = 4;
 
   // FRAME QUEUE
-  // Two-bit sequence numbers, entry = sequence bit 0. Order: done <= hold <= issue <= alloc, done <= written, done <= load <= alloc.
+  // Frames are tracked by two-bit sequence numbers whose bit 0 selects the entry.
+  // Done never passes hold, written or load, hold never passes issue, and nothing passes alloc.
   logic [1:0][6:0] frame_height;
   logic [1:0][5:0] base;
   logic [5:0]      next_base;

@@ -15,10 +15,10 @@ module rsmp_shift_stagger #(
 
   // Inverters have the lowest slow-to-fast delay ratio in the kit, which the
   // stagger budget needs at both corners.
-  for (genvar cell = 0; cell < 2 * STEP_PAIRS; cell++) begin : g_step
+  for (genvar step = 0; step < 2 * STEP_PAIRS; step++) begin : g_step
     sg13g2_inv_1 u_delay (
-      .A (chain[cell]),
-      .Y (chain[cell+1])
+      .A (chain[step]),
+      .Y (chain[step+1])
     );
   end
 

@@ -23,11 +23,13 @@ module rsmp_vfilter
 );
 
   // MULTIPLY
+  // The row flux is multiplied in two halves to keep each product near 14 x 10 bits.
   logic               product_valid;
   logic [2:0]         product_row;
   logic               product_skip;
   logic               product_tag;
-  logic signed [33:0] product_flux;
+  logic signed [24:0] product_flux_low;    // w_y x Q_r[9:0]
+  logic signed [23:0] product_flux_high;   // w_y x Q_r[19:10]
   logic signed [27:0] product_weight;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -36,7 +38,8 @@ module rsmp_vfilter
       product_row <= '0;
       product_skip <= 1'b0;
       product_tag <= 1'b0;
-      product_flux <= '0;
+      product_flux_low <= '0;
+      product_flux_high <= '0;
       product_weight <= '0;
     end else begin
       product_valid <= row_valid;
@@ -44,7 +47,8 @@ module rsmp_vfilter
       product_skip <= row_skip;
       product_tag <= row_tag;
       if (row_valid) begin
-        product_flux <= row_kernel * row_flux;
+        product_flux_low <= row_kernel * $signed({1'b0, row_flux[9:0]});
+        product_flux_high <= row_kernel * $signed(row_flux[19:10]);
         product_weight <= row_kernel * row_weight;
       end
     end
@@ -56,6 +60,11 @@ module rsmp_vfilter
   logic               sum_tag;
   logic signed [35:0] sum_flux;
   logic signed [27:0] sum_weight;
+  logic signed [35:0] flux_base;
+  logic signed [27:0] weight_base;
+
+  assign flux_base = (product_row == 3'd0) ? 36'sd0 : sum_flux;
+  assign weight_base = (product_row == 3'd0) ? 28'sd0 : sum_weight;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -69,13 +78,8 @@ module rsmp_vfilter
       if (product_valid) begin
         sum_skip <= product_skip;
         sum_tag <= product_tag;
-        if (product_row == 3'd0) begin
-          sum_flux <= 36'(product_flux);
-          sum_weight <= 28'(product_weight);
-        end else begin
-          sum_flux <= sum_flux + 36'(product_flux);
-          sum_weight <= sum_weight + 28'(product_weight);
-        end
+        sum_flux <= flux_base + 36'($signed({product_flux_high, 10'd0})) + 36'(product_flux_low);
+        sum_weight <= weight_base + product_weight;
       end
     end
   end

@@ -1,4 +1,4 @@
-// Window store of one lane: four banks, landing buffer for the stream and the bank request registers.
+// Window store of one lane with its four banks, landing buffer and bank request registers.
 module rsmp_window
   import rsmp_pkg::*;
 (
