@@ -243,7 +243,10 @@ Reset              Minimum length                    Effect
   deassertion. A packet whose start bit arrives after that is handled. The
   core is seen out of reset by the ring node at most 3 ``ring_clk`` cycles
   after ``rst_n`` ends.
-* During ``ring_rst_n`` ``ring_out`` is 0.
+* During ``ring_rst_n`` ``ring_out`` is 0. ``ring_rst_n`` resets the whole
+  ring together, so ``ring_in`` is idle when it ends. A packet that is already
+  on the line when the reset ends is not recognised correctly and may be
+  taken as a new packet from its remaining bits.
 * A core reset discards all frames in flight. A co-add can be continued after
   a reset by rewriting the configuration and sending frames without ``FIRST``:
   the first header after the reset makes a new co-add set, and the
