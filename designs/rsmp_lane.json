@@ -1,0 +1,91 @@
+{
+  "top": "rsmp_lane",
+  "files": [
+    "rtl/rsmp_pkg.sv",
+    "rtl/rsmp_sram_512x32.sv",
+    "rtl/rsmp_sram_512x64.sv",
+    "rtl/rsmp_kernel_rom.sv",
+    "rtl/rsmp_window.sv",
+    "rtl/rsmp_gather.sv",
+    "rtl/rsmp_hfilter.sv",
+    "rtl/rsmp_vfilter.sv",
+    "rtl/rsmp_coadder.sv",
+    "rtl/rsmp_lane_ctrl.sv",
+    "rtl/rsmp_lane.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.695,
+      "target_ns": 8.695
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "rsmp_tb",
+    "files": [
+      "rtl/rsmp_clock_gate.sv",
+      "rtl/rsmp_sync.sv",
+      "rtl/rsmp_reset_sync.sv",
+      "rtl/rsmp_clock_mux.sv",
+      "rtl/rsmp_shift_stagger.sv",
+      "rtl/rsmp_lockup.sv",
+      "rtl/rsmp_pipe_stage.sv",
+      "rtl/rsmp_band_pipe.sv",
+      "rtl/rsmp_multiplier.sv",
+      "rtl/rsmp_divider_stage.sv",
+      "rtl/rsmp_tile_loader.sv",
+      "rtl/rsmp_mapper.sv",
+      "rtl/rsmp_normalizer.sv",
+      "rtl/rsmp_ring_node.sv",
+      "rtl/rsmp_regs.sv",
+      "rtl/rsmp_frame_ctrl.sv",
+      "rtl/rsmp_top.sv",
+      "tb/rsmp_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=edges",
+      "+test=badpix",
+      "+test=saturate",
+      "+test=coadd_switch",
+      "+test=flush_stall +seed=3",
+      "+test=reset_core +seed=5",
+      "+test=reset_ring +seed=7",
+      "+test=reset_both +seed=11",
+      "+test=shift"
+    ],
+    "instance": "dut.u_lane0"
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/rsmp_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/rsmp_lane.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
