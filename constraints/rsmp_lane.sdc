@@ -2,10 +2,14 @@
 # Signoff names the mode (func, capture or shift). The flow's own runs use mode flow: functional
 # clocking with scan_en left free, so that placement and repair also see the shift paths.
 set mode flow
-if {[info exists ::SIGNOFF_MODE]} {
-  set mode $::SIGNOFF_MODE
-} elseif {[info exists ::env(SIGNOFF_MODE)]} {
-  set mode $::env(SIGNOFF_MODE)
+foreach name {SIGNOFF_MODE MODE} {
+  if {[info exists ::$name]} {
+    set mode [set ::$name]
+    break
+  } elseif {[info exists ::env($name)]} {
+    set mode $::env($name)
+    break
+  }
 }
 if {$mode ni {flow func capture shift}} {
   error "rsmp_lane.sdc: unknown mode $mode"
@@ -67,3 +71,11 @@ set_input_delay {*}$outside -max $outside_delay $inputs
 set_input_delay {*}$outside -min 0.0 $inputs
 set_output_delay {*}$outside -max $outside_delay [all_outputs]
 set_output_delay {*}$outside -min 0.0 [all_outputs]
+
+# SCAN ENABLE IN THE FLOW
+if {$mode eq "flow"} {
+  # scan_en changes only while clk is held low for 40 ns before and after the change, so its
+  # paths get the shift period in the flow too: five cycles for setup, the launch edge for hold.
+  set_multicycle_path -setup 5 -from [get_ports scan_en]
+  set_multicycle_path -hold 4 -from [get_ports scan_en]
+}

@@ -55,14 +55,14 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=edges",
-      "+test=badpix",
-      "+test=saturate",
-      "+test=coadd_switch",
-      "+test=flush_stall +seed=3",
-      "+test=reset_core +seed=5",
-      "+test=reset_ring +seed=7",
-      "+test=reset_both +seed=11",
+      "+test=edges +seed=1",
+      "+test=badpix +seed=1",
+      "+test=saturate +seed=1",
+      "+test=coadd_switch +seed=3",
+      "+test=flush_stall +seed=2",
+      "+test=reset_core +seed=3",
+      "+test=reset_ring +seed=4",
+      "+test=reset_both +seed=5",
       "+test=shift"
     ],
     "instance": "dut.u_lane0"

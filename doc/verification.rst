@@ -37,3 +37,143 @@ stream, so that ring commands after a 0x03 overlap the frames already queued.
 included.
 
 ``NAME.tile.hex``, 32-bit expected tile beats in order.
+Testbench
+---------
+
+The testbench ``rsmp_tb`` instantiates ``rsmp_top`` as ``dut`` and touches it
+only at its ports. It is written from the interface note and the plan, and it
+takes every expected value from the case files. Verilator builds it with
+``--binary --timing``. Each run is selected by ``+test=NAME``, and
+``+seed=N`` seeds the random gaps, stalls and reset points. ``clk`` takes its
+period from ``+period_ns``. ``ring_clk`` runs at 50 ns with a seeded phase
+offset, so its edges walk through every phase of ``clk``.
+
+All ``clk`` port activity is decided at the falling edge for the next rising
+edge. Outputs are registered, so the bench knows at that point whether a
+transfer will take place, and it needs no sampling delays.
+
+Drivers and monitors
+^^^^^^^^^^^^^^^^^^^^
+
+* The command list of a case is executed in order. Ring writes are repeated
+  until K = 1 (at most 64 packets). Ring reads must return K = 1 and the
+  expected D.
+* The ring driver sends one 51-bit packet at a time, on the falling edge of
+  ``ring_clk``, with three idle bits between packets. It reads each bit back
+  from ``ring_out`` one cycle later.
+* The frame driver keeps the queue of frames from the case. It pulses
+  ``frame_start`` whenever fewer than two frames are in flight, counting a
+  frame as finished in the cycle of its ``frame_done``. It then sends the
+  frame's beats, which may start in the next cycle. The beat count in the
+  command must match the header heights.
+* The tile monitor compares every tile beat, in order, with the case's
+  expected tile file, and reports the beat, lane, pixel, column and row of a
+  mismatch. After the end command it waits 300 cycles and checks that no
+  extra beat arrives.
+* A watchdog fails the run after 40,000 cycles without progress while frames
+  or tile beats are outstanding, and after 40 ms of simulated time in any
+  case.
+
+Protocol checks
+^^^^^^^^^^^^^^^
+
+The checks below run in every run, from the end of the first reset.
+
+* ``pix_valid`` and ``pix_data`` hold until the transfer.
+* ``pix_ready`` is low in every cycle where no accepted frame waits for its
+  stream, which includes the cycle after a frame's last beat and the cycle
+  after a dropped ``frame_start``.
+* Once ``tile_valid`` is high, it and ``tile_data`` hold until the transfer.
+* ``frame_done`` is never high in two consecutive cycles and never pulses with
+  no frame in flight.
+* ``pix_ready``, ``tile_valid`` and ``frame_done`` are low during ``rst_n``
+  and up to the second rising edge of ``clk`` after it ends. ``ring_out`` is 0
+  during ``ring_rst_n``.
+* No output carries an unknown value once its reset has ended (``tile_data``
+  whenever ``tile_valid`` is high).
+* On every ring packet the S, W, A and G bits come back unchanged, and D
+  comes back unchanged on writes and on reads without K. ``ring_out`` is 0 on
+  an idle line. Packets to another node's address are not answered.
+* At the end of every case, ``STATUS`` shows no frame in flight,
+  ``STATUS.DROP`` and ``DROP_COUNT`` match the dropped pulses, and
+  ``FRAME_COUNT`` matches the ``frame_done`` pulses since the last core reset.
+
+Runs
+^^^^
+
+===================================  ======================================================================================
+Run                                  Checks
+===================================  ======================================================================================
+``+test=workload``                   the 22-row and the 32-row co-add at full rate (no stream gaps, ``tile_ready`` high); the throughput and peak-window figures
+``+test=edges +seed=1``              window-edge skips in first and last frames, 64-row windows and a ``HEIGHT`` above 64, with 10% stream gaps and short ``tile_ready`` stalls
+``+test=badpix +seed=1``             bad-pixel clusters and whole bad kernels, drops on either side of ``MIN_WEIGHT``, with the same gaps and stalls
+``+test=saturate +seed=1``           saturated edges at phase 1/2 over the largest co-add (256 frames of six-row windows)
+``+test=coadd_switch +seed=3``       two co-adds back to back, the second's configuration written while the first is in flight; one extra ``frame_start`` with two frames in flight, then ``STATUS.DROP`` = 1, ``DROP_COUNT`` = 1, ``STATUS.DROP`` cleared by writing 1, and the tiles unchanged
+``+test=flush_stall +seed=2``        four ``tile_ready`` stalls of 1,000 to 4,000 cycles during the flush and 30% stream gaps
+``+test=reset_core +seed=3``         core reset alone; then the 'short' case, and the 'resume' case with a core reset at its checkpoint
+``+test=reset_ring +seed=4``         ring reset alone; then the 'short' case
+``+test=reset_both +seed=5``         both resets together; then the 'short' case
+``+test=shift``                      the 'resume' case with a scan shift burst at its checkpoint
+===================================  ======================================================================================
+
+A reset run works as follows, with every reset at its minimum length from the
+interface note (Resets):
+
+#. From a random start, with random values in the configuration registers and
+   the 'short' case's frames streaming, the reset is applied during a ring
+   write.
+#. The first cycle after the reset carries an access. After a core reset,
+   ``frame_start`` arrives in the first cycle and the frame must be taken and
+   finished. After a ring reset, the start bit of a read arrives in the first
+   cycle that the interface note allows.
+#. Every register is read back against the model of the register map. A core
+   reset restores the defaults, while a ring reset keeps the values.
+   ``FRAME_COUNT`` and ``DROP_COUNT`` are checked as well, and ``frame_start``
+   pulses during the reset must not count as frames or drops.
+#. A ring write is hit by the reset at every ``clk`` cycle from 0 to 27 after
+   its last data bit, at a random fraction of the cycle, which covers the
+   crossing to the core and the acknowledge back. After a core reset the
+   register holds its default, unless the write was acknowledged after the
+   reset ended. After a ring reset alone it holds the old or the new value.
+   The next write, sent in the first allowed cycle, must land, and a later
+   read shows that the hit write was not replayed on top of it.
+#. For a core reset, a write and a read sent entirely inside a longer reset
+   must get K = 0 and leave the register at its default.
+#. The 'short' case then runs from a fresh reset and must give exactly its
+   tiles.
+
+The shift run stops ``clk`` low, raises ``test_mode`` and then ``scan_en``
+with at least 40 ns of low ``clk`` around each change, and shifts 440 cycles
+at 40 ns. Every ``scan_in`` bit carries the pattern 0011, so each flop
+toggles in half of the cycles. The run then lowers ``scan_en`` and
+``test_mode`` the same way and resets both domains, because the shift has
+replaced the ring node's state as well as the core's. The second frame then
+completes the co-add, and its tiles are correct only if the window and
+accumulator SRAMs kept their contents.
+
+Figures
+^^^^^^^
+
+The workload run prints the figures below, and the shift run prints the
+window of its shift burst. A frame is measured when the
+previous frame of its co-add was still in flight at its ``frame_start``, so
+the interval between their ``frame_done`` pulses is one frame of resampling.
+
+=========================  ===========================================================================
+Figure                     Meaning
+=========================  ===========================================================================
+``quad_cycles``            ``clk`` cycles per four output pixels, the mean interval divided by 512, the larger of the two co-adds (each is also printed on its own line)
+``taps``                   ``rsmp_pkg::TAPS``
+``peak_from_ns``           start of the sustained peak: the first measured ``frame_done`` of the 22-row co-add
+``peak_to_ns``             end of the sustained peak: the last ``frame_done`` of that co-add while the next frame loads, which includes its readout
+``shift_from_ns``          first shift edge of the shift run
+``shift_to_ns``            end of the last shift cycle of the shift run
+=========================  ===========================================================================
+
+The functional power workload takes its activity between ``peak_from_ns`` and
+``peak_to_ns``, when all four lanes resample while the next frame refills the
+windows. The shift power workload takes the shift run between
+``shift_from_ns`` and ``shift_to_ns``.
+
+On RTL the ten runs take 26 s to 37 s together, of which the saturate run
+takes 16 s to 25 s, because it co-adds 256 frames of 3,584 cycles each.

@@ -2,10 +2,7 @@
 
 LANE_BUILD ?= $(BUILD)/rsmp_lane
 LANE_SDC ?= constraints/rsmp_lane.sdc
-LANE_RTL = rtl/rsmp_pkg.sv \
-	rtl/rsmp_sram_512x32.sv rtl/rsmp_sram_512x64.sv \
-	rtl/rsmp_kernel_rom.sv rtl/rsmp_window.sv rtl/rsmp_gather.sv rtl/rsmp_hfilter.sv \
-	rtl/rsmp_vfilter.sv rtl/rsmp_coadder.sv rtl/rsmp_lane_ctrl.sv rtl/rsmp_lane.sv
+LANE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/rsmp_lane.json"))["files"]))')
 LANE_TCL = flow/common/platform.tcl flow/common/openroad.tcl flow/lane/settings.tcl
 
 LANE_ENV = TMPDIR=/tmp DESIGN=rsmp_lane STAGE_DIR=$(LANE_BUILD) SDC_FILE=$(LANE_SDC)

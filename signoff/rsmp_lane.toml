@@ -22,6 +22,24 @@ name = "shift"
 sdc = ["constraints/rsmp_lane.sdc"]
 vars = { MODE = "shift" }
 
+# Every lane pin is registered next to it, so the top keeps 60% of the
+# period for its own band wiring.
+[[timing.port]]
+name = ["*"]
+modes = ["func", "capture"]
+input_ns = [0.0, 5.217]
+output_ns = [0.0, 5.217]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 24.0]
+output_ns = [0.0, 24.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 

@@ -195,6 +195,7 @@ module rsmp_tb;
   bit          frame_first [MAX_FRAMES];
   bit          frame_last [MAX_FRAMES];
   longint      frame_start_cycle [MAX_FRAMES];
+  real         frame_start_ns [MAX_FRAMES];
   longint      frame_done_cycle [MAX_FRAMES];
   real         frame_done_ns [MAX_FRAMES];
   int          frames_queued;
@@ -287,8 +288,8 @@ module rsmp_tb;
       return;
     end
 
-    if (checks_on && ($isunknown(pix_ready) || $isunknown(frame_done))) begin
-      fail($sformatf("unknown value on pix_ready (%b) or frame_done (%b)", pix_ready, frame_done));
+    if (checks_on && ($isunknown(pix_ready) || $isunknown(frame_done) || $isunknown(scan_out))) begin
+      fail($sformatf("unknown value on pix_ready (%b), frame_done (%b) or scan_out (%b)", pix_ready, frame_done, scan_out));
     end
 
     // frame_done
@@ -340,6 +341,7 @@ module rsmp_tb;
     if (frames_started < frames_queued && frames_in_flight < 2) begin
       start_next = 1'b1;
       frame_start_cycle[frames_started] = cycle;
+      frame_start_ns[frames_started] = $realtime;
       frames_started++;
       frames_in_flight++;
     end else if (drop_armed && drop_delay == 0 && frames_in_flight == 2 && !done_now) begin
@@ -422,7 +424,7 @@ module rsmp_tb;
           fail($sformatf("case %s: tile beat %0d beyond the %0d expected (data %h)", case_name, index, case_tiles, data_now));
         end else if (data_now !== tile_memory[index]) begin
           fail($sformatf("case %s: tile beat %0d, lane %0d pixel %0d (column %0d row %0d): expected %h got %h",
-                         case_name, index, index % LANES, pixel % TILE_COLUMNS, pixel % TILE_PIXELS,
+                         case_name, index, index % LANES, pixel % TILE_PIXELS, (pixel % TILE_PIXELS) % TILE_COLUMNS,
                          (pixel % TILE_PIXELS) / TILE_COLUMNS, tile_memory[index], data_now));
         end
       end
@@ -449,7 +451,7 @@ module rsmp_tb;
       end else begin
         idle_cycles++;
       end
-      if (idle_cycles > STALL_LIMIT) begin
+      if (idle_cycles > longint'(STALL_LIMIT)) begin
         fail($sformatf("watchdog: no progress for %0d cycles (frames queued %0d started %0d finished %0d, stream frame %0d beat %0d, tile beats %0d)",
                        STALL_LIMIT, frames_queued, frames_started, frames_finished, stream_frame, stream_beat, tiles_received));
         $display("BENCH FAIL");
@@ -514,6 +516,7 @@ module rsmp_tb;
           ring_request = 1'b0;
           ring_active = 1'b1;
           ring_aborted = 1'b0;
+          ring_receive = '0;
           ring_in = ring_transmit[0];
           ring_position = 1;
           ring_idle_bits = 0;
@@ -525,7 +528,7 @@ module rsmp_tb;
     end
   end
 
-  real ring_last_data_ns;
+  real ring_last_data_ns = 0.0;
 
   always @(posedge ring_clk) begin
     if (ring_last_data_armed) begin
@@ -555,7 +558,7 @@ module rsmp_tb;
     wait (ring_packets != count);
 
     aborted = ring_aborted;
-    acknowledge = ring_receive[50];
+    acknowledge = ring_receive[50] && !aborted;
     for (int bit_index = 0; bit_index < 32; bit_index++) begin
       read_data[31 - bit_index] = ring_receive[18 + bit_index];
     end
@@ -684,8 +687,8 @@ module rsmp_tb;
   endtask
 
   // RESETS
-  real core_reset_from_ns;
-  real core_reset_to_ns;
+  real core_reset_from_ns = 0.0;
+  real core_reset_to_ns = 0.0;
 
   task automatic core_reset(input real length_ns);
     rst_n = 1'b0;
@@ -910,6 +913,8 @@ module rsmp_tb;
   // functional state is garbage afterwards, so both domains are reset with
   // the clocks still parked and the checks stay off until then.
   task automatic scan_burst();
+    real shift_from_ns;
+
     $display("checkpoint: scan shift of %0d cycles at %0.1f ns", SHIFT_CYCLES, $realtime);
     stop_clocks();
     checks_on = 1'b0;
@@ -920,6 +925,7 @@ module rsmp_tb;
     #(QUIET_NS);
 
     clk_half_ns = SHIFT_HALF_NS;
+    shift_from_ns = $realtime;
     for (int shift = 0; shift < SHIFT_CYCLES; shift++) begin
       scan_in = {SCAN_CHAINS{shift[1]}};
       #(SHIFT_HALF_NS) clk = 1'b1;
@@ -927,6 +933,8 @@ module rsmp_tb;
       if ($isunknown(scan_out)) fail($sformatf("unknown value on scan_out in shift cycle %0d", shift));
     end
     scan_in = '0;
+    $display("FIGURE shift_from_ns %0.0f", shift_from_ns);
+    $display("FIGURE shift_to_ns %0.0f", $realtime);
 
     #(QUIET_NS);
     scan_en = 1'b0;
@@ -1012,6 +1020,7 @@ module rsmp_tb;
     bit          aborted;
     real         fraction;
     real         last_data_ns;
+    int          acknowledged;
 
     kind_name = kind == 0 ? "core reset" : kind == 1 ? "ring reset" : "core and ring reset";
     bogus_starts = kind != 1;
@@ -1043,6 +1052,8 @@ module rsmp_tb;
       command_waiting = 1'b1;
       wait (stream_frame == frames_queued);
       command_waiting = 1'b0;
+      $display("first frame_start driven %0.1f ns after the core reset ended", frame_start_ns[frames_queued - 1] - core_reset_to_ns);
+      if (frame_start_ns[frames_queued - 1] - core_reset_to_ns > period_ns) fail("first frame_start missed the first cycle after the reset");
     end
     wait_frames_finished();
     wait_cycles(400);
@@ -1050,11 +1061,16 @@ module rsmp_tb;
     check_registers({"after the ", kind_name, " in mid-traffic"});
 
     // a write that meets the reset at every clk cycle of its crossing
+    acknowledged = 0;
     for (int offset = 0; offset < SWEEP_OFFSETS; offset++) begin
       target = next_random(main_random) % RW_REGISTERS;
       other = (target + 1 + next_random(main_random) % (RW_REGISTERS - 1)) % RW_REGISTERS;
       previous = rw_shadow[target];
       value = fresh_value(target);
+
+      // An extra read on odd offsets changes the parity of the handshake
+      // toggles, so both toggle states meet the reset.
+      if (offset % 2 == 1) ring_check(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "read before the hit write");
       fraction = period_ns * real'(next_random(main_random) % 1000) / 1000.0;
       fork
         ring_transfer(1'b1, rw_address[target], value, acknowledge, read_data, aborted);
@@ -1067,10 +1083,13 @@ module rsmp_tb;
       join
       if (kind != 1) shadow_defaults();
       last_data_ns = ring_last_data_ns;
+      if (acknowledge) acknowledged++;
       write_register(other, fresh_value(other));
       settle_register(target, previous, value, kind, acknowledge, last_data_ns, $sformatf("%s %0d cycles after the last data bit", kind_name, offset));
       ring_check(rw_address[other], rw_shadow[other], 32'hFFFF_FFFF, $sformatf("first write after the %s at offset %0d", kind_name, offset));
     end
+
+    $display("%s sweep: %0d offsets, %0d writes acknowledged before the reset", kind_name, SWEEP_OFFSETS, acknowledged);
 
     // a write inside a long core reset is refused and has no effect
     if (kind != 1) begin

@@ -67,7 +67,7 @@ initialize_floorplan -site CoreSite \
   -core_area [list $margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]]
 
 # TRACKS
-# Tracks on the site and row grid; the platform's own miss it and slow the router.
+# Tracks follow the site and row grid. The platform's own tracks miss it, which slows the router.
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
 }

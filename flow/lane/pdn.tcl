@@ -17,19 +17,20 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# The top feeds the TopMetal1 straps only at their north and south ends, so each strap carries
-# the current of its share of the lane along the whole height. With uniform load the drop at
-# mid-height is (I / N) x (0.021 ohm/sq / w) x H / 8. At H = 1.45 mm, 2.2 um straps and a 36 um
-# pitch (N = 24 a net) that is 72 mohm x I, so 6.5 mV (0.6% of 1.08 V) allows 90 mA, about
-# 97 mW, against the stock grid's 2.2 um at 75.6 um, which allows half that. The 36 um pitch
-# also puts a VDD strap over the 38.8 um wide VDD! pin field of every turned bank.
-set strap_width 2.2
-set strap_pitch 36.0
+# The top feeds the TopMetal1 straps only at their north and south ends, so each strap carries its
+# share of the lane's current along the whole height. With uniform load the drop at mid-height is
+# (I / N) x (0.021 ohm/sq / w) x H / 8. At H = 1.66 mm, 4.4 um straps at a 27 um pitch (N = 33 a
+# net) give 30 mohm x I, and 0.6% of 1.08 V (6.5 mV) allows 216 mA, about 233 mW. That covers the
+# vectorless estimate at placement (213 mW at 10% input activity), which lies above the workload.
+# The pitch also puts a VDD strap over the 38.8 um wide VDD! pin field of every turned bank.
+set strap_width 4.4
+set strap_pitch 27.0
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_layer
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer $supply_layer -width $strap_width -pitch $strap_pitch \
   -spacing [expr {$strap_pitch / 2 - $strap_width}] -offset 9.0 -extend_to_boundary
-add_pdn_connect -grid core -layers [list Metal1 $supply_layer]
+# Via stacks to the rails stay two cuts wide to leave the tracks under the straps free.
+add_pdn_connect -grid core -layers [list Metal1 $supply_layer] -max_columns 2
 
 # ACCUMULATOR
 # Its supply pins run upright on Metal4, parallel to the straps, so Metal5 stripes cross them

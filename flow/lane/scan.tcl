@@ -23,7 +23,6 @@ foreach inst [$block getInsts] {
     continue
   }
   set name [$inst getName]
-  set location [$inst getLocation]
   set nets {}
   foreach pin {D CLK RESET_B Q Q_N} {
     dict set nets $pin [[$inst findITerm $pin] getNet]
