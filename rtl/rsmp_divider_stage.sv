@@ -1,84 +1,87 @@
-// One stage of the restoring divider, retiring STEPS quotient bits (1 or 2).
+// One divider unit of the normalizer, retiring two quotient bits of a restoring division a cycle.
 module rsmp_divider_stage #(
-  parameter int STEPS = 2
+  parameter int QUOTIENT_BITS = 26
 ) (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        in_valid,
-  input  logic [23:0] in_remainder,
-  input  logic [23:0] in_divisor,
-  input  logic [24:0] in_bits,       // dividend bits still to enter, quotient bits shifted in below
-  input  logic [2:0]  in_flags,
-  output logic        out_valid,
-  output logic [23:0] out_remainder,
-  output logic [23:0] out_divisor,
-  output logic [24:0] out_bits,
-  output logic [2:0]  out_flags
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     load,
+  input  logic [22:0]              load_remainder,
+  input  logic [22:0]              load_divisor,
+  input  logic [QUOTIENT_BITS-1:0] load_bits,
+  input  logic                     load_negative,
+  input  logic                     load_no_data,
+  output logic [QUOTIENT_BITS-1:0] bits,           // dividend bits still to enter, quotient bits shifted in below
+  output logic                     negative,
+  output logic                     no_data
 );
 
-  logic [23:0] remainder_next;
-  logic [24:0] bits_next;
+  logic [22:0]              remainder;
+  logic [22:0]              divisor;
+  logic [22:0]              round_remainder;
+  logic [22:0]              round_divisor;
+  logic [QUOTIENT_BITS-1:0] round_bits;
+  logic [22:0]              next_remainder;
+  logic [QUOTIENT_BITS-1:0] next_bits;
 
-  // TRIAL SUBTRACTIONS
-  // The remainder stays below the divisor. For two bits the multiples 1, 2 and 3 of the divisor are
-  // subtracted side by side, so the stage holds one carry chain instead of two in series.
-  if (STEPS == 2) begin : g_radix4
-    logic [26:0] trial;
-    logic [26:0] minus_one;
-    logic [26:0] minus_two;
-    logic [26:0] minus_three;
+  assign round_remainder = load ? load_remainder : remainder;
+  assign round_divisor = load ? load_divisor : divisor;
+  assign round_bits = load ? load_bits : bits;
 
-    assign trial = {1'b0, in_remainder, in_bits[24:23]};
-    assign minus_one = trial - {3'd0, in_divisor};
-    assign minus_two = trial - {2'd0, in_divisor, 1'b0};
-    assign minus_three = trial - {3'd0, in_divisor} - {2'd0, in_divisor, 1'b0};
-
-    always_comb begin
-      if (!minus_three[26]) begin
-        remainder_next = minus_three[23:0];
-        bits_next = {in_bits[22:0], 2'd3};
-      end else if (!minus_two[26]) begin
-        remainder_next = minus_two[23:0];
-        bits_next = {in_bits[22:0], 2'd2};
-      end else if (!minus_one[26]) begin
-        remainder_next = minus_one[23:0];
-        bits_next = {in_bits[22:0], 2'd1};
-      end else begin
-        remainder_next = trial[23:0];
-        bits_next = {in_bits[22:0], 2'd0};
+  // Borrows of trial - subtrahend from a Sklansky prefix tree: borrow[i] enters bit i, borrow[23] leaves.
+  function automatic logic [23:0] borrows(input logic [23:0] trial, input logic [23:0] subtrahend);
+    logic [23:0] generate_borrow;
+    logic [23:0] propagate_borrow;
+    generate_borrow = ~trial & subtrahend;
+    propagate_borrow = ~(trial ^ subtrahend);
+    for (int level = 0; level < 5; level++) begin
+      for (int i = 0; i < 24; i++) begin
+        if (((i >> level) & 1) == 1) begin
+          generate_borrow[i] = generate_borrow[i] | (propagate_borrow[i] & generate_borrow[((i >> level) << level) - 1]);
+          propagate_borrow[i] = propagate_borrow[i] & propagate_borrow[((i >> level) << level) - 1];
+        end
       end
     end
-  end else begin : g_radix2
-    logic [25:0] trial;
-    logic [25:0] minus_one;
+    return {generate_borrow[23], generate_borrow[21:0], 1'b0};
+  endfunction
 
-    assign trial = {1'b0, in_remainder, in_bits[24]};
-    assign minus_one = trial - {2'd0, in_divisor};
-
-    always_comb begin
-      if (!minus_one[25]) begin
-        remainder_next = minus_one[23:0];
-        bits_next = {in_bits[23:0], 1'b1};
+  // SUBTRACT AND SELECT
+  // The remainder stays below the divisor, so a 24-bit trial difference is exact.
+  always_comb begin
+    logic [23:0] trial;
+    logic [22:0] difference;
+    logic [23:0] borrow;
+    next_remainder = round_remainder;
+    next_bits = round_bits;
+    for (int k = 0; k < 2; k++) begin
+      trial = {next_remainder, next_bits[QUOTIENT_BITS-1]};
+      borrow = borrows(trial, {1'b0, round_divisor});
+      difference = trial[22:0] ^ round_divisor ^ borrow[22:0];
+      if (!borrow[23]) begin
+        next_remainder = difference;
+        next_bits = {next_bits[QUOTIENT_BITS-2:0], 1'b1};
       end else begin
-        remainder_next = trial[23:0];
-        bits_next = {in_bits[23:0], 1'b0};
+        next_remainder = trial[22:0];
+        next_bits = {next_bits[QUOTIENT_BITS-2:0], 1'b0};
       end
     end
   end
 
+  // Rounds run in every cycle, so the owner reads the result in the cycle it is complete.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      out_valid <= 1'b0;
-      out_remainder <= '0;
-      out_divisor <= '0;
-      out_bits <= '0;
-      out_flags <= '0;
+      remainder <= '0;
+      divisor <= '0;
+      bits <= '0;
+      negative <= 1'b0;
+      no_data <= 1'b0;
     end else begin
-      out_valid <= in_valid;
-      out_remainder <= remainder_next;
-      out_divisor <= in_divisor;
-      out_bits <= bits_next;
-      out_flags <= in_flags;
+      remainder <= next_remainder;
+      divisor <= round_divisor;
+      bits <= next_bits;
+      if (load) begin
+        negative <= load_negative;
+        no_data <= load_no_data;
+      end
     end
   end
 

@@ -2,6 +2,7 @@
 module rsmp_frame_ctrl (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   // frame sideband
   input  logic              frame_start,
@@ -109,42 +110,103 @@ module rsmp_frame_ctrl (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      entry_a11 <= '0;
-      entry_a12 <= '0;
-      entry_a21 <= '0;
-      entry_a22 <= '0;
-      entry_tu <= '0;
-      entry_tv <= '0;
-      entry_wx <= '0;
-      entry_wy <= '0;
-      entry_height <= '0;
       header_weight <= '0;
       header_first <= 1'b0;
       header_last <= 1'b0;
     end else if (header_valid) begin
-      case (header_index)
-        3'd0: begin
-          entry_a11[job_tail] <= beat[23:0];
-          entry_a12[job_tail] <= beat[47:24];
-          header_weight <= beat[63:48];
-        end
-        3'd1: begin
-          entry_a21[job_tail] <= beat[23:0];
-          entry_a22[job_tail] <= beat[47:24];
-          header_first <= beat[48];
-          header_last <= beat[49];
-        end
-        3'd2: begin
-          entry_tu[job_tail] <= beat[31:0];
-          entry_tv[job_tail] <= beat[63:32];
-        end
-        default: begin
-          entry_wx[job_tail][header_index[1:0] + 2'd1] <= beat[15:0];
-          entry_wy[job_tail][header_index[1:0] + 2'd1] <= beat[31:16];
-          entry_height[job_tail][header_index[1:0] + 2'd1] <= beat_height;
-        end
-      endcase
+      if (header_index == 3'd0) begin
+        header_weight <= beat[63:48];
+      end
+      if (header_index == 3'd1) begin
+        header_first <= beat[48];
+        header_last <= beat[49];
+      end
     end
+  end
+
+  // Each header beat clocks only its own fields of the entry being assembled.
+  for (genvar entry = 0; entry < 2; entry++) begin : g_entry
+    logic [6:0]       field_clk;
+    logic [23:0]      a11;
+    logic [23:0]      a12;
+    logic [23:0]      a21;
+    logic [23:0]      a22;
+    logic [31:0]      tu;
+    logic [31:0]      tv;
+    logic [3:0][15:0] wx;
+    logic [3:0][15:0] wy;
+    logic [3:0][6:0]  height;
+
+    for (genvar index = 0; index < 7; index++) begin : g_field_gate
+      rsmp_clock_gate u_field_gate (
+        .clk         (clk),
+        .enable      (header_valid && (job_tail == 1'(entry)) && (header_index == 3'(index))),
+        .test_enable (scan_en),
+        .gated_clk   (field_clk[index])
+      );
+    end
+
+    always_ff @(posedge field_clk[0] or negedge rst_n) begin
+      if (!rst_n) begin
+        a11 <= '0;
+        a12 <= '0;
+      end else begin
+        a11 <= beat[23:0];
+        a12 <= beat[47:24];
+      end
+    end
+
+    always_ff @(posedge field_clk[1] or negedge rst_n) begin
+      if (!rst_n) begin
+        a21 <= '0;
+        a22 <= '0;
+      end else begin
+        a21 <= beat[23:0];
+        a22 <= beat[47:24];
+      end
+    end
+
+    always_ff @(posedge field_clk[2] or negedge rst_n) begin
+      if (!rst_n) begin
+        tu <= '0;
+        tv <= '0;
+      end else begin
+        tu <= beat[31:0];
+        tv <= beat[63:32];
+      end
+    end
+
+    for (genvar lane = 0; lane < 4; lane++) begin : g_window
+      logic [15:0] origin_x;
+      logic [15:0] origin_y;
+      logic [6:0]  rows;
+
+      always_ff @(posedge field_clk[3 + lane] or negedge rst_n) begin
+        if (!rst_n) begin
+          origin_x <= '0;
+          origin_y <= '0;
+          rows <= '0;
+        end else begin
+          origin_x <= beat[15:0];
+          origin_y <= beat[31:16];
+          rows <= beat_height;
+        end
+      end
+
+      assign wx[lane] = origin_x;
+      assign wy[lane] = origin_y;
+      assign height[lane] = rows;
+    end
+
+    assign entry_a11[entry] = a11;
+    assign entry_a12[entry] = a12;
+    assign entry_a21[entry] = a21;
+    assign entry_a22[entry] = a22;
+    assign entry_tu[entry] = tu;
+    assign entry_tv[entry] = tv;
+    assign entry_wx[entry] = wx;
+    assign entry_wy[entry] = wy;
+    assign entry_height[entry] = height;
   end
 
   // CO-ADD SETS
@@ -166,24 +228,52 @@ module rsmp_frame_ctrl (
     if (!rst_n) begin
       current_set <= 1'b1;
       set_valid <= 1'b0;
-      set_out_frac <= '0;
-      set_min_weight <= '0;
-      set_tile_origin <= '0;
-      set_dist_u <= '0;
-      set_dist_v <= '0;
       entry_set <= '0;
     end else if (last_beat) begin
       current_set <= target_set;
       entry_set[job_tail] <= target_set;
       if (copy) begin
         set_valid <= 1'b1;
-        set_out_frac[target_set] <= out_frac;
-        set_min_weight[target_set] <= min_weight;
-        set_tile_origin[target_set] <= tile_origin;
-        set_dist_u[target_set] <= dist_u;
-        set_dist_v[target_set] <= dist_v;
       end
     end
+  end
+
+  for (genvar set = 0; set < 2; set++) begin : g_set
+    logic             set_clk;
+    logic [3:0]       frac;
+    logic [23:0]      weight;
+    logic [3:0][31:0] origin;
+    logic [6:0][23:0] coefficient_u;
+    logic [6:0][23:0] coefficient_v;
+
+    rsmp_clock_gate u_set_gate (
+      .clk         (clk),
+      .enable      (copy && (target_set == 1'(set))),
+      .test_enable (scan_en),
+      .gated_clk   (set_clk)
+    );
+
+    always_ff @(posedge set_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        frac <= '0;
+        weight <= '0;
+        origin <= '0;
+        coefficient_u <= '0;
+        coefficient_v <= '0;
+      end else begin
+        frac <= out_frac;
+        weight <= min_weight;
+        origin <= tile_origin;
+        coefficient_u <= dist_u;
+        coefficient_v <= dist_v;
+      end
+    end
+
+    assign set_out_frac[set] = frac;
+    assign set_min_weight[set] = weight;
+    assign set_tile_origin[set] = origin;
+    assign set_dist_u[set] = coefficient_u;
+    assign set_dist_v[set] = coefficient_v;
   end
 
   // MAPPER JOB
@@ -314,8 +404,8 @@ module rsmp_frame_ctrl (
   // CHECKS
   // The checks sample the reset that the flops use asynchronously.
   /* verilator lint_off SYNCASYNCNET */
-  queue_depth: assert property (@(posedge clk) disable iff (!rst_n) last_beat |-> (job_count != 2'd2));
-  flush_depth: assert property (@(posedge clk) disable iff (!rst_n) flush_push |-> (flush_count != 2'd2 || flush_pop));
+  queue_depth: assert property (@(posedge clk) disable iff (!rst_n) !last_beat || job_count != 2'd2);
+  flush_depth: assert property (@(posedge clk) disable iff (!rst_n) !flush_push || flush_count != 2'd2 || flush_pop);
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule

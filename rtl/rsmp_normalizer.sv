@@ -1,4 +1,4 @@
-// Flushed flux divided by weight, one word a cycle, with the tile port skid buffer.
+// Flushed flux divided by weight in eight interleaved divider units, with the tile port skid buffer.
 module rsmp_normalizer
   import rsmp_pkg::*;
 (
@@ -18,9 +18,13 @@ module rsmp_normalizer
   input  logic                  tile_ready
 );
 
-  localparam int DIVIDER_STAGES = 13;     // 12 stages of two quotient bits, one of one
+  localparam int UNITS = 8;
+  localparam int ROUNDS = 13;               // two quotient bits a round, the load included
+  localparam int QUOTIENT_BITS = 2 * ROUNDS;
+  localparam int LOAD_AGE = 1;              // word taken LOAD_AGE + 1 gated cycles before its unit load
+  localparam int DONE_AGE = LOAD_AGE + ROUNDS;
+  localparam int WINDOW = ROUNDS - 1;       // earlier words that could still hold the next unit
   localparam logic [31:0] NO_DATA = 32'h8000_0000;
-  localparam logic [24:0] QUOTIENT_LIMIT = 25'h1FF_FFFF;
 
   // FLUSH JOB QUEUE
   logic [1:0][23:0] queue_min_weight;
@@ -30,6 +34,7 @@ module rsmp_normalizer
   logic [10:0]      word_count;            // lane in bits 1:0, pixel above
   logic             skid_valid;
   logic             advance;
+  logic             room;
   logic             take;
   logic [1:0]       lane;
 
@@ -39,7 +44,7 @@ module rsmp_normalizer
 
   always_comb begin
     for (int n = 0; n < LANES; n++) begin
-      acc_ready[n] = advance && (queue_count != 2'd0) && (lane == 2'(n));
+      acc_ready[n] = advance && room && (queue_count != 2'd0) && (lane == 2'(n));
     end
   end
 
@@ -70,16 +75,13 @@ module rsmp_normalizer
   end
 
   // PIPELINE CLOCK GATE
-  // Every pipeline register below runs on the gated clock, so a stall holds the whole pipeline without enables.
-  logic                            pipeline_clk;
-  logic                            pipeline_busy;
-  logic                            intake_valid;
-  logic                            sign_valid;
-  logic                            scale_valid;
-  logic [DIVIDER_STAGES:0]         divider_valid;
-  logic                            result_valid;
+  // Every register below runs on the gated clock, so a stall holds all of it without enables.
+  logic               pipeline_clk;
+  logic               pipeline_busy;
+  logic [DONE_AGE:0]  taken;               // taken[k]: a word was taken k + 1 gated cycles ago
+  logic               result_valid;
 
-  assign pipeline_busy = take || intake_valid || sign_valid || scale_valid || (divider_valid != '0) || result_valid;
+  assign pipeline_busy = take || (taken != '0) || result_valid;
 
   rsmp_clock_gate u_pipeline_gate (
     .clk         (clk),
@@ -87,6 +89,28 @@ module rsmp_normalizer
     .test_enable (scan_en),
     .gated_clk   (pipeline_clk)
   );
+
+  always_ff @(posedge pipeline_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      taken <= '0;
+    end else begin
+      taken <= {taken[DONE_AGE-1:0], take};
+    end
+  end
+
+  // ADMISSION
+  // A unit is busy for ROUNDS gated cycles, so a word is taken only while fewer
+  // than UNITS words were taken in the last WINDOW gated cycles.
+  logic [4:0] recent;
+
+  always_comb begin
+    recent = '0;
+    for (int k = 0; k < WINDOW; k++) begin
+      recent = recent + 5'(taken[k]);
+    end
+  end
+
+  assign room = (recent < 5'(UNITS));
 
   // INTAKE
   logic [39:0] intake_flux;
@@ -96,13 +120,11 @@ module rsmp_normalizer
 
   always_ff @(posedge pipeline_clk or negedge rst_n) begin
     if (!rst_n) begin
-      intake_valid <= 1'b0;
       intake_flux <= '0;
       intake_weight <= '0;
       intake_min_weight <= '0;
       intake_out_frac <= '0;
     end else begin
-      intake_valid <= take;
       intake_flux <= acc_flux[lane];
       intake_weight <= acc_weight[lane];
       intake_min_weight <= queue_min_weight[queue_head];
@@ -110,118 +132,103 @@ module rsmp_normalizer
     end
   end
 
-  // MAGNITUDE AND NO-DATA TEST
-  logic [39:0] sign_magnitude;
-  logic [23:0] sign_weight;
-  logic [3:0]  sign_shift;
-  logic        sign_negative;
-  logic        sign_no_data;
+  // MAGNITUDE, FRACTION SHIFT, NO-DATA AND LIMIT TESTS
+  // A valid weight lies in 1 to 2^23 - 1, so the divisor and remainder take 23 bits.
+  // The quotient reaches 2^25 exactly when the dividend bits above 25 reach the
+  // weight, and a zero divisor then makes every quotient bit one.
+  logic [39:0] magnitude;
+  logic [3:0]  shift;
+  logic [47:0] dividend;
   logic        weight_low;
+  logic        limit;
+  logic [22:0] prepare_remainder;
+  logic [22:0] prepare_divisor;
+  logic [QUOTIENT_BITS-1:0] prepare_bits;
+  logic        prepare_negative;
+  logic        prepare_no_data;
+
+  assign magnitude = intake_flux[39] ? (40'd0 - intake_flux) : intake_flux;
+  assign shift = (intake_out_frac > 4'd8) ? 4'd8 : intake_out_frac;
+  assign dividend = {8'd0, magnitude} << shift;
 
   // the weight sum is signed and the minimum is an unsigned register field
   assign weight_low = $signed({intake_weight[23], intake_weight}) < $signed({1'b0, intake_min_weight});
+  assign limit = ({1'b0, dividend[47:25]} >= intake_weight);
 
   always_ff @(posedge pipeline_clk or negedge rst_n) begin
     if (!rst_n) begin
-      sign_valid <= 1'b0;
-      sign_magnitude <= '0;
-      sign_weight <= '0;
-      sign_shift <= '0;
-      sign_negative <= 1'b0;
-      sign_no_data <= 1'b0;
+      prepare_remainder <= '0;
+      prepare_divisor <= '0;
+      prepare_bits <= '0;
+      prepare_negative <= 1'b0;
+      prepare_no_data <= 1'b0;
     end else begin
-      sign_valid <= intake_valid;
-      sign_magnitude <= intake_flux[39] ? (40'd0 - intake_flux) : intake_flux;
-      sign_weight <= intake_weight;
-      sign_shift <= (intake_out_frac > 4'd8) ? 4'd8 : intake_out_frac;
-      sign_negative <= intake_flux[39];
-      sign_no_data <= weight_low || (intake_weight == '0);
+      prepare_remainder <= {1'b0, dividend[47:QUOTIENT_BITS]};
+      prepare_divisor <= limit ? 23'd0 : intake_weight[22:0];
+      prepare_bits <= dividend[QUOTIENT_BITS-1:0];
+      prepare_negative <= intake_flux[39];
+      prepare_no_data <= weight_low || (intake_weight == '0);
     end
   end
 
-  // FRACTION SHIFT AND LIMIT TEST
-  // The quotient reaches 2^25 exactly when the dividend bits above 25 reach the divisor.
-  logic [47:0] dividend;
-  logic [23:0] scale_high;
-  logic [24:0] scale_low;
-  logic [23:0] scale_weight;
-  logic        scale_negative;
-  logic        scale_no_data;
-  logic        scale_limit;
-
-  assign dividend = {8'd0, sign_magnitude} << sign_shift;
+  // DIVIDER UNITS
+  // Words go to the units in turn. A unit takes a word from the prepare registers
+  // and retires two quotient bits in every gated cycle from then on; its result is
+  // read exactly ROUNDS cycles after the load, before further rounds shift it out.
+  logic [2:0]                            load_unit;
+  logic [2:0]                            read_unit;
+  logic [UNITS-1:0][QUOTIENT_BITS-1:0]   unit_bits;
+  logic [UNITS-1:0]                      unit_negative;
+  logic [UNITS-1:0]                      unit_no_data;
 
   always_ff @(posedge pipeline_clk or negedge rst_n) begin
     if (!rst_n) begin
-      scale_valid <= 1'b0;
-      scale_high <= '0;
-      scale_low <= '0;
-      scale_weight <= '0;
-      scale_negative <= 1'b0;
-      scale_no_data <= 1'b0;
-      scale_limit <= 1'b0;
+      load_unit <= '0;
+      read_unit <= '0;
     end else begin
-      scale_valid <= sign_valid;
-      scale_high <= {1'b0, dividend[47:25]};
-      scale_low <= dividend[24:0];
-      scale_weight <= sign_weight;
-      scale_negative <= sign_negative;
-      scale_no_data <= sign_no_data;
-      scale_limit <= ({1'b0, dividend[47:25]} >= sign_weight);
+      if (taken[LOAD_AGE]) begin
+        load_unit <= load_unit + 3'd1;
+      end
+      if (taken[DONE_AGE]) begin
+        read_unit <= read_unit + 3'd1;
+      end
     end
   end
 
-  // DIVIDER
-  // the last stage's remainder and divisor are left unread
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [DIVIDER_STAGES:0][23:0] divider_remainder;
-  logic [DIVIDER_STAGES:0][23:0] divider_divisor;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [DIVIDER_STAGES:0][24:0] divider_bits;
-  logic [DIVIDER_STAGES:0][2:0]  divider_flags;
-
-  assign divider_valid[0] = scale_valid;
-  assign divider_remainder[0] = scale_high;
-  assign divider_divisor[0] = scale_weight;
-  assign divider_bits[0] = scale_low;
-  assign divider_flags[0] = {scale_negative, scale_no_data, scale_limit};
-
-  for (genvar s = 0; s < DIVIDER_STAGES; s++) begin : g_divider
+  for (genvar u = 0; u < UNITS; u++) begin : g_unit
     rsmp_divider_stage #(
-      .STEPS ((s == DIVIDER_STAGES - 1) ? 1 : 2)
-    ) u_stage (
-      .clk           (pipeline_clk),
-      .rst_n         (rst_n),
-      .in_valid      (divider_valid[s]),
-      .in_remainder  (divider_remainder[s]),
-      .in_divisor    (divider_divisor[s]),
-      .in_bits       (divider_bits[s]),
-      .in_flags      (divider_flags[s]),
-      .out_valid     (divider_valid[s+1]),
-      .out_remainder (divider_remainder[s+1]),
-      .out_divisor   (divider_divisor[s+1]),
-      .out_bits      (divider_bits[s+1]),
-      .out_flags     (divider_flags[s+1])
+      .QUOTIENT_BITS (QUOTIENT_BITS)
+    ) u_unit (
+      .clk            (pipeline_clk),
+      .rst_n          (rst_n),
+      .load           (taken[LOAD_AGE] && (load_unit == 3'(u))),
+      .load_remainder (prepare_remainder),
+      .load_divisor   (prepare_divisor),
+      .load_bits      (prepare_bits),
+      .load_negative  (prepare_negative),
+      .load_no_data   (prepare_no_data),
+      .bits           (unit_bits[u]),
+      .negative       (unit_negative[u]),
+      .no_data        (unit_no_data[u])
     );
   end
 
   // SIGNED RESULT
+  // Quotient bit 25 is zero below the limit and one at it, so bits 24:0 give the limited value.
   logic [24:0] quotient;
-  logic        quotient_negative;
   logic [31:0] result_data;
 
-  assign quotient = divider_flags[DIVIDER_STAGES][0] ? QUOTIENT_LIMIT : divider_bits[DIVIDER_STAGES];
-  assign quotient_negative = divider_flags[DIVIDER_STAGES][2];
+  assign quotient = unit_bits[read_unit][24:0];
 
   always_ff @(posedge pipeline_clk or negedge rst_n) begin
     if (!rst_n) begin
       result_valid <= 1'b0;
       result_data <= '0;
     end else begin
-      result_valid <= divider_valid[DIVIDER_STAGES];
-      if (divider_flags[DIVIDER_STAGES][1]) begin
+      result_valid <= taken[DONE_AGE];
+      if (unit_no_data[read_unit]) begin
         result_data <= NO_DATA;
-      end else if (quotient_negative) begin
+      end else if (unit_negative[read_unit]) begin
         result_data <= 32'd0 - {7'd0, quotient};
       end else begin
         result_data <= {7'd0, quotient};

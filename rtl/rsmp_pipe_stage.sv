@@ -1,9 +1,10 @@
-// Valid/ready register slice with a registered ready and a skid entry.
+// Half-rate valid/ready register slice: one entry, ready from a register.
 module rsmp_pipe_stage #(
   parameter int WIDTH = 8
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             in_valid,
   output logic             in_ready,
   input  logic [WIDTH-1:0] in_data,
@@ -12,41 +13,39 @@ module rsmp_pipe_stage #(
   output logic [WIDTH-1:0] out_data
 );
 
-  logic             head_valid;
-  logic [WIDTH-1:0] head_data;
-  logic             spare_valid;
-  logic [WIDTH-1:0] spare_data;
-  logic             take;
-  logic             give;
+  // An entry leaves before the next one is taken, so a slice passes at most one
+  // transfer every two cycles, which is above the one per 7 cycles of a lane.
+  logic full;
+  logic take;
+  logic data_clk;
 
-  assign take = in_valid & ~spare_valid;
-  assign give = head_valid & out_ready;
+  assign take = in_valid & ~full;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      head_valid <= 1'b0;
-      head_data <= '0;
-      spare_valid <= 1'b0;
-      spare_data <= '0;
-    end else if (give || !head_valid) begin
-      if (spare_valid) begin
-        head_valid <= 1'b1;
-        head_data <= spare_data;
-        spare_valid <= 1'b0;
-      end else begin
-        head_valid <= take;
-        if (take) begin
-          head_data <= in_data;
-        end
-      end
-    end else if (take) begin
-      spare_valid <= 1'b1;
-      spare_data <= in_data;
+      full <= 1'b0;
+    end else begin
+      full <= take | (full & ~out_ready);
     end
   end
 
-  assign in_ready = ~spare_valid;
-  assign out_valid = head_valid;
-  assign out_data = head_data;
+  // DATA REGISTER
+  rsmp_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_data <= '0;
+    end else begin
+      out_data <= in_data;
+    end
+  end
+
+  assign in_ready = ~full;
+  assign out_valid = full;
 
 endmodule

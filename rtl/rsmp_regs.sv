@@ -2,6 +2,7 @@
 module rsmp_regs (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   // ring handshake
   input  logic              ring_rst_n,        // synchronized ring reset, asynchronous here
@@ -126,13 +127,11 @@ module rsmp_regs (
   end
 
   // CONFIGURATION
+  // The wide registers with a zero reset value are clocked only by their own writes.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_frac <= 4'd8;
       min_weight <= 24'h00_0800;
-      tile_origin <= '0;
-      dist_u <= '0;
-      dist_v <= '0;
     end else begin
       if (write_control) begin
         out_frac <= write_data[3:0];
@@ -140,20 +139,67 @@ module rsmp_regs (
       if (write_min_weight) begin
         min_weight <= write_data[23:0];
       end
-      for (int lane = 0; lane < 4; lane++) begin
-        if (write_tile_origin[lane]) begin
-          tile_origin[lane] <= write_data;
-        end
-      end
-      for (int term = 0; term < 7; term++) begin
-        if (write_dist_u[term]) begin
-          dist_u[term] <= write_data[23:0];
-        end
-        if (write_dist_v[term]) begin
-          dist_v[term] <= write_data[23:0];
-        end
+    end
+  end
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_tile_origin
+    logic        origin_clk;
+    logic [31:0] origin;
+
+    rsmp_clock_gate u_origin_gate (
+      .clk         (clk),
+      .enable      (write_tile_origin[lane]),
+      .test_enable (scan_en),
+      .gated_clk   (origin_clk)
+    );
+
+    always_ff @(posedge origin_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        origin <= '0;
+      end else begin
+        origin <= write_data;
       end
     end
+
+    assign tile_origin[lane] = origin;
+  end
+
+  for (genvar term = 0; term < 7; term++) begin : g_dist
+    logic [1:0]        coefficient_clk;
+    logic [1:0][23:0]  coefficient;
+
+    rsmp_clock_gate u_dist_u_gate (
+      .clk         (clk),
+      .enable      (write_dist_u[term]),
+      .test_enable (scan_en),
+      .gated_clk   (coefficient_clk[0])
+    );
+
+    rsmp_clock_gate u_dist_v_gate (
+      .clk         (clk),
+      .enable      (write_dist_v[term]),
+      .test_enable (scan_en),
+      .gated_clk   (coefficient_clk[1])
+    );
+
+    always_ff @(posedge coefficient_clk[0] or negedge rst_n) begin
+      if (!rst_n) begin
+        coefficient[0] <= '0;
+      end else begin
+        coefficient[0] <= write_data[23:0];
+      end
+    end
+
+    always_ff @(posedge coefficient_clk[1] or negedge rst_n) begin
+      if (!rst_n) begin
+        coefficient[1] <= '0;
+      end else begin
+        coefficient[1] <= write_data[23:0];
+      end
+    end
+
+    assign dist_u[term] = coefficient[0];
+    assign dist_v[term] = coefficient[1];
   end
 
   // STATUS AND COUNTERS

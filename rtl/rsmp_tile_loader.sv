@@ -4,6 +4,7 @@ module rsmp_tile_loader #(
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   // pixel port
   input  logic [63:0]       pix_data,
@@ -172,17 +173,30 @@ module rsmp_tile_loader #(
   end
 
   // HEADER HAND-OFF
+  logic header_clk;
+
+  rsmp_clock_gate u_header_gate (
+    .clk         (clk),
+    .enable      (header_beat),
+    .test_enable (scan_en),
+    .gated_clk   (header_clk)
+  );
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       header_valid <= 1'b0;
+    end else begin
+      header_valid <= header_beat;
+    end
+  end
+
+  always_ff @(posedge header_clk or negedge rst_n) begin
+    if (!rst_n) begin
       header_index <= '0;
       header_data <= '0;
     end else begin
-      header_valid <= header_beat;
-      if (header_beat) begin
-        header_index <= header_count;
-        header_data <= pin_data;
-      end
+      header_index <= header_count;
+      header_data <= pin_data;
     end
   end
 
@@ -214,18 +228,43 @@ module rsmp_tile_loader #(
   assign skid_write = skid_count[1] | (skid_count[0] & ~skid_pop);
   assign skid_count_next = skid_count + {1'b0, skid_push} - {1'b0, skid_pop};
 
+  // The head entry loads from the second entry or from the pins, the second entry only from the pins.
+  logic [1:0] skid_load;
+  logic [1:0] skid_clk;
+
+  assign skid_load[0] = skid_pop | (skid_push & ~skid_write);
+  assign skid_load[1] = skid_push & skid_write;
+
+  for (genvar slot = 0; slot < 2; slot++) begin : g_skid_gate
+    rsmp_clock_gate u_skid_gate (
+      .clk         (clk),
+      .enable      (skid_load[slot]),
+      .test_enable (scan_en),
+      .gated_clk   (skid_clk[slot])
+    );
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      skid <= '0;
       skid_count <= '0;
     end else begin
       skid_count <= skid_count_next;
-      if (skid_pop) begin
-        skid[0] <= skid[1];
-      end
-      if (skid_push) begin
-        skid[skid_write] <= pin_beat;
-      end
+    end
+  end
+
+  always_ff @(posedge skid_clk[0] or negedge rst_n) begin
+    if (!rst_n) begin
+      skid[0] <= '0;
+    end else begin
+      skid[0] <= (skid_push && !skid_write) ? pin_beat : skid[1];
+    end
+  end
+
+  always_ff @(posedge skid_clk[1] or negedge rst_n) begin
+    if (!rst_n) begin
+      skid[1] <= '0;
+    end else begin
+      skid[1] <= pin_beat;
     end
   end
 
@@ -281,26 +320,43 @@ module rsmp_tile_loader #(
   // One shared stage per lane pitch. Lane n takes its beats from stage n, and a
   // beat travels no further east than its lane.
   logic [3:0]       band_valid;
+  logic [3:0]       band_load;
+  logic [3:0]       band_clk;
   logic [3:0][1:0]  band_lane;
   landing_t [3:0]   band_beat;
+
+  assign band_load[0] = send;
+
+  for (genvar stage = 1; stage < 4; stage++) begin : g_band_load
+    assign band_load[stage] = band_valid[stage-1] & (band_lane[stage-1] >= 2'(stage));
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       band_valid <= '0;
-      band_lane <= '0;
-      band_beat <= '0;
     end else begin
-      band_valid[0] <= send;
-      if (send) begin
-        band_lane[0] <= candidate.lane;
-        band_beat[0] <= {candidate.row, candidate.beat, candidate.data};
-      end
-      for (int stage = 1; stage < 4; stage++) begin
-        band_valid[stage] <= band_valid[stage-1] & (band_lane[stage-1] >= 2'(stage));
-        if (band_valid[stage-1] && band_lane[stage-1] >= 2'(stage)) begin
-          band_lane[stage] <= band_lane[stage-1];
-          band_beat[stage] <= band_beat[stage-1];
-        end
+      band_valid <= band_load;
+    end
+  end
+
+  for (genvar stage = 0; stage < 4; stage++) begin : g_band_stage
+    rsmp_clock_gate u_band_gate (
+      .clk         (clk),
+      .enable      (band_load[stage]),
+      .test_enable (scan_en),
+      .gated_clk   (band_clk[stage])
+    );
+
+    always_ff @(posedge band_clk[stage] or negedge rst_n) begin
+      if (!rst_n) begin
+        band_lane[stage] <= '0;
+        band_beat[stage] <= '0;
+      end else if (stage == 0) begin
+        band_lane[stage] <= candidate.lane;
+        band_beat[stage] <= {candidate.row, candidate.beat, candidate.data};
+      end else begin
+        band_lane[stage] <= band_lane[(stage == 0) ? 0 : stage - 1];
+        band_beat[stage] <= band_beat[(stage == 0) ? 0 : stage - 1];
       end
     end
   end
@@ -319,31 +375,54 @@ module rsmp_tile_loader #(
   end
 
   // LANDING BUFFERS
+  // Entries are written in turn and read in turn, so only the written entry is clocked.
   for (genvar n = 0; n < 4; n++) begin : g_landing
     logic [2:0]       count;
+    logic [1:0]       write_slot;
+    logic [1:0]       read_slot;
     landing_t [3:0]   entry;
+    logic [3:0]       entry_clk;
     logic             push;
     logic             pop;
-    logic [2:0]       write_slot;
 
     assign push = band_valid[n] & (band_lane[n] == 2'(n));
     assign pop = (count != 3'd0) & win_ready[n];
-    assign write_slot = count - {2'd0, pop};
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         count <= '0;
-        entry <= '0;
+        write_slot <= '0;
+        read_slot <= '0;
       end else begin
         count <= count + {2'd0, push} - {2'd0, pop};
-        for (int slot = 0; slot < 4; slot++) begin
-          if (push && write_slot == 3'(slot)) begin
-            entry[slot] <= band_beat[n];
-          end else if (pop && slot < 3) begin
-            entry[slot] <= entry[(slot < 3) ? slot + 1 : slot];
-          end
+        if (push) begin
+          write_slot <= write_slot + 2'd1;
+        end
+        if (pop) begin
+          read_slot <= read_slot + 2'd1;
         end
       end
+    end
+
+    for (genvar slot = 0; slot < 4; slot++) begin : g_entry
+      rsmp_clock_gate u_entry_gate (
+        .clk         (clk),
+        .enable      (push && (write_slot == 2'(slot))),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk[slot])
+      );
+
+      landing_t value;
+
+      always_ff @(posedge entry_clk[slot] or negedge rst_n) begin
+        if (!rst_n) begin
+          value <= '0;
+        end else begin
+          value <= band_beat[n];
+        end
+      end
+
+      assign entry[slot] = value;
     end
 
     rsmp_band_pipe #(
@@ -356,18 +435,18 @@ module rsmp_tile_loader #(
       .data_out (credit_return[n])
     );
     assign win_valid[n] = count != 3'd0;
-    assign win_row[n] = entry[0].row;
-    assign win_beat[n] = entry[0].beat;
-    assign win_data[n] = entry[0].data;
+    assign win_row[n] = entry[read_slot].row;
+    assign win_beat[n] = entry[read_slot].beat;
+    assign win_data[n] = entry[read_slot].data;
 
     // CHECKS
     /* verilator lint_off SYNCASYNCNET */
-    landing_room: assert property (@(posedge clk) disable iff (!rst_n) push |-> (count != LANDING_DEPTH || pop));
+    landing_room: assert property (@(posedge clk) disable iff (!rst_n) !push || count != LANDING_DEPTH || pop);
     /* verilator lint_on SYNCASYNCNET */
   end
 
   /* verilator lint_off SYNCASYNCNET */
-  beat_expected: assert property (@(posedge clk) disable iff (!rst_n) beat_in |-> (frames_waiting != 2'd0));
+  beat_expected: assert property (@(posedge clk) disable iff (!rst_n) !beat_in || frames_waiting != 2'd0);
   skid_room: assert property (@(posedge clk) disable iff (!rst_n) skid_count_next <= 2'd2);
   /* verilator lint_on SYNCASYNCNET */
 

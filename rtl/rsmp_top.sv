@@ -189,6 +189,7 @@ module rsmp_top
   rsmp_regs u_regs (
     .clk              (top_clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .ring_rst_n       (ring_domain_rst_n),
     .request          (ring_request),
     .request_write    (ring_request_write),
@@ -223,6 +224,7 @@ module rsmp_top
   ) u_loader (
     .clk            (top_clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .pix_data       (pix_data),
     .pix_valid      (pix_valid),
     .pix_ready      (pix_ready),
@@ -292,6 +294,7 @@ module rsmp_top
   rsmp_frame_ctrl u_frame_ctrl (
     .clk              (top_clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .frame_start      (frame_start),
     .frame_done       (frame_done),
     .frame_accepted   (control_accepted),
@@ -427,6 +430,7 @@ module rsmp_top
       ) u_stage (
         .clk       (top_clk),
         .rst_n     (core_rst_n),
+        .scan_en   (scan_en),
         .in_valid  (map_valid[stage]),
         .in_ready  (map_ready[stage]),
         .in_data   (map_data[stage]),
@@ -472,6 +476,7 @@ module rsmp_top
       ) u_stage (
         .clk       (top_clk),
         .rst_n     (core_rst_n),
+        .scan_en   (scan_en),
         .in_valid  (acc_valid[stage]),
         .in_ready  (acc_ready[stage]),
         .in_data   (acc_data[stage]),

@@ -1,5 +1,5 @@
 # FLOORPLAN
-set die_width 900.0
+set die_width 969.6                       ;# 4 lanes and 3 channels fill a 2:1 block with a 410 um band
 set target_utilization 0.52
 set core_margin {4.8 3.78}                ;# x, y: whole tracks and rows
 set macro_halo 20.0
