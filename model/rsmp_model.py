@@ -13,6 +13,7 @@ BEATS_PER_ROW = WINDOW_COLUMNS // 4
 BEATS_PER_UNIT = 2
 TAPS = 6
 NODES = (0, 8, 16, 24)
+NODE_LIMIT = 1 << 27       # 2,048 pixels
 
 # NUMBER FORMATS
 BAD_SAMPLE = 0xFFFF
@@ -306,10 +307,17 @@ def step_row(nodes):
     return values
 
 
-def axis_row(linear, cross, offset, dist, TX, Y, origin):
+def axis_nodes(linear, cross, offset, dist, TX, Y, origin):
     coefficients = axis_coefficients(linear, cross, offset, dist, Y)
-    nodes = [horner(coefficients, TX + i) - (origin << 16) for i in NODES]
-    return step_row(nodes)
+    return [horner(coefficients, TX + i) - (origin << 16) for i in NODES]
+
+
+def axis_row(linear, cross, offset, dist, TX, Y, origin):
+    return step_row(axis_nodes(linear, cross, offset, dist, TX, Y, origin))
+
+
+def row_is_far(u_nodes, v_nodes):
+    return any(abs(f) >= NODE_LIMIT for f in u_nodes + v_nodes)
 
 
 def check_sky(value):
@@ -324,15 +332,18 @@ def map_row(coadd_set, header, lane, j):
     check_sky(TX + TILE_COLUMNS - 1)
     WX, WY, _ = header.windows[lane]
     height = header.height(lane)
-    u = axis_row(header.A11, header.A12, header.TU, coadd_set.dist_u, TX, Y, WX)
-    v = axis_row(header.A21, header.A22, header.TV, coadd_set.dist_v, TX, Y, WY)
+    u_nodes = axis_nodes(header.A11, header.A12, header.TU, coadd_set.dist_u, TX, Y, WX)
+    v_nodes = axis_nodes(header.A21, header.A22, header.TV, coadd_set.dist_v, TX, Y, WY)
+    far = row_is_far(u_nodes, v_nodes)
+    u = step_row(u_nodes)
+    v = step_row(v_nodes)
     row = []
     for i in range(TILE_COLUMNS):
         XI = (u[i] >> 26) - 2
         XP = (u[i] >> 21) & 31
         YI = (v[i] >> 26) - 2
         YP = (v[i] >> 21) & 31
-        skip = XI < 0 or XI > WINDOW_COLUMNS - TAPS or YI < 0 or YI > height - TAPS
+        skip = far or XI < 0 or XI > WINDOW_COLUMNS - TAPS or YI < 0 or YI > height - TAPS
         row.append(Coordinate(XI, XP, YI, YP, skip))
     return row
 

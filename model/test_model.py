@@ -190,6 +190,36 @@ def test_skip_rule_edges():
     assert [c.skip for c in m.map_row(coadd_set, header, 0, 5)] == [True] + [False] * 31
 
 
+def test_far_row_rule():
+    # u = i + TU / 2^16 - WX, so node 3 (i = 24) sits at TU + 24 x 2^16 - (WX << 16)
+    coadd_set = m.CoaddSet(8, 0x800, [(0, 0)] * 4, [0] * 7, [0] * 7)
+    limit = m.NODE_LIMIT - 24 * 65536
+    for tu, far in [(limit - 1, False), (limit, True), (-m.NODE_LIMIT + 1, False), (-m.NODE_LIMIT, True)]:
+        header = m.Header(1 << 21, 0, 0, 1 << 21, tu, 2 << 16, 0x8000, True, True, [(0, 0, 64)] * 4)
+        u_nodes = m.axis_nodes(header.A11, header.A12, header.TU, coadd_set.dist_u, 0, 0, 0)
+        v_nodes = m.axis_nodes(header.A21, header.A22, header.TV, coadd_set.dist_v, 0, 0, 0)
+        assert max(abs(f) for f in u_nodes) == abs(tu) + (24 * 65536 if tu > 0 else 0)
+        assert m.row_is_far(u_nodes, v_nodes) == far
+        assert m.row_is_far(v_nodes, u_nodes) == far
+        row = m.map_row(coadd_set, header, 0, 0)
+        assert all(c.skip for c in row)
+        if not far:
+            # stepping still runs: pixel 31 lands 31 pixels past node 0
+            assert row[31].XI == (tu >> 16) + 31 - 2
+
+    # the window test alone would keep this row, the rule drops it
+    header = m.Header(1 << 21, 0, 0, 1 << 21, 2 << 16, 2 << 16, 0x8000, True, True, [(0, 0, 64)] * 4)
+    assert not any(c.skip for c in m.map_row(coadd_set, header, 0, 0))
+    original = m.NODE_LIMIT
+    try:
+        m.NODE_LIMIT = 24 << 16
+        assert all(c.skip for c in m.map_row(coadd_set, header, 0, 0))
+        m.NODE_LIMIT = (26 << 16) + 1
+        assert not any(c.skip for c in m.map_row(coadd_set, header, 0, 0))
+    finally:
+        m.NODE_LIMIT = original
+
+
 # FILTER AND CO-ADD
 
 def flat_window(value, height=22):
