@@ -78,8 +78,10 @@ Horner's rule at the four nodes i = 0, 8, 16 and 24 (X = TX_n + i)::
 f0 to f3 are the node values relative to the lane's window origin. If any
 node of a row lies 2,048 pixels or more from the window origin on either axis
 (abs(f) >= 2^27), every pixel of that row is skipped, since no useful window
-is that far from its tile. The stepping registers then only have to hold
-coordinates within about 2^15 pixels. Otherwise the row is stepped by forward
+is that far from its tile. With the fields' own ranges the nodes of one row
+differ by at most about 311 pixels, so such a row has no pixel within 1,300
+pixels of the window and the rule never changes an output. It only bounds the
+stepping registers (F 39 bits, E1 31, E2 and E3 halved to 15 and 6). Otherwise the row is stepped by forward
 differences, exactly, with 26 fractional bits::
 
     D1 = f1 - f0
