@@ -20,3 +20,31 @@ endef
 
 include flow/lane.mk
 include flow/top.mk
+
+# LANDING CHECKS
+# The README's test command. Function of the RTL with mutants, the lane's flow through
+# placement with its own failure checks, every level's constraints, and the floorplan rules.
+CI_BUILD = $(BUILD)/ci
+.PHONY: ci ci-function ci-lane ci-early ci-rules
+
+ci: ci-function ci-lane ci-early ci-rules
+	@echo "CI PASS"
+
+ci-function:
+	signoff run signoff/rsmp_top.toml --only lock,design,bench,mutants -j $(FLOW_THREADS) --out $(CI_BUILD)/function
+
+ci-lane: lane-place lane-check
+
+ci-early: lane-place top-synth
+	signoff run signoff/rsmp_lane.toml --early $(LANE_BUILD)/place.odb -j $(FLOW_THREADS) --out $(CI_BUILD)/lane_early
+	signoff run signoff/rsmp_top.toml --early $(TOP_BUILD)/synth.v -j $(FLOW_THREADS) --out $(CI_BUILD)/top_early
+
+# The floorplan check must reject a copy of the placed lane that breaks its rules.
+ci-rules: lane-place
+	@mkdir -p $(CI_BUILD)
+	python3 tests/faults/break_floorplan.py $(LANE_BUILD)/place.def $(CI_BUILD)/broken.def
+	@if openroad -python -no_splash scripts/check_floorplan.py lane $(CI_BUILD)/broken.def > $(CI_BUILD)/broken.log 2>&1; then \
+		echo "floorplan check passed a broken floorplan"; exit 1; fi
+	@for rule in "pin clk is on the N edge" "has its pins facing W, not the centre" "has no placement blockage"; do \
+		grep -q "$$rule" $(CI_BUILD)/broken.log || { echo "floorplan check missed: $$rule"; exit 1; }; done
+	@echo "floorplan check rejects the broken copy"
