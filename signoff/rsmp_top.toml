@@ -35,6 +35,12 @@ gds = "build/rsmp_lane/final.gds"
 lib = { slow = "build/rsmp_lane/views/rsmp_lane_slow.lib", typical = "build/rsmp_lane/views/rsmp_lane_typ.lib", fast = "build/rsmp_lane/views/rsmp_lane_fast.lib" }
 report = "build/signoff/rsmp_lane/report.json"
 
+# Zero-delay simulation sees no difference between a group's delayed tap and
+# the undelayed clock, so a mutant inside the chain cannot fail any run.
+[[mutants.keep]]
+module = "rsmp_shift_stagger"
+reason = "its delays are its function; the stagger separation script measures them"
+
 [power]
 mode = "func"
 workload = "test=workload"
