@@ -5,7 +5,7 @@ package rsmp_pkg;
   parameter int TAPS = 6;                 // horizontal multiply-accumulates a cycle, 3 or 6
   parameter int LANES = 4;
   parameter int LANE_CHAINS = 8;          // scan chains in one lane
-  parameter int TOP_CHAINS = 8;           // scan chains in the top group
+  parameter int TOP_CHAINS = 23;          // scan chains in the top group
   parameter int SCAN_CHAINS = LANES * LANE_CHAINS + TOP_CHAINS;
   parameter int STAGGER_STEP_PAIRS = 48;  // inverter pairs between neighbouring shift groups
 
