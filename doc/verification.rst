@@ -69,7 +69,8 @@ Drivers and monitors
 * The tile monitor compares every tile beat, in order, with the case's
   expected tile file, and reports the beat, lane, pixel, column and row of a
   mismatch. After the end command it waits 300 cycles and checks that no
-  extra beat arrives.
+  extra beat arrives. For 300 cycles after a reset that hit a flush, any
+  tile beat is an error.
 * A watchdog fails the run after 40,000 cycles without progress while frames
   or tile beats are outstanding, and after 40 ms of simulated time in any
   case.
@@ -105,15 +106,15 @@ Runs
 Run                                  Checks
 ===================================  ======================================================================================
 ``+test=workload``                   the 22-row and the 32-row co-add at full rate (no stream gaps, ``tile_ready`` high); the throughput and peak-window figures
-``+test=edges +seed=1``              window-edge skips in first and last frames, 64-row windows and a ``HEIGHT`` above 64, with 10% stream gaps and short ``tile_ready`` stalls
+``+test=edges +seed=1``              window-edge skips in first and last frames, frames with heights (0, 22, 0, 24) and (0, 0, 22, 22) and one with every height 0 inside a co-add, 64-row windows and a ``HEIGHT`` above 64, with 10% stream gaps and short ``tile_ready`` stalls
 ``+test=badpix +seed=1``             bad-pixel clusters and whole bad kernels, drops on either side of ``MIN_WEIGHT``, with the same gaps and stalls
 ``+test=saturate +seed=1``           saturated edges at phase 1/2 over the largest co-add (256 frames of six-row windows)
-``+test=coadd_switch +seed=3``       two co-adds back to back, the second's configuration written while the first is in flight; one extra ``frame_start`` with two frames in flight, then ``STATUS.DROP`` = 1, ``DROP_COUNT`` = 1, ``STATUS.DROP`` cleared by writing 1, and the tiles unchanged
+``+test=coadd_switch +seed=3``       two co-adds back to back, the second's configuration written while the first is in flight; one extra ``frame_start`` with two frames in flight, then ``STATUS.DROP`` = 1, ``DROP_COUNT`` = 1, ``STATUS.DROP`` cleared by writing 1, and the tiles unchanged; then three one-frame co-adds with different ``MIN_WEIGHT`` and ``OUT_FRAC``, where a 2,500-cycle ``tile_ready`` stall from 20 beats before the end of the first one's tiles makes the third flush wait behind two others
 ``+test=flush_stall +seed=2``        four ``tile_ready`` stalls of 1,000 to 4,000 cycles during the flush and 30% stream gaps
-``+test=reset_core +seed=3``         core reset alone; then the 'short' case, and the 'resume' case with a core reset at its checkpoint
+``+test=reset_core +seed=3``         core reset alone; a core reset in each of two cycles of a flush held back by ``tile_ready``, each followed by the 'short' case; then the 'resume' case with a core reset at its checkpoint
 ``+test=reset_ring +seed=4``         ring reset alone; then the 'short' case
-``+test=reset_both +seed=5``         both resets together; then the 'short' case
-``+test=shift``                      the 'resume' case with a scan shift burst at its checkpoint
+``+test=reset_both +seed=5``         both resets together; both again during a flush held back by ``tile_ready``, then the 'short' case
+``+test=shift``                      the 'resume' case with a scan shift burst at its checkpoint, during which a frame of the 'short' case is sent
 ===================================  ======================================================================================
 
 A reset run works as follows, with every reset at its minimum length from the
@@ -139,17 +140,28 @@ interface note (Resets):
    read shows that the hit write was not replayed on top of it.
 #. For a core reset, a write and a read sent entirely inside a longer reset
    must get K = 0 and leave the register at its default.
-#. The 'short' case then runs from a fresh reset and must give exactly its
-   tiles.
+#. The 'short' case then runs and must give exactly its tiles. In the ring
+   reset run it follows a plain reset. Where the run has a core reset, the
+   reset before it hits a flush: the 'short' frame runs with ``tile_ready``
+   held low until every lane keeps offering a flushed word that the
+   normalizer cannot take, and the reset comes 200 cycles after
+   ``tile_valid`` rises. A word not taken is offered in every second cycle,
+   so the core reset run repeats this at 201 cycles. No tile beat may arrive
+   after such a reset before the next case's own flush.
 
 The shift run stops ``clk`` low, raises ``test_mode`` and then ``scan_en``
-with at least 40 ns of low ``clk`` around each change, and shifts 440 cycles
+with at least 40 ns of low ``clk`` around each change, and shifts 1,200 cycles
 at 40 ns. Every ``scan_in`` bit carries the pattern 0011, so each flop
-toggles in half of the cycles. The run then lowers ``scan_en`` and
+toggles in half of the cycles. The first frame of the 'short' case is sent
+through the pixel port in the same cycles, with ``tile_ready`` high. RTL has
+no chains, so its lanes take that frame and would write their accumulators
+if the SRAMs were not disabled while ``scan_en`` is high. The window banks
+are not covered this way, because every frame loads its rows before it
+reads them. The run then lowers ``scan_en`` and
 ``test_mode`` the same way and resets both domains, because the shift has
 replaced the ring node's state as well as the core's. The second frame then
-completes the co-add, and its tiles are correct only if the window and
-accumulator SRAMs kept their contents.
+completes the co-add, and its tiles are correct only if the accumulators
+kept their contents through the shift.
 
 Figures
 ^^^^^^^
@@ -175,5 +187,6 @@ The functional power workload takes its activity between ``peak_from_ns`` and
 windows. The shift power workload takes the shift run between
 ``shift_from_ns`` and ``shift_to_ns``.
 
-On RTL the ten runs take 26 s to 37 s together, of which the saturate run
-takes 16 s to 25 s, because it co-adds 256 frames of 3,584 cycles each.
+On RTL the ten runs take 27 s to 40 s together, of which the saturate run
+takes 16 s to 27 s, because it co-adds 256 frames of 3,584 cycles each. The
+other nine take about 13.5 s.

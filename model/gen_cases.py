@@ -149,6 +149,8 @@ def cut_windows(rng, windows, bad_fraction=0.005):
     """Windows of the four lanes, cut from one random detector image that covers them."""
     active = [(WX, WY, min(height, m.WINDOW_ROWS)) for WX, WY, height in windows]
     covered = [window for window in active if window[2] > 0]
+    if not covered:
+        return [[] for _ in active]
     left = min(WX for WX, _, _ in covered)
     top = min(WY for _, WY, _ in covered)
     right = max(WX + m.WINDOW_COLUMNS for WX, _, _ in covered)
@@ -325,9 +327,25 @@ def edges():
                         place(config, last, 2, 22, x="right", y="bottom", shift_x=-1, shift_y=-1),
                         place(config, last, 3, 24, x="left", y="bottom", shift_x=2)]),
     ]
+
+    # Frames whose first lanes have height 0, and one of header beats alone,
+    # inside the co-add; their own generator keeps the other frames' data
+    sparse_rng = random.Random(1012)
+    sparse = []
+    for index, (weight, heights) in enumerate([(0x5800, (0, 22, 0, 24)), (0x4800, (0, 0, 22, 22)),
+                                               (0x7800, (0, 0, 0, 0))]):
+        geometry = nominal_geometry(sparse_rng, config, 4 + index, target=(900, 700))
+        windows = []
+        for lane, height in enumerate(heights):
+            WX, WY, _ = place(config, geometry, lane, 22)
+            windows.append((WX, WY, height))
+        sparse.append((geometry, weight, windows))
+    frames[2:2] = sparse
+
     for number, (geometry, weight, windows) in enumerate(frames):
-        header = make_header(geometry, weight, number == 0, number == 2, windows)
-        case.frame(header, cut_windows(rng, windows))
+        header = make_header(geometry, weight, number == 0, number == len(frames) - 1, windows)
+        source = sparse_rng if 2 <= number < 2 + len(sparse) else rng
+        case.frame(header, cut_windows(source, windows))
 
     # 64-row windows with the footprint at each window edge, one HEIGHT field above 64
     placements = [
@@ -522,6 +540,30 @@ def coadd_switch():
         header = make_header(geometry, weight, number == 0, number == 1, windows)
         case.frame(header, cut_windows(rng, windows, bad_fraction=0.02))
     case.wait_frames(4)
+    case.read(m.FRAME_COUNT)
+
+    # Three one-frame co-adds back to back on the second co-add's geometry.
+    # Each header is taken while the previous flush still runs, and the bench
+    # stalls the tile port at the end of the first one's flush, so the third
+    # flush job waits behind two others. Only MIN_WEIGHT and CONTROL change.
+    # At half weight a pixel's weight sum spreads around 0x800 with its bad
+    # taps, so each threshold gives no data where another gives a value.
+    singles = [(0x840, 3), (0x7A0, 7), (0x880, 5)]
+    thresholds = sorted(min_weight for min_weight, _ in singles)
+    for number, (min_weight, out_frac) in enumerate(singles):
+        if number == 2:
+            case.wait_frames(5)
+        case.write(m.CONTROL, out_frac)
+        case.write(m.MIN_WEIGHT, min_weight)
+        case.read(m.MIN_WEIGHT)
+        geometry = nominal_geometry(rng, second_config, 7 + number, target=(300, 1600))
+        windows = [place(second_config, geometry, lane, 24) for lane in range(m.LANES)]
+        header = make_header(geometry, 0x4000, True, True, windows)
+        result = case.frame(header, cut_windows(rng, windows, bad_fraction=0.05))
+        sums = [pixel.weight_inc for lane_values in result.values for pixel in lane_values]
+        assert sum(thresholds[0] <= weight < thresholds[-1] for weight in sums) > 100
+        assert sum(0 < weight < thresholds[0] for weight in sums) > 100
+    case.wait_frames(7)
     case.read(m.FRAME_COUNT)
     case.end()
     return case

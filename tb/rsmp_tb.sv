@@ -13,7 +13,11 @@ module rsmp_tb;
   localparam int RING_RETRIES = 64;
   localparam int STALL_LIMIT = 40000;
   localparam int SWEEP_OFFSETS = 28;          // clk cycles after the last data bit, about five ring cycles
-  localparam int SHIFT_CYCLES = 440;          // longer than the longest chain
+  localparam int SHIFT_CYCLES = 1200;         // the longest chain and a frame's stream
+  localparam int BURST_WORDS = 1024;
+  localparam int FLUSH_RESET_CYCLES = 200;    // tile_valid to a core reset with the lanes retrying
+  localparam int JOB_STALL_BEATS = 20;        // tile beats before the end of a flush
+  localparam int JOB_STALL_CYCLES = 2500;
   localparam int ERROR_LIMIT = 20;
   localparam real RING_HALF_NS = 25.0;
   localparam real SHIFT_HALF_NS = 20.0;
@@ -85,12 +89,15 @@ module rsmp_tb;
   int unsigned seed;
   real         period_ns;
   real         ring_phase_ns;
-  int          tile_mode;                     // 0 always ready, 1 short random stalls, 2 long stalls
+  int          tile_mode;                     // 0 always ready, 1 short random stalls, 2 long stalls, 3 held low
   int          gap_percent;                   // random pix_valid gaps
   int          checkpoint_mode;               // 0 none, 1 core reset, 2 scan shift
   bit          bench_ready;
   bit          checks_on;
   bit          compare_on;
+  bit          stray_check;                   // no tile beat may arrive
+  int          stall_from_end;                // tile beats before the case's end where a long stall starts
+  longint      flush_end_cycle;               // last beat of the third-last co-add
   int          error_count;
 
   // RANDOM NUMBERS
@@ -375,6 +382,7 @@ module rsmp_tb;
     end
     case (tile_mode)
       1: return next_random(tile_random) % 100 >= 15;
+      3: return 1'b0;
       2: begin
         if (valid_now && stretches < 4 && next_random(tile_random) % 300 == 0) begin
           stretches++;
@@ -419,6 +427,12 @@ module rsmp_tb;
     if (valid_now && ready_next) begin
       index = tiles_received - case_tile_base;
       pixel = index / LANES;
+      if (stray_check) fail($sformatf("tile beat %h with no flush running", data_now));
+      if (compare_on && stall_from_end > 0 && index + stall_from_end + 1 == case_tiles) begin
+        stretch_left = JOB_STALL_CYCLES;
+        $display("tile_ready held low for %0d cycles from tile beat %0d", JOB_STALL_CYCLES, index + 1);
+      end
+      if (compare_on && index + 2 * LANES * TILE_PIXELS + 1 == case_tiles) flush_end_cycle = cycle;
       if (compare_on) begin
         if (index >= case_tiles) begin
           fail($sformatf("case %s: tile beat %0d beyond the %0d expected (data %h)", case_name, index, case_tiles, data_now));
@@ -912,8 +926,23 @@ module rsmp_tb;
   // scan_en moves only with clk parked low for QUIET_NS on both sides. The
   // functional state is garbage afterwards, so both domains are reset with
   // the clocks still parked and the checks stay off until then.
+  logic [63:0] burst_memory [BURST_WORDS];
+
+  // The first frame of the short case, which fits in BURST_WORDS.
+  function automatic int load_burst_frame();
+    int beats;
+    $readmemh("tests/cases/short.pix.hex", burst_memory);
+    beats = HEADER_BEATS;
+    for (int lane = 0; lane < LANES; lane++) begin
+      beats += 16 * int'(burst_memory[3 + lane][38:32]);
+    end
+    return beats;
+  endfunction
+
   task automatic scan_burst();
     real shift_from_ns;
+    int  burst_beats;
+    int  burst_beat;
 
     $display("checkpoint: scan shift of %0d cycles at %0.1f ns", SHIFT_CYCLES, $realtime);
     stop_clocks();
@@ -924,15 +953,29 @@ module rsmp_tb;
     scan_en = 1'b1;
     #(QUIET_NS);
 
+    // A whole frame also goes through the functional ports. In RTL, which
+    // has no chains, the lanes take it and would write their window banks
+    // and accumulators if the SRAMs were not held off during the shift.
+    burst_beats = load_burst_frame();
+    burst_beat = 0;
+    tile_ready = 1'b1;
     clk_half_ns = SHIFT_HALF_NS;
     shift_from_ns = $realtime;
     for (int shift = 0; shift < SHIFT_CYCLES; shift++) begin
       scan_in = {SCAN_CHAINS{shift[1]}};
-      #(SHIFT_HALF_NS) clk = 1'b1;
+      frame_start = shift == 0;
+      pix_valid = shift > 0 && burst_beat < burst_beats;
+      pix_data = pix_valid ? burst_memory[burst_beat] : '0;
+      #(SHIFT_HALF_NS);
+      if (pix_valid && pix_ready === 1'b1) burst_beat++;
+      clk = 1'b1;
       #(SHIFT_HALF_NS) clk = 1'b0;
       if ($isunknown(scan_out)) fail($sformatf("unknown value on scan_out in shift cycle %0d", shift));
     end
     scan_in = '0;
+    frame_start = 1'b0;
+    pix_valid = 1'b0;
+    $display("shift burst: %0d of the frame's %0d beats taken", burst_beat, burst_beats);
     $display("FIGURE shift_from_ns %0.0f", shift_from_ns);
     $display("FIGURE shift_to_ns %0.0f", $realtime);
 
@@ -1113,11 +1156,46 @@ module rsmp_tb;
     end
     apply_reset(kind, 1'b0);
     if (kind != 1) shadow_defaults();
-    run_case("short");
+    if (kind == 1) begin
+      run_case("short");
+    end else begin
+      // The lanes offer a flushed word every second cycle while it is not
+      // taken, so the core reset run hits both cycles. Each try starts from
+      // a plain reset, which keeps the lanes' timing the same.
+      for (int phase = 0; phase < (kind == 0 ? 2 : 1); phase++) begin
+        if (phase > 0) begin
+          apply_reset(kind, 1'b0);
+          shadow_defaults();
+        end
+        stalled_flush_reset(kind, phase);
+        run_case("short");
+      end
+    end
     if (kind == 0) begin
       checkpoint_mode = 1;
       run_case("resume");
     end
+  endtask
+
+  // A frame of the short case flushes into a tile port held at not ready
+  // until every lane retries its flushed word, and the reset hits it there.
+  // Afterwards no tile beat may come until the next case's own flush.
+  task automatic stalled_flush_reset(input int kind, input int phase);
+    load_case("short");
+    tile_mode = 3;
+    queue_case_frames(1);
+    command_waiting = 1'b1;
+    @(posedge clk iff tile_valid === 1'b1);
+    wait_cycles(FLUSH_RESET_CYCLES + phase);
+    command_waiting = 1'b0;
+    #(period_ns / 4.0);
+    $display("reset with the flush held back by tile_ready at %0.1f ns", $realtime);
+    tile_mode = 0;
+    stray_check = 1'b1;
+    apply_reset(kind, 1'b0);
+    shadow_defaults();
+    wait_cycles(300);
+    stray_check = 1'b0;
   endtask
 
   // THROUGHPUT
@@ -1207,6 +1285,9 @@ module rsmp_tb;
     bench_ready = 1'b0;
     checks_on = 1'b0;
     compare_on = 1'b0;
+    stray_check = 1'b0;
+    stall_from_end = 0;
+    flush_end_cycle = 0;
     error_count = 0;
     cycle = 0;
     core_edges = 0;
@@ -1305,7 +1386,14 @@ module rsmp_tb;
         gap_percent = 10;
         drop_armed = 1'b1;
         drop_delay = next_random(main_random) % 1000;
+
+        // The stall ends the first of the last three one-frame co-adds, so
+        // the third one's flush job has to wait behind two others.
+        stall_from_end = 2 * LANES * TILE_PIXELS + JOB_STALL_BEATS;
         run_case(case_name);
+        $display("last co-add started %0d cycles before the third-last one's flush ended",
+                 flush_end_cycle - frame_start_cycle[frames_finished - 1]);
+        if (frame_start_cycle[frames_finished - 1] >= flush_end_cycle) fail("the last co-add started after the third-last one's flush");
         if (drops_issued != 1) fail("the extra frame_start was never issued");
         ring_check(REG_STATUS, 32'h1, 32'h1, "STATUS.DROP after the extra frame_start");
         ring_check(REG_DROP_COUNT, 32'h1, 32'hFFFF_FFFF, "DROP_COUNT after the extra frame_start");
