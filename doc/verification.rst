@@ -111,7 +111,7 @@ Run                                  Checks
 ``+test=saturate +seed=1``           saturated edges at phase 1/2 over the largest co-add (256 frames of six-row windows)
 ``+test=coadd_switch +seed=3``       two co-adds back to back, the second's configuration written while the first is in flight; one extra ``frame_start`` with two frames in flight, then ``STATUS.DROP`` = 1, ``DROP_COUNT`` = 1, ``STATUS.DROP`` cleared by writing 1, and the tiles unchanged; then three one-frame co-adds with different ``MIN_WEIGHT`` and ``OUT_FRAC``, where a 2,500-cycle ``tile_ready`` stall from 20 beats before the end of the first one's tiles makes the third flush wait behind two others
 ``+test=flush_stall +seed=2``        four ``tile_ready`` stalls of 1,000 to 4,000 cycles during the flush and 30% stream gaps
-``+test=reset_core +seed=3``         core reset alone; a core reset in each of two cycles of a flush held back by ``tile_ready``, each followed by the 'short' case; then the 'resume' case with a core reset at its checkpoint
+``+test=reset_core +seed=3``         core reset alone; a core reset in each of two cycles of a flush held back by ``tile_ready``, and one more with ``clk`` stopped, each followed by the 'short' case; then the 'resume' case with a core reset at its checkpoint
 ``+test=reset_ring +seed=4``         ring reset alone; then the 'short' case
 ``+test=reset_both +seed=5``         both resets together; both again during a flush held back by ``tile_ready``, then the 'short' case
 ``+test=shift``                      the 'resume' case with a scan shift burst at its checkpoint, during which a frame of the 'short' case is sent
@@ -148,6 +148,12 @@ interface note (Resets):
    ``tile_valid`` rises. A word not taken is offered in every second cycle,
    so the core reset run repeats this at 201 cycles. No tile beat may arrive
    after such a reset before the next case's own flush.
+#. The core reset run then hits the flush a third time at 200 cycles, with
+   ``clk`` stopped low from before ``rst_n`` falls until after it rises, which
+   the interface note allows. Only the two edges of the reset synchronizer
+   then fall inside the reset. ``pix_ready``, ``tile_valid`` and
+   ``frame_done`` must be low before ``rst_n`` rises, and the 'short' case
+   must again give exactly its tiles.
 
 The shift run stops ``clk`` low, raises ``test_mode`` and then ``scan_en``
 with at least 40 ns of low ``clk`` around each change, and shifts 1,200 cycles

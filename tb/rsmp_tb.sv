@@ -16,6 +16,7 @@ module rsmp_tb;
   localparam int SHIFT_CYCLES = 1200;         // the longest chain and a frame's stream
   localparam int BURST_WORDS = 1024;
   localparam int FLUSH_RESET_CYCLES = 200;    // tile_valid to a core reset with the lanes retrying
+  localparam int HELD_RESET_PHASE = 0;        // last clk edge leaves lane 2's flushed word due for its retry
   localparam int JOB_STALL_BEATS = 20;        // tile beats before the end of a flush
   localparam int JOB_STALL_CYCLES = 2500;
   localparam int ERROR_LIMIT = 20;
@@ -713,6 +714,26 @@ module rsmp_tb;
     core_reset_to_ns = $realtime;
   endtask
 
+  // clk is parked low from before rst_n falls until after it rises, which
+  // the interface allows. No edge then reloads a flop from its neighbours, so
+  // only the asynchronous reset clears state.
+  task automatic held_clock_core_reset();
+    clk_run = 1'b0;
+    wait (clk_parked);
+    rst_n = 1'b0;
+    core_reset_from_ns = $realtime;
+    discard_frames();
+    #(CORE_RESET_NS);
+    if (pix_ready !== 1'b0 || tile_valid !== 1'b0 || frame_done !== 1'b0) begin
+      fail($sformatf("pix_ready (%b), tile_valid (%b) or frame_done (%b) not low in a reset with clk stopped", pix_ready, tile_valid, frame_done));
+    end
+    rst_n = 1'b1;
+    #(period_ns / 4.0);
+    clk_run = 1'b1;
+    wait (core_edges == 2);
+    core_reset_to_ns = $realtime;
+  endtask
+
   task automatic ring_reset(input real length_ns);
     ring_rst_n = 1'b0;
     #(length_ns);
@@ -1160,14 +1181,19 @@ module rsmp_tb;
       run_case("short");
     end else begin
       // The lanes offer a flushed word every second cycle while it is not
-      // taken, so the core reset run hits both cycles. Each try starts from
-      // a plain reset, which keeps the lanes' timing the same.
-      for (int phase = 0; phase < (kind == 0 ? 2 : 1); phase++) begin
-        if (phase > 0) begin
+      // taken, so the core reset run hits both cycles, and then once more
+      // with clk stopped. Each try starts from a plain reset, which keeps the
+      // lanes' timing the same.
+      for (int attempt = 0; attempt < (kind == 0 ? 3 : 1); attempt++) begin
+        if (attempt > 0) begin
           apply_reset(kind, 1'b0);
           shadow_defaults();
         end
-        stalled_flush_reset(kind, phase);
+        if (attempt < 2) begin
+          stalled_flush_reset(kind, attempt, 1'b0);
+        end else begin
+          stalled_flush_reset(kind, HELD_RESET_PHASE, 1'b1);
+        end
         run_case("short");
       end
     end
@@ -1180,7 +1206,9 @@ module rsmp_tb;
   // A frame of the short case flushes into a tile port held at not ready
   // until every lane retries its flushed word, and the reset hits it there.
   // Afterwards no tile beat may come until the next case's own flush.
-  task automatic stalled_flush_reset(input int kind, input int phase);
+  // With clk held, tile_ready stays low through the last falling edge, so that
+  // edge cannot count a transfer ahead of the reset.
+  task automatic stalled_flush_reset(input int kind, input int phase, input bit clock_held);
     load_case("short");
     tile_mode = 3;
     queue_case_frames(1);
@@ -1188,11 +1216,19 @@ module rsmp_tb;
     @(posedge clk iff tile_valid === 1'b1);
     wait_cycles(FLUSH_RESET_CYCLES + phase);
     command_waiting = 1'b0;
+    if (clock_held) begin
+      clk_run = 1'b0;
+      wait (clk_parked);
+    end
     #(period_ns / 4.0);
-    $display("reset with the flush held back by tile_ready at %0.1f ns", $realtime);
+    $display("reset with the flush held back by tile_ready at %0.1f ns%s", $realtime, clock_held ? ", clk stopped" : "");
     tile_mode = 0;
     stray_check = 1'b1;
-    apply_reset(kind, 1'b0);
+    if (clock_held) begin
+      held_clock_core_reset();
+    end else begin
+      apply_reset(kind, 1'b0);
+    end
     shadow_defaults();
     wait_cycles(300);
     stray_check = 1'b0;
