@@ -1,7 +1,15 @@
 # MODE
 # One file serves the three modes, which share every port and most exceptions.
-if {![info exists MODE]} {
-  set MODE [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+if {[info exists ::MODE]} {
+  set MODE $::MODE
+} elseif {[info exists ::env(MODE)]} {
+  set MODE $::env(MODE)
+} elseif {[info exists ::SIGNOFF_MODE]} {
+  set MODE $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set MODE $::env(SIGNOFF_MODE)
+} else {
+  set MODE func
 }
 if {$MODE ni {func capture shift}} {
   error "rsmp_top.sdc: unknown mode $MODE"
@@ -38,16 +46,9 @@ if {$MODE eq "func"} {
 # Each group mux selects its stagger tap in shift, so every group gets a clock of its own there. They are
 # created in shift alone, where the tree builder never reads them.
 set group_names {top lane0 lane1 lane2 lane3}
-set group_muxes {
-  u_stagger_top.u_select.u_mux
-  g_stagger[0].u_stagger.u_select.u_mux
-  g_stagger[1].u_stagger.u_select.u_mux
-  g_stagger[2].u_stagger.u_select.u_mux
-  g_stagger[3].u_stagger.u_select.u_mux
-}
 if {$MODE eq "shift"} {
-  foreach group $group_names mux $group_muxes {
-    set group_pin [get_pins -of_objects [get_cells $mux] -filter "direction == output"]
+  foreach group $group_names {
+    set group_pin [get_pins u_stagger_$group.u_select.u_mux/X]
     create_generated_clock -name ${group}_group_clk -source [get_ports clk] -divide_by 1 $group_pin  ;# shift group clock at its mux
   }
 }
@@ -64,8 +65,14 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
+# The pixel, tile and frame ports count from the mean arrival at their registers, which belong to the
+# top group, whose own clock stands for clk in shift.
 source /opt/signoff/sdc.tcl
-set core_outside [at_mean_arrival clk]
+if {$MODE eq "shift"} {
+  set core_outside [at_mean_arrival top_group_clk]
+} else {
+  set core_outside [at_mean_arrival clk]
+}
 
 # PIXEL PORT
 set pixel_inputs [get_ports {pix_data[*] pix_valid}]
@@ -89,8 +96,8 @@ set_output_delay {*}$core_outside -min 0.0 [get_ports frame_done]
 
 # TEST PORT TIMING
 # Scan ports, and the ring ports while the ring domain runs on clk, are timed against clk at the pins with a
-# quarter of the period on each side: 10 ns in shift. Lane 3 launches its scan_out about 16.5 ns late, which
-# leaves 13.5 ns of the 40 ns cycle for its path to the pin.
+# quarter of the period on each side: 10 ns in shift. Lane 3 launches its scan_out up to 16.5 ns late (the
+# stagger's slow-corner spread), which leaves 13.5 ns of the 40 ns cycle for its path to the pin.
 set test_budget [expr {$clk_period / 4.0}]
 set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
@@ -114,12 +121,13 @@ if {$MODE eq "func"} {
 }
 
 # RING CROSSING
-# The ring node and the registers exchange a toggle through two-flop synchronizers, with address and data held
-# stable until the toggle has crossed. Each path between the domains must settle within one core period, well
-# inside the synchronizers' two cycles, and has no hold relation between unrelated clocks.
+# The ring node and the registers exchange a toggle through two-flop synchronizers, with address, data and
+# read data held stable until the toggle has crossed. Each path between the domains must settle within one
+# period of the receiving clock, so it is stable before the receiving side sees the toggle two edges later,
+# and has no hold relation between the unrelated clocks.
 if {$MODE eq "func"} {
-  set_max_delay -ignore_clock_latency 8.695 -from [get_clocks ring_clk] -to [get_clocks clk]  ;# ring to core crossing
-  set_max_delay -ignore_clock_latency 8.695 -from [get_clocks clk] -to [get_clocks ring_clk]  ;# core to ring crossing
+  set_max_delay -ignore_clock_latency $clk_period -from [get_clocks ring_clk] -to [get_clocks clk]  ;# ring to core crossing
+  set_max_delay -ignore_clock_latency $ring_period -from [get_clocks clk] -to [get_clocks ring_clk]  ;# core to ring crossing
   set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]  ;# asynchronous toggle handshake, bounded above
   set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]  ;# asynchronous toggle handshake, bounded above
 }

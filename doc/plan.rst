@@ -304,6 +304,93 @@ Read request to write-back is therefore 4 cycles against the bound of 6, and a
 pixel's write lands before the lane's next read 7 cycles later, so no bypass is
 needed. An assertion in ``rsmp_coadder`` and a formal proof hold the bound.
 
+Floorplan
+---------
+
+Utilization here is standard-cell area at the start of placement, scan flops
+included, over the core area less the SRAMs and their halos. The sizes below
+come from the first synthesis (runs, first synthesis) and are redone by the
+floorplan script from each new netlist.
+
+Lane
+^^^^
+
+=====================================  ==================
+Quantity                               Value
+=====================================  ==================
+cells, buffers and ties aside          35,791
+flops (all become ``sg13g2_sdfrbp_1``)  2,716
+standard-cell area after scan swap     486,550 um2
+rows needed at 52%                     935,700 um2
+SRAMs (four 512x32, one 512x64)        469,000 um2
+=====================================  ==================
+
+The lane is 969.6 um wide, which the block's width sets (below), and its
+height follows from the rows that 52% needs: 1,568.7 um, for 935,262 um2 of
+rows and 52.0% at the start of placement. The width holds the two bank
+columns (191.3 um each with 20 um halos) and a centre column of about 540 um.
+
+* The accumulator sits unrotated on the north edge with its pins facing
+  south. Its 64 data pins span 784 um, so a full-width strip of rows (60 um)
+  between it and the bank columns holds its data registers and the co-adder.
+* Banks 0 and 1 are stacked on the west edge (R90) and banks 2 and 3 on the
+  east edge (R270), turned so that their pins face the centre column, where
+  the gather and filters sit.
+* Every pin is on the south edge in the order of ``flow/lane/pin_order.txt``:
+  test, window, coordinates, clock and reset in the centre, frame and flush.
+* Signals use Metal2 to Metal5, and the supply pins are on TopMetal1.
+
+Block
+^^^^^
+
+The four lanes stand in a row on the north edge, west to east, with 39.8 um
+channels, so the block is 4 x 969.6 + 3 x 39.8 = 3,998 um wide and 2,000 um
+high (2:1). The band below the lanes is 431 um high and 1.72 mm2, which the
+top's own logic needs: 35,944 cells with 8,336 flops, 824,000 um2 of cells,
+48% of the band's rows.
+
+A lane 900 um wide, as first estimated, would be 1,690 um high for the same
+rows; a 2:1 block around four of them (3,720 x 1,860 um) would leave a band of
+only 170 um, half of what the top's cells need. Widening the lanes to 969.6 um
+lowers them to 1,569 um and gives the band its 431 um.
+
+* Pixels enter on the west edge and the tile leaves on the east edge, both at
+  band height. Ring, frame sideband, test ports and ``clk``/``rst_n`` (centre)
+  are on the south edge.
+* The loader runs along the band from west to east, the mapper sits at its
+  centre, the ring node, registers and frame control at the south edge
+  centre, and the normalizer at the east end.
+* Band paths are flop to flop, with a register stage about every millimetre
+  (west pins to lane 3 and lane 0 to the normalizer run about 3.3 mm).
+
+Power
+-----
+
+Supply enters through twelve taps on TopMetal2, three a rail on each of the
+north and south edges at 1/6, 1/2 and 5/6 of the width. TopMetal2 runs
+horizontally and carries only power, with a wide strap along each of the
+north and south edges that the taps feed; TopMetal1 runs vertically in the
+band and the channels.
+
+The IR limit is 2% at 1.25 times each peak workload, so 1.6% at the
+workload's own power. We split it 0.6% for the lane and 1.0% for the top,
+both at the slow corner (1.08 V), since the drops of the two levels add.
+
+* Over the lane row the vertical current runs in the lanes' own TopMetal1
+  straps, fed from the north edge strap at their north ends and from the band
+  at their south ends. The lane's sign-off drop is therefore judged with
+  sources only at those ends.
+* A strap of width w at pitch p over a lane of height H, fed at both ends,
+  with the lane's current I spread evenly, drops I p R_s H / (8 w W) at its
+  middle (R_s = 0.021 ohm per square for TopMetal1, W the lane width). The
+  lane's TopMetal1 straps are 4.4 um wide at a 27 um pitch, which keeps 0.6%
+  (6.5 mV) up to about 216 mA, against an estimate of 213 mW at placement.
+  The 27 um pitch also puts a VDD strap over every turned bank's supply pins.
+* Metal1 rails carry current to the straps; Metal5 straps cross the
+  accumulator's Metal4 supply pins, and via stacks reach the banks' pins.
+* TopMetal2 lines wider than 5 um keep 5 um from their neighbours where they
+  run side by side for more than 50 um (the kit's TM2.bR).
+
 Clocking
 --------
 

@@ -43,6 +43,60 @@ reason = "its delays are its function; the stagger separation script measures th
 
 [power]
 mode = "func"
+sources.VDD = [["TopMetal2", 666.54, 13.78], ["TopMetal2", 1999.62, 13.78], ["TopMetal2", 3332.70, 13.78], ["TopMetal2", 666.54, 1975.84], ["TopMetal2", 1999.62, 1975.84], ["TopMetal2", 3332.70, 1975.84]]
+sources.VSS = [["TopMetal2", 666.54, 38.78], ["TopMetal2", 1999.62, 38.78], ["TopMetal2", 3332.70, 38.78], ["TopMetal2", 666.54, 1950.84], ["TopMetal2", 1999.62, 1950.84], ["TopMetal2", 3332.70, 1950.84]]
 workload = "test=workload"
 from_ns = "peak_from_ns"
 to_ns = "peak_to_ns"
+
+# Scan ports are timed against clk at the block's pins with a quarter of the
+# period on each side; the lanes' chain heads sit behind lockup latches.
+# The ring runs on clk through its clock mux in capture and shift, and the
+# functional ports keep their budgets in shift.
+[[timing.port]]
+name = ["scan_in*"]
+input_pct = [0.0, 25.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+output_pct = [0.0, 25.0]
+
+[[timing.port]]
+name = ["ring_in"]
+modes = ["capture", "shift"]
+input_pct = [0.0, 25.0]
+
+[[timing.port]]
+name = ["ring_out"]
+modes = ["capture", "shift"]
+output_pct = [0.0, 25.0]
+
+[[timing.port]]
+name = ["pix_data*", "pix_valid"]
+modes = ["shift"]
+input_ns = [0.0, 5.65]
+
+[[timing.port]]
+name = ["pix_ready"]
+modes = ["shift"]
+output_ns = [0.0, 5.65]
+
+[[timing.port]]
+name = ["tile_ready"]
+modes = ["shift"]
+input_ns = [0.0, 3.9]
+
+[[timing.port]]
+name = ["tile_data*", "tile_valid"]
+modes = ["shift"]
+output_ns = [0.0, 3.9]
+
+[[timing.port]]
+name = ["frame_start"]
+modes = ["shift"]
+input_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = ["frame_done"]
+modes = ["shift"]
+output_ns = [0.0, 3.5]

@@ -28,20 +28,26 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 
+# Offsets name a strap's centre line, from the core's edge. pdngen keeps a pair's offset plus its whole
+# width inside the core, so the north pair sits 10 um lower than the south pair.
+set core [$block getCoreArea]
+set core_height [expr {[$core dy] / double($micron)}]
 set edge_width 20.0
 set edge_spacing 5.0
 set edge_pair [expr {2 * $edge_width + $edge_spacing}]
-add_pdn_stripe -grid core -layer TopMetal2 -width $edge_width -spacing $edge_spacing -pitch $block_height \
-  -offset 0 -number_of_straps 1 -starts_with POWER
-add_pdn_stripe -grid core -layer TopMetal2 -width $edge_width -spacing $edge_spacing -pitch $block_height \
-  -offset [snap [expr {$block_height - $edge_pair}]] -number_of_straps 1 -starts_with GROUND
+set north_pair [snap [expr {$core_height - $edge_pair}]]
+add_pdn_stripe -grid core -layer TopMetal2 -width $edge_width -spacing $edge_spacing -pitch $core_height \
+  -offset [expr {$edge_width / 2}] -number_of_straps 1 -starts_with POWER
+add_pdn_stripe -grid core -layer TopMetal2 -width $edge_width -spacing $edge_spacing -pitch $core_height \
+  -offset $north_pair -number_of_straps 1 -starts_with GROUND
 
 set strap_width 10.0
 set strap_pitch 60.0
 set strap_spacing [expr {$strap_pitch / 2 - $strap_width}]
 set strap_gap 15.0
-set first_strap [expr {$edge_pair + $strap_gap}]
-set straps [expr {int(floor(($block_height - 2 * $first_strap - 2 * $strap_width - $strap_spacing) / $strap_pitch)) + 1}]
+set first_strap [expr {$edge_pair + $strap_gap + $strap_width / 2}]
+set last_strap [expr {$north_pair - $edge_width / 2 - $strap_gap - $strap_width / 2 - $strap_pitch / 2}]
+set straps [expr {int(floor(($last_strap - $first_strap) / $strap_pitch)) + 1}]
 add_pdn_stripe -grid core -layer TopMetal2 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch \
   -offset $first_strap -number_of_straps $straps -starts_with POWER
 
@@ -52,8 +58,9 @@ set column_pitch [snap [expr {$lane_pitch / 20.0}]]
 set column_width 8.0
 set column_spacing [snap [expr {$column_pitch / 2 - $column_width}]]
 set column_pair [expr {2 * $column_width + $column_spacing}]
-set column_start [expr {$lane_width + ($channel - $column_pair) / 2}]
-set column_offset [snap [expr {fmod($column_start + $column_width / 2, $column_pitch)}]]  ;# pdngen offsets name the centre line
+set first_channel [expr {([[[$block findInst u_lane0] getBBox] xMax] - [$core xMin]) / double($micron)}]
+set column_start [expr {$first_channel + ($channel - $column_pair) / 2}]
+set column_offset [snap [expr {fmod($column_start + $column_width / 2, $column_pitch)}]]
 add_pdn_stripe -grid core -layer TopMetal1 -width $column_width -spacing $column_spacing -pitch $column_pitch \
   -offset $column_offset -starts_with POWER
 
@@ -75,12 +82,26 @@ add_pdn_connect -grid lane -layers {TopMetal1 TopMetal2}
 pdngen
 
 # TAPS
-# Six a rail on the TopMetal2 edge straps, at 1/6, 1/2 and 5/6 of the width on each edge.
+# Six a rail on the TopMetal2 edge straps, at 1/6, 1/2 and 5/6 of the width on each edge, on the centre
+# line of the strap as built.
 set taps [open $stage_dir/taps.txt w]
-foreach {net y} [list VDD [expr {$edge_width / 2}] VSS [expr {$edge_width + $edge_spacing + $edge_width / 2}] \
-                      VDD [expr {$block_height - $edge_width / 2}] VSS [expr {$block_height - $edge_width - $edge_spacing - $edge_width / 2}]] {
-  foreach share {1 3 5} {
-    puts $taps [format "%s TopMetal2 %.2f %.2f" $net [expr {$block_width * $share / 6.0}] $y]
+foreach net {VDD VSS} {
+  set lines {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "TopMetal2" && [$box getDY] >= round($edge_width * $micron)} {
+        lappend lines [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]
+      }
+    }
+  }
+  set lines [lsort -real -unique $lines]
+  if {[llength $lines] != 2} {
+    utl::error FLW 42 "$net has [llength $lines] edge straps on TopMetal2, not one on each edge"
+  }
+  foreach y $lines {
+    foreach share {1 3 5} {
+      puts $taps [format "%s TopMetal2 %.2f %.2f" $net [expr {$block_width * $share / 6.0}] $y]
+    }
   }
 }
 close $taps
@@ -126,7 +147,7 @@ if {$faults > 0} {
 
 # Each channel holds a VDD and a VSS column from the band to the north edge straps.
 set lane_bottom [[[$block findInst u_lane0] getBBox] yMin]
-set north [expr {round(($block_height - $edge_pair) * $micron)}]
+set north [expr {[$core yMin] + round(($north_pair - $edge_width / 2) * $micron)}]
 set columns [strap_boxes TopMetal1]
 for {set n 0} {$n < 3} {incr n} {
   set left [[[$block findInst u_lane$n] getBBox] xMax]

@@ -3,13 +3,21 @@ source flow/top/views.tcl
 read_physical_libraries
 read_timing_libraries
 read_verilog $stage_dir/synth.v
-link_design rsmp_top
+
+# A lane abstract whose pins differ from the netlist's lane ports stops the flow.
+rename ::sta::sta_warn ::sta::sta_warn_lenient
+proc ::sta::sta_warn {id message} {
+  ::utl::error FLW 24 "STA-$id while linking: $message"
+}
+try {
+  link_design rsmp_top
+} finally {
+  rename ::sta::sta_warn {}
+  rename ::sta::sta_warn_lenient ::sta::sta_warn
+}
 set_dont_use $dont_use_cells
 read_constraints
 check_top_constraints
-
-# ABC BUFFERS
-remove_buffers
 
 # SCAN FLOPS
 # Each flop is rebuilt under its own name as the scan twin. SCE takes scan_en, and SCD takes the flop's own Q

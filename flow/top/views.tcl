@@ -19,17 +19,20 @@ proc corner_libs {corner} {
 }
 
 # CONSTRAINT CHECK
-# The resets are bounded by set_max_delay and carry no input delay, ring_clk is blocked by case analysis
-# outside func, and the ring domain's registers see clk through the ring mux's deselected input in the
-# clock network search, although its arc is disabled by the constant select.
+# The resets are bounded by set_max_delay and carry no input delay, and ring_clk is blocked by case
+# analysis outside func. The ring domain's registers see clk through the ring mux's deselected input in
+# the clock network search, although its arc is disabled by the constant select, so multiple clocks are
+# not checked here. Scan outputs have no clocked driver until the chains are stitched, which happens
+# after placement in the top and in every lane.
 proc check_top_constraints {} {
   global stage_dir
   set report $stage_dir/check_setup.txt
   sta::redirect_file_begin $report
-  set clean [check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -loops -generated_clocks]
+  check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -loops -generated_clocks
   sta::redirect_file_end
   set allowed {rst_n ring_rst_n ring_clk}
   set faults {}
+  set unstitched 0
   set section ""
   foreach line [split [read [set channel [open $report]]] "\n"] {
     if {[regexp {^Warning: (.*)$} $line -> section]} {
@@ -42,11 +45,18 @@ proc check_top_constraints {} {
     if {[string match "*input ports missing set_input_delay*" $section] && $name in $allowed} {
       continue
     }
+    if {[string match "*unconstrained endpoints*" $section] && [string match {scan_out\[*\]} $name]} {
+      incr unstitched
+      continue
+    }
     lappend faults "$section $name"
   }
   close $channel
   puts [read [set channel [open $report]]]
   close $channel
+  if {$unstitched > 0} {
+    puts "note: $unstitched scan outputs have no clocked driver yet"
+  }
   if {[llength $faults] > 0} {
     utl::error FLW 20 "constraints leave [llength $faults] items unchecked, see $report"
   }
