@@ -25,9 +25,9 @@ include flow/top.mk
 # The README's test command. Function of the RTL with mutants, the lane's flow through
 # placement with its own failure checks, every level's constraints, and the floorplan rules.
 CI_BUILD = $(BUILD)/ci
-.PHONY: ci ci-function ci-lane ci-early ci-rules
+.PHONY: ci ci-function ci-lane ci-early ci-rules formal
 
-ci: ci-function ci-lane ci-early ci-rules
+ci: ci-function formal ci-lane ci-early ci-rules
 	@echo "CI PASS"
 
 ci-function:
@@ -38,6 +38,12 @@ ci-lane: lane-place lane-check
 ci-early: lane-place top-synth
 	signoff run signoff/rsmp_lane.toml --early $(LANE_BUILD)/place.odb -j $(FLOW_THREADS) --out $(CI_BUILD)/lane_early
 	signoff run signoff/rsmp_top.toml --early $(TOP_BUILD)/synth.v -j $(FLOW_THREADS) --out $(CI_BUILD)/top_early
+
+# Accumulator bound: read request to write-back within 6 cycles, by k-induction on z3.
+formal:
+	@mkdir -p $(BUILD)/formal
+	cd formal && sby -f -d ../$(BUILD)/formal/prove rsmp_coadder.sby prove
+	cd formal && sby -f -d ../$(BUILD)/formal/cover rsmp_coadder.sby cover
 
 # The floorplan check must reject a copy of the placed lane that breaks its rules.
 ci-rules: lane-place
