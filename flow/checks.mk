@@ -1,0 +1,45 @@
+# PROJECT CHECKS
+# What signoff does not measure: shift-group edge separation, scan port timing through the lockup
+# latches, four-state reset behaviour, and TopMetal2 wide-line spacing. Each fails when it cannot run.
+# The checks read the databases as they are and never rebuild them, so a missing input fails.
+
+CHECKS_BUILD = $(BUILD)/checks
+CHECK_TOP_ODB ?= $(TOP_BUILD)/place.odb
+CHECK_LANE_VIEWS ?= $(LANE_VIEWS)
+CHECK_OPENROAD = TMPDIR=/tmp openroad -exit -no_init -no_splash
+PYTHON_EXE ?= python3
+
+.PHONY: checks check-stagger check-scan-ports check-xreset check-tm2
+
+checks: check-stagger check-scan-ports check-xreset check-tm2
+
+# Three corners, one session each.
+check-stagger:
+	@mkdir -p $(CHECKS_BUILD)/stagger
+	STAGGER_DB=$(CHECK_TOP_ODB) LANE_VIEWS=$(CHECK_LANE_VIEWS) STAGGER_OUT=$(CHECKS_BUILD)/stagger \
+		$(CHECK_OPENROAD) scripts/stagger_separation.tcl > $(CHECKS_BUILD)/stagger/report.txt 2>&1; \
+		status=$$?; cat $(CHECKS_BUILD)/stagger/report.txt; exit $$status
+
+check-scan-ports:
+	@mkdir -p $(CHECKS_BUILD)/scan_ports
+	SCAN_DB=$(CHECK_TOP_ODB) LANE_VIEWS=$(CHECK_LANE_VIEWS) SCAN_OUT=$(CHECKS_BUILD)/scan_ports \
+		$(CHECK_OPENROAD) scripts/scan_port_timing.tcl > $(CHECKS_BUILD)/scan_ports/report.txt 2>&1; \
+		status=$$?; cat $(CHECKS_BUILD)/scan_ports/report.txt; exit $$status
+
+# XCHECK_NETLIST="top.v lane.v" runs the same bench on netlists with the kit's models.
+check-xreset:
+	XCHECK_OUT=$(CHECKS_BUILD)/xcheck NETLIST="$(XCHECK_NETLIST)" scripts/xcheck_reset.sh
+
+# A GDS is read when CHECK_TM2_GDS names one. Otherwise the top's database is written as DEF.
+check-tm2:
+	@mkdir -p $(CHECKS_BUILD)/tm2
+	@if [ -n "$(CHECK_TM2_GDS)" ]; then \
+		echo "$(CHECK_TM2_GDS)" > $(CHECKS_BUILD)/tm2/layout.txt; \
+	else \
+		test -r $(CHECK_TOP_ODB) || { echo "TM2 FAIL: missing $(CHECK_TOP_ODB)"; exit 1; }; \
+		echo 'read_db $(CHECK_TOP_ODB); write_def $(CHECKS_BUILD)/tm2/top.def' > $(CHECKS_BUILD)/tm2/write_def.tcl; \
+		$(CHECK_OPENROAD) $(CHECKS_BUILD)/tm2/write_def.tcl > $(CHECKS_BUILD)/tm2/write_def.log 2>&1 \
+			|| { cat $(CHECKS_BUILD)/tm2/write_def.log; echo "TM2 FAIL: cannot write the DEF"; exit 1; }; \
+		echo "$(CHECKS_BUILD)/tm2/top.def" > $(CHECKS_BUILD)/tm2/layout.txt; \
+	fi
+	$(PYTHON_EXE) scripts/tm2_spacing.py $$(cat $(CHECKS_BUILD)/tm2/layout.txt) --report $(CHECKS_BUILD)/tm2/violations.txt
