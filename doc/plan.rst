@@ -452,10 +452,20 @@ Cell                       Slow, each   Fast, each   Ratio
 
 A step of delay gates at 2.0 ns fast becomes 2.0 x 2.35 x 1.05 = 4.94 ns slow,
 over the 4.55 ns allowed. Buffers give 2.0 x 2.24 x 1.05 = 4.70 ns, also
-over. Inverters give 2.0 x 2.12 x 1.05 = 4.45 ns, inside by 0.1 ns a step. We
-therefore build each step from pairs of ``sg13g2_inv_1``, 48 pairs for 2.0 ns
-at the fast corner (``rsmp_pkg::STAGGER_STEP_PAIRS``), and check the built
-tree with the stagger separation script at every corner.
+over. Inverters give 2.0 x 2.12 x 1.05 = 4.45 ns in the table above, so we
+build each step from pairs of ``sg13g2_inv_1``
+(``rsmp_pkg::STAGGER_STEP_PAIRS``).
+
+Placed, with wires, a pair measures 0.1055 ns slow and 0.0451 ns fast, a
+ratio of 2.34 (stagger separation script on the placed top, runs, stagger).
+At 48 pairs the slow spread was 21.3 ns late-derated, so lane 3's rising edge
+fell after the top group's falling edge; at most 41 pairs fit the slow
+corner. We use 40 pairs: 1.80 ns fast (1.71 ns early-derated) and 4.43 ns
+slow late-derated, a spread of 17.7 ns. The fast corner then keeps 1.5 ns only
+if the branches after the taps are balanced within 0.1 ns and the groups'
+own skew in shift stays within about 0.15 ns at the fast corner (the lane
+tree measures 0.147 ns there), so the margin at both corners is a few tens of
+picoseconds. The separation is judged after the tree is built.
 
 ``scan_en`` may only change with ``clk`` held low for 40 ns before and after,
 which covers the 18 ns that the last edge spends in the chain.

@@ -7,7 +7,7 @@ package rsmp_pkg;
   parameter int LANE_CHAINS = 8;          // scan chains in one lane
   parameter int TOP_CHAINS = 23;          // scan chains in the top group
   parameter int SCAN_CHAINS = LANES * LANE_CHAINS + TOP_CHAINS;
-  parameter int STAGGER_STEP_PAIRS = 48;  // inverter pairs between neighbouring shift groups
+  parameter int STAGGER_STEP_PAIRS = 40;  // inverter pairs between neighbouring shift groups
 
   // TILE AND WINDOW
   parameter int TILE_COLUMNS = 32;

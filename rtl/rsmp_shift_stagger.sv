@@ -1,6 +1,6 @@
 // One step of the shift-clock stagger chain and the group's clock select.
 module rsmp_shift_stagger #(
-  parameter int STEP_PAIRS = 48         // inverter pairs in this step, 0 for the top group
+  parameter int STEP_PAIRS = 40         // inverter pairs in this step, 0 for the top group
 ) (
   input  logic clk,                     // undelayed core clock
   input  logic delay_in,                // previous group's tap
