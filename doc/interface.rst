@@ -255,13 +255,13 @@ Reset              Minimum length                    Effect
 Test control
 ------------
 
-=========  ===========  =========  ========  ============================================
+=========  =============  ===========  ========  ============================================
 Mode       ``test_mode``  ``scan_en``  ``clk``   Ring domain
-=========  ===========  =========  ========  ============================================
-func       0            0          8.695 ns  ``ring_clk``, 50 ns, asynchronous
-capture    1            0          8.695 ns  on ``clk`` through ``rsmp_clock_mux``
-shift      1            1          40 ns     on ``clk`` through ``rsmp_clock_mux``
-=========  ===========  =========  ========  ============================================
+=========  =============  ===========  ========  ============================================
+func       0              0            8.695 ns  ``ring_clk``, 50 ns, asynchronous
+capture    1              0            8.695 ns  on ``clk`` through ``rsmp_clock_mux``
+shift      1              1            40 ns     on ``clk`` through ``rsmp_clock_mux``
+=========  =============  ===========  ========  ============================================
 
 * In shift mode the five shift groups (top, lanes 0 to 3) are clocked in that
   order on staggered edges, each a fixed delay after the last.

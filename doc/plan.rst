@@ -215,36 +215,36 @@ Lane partition ports
 Every lane input and output is registered inside the lane next to its pin, and
 every pin is on the lane's south edge. Widths follow from the processing above.
 
-=================  ====  =====  ===========================================================
-Port               Dir   Width  Function
-=================  ====  =====  ===========================================================
-``clk``            in    1      core clock (the lane's group clock at the top)
-``rst_n``          in    1      reset, asserted asynchronously, released synchronously by the top
-``win_valid``      in    1      a window beat
-``win_ready``      out   1      the lane takes the beat
-``win_row``        in    6      window-relative row of the beat, 0 to 63
-``win_beat``       in    4      beat within the row, 0 to 15
-``win_data``       in    64     four samples
-``map_valid``      in    1      a pixel coordinate
-``map_ready``      out   1      the lane takes the coordinate
-``map_x``          in    11     10:5 XI, 4:0 XP
-``map_y``          in    11     10:5 YI, 4:0 YP
-``map_skip``       in    1      the pixel is skipped
-``frm_start``      in    1      one-cycle pulse: the next frame's parameters
-``frm_weight``     in    16     frame weight c
-``frm_height``     in    7      window height, 0 to 64
-``frm_first``      in    1      ``FIRST``
-``frm_last``       in    1      ``LAST``
-``frm_done``       out   1      one-cycle pulse: the frame's last accumulator update is written
-``acc_valid``      out   1      flushed sums of one pixel
-``acc_ready``      in    1      the normalizer takes them
-``acc_flux``       out   40     flux sum
-``acc_weight``     out   24     weight sum
-``test_mode``      in    1      scan test
-``scan_en``        in    1      scan shift enable
+=================  ====  ===============  ===========================================================
+Port               Dir   Width            Function
+=================  ====  ===============  ===========================================================
+``clk``            in    1                core clock (the lane's group clock at the top)
+``rst_n``          in    1                reset, asserted asynchronously, released synchronously by the top
+``win_valid``      in    1                a window beat
+``win_ready``      out   1                the lane takes the beat
+``win_row``        in    6                window-relative row of the beat, 0 to 63
+``win_beat``       in    4                beat within the row, 0 to 15
+``win_data``       in    64               four samples
+``map_valid``      in    1                a pixel coordinate
+``map_ready``      out   1                the lane takes the coordinate
+``map_x``          in    11               10:5 XI, 4:0 XP
+``map_y``          in    11               10:5 YI, 4:0 YP
+``map_skip``       in    1                the pixel is skipped
+``frm_start``      in    1                one-cycle pulse: the next frame's parameters
+``frm_weight``     in    16               frame weight c
+``frm_height``     in    7                window height, 0 to 64
+``frm_first``      in    1                ``FIRST``
+``frm_last``       in    1                ``LAST``
+``frm_done``       out   1                one-cycle pulse: the frame's last accumulator update is written
+``acc_valid``      out   1                flushed sums of one pixel
+``acc_ready``      in    1                the normalizer takes them
+``acc_flux``       out   40               flux sum
+``acc_weight``     out   24               weight sum
+``test_mode``      in    1                scan test
+``scan_en``        in    1                scan shift enable
 ``scan_in``        in    ``LANE_CHAINS``  chain inputs
 ``scan_out``       out   ``LANE_CHAINS``  chain outputs
-=================  ====  =====  ===========================================================
+=================  ====  ===============  ===========================================================
 
 The lane sees frames in order. ``frm_start`` comes before any of the frame's
 window beats or coordinates, and at most two frames are open in a lane, from
@@ -315,15 +315,15 @@ floorplan script from each new netlist.
 Lane
 ^^^^
 
-=====================================  ==================
-Quantity                               Value
-=====================================  ==================
-cells, buffers and ties aside          35,791
+======================================  ==================
+Quantity                                Value
+======================================  ==================
+cells, buffers and ties aside           35,791
 flops (all become ``sg13g2_sdfrbp_1``)  2,716
-standard-cell area after scan swap     486,550 um2
-rows needed at 52%                     935,700 um2
-SRAMs (four 512x32, one 512x64)        469,000 um2
-=====================================  ==================
+standard-cell area after scan swap      486,550 um2
+rows needed at 52%                      935,700 um2
+SRAMs (four 512x32, one 512x64)         469,000 um2
+======================================  ==================
 
 The lane is 969.6 um wide, which the block's width sets (below), and its
 height follows from the rows that 52% needs: 1,568.7 um, for 935,262 um2 of
