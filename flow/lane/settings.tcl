@@ -15,3 +15,22 @@ set supply_layer TopMetal1
 # PLACEMENT
 set place_density 0.60
 set timing_driven_placement 1
+
+# SCAN
+set scan_chain_limit 400
+set scan_band_height 15.0                 ;# serpentine band of a chain leg, four rows
+set port_buffer_cell sg13g2_buf_2
+
+# CLOCK TREE
+set cts_buffers {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+set cts_root_buffer sg13g2_buf_8
+set cts_cluster_size 8                    ;# the kit's fanout limit of 8 binds the leaves
+set cts_cluster_diameter 60.0
+set cts_buffer_distance 200.0               ;# about 1.8 ns insertion at the slow corner
+set setup_margin 0.05
+set hold_margin 0.05
+
+# ROUTING REPAIR
+set antenna_ratio_margin 20
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
