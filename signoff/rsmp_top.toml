@@ -1,6 +1,10 @@
-include = "signoff/rsmp_top.limits.toml"
+include = ["signoff/rsmp_top.limits.toml", "signoff/rsmp_top_power_$powermode.toml"]
 design = "design.json"
 patience = 4
+
+# Power mode of the IR run: func (the resampling peak) or shift (50% toggle through every chain).
+[vars]
+powermode = "func"
 
 [files]
 synth = "build/rsmp_top/synth.v"
@@ -41,13 +45,10 @@ report = "build/signoff/rsmp_lane/report.json"
 module = "rsmp_shift_stagger"
 reason = "its delays are its function; the stagger separation script measures them"
 
+# The twelve taps on TopMetal2, three a rail on each of the north and south edges.
 [power]
-mode = "func"
 sources.VDD = [["TopMetal2", 666.54, 13.78], ["TopMetal2", 1999.62, 13.78], ["TopMetal2", 3332.70, 13.78], ["TopMetal2", 666.54, 1975.84], ["TopMetal2", 1999.62, 1975.84], ["TopMetal2", 3332.70, 1975.84]]
 sources.VSS = [["TopMetal2", 666.54, 38.78], ["TopMetal2", 1999.62, 38.78], ["TopMetal2", 3332.70, 38.78], ["TopMetal2", 666.54, 1950.84], ["TopMetal2", 1999.62, 1950.84], ["TopMetal2", 3332.70, 1950.84]]
-workload = "test=workload"
-from_ns = "peak_from_ns"
-to_ns = "peak_to_ns"
 
 # Scan ports are timed against clk at the block's pins with a quarter of the
 # period on each side; the lanes' chain heads sit behind lockup latches.
