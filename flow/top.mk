@@ -28,7 +28,8 @@ define top_stage
 	$(TOP_OPENROAD) flow/top/$(1).tcl > $(TOP_BUILD)/$(1).log 2>&1 || (tail -30 $(TOP_BUILD)/$(1).log; false)
 endef
 
-.PHONY: top top-synth top-views top-scan top-floorplan top-pdn top-place top-early top-clean
+.PHONY: top top-synth top-views top-scan top-floorplan top-pdn top-place top-chains top-cts top-grt top-route \
+	top-final top-gds top-image top-early top-clean
 
 top: top-place
 top-synth: $(TOP_BUILD)/synth.v
@@ -37,6 +38,13 @@ top-scan: $(TOP_BUILD)/scan.odb
 top-floorplan: $(TOP_BUILD)/floorplan.odb
 top-pdn: $(TOP_BUILD)/pdn.odb
 top-place: $(TOP_BUILD)/place.odb
+top-chains: $(TOP_BUILD)/chains.odb
+top-cts: $(TOP_BUILD)/cts.odb
+top-grt: $(TOP_BUILD)/grt.odb
+top-route: $(TOP_BUILD)/route.odb
+top-final: $(TOP_BUILD)/final.odb
+top-gds: $(TOP_BUILD)/final.gds
+top-image: $(TOP_BUILD)/top.png
 
 # SYNTHESIS
 $(TOP_BUILD)/synth.stamp: $(TOP_RTL) flow/top/synth.tcl flow/top/abc.script flow/common/platform.tcl FORCE
@@ -93,6 +101,67 @@ $(TOP_BUILD)/place.stamp: $(TOP_BUILD)/pdn.odb $(TOP_SDC) $(TOP_LANE_FILES) flow
 $(TOP_BUILD)/place.odb: $(TOP_BUILD)/place.stamp
 	$(call top_stage,place)
 	head -4 $(TOP_BUILD)/place_timing.txt
+
+# SCAN CHAINS BY LOCATION
+$(TOP_BUILD)/chains.stamp: $(TOP_BUILD)/place.odb rtl/rsmp_pkg.sv $(TOP_SDC) flow/top/chains.tcl $(TOP_TCL) FORCE
+	$(call content_stamp,$(FLOW_THREADS))
+
+$(TOP_BUILD)/chains.odb: $(TOP_BUILD)/chains.stamp
+	$(call top_stage,chains)
+	cat $(TOP_BUILD)/chains_report.txt
+
+# CLOCK TREE
+# The top tree is balanced to the lane's own insertion as measured on its routed database.
+$(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/chains.odb $(TOP_SDC) $(TOP_LANE_FILES) $(LANE_BUILD)/final_report.txt \
+		flow/top/cts.tcl flow/top/clocks.tcl flow/common/clock_report.tcl $(TOP_TCL) FORCE
+	$(call content_stamp,$(FLOW_THREADS))
+
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/cts.stamp
+	$(call top_stage,cts)
+
+# GLOBAL ROUTE, REPAIR AND ANTENNA CELLS
+$(TOP_BUILD)/grt.stamp: $(TOP_BUILD)/cts.odb $(TOP_SDC) flow/top/grt.tcl flow/top/clocks.tcl flow/common/clock_report.tcl $(TOP_TCL) FORCE
+	$(call content_stamp,$(FLOW_THREADS))
+
+$(TOP_BUILD)/grt.odb: $(TOP_BUILD)/grt.stamp
+	$(call top_stage,grt)
+	cat $(TOP_BUILD)/grt_report.txt
+
+# DETAILED ROUTE
+$(TOP_BUILD)/route.stamp: $(TOP_BUILD)/grt.odb flow/top/route.tcl $(TOP_TCL) FORCE
+	$(call content_stamp,$(FLOW_THREADS))
+
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.stamp
+	$(call top_stage,route)
+	cat $(TOP_BUILD)/route_report.txt
+
+# FILL, DATABASE, NETLIST AND DEF
+$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/route.odb $(TOP_SDC) flow/top/final.tcl flow/top/clocks.tcl flow/common/clock_report.tcl $(TOP_TCL) FORCE
+	$(call content_stamp,$(FLOW_THREADS))
+
+$(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v &: $(TOP_BUILD)/final.stamp
+	$(call top_stage,final)
+	cat $(TOP_BUILD)/final_report.txt
+
+# GDS
+# The lanes come in as their own GDS beside the kit's cells and SRAMs.
+TOP_KIT = $(FLOW_HOME)/platforms/ihp-sg13g2
+TOP_SRAM = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+TOP_MACROS = RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(TOP_LANE_LEF) $(LANE_BUILD)/final.gds flow/common/stream_gds.py
+	klayout -zz -rd design=rsmp_top -rd def_file=$< -rd out_file=$(TOP_BUILD)/final.tmp.gds \
+	  -rd lyt=$(TOP_KIT)/sg13g2.lyt -rd map_file=$(TOP_KIT)/sg13g2.map \
+	  -rd lef_files="$(TOP_KIT)/lef/sg13g2_tech.lef $(TOP_KIT)/lef/sg13g2_stdcell.lef $(TOP_MACROS:%=$(TOP_SRAM)/lef/%.lef) $(TOP_LANE_LEF)" \
+	  -rd gds_files="$(TOP_KIT)/gds/sg13g2_stdcell.gds $(TOP_MACROS:%=$(TOP_SRAM)/gds/%.gds) $(LANE_BUILD)/final.gds" \
+	  -r flow/common/stream_gds.py > $(TOP_BUILD)/gds.log 2>&1 || (tail -20 $(TOP_BUILD)/gds.log; false)
+	mv -f $(TOP_BUILD)/final.tmp.gds $@
+	tail -1 $(TOP_BUILD)/gds.log
+
+# LAYOUT PICTURE
+$(TOP_BUILD)/top.png: $(TOP_BUILD)/final.gds flow/common/layout_image.py
+	klayout -zz -rd gds_file=$< -rd png_file=$@ -rd lyp=$(TOP_KIT)/sg13g2.lyp -rd width=1000 -rd height=500 \
+	  -r flow/common/layout_image.py > $(TOP_BUILD)/image.log 2>&1 || (tail -20 $(TOP_BUILD)/image.log; false)
 
 # EARLY SIGN-OFF
 # Constraints of every mode on the synthesized netlist.

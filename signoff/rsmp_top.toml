@@ -101,3 +101,18 @@ input_ns = [0.0, 3.5]
 name = ["frame_done"]
 modes = ["shift"]
 output_ns = [0.0, 3.5]
+
+# Each lane's scan_in passes a latch that is open while clk is low, so that every lane takes the bit
+# that the tester set one cycle earlier, whatever its stagger delay.
+[[allow]]
+what = "latch"
+names = ["g_lane_scan*"]
+reason = "lockup latches ahead of the lanes' scan inputs"
+
+# The top's chains are stitched by location after placement. Functional mode is compared with scan_en
+# held low; the top's scan outputs are rewired from the RTL's constant to the chains' last flops.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the top's chains stitched by location after placement"

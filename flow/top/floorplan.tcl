@@ -36,7 +36,15 @@ set side_width [expr {floor(($block_width - $lane_row_width) / 2.0 / $site_width
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $block_width $block_height] \
   -core_area [list $site_width $row_height [expr {$block_width - $site_width}] [expr {$block_height - $row_height}]]
-source $platform_dir/make_tracks.tcl
+
+# TRACKS
+# Tracks follow the site and row grid, as in the lane, whose pins sit on the same grid. The platform's
+# own tracks miss it, which slows the router.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0.0 -x_pitch 0.48 -y_offset 0.0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
 # LANES
 # Lane n is placed west to east and upright, so that its pins on the south edge face the band.

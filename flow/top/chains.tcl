@@ -1,0 +1,184 @@
+source flow/top/views.tcl
+
+load_checkpoint $stage_dir/place.odb
+read_constraints
+
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set chain_limit 400
+set band_height 15.0                      ;# serpentine band of a chain leg, four rows
+set port_buffer_cell sg13g2_buf_2
+set scan_flop_family [string range $scan_flop_cell 0 end-1]
+
+# CHAIN COUNT
+set package [read [set channel [open rtl/rsmp_pkg.sv]]]
+close $channel
+regexp {TOP_CHAINS\s*=\s*(\d+)} $package -> chain_count
+
+# TOP GROUP FLOPS
+# Every scan flop of the netlist belongs to the top group, since the lanes are macros with their own chains.
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match ${scan_flop_family}* [[$inst getMaster] getName]]} {
+    lassign [$inst getLocation] x y
+    lappend flops [list [$inst getName] [expr {$x / double($micron)}] [expr {$y / double($micron)}] $inst]
+  }
+}
+set flop_count [llength $flops]
+set chain_length [expr {($flop_count + $chain_count - 1) / $chain_count}]
+if {$chain_length > $chain_limit} {
+  utl::error FLW 50 "$flop_count scan flops need chains of $chain_length, over $chain_limit"
+}
+
+# ORDER BY LOCATION
+# The band is cut into as many strips from west to east as there are chains, equal in count. A chain
+# runs north through the west half of its strip and back south through the east half, so that both
+# of its ends lie near the south edge, where the scan pins are.
+proc band_order {members band_height upward} {
+  set bands {}
+  foreach member $members {
+    dict lappend bands [expr {int(floor([lindex $member 2] / $band_height))}] $member
+  }
+  set keys [lsort -integer [dict keys $bands]]
+  if {!$upward} {
+    set keys [lreverse $keys]
+  }
+  set order {}
+  set eastward 1
+  foreach key $keys {
+    set row [lsort -real -index 1 [dict get $bands $key]]
+    if {!$eastward} {
+      set row [lreverse $row]
+    }
+    lappend order {*}$row
+    set eastward [expr {!$eastward}]
+  }
+  return $order
+}
+
+# A chain that ends on a synchronizer's first stage would carry a metastable bit to its scan_out.
+proc first_stage {member} {
+  return [string match *first_stage_reg* [lindex $member 0]]
+}
+
+set by_x [lsort -real -index 1 [lsort -index 0 $flops]]
+set chains {}
+set start 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set size [expr {$flop_count / $chain_count + ($chain < $flop_count % $chain_count)}]
+  set strip [lrange $by_x $start [expr {$start + $size - 1}]]
+  incr start $size
+  set half [expr {[llength $strip] / 2}]
+  set north [band_order [lrange $strip 0 [expr {$half - 1}]] $band_height 1]
+  set south [band_order [lrange $strip $half end] $band_height 0]
+  set members [concat $north $south]
+  set last [expr {[llength $members] - 1}]
+  for {set position [expr {$last - 1}]} {$position >= 0 && [first_stage [lindex $members $last]]} {incr position -1} {
+    set swapped [lindex $members $position]
+    lset members $position [lindex $members $last]
+    lset members $last $swapped
+  }
+  if {[first_stage [lindex $members end]]} {
+    utl::error FLW 51 "chain $chain ends on synchronizer stage [lindex $members end 0]"
+  }
+  lappend chains $members
+}
+
+# STITCHING
+# The RTL ties the top's scan_out bits low: the tie goes, and the chain's last flop drives the port
+# through a buffer beside the pin. Each scan_in reaches its first flop through a buffer beside its pin.
+proc port_location {name} {
+  global block
+  set box [[$block findBTerm $name] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMax]]
+}
+
+proc place_port_buffer {name location} {
+  global block port_buffer_cell
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer_cell] $name]
+  lassign $location x y
+  $buffer setLocation $x [expr {$y + 4000}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+set chain_file [open $stage_dir/chains.txt w]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set members [lindex $chains $chain]
+
+  set input_port [$block findBTerm "scan_in\[$chain\]"]
+  set input_net [$input_port getNet]
+  if {[llength [$input_net getITerms]] > 0} {
+    utl::error FLW 52 "scan_in\[$chain\] already has loads"
+  }
+  set input_buffer [place_port_buffer "scan_in_buffer_$chain" [port_location "scan_in\[$chain\]"]]
+  [$input_buffer findITerm A] connect $input_net
+  set previous [odb::dbNet_create $block "scan_chain_${chain}_head"]
+  [$input_buffer findITerm X] connect $previous
+
+  set position 0
+  foreach member $members {
+    set flop [lindex $member 3]
+    set scan_input [$flop findITerm SCD]
+    $scan_input disconnect
+    $scan_input connect $previous
+    set previous [[$flop findITerm Q] getNet]
+    puts $chain_file "$chain $position [$flop getName]"
+    incr position
+  }
+
+  # The port leaves the shared tie net for a net of its own name.
+  set output_port [$block findBTerm "scan_out\[$chain\]"]
+  set tie_net [$output_port getNet]
+  $output_port disconnect
+  set output_net [odb::dbNet_create $block "scan_out\[$chain\]"]
+  $output_port connect $output_net
+  if {[llength [$tie_net getBTerms]] == 0 && [llength [$tie_net getITerms]] == 1} {
+    set tie [[lindex [$tie_net getITerms] 0] getInst]
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $tie_net
+  }
+  set output_buffer [place_port_buffer "scan_out_buffer_$chain" [port_location "scan_out\[$chain\]"]]
+  [$output_buffer findITerm A] connect $previous
+  [$output_buffer findITerm X] connect $output_net
+}
+close $chain_file
+
+# Each flop's own Q on SCD is gone, so nets that fed only SCD are left without loads.
+foreach net [$block getNets] {
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+global_connect
+
+# REPAIR AND LEGALIZE
+# The test controls stay free, as in placement, so that the long chain nets to the far strips are buffered.
+unset_case_analysis [get_ports {test_mode scan_en}]
+detailed_placement
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+check_top_constraints
+
+# REPORT
+set report [open $stage_dir/chains_report.txt w]
+puts $report "scan_flops $flop_count"
+puts $report "chains $chain_count"
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set members [lindex $chains $chain]
+  set length 0.0
+  set previous [lindex $members 0]
+  foreach member [lrange $members 1 end] {
+    set length [expr {$length + abs([lindex $member 1] - [lindex $previous 1]) + abs([lindex $member 2] - [lindex $previous 2])}]
+    set previous $member
+  }
+  puts $report [format "chain %d flops %d manhattan_um %.0f first %s last %s" $chain [llength $members] $length \
+    [lindex $members 0 0] [lindex $members end 0]]
+}
+close $report
+puts [read [open $stage_dir/chains_report.txt]]
+
+write_checkpoint chains

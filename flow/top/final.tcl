@@ -1,0 +1,36 @@
+source flow/top/views.tcl
+source flow/common/clock_report.tcl
+source flow/top/clocks.tcl
+
+load_checkpoint $stage_dir/route.odb
+set ::clock_tree_built 1
+read_constraints
+
+# FILL
+# Plain fill only. Decap cells placed after routing break Metal1 spacing to the wires.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+check_supplies
+
+# OUTPUTS
+# The database and DEF are written before extraction, which drops the router's patches.
+write_checkpoint final
+write_def $stage_dir/final.def
+write_verilog $stage_dir/final.v
+write_verilog -include_pwr_gnd $stage_dir/final_pg.v
+
+# EXTRACTED TIMING
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $stage_dir/final.spef
+read_spef $stage_dir/final.spef
+set report_path $stage_dir/final_report.txt
+file delete $report_path
+report_flat "routed, extracted" $report_path
+report_clock_arrivals clk $report_path
+report_corner_slack $report_path
+report_checks -path_delay max -corner slow -group_path_count 5 -format end -digits 3 > $stage_dir/final_timing.txt
+report_checks -path_delay min -corner fast -group_path_count 5 -format end -digits 3 >> $stage_dir/final_timing.txt
+report_checks -path_delay max -corner slow -digits 3 -fields {slew cap fanout} >> $stage_dir/final_timing.txt
+puts [read [open $report_path]]
