@@ -92,7 +92,7 @@ First round
      - major
      - Shared chain of inverter pairs, 40 a step (placed ratio 2.34); branches balanced within 0.1 ns
      - stagger separation script (``make check-stagger``)
-     - open, 40 pairs
+     - open, 1.034 ns fast
    * - R13
      - Scan ports timed from one mean arrival over five groups
      - major
@@ -130,13 +130,13 @@ Second round
      - major
      - Scan ports timed against the undelayed ``clk``; a lockup latch, open while ``clk`` is low, ahead of each lane's ``scan_in``
      - scan port script (``make check-scan-ports``), signoff timing in ``shift``, scan flush
-     - open, hold to latch
+     - pass, 0.209 ns hold fast after the tree
    * - S2
      - Separate delay lines cannot keep 1.5 ns between lanes 2 and 3 with 5% derates (1.17 ns before skew)
      - major
      - One shared chain with a tap per group, step 2.0 ns fast
      - stagger separation script (``make check-stagger``)
-     - open, 40 pairs
+     - open, 1.034 ns fast
    * - S3
      - Tile origins written for the next co-add are used by the last frame of the current one, or not yet by the first frame of the next
      - major

@@ -82,3 +82,48 @@ clock tree. Area is standard-cell area.
      - n/a
      - n/a
      - n/a
+   * - top_placement, lane views
+     - top
+     - placement, ideal
+     - +0.041
+     - 0
+     - -0.212
+     - n/a
+     - n/a
+     - 880,853
+   * - top_back_end, tree
+     - top
+     - clock tree
+     - 0.000
+     - 0
+     - +0.019
+     - n/a
+     - n/a
+     - 989,539
+   * - top_back_end, global route
+     - top
+     - global route
+     - -0.024
+     - -0.025
+     - -0.222
+     - 0
+     - n/a
+     - 989,539
+   * - lane back end, final
+     - lane
+     - routed, extracted
+     - +0.464
+     - 0
+     - +0.052
+     - 0
+     - 0
+     - 540,421
+   * - stagger, 40 pairs after the tree
+     - top
+     - clock tree
+     - gap 1.639 slow, 1.034 fast
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a

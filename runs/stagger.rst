@@ -37,3 +37,31 @@ Fix: 40 pairs a step (``rsmp_pkg::STAGGER_STEP_PAIRS``), and the branches
 balanced by the top's clock tree. The fast corner then has a margin of a few
 tens of picoseconds, which the script must confirm after the tree; until
 then the separation target stays open.
+
+After the tree, 40 pairs
+------------------------
+
+With the top's tree built and the lane branches balanced within 0.014 ns
+(``make check-stagger`` on the tree database):
+
+==========  ============  ==============  ============================
+Corner      Per pair      Least gap       Lane 3 rise before top fall
+==========  ============  ==============  ============================
+slow        0.1069 ns     1.639 ns        1.703 ns
+typical                   1.634 ns
+fast        0.0451 ns     1.034 ns        passes
+==========  ============  ==============  ============================
+
+The fast corner misses between the top group's rise and lane 0's rise: the
+step is 1.809 ns (1.718 ns early-derated), but the top group's own rise
+window in shift is 0.73 ns wide at the fast corner (1.4 ns slow), since the
+ring domain's clock is not balanced with the core in shift. With the lane's
+measured insertion in place of its Liberty view (0.3 ns later at the fast
+corner), the slow lead drops to 0.915 ns and no pair count passes both
+corners.
+
+Three attempts have now missed the separation: separate delay lines (by
+analysis, 1.17 ns before skew), one shared chain at 48 pairs (slow spread
+21.3 ns) and at 40 pairs (fast gap 1.034 ns). The target stays open with that
+best figure. The next step is to balance the ring domain into the top
+group's tree in shift, which narrows the top group's window by about 0.5 ns.
