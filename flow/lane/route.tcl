@@ -10,6 +10,49 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signa
 # DETAILED ROUTE
 detailed_route -output_drc $stage_dir/route_drc.rpt -verbose 1
 
+# HOLD ON EXTRACTED WIRES
+# Extraction puts the register clock pins up to 0.1 ns earlier against the SRAM clock pins than
+# the global-route estimate did, so hold at the SRAM inputs is repaired again on the routed
+# wires. Only the nets of new or moved cells are routed again.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $stage_dir/route.spef
+read_spef $stage_dir/route.spef
+report_worst_slack -min -digits 3
+
+set block [ord::get_db_block]
+set placed {}
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed $name] && [dict get $placed $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "[dict size $touched] nets routed again after hold repair"
+global_route -end_incremental
+global_connect
+detailed_route -output_drc $stage_dir/route_drc.rpt -verbose 1
+
 # ANTENNAS
 # The routed wires differ from the global route's, so antennas are checked again. Each round of
 # diodes is followed by a detailed route, which routes only the changed nets.
