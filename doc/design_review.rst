@@ -62,7 +62,7 @@ First round
      - major
      - Generated clock per group in shift; inter-group functional paths false in shift only
      - signoff timing in ``shift``, chain check          p
-     - open
+     - lane pass; top open
    * - R8
      - A reset of one domain alone replays the last ring write
      - major
@@ -80,13 +80,13 @@ First round
      - major
      - Full-width standard-cell strip under the accumulator             p
      - laced timing of the accumulator loop, floorplan   p check
-     - pass, +0.47 ns routed
+     - pass, lane signed off
    * - R11
      - Top IR cannot carry current north-south with horizontal TopMetal2
      - major
      - Lane TopMetal1 straps carry the vertical current, fed at both ends; the lane's run is fed only there
      - signoff ``ir`` at lane (end-fed) and top (twelve taps)
-     - open
+     - lane pass, 0.141%; top open
    * - R12
      - Stagger sized with the wrong slow/fast ratio puts lane 3 1.1 ns from the top group's falling edge
      - major
@@ -98,7 +98,7 @@ First round
      - major
      - Scan ports timed against the undelayed ``clk`` with lockup latches ahead of the lanes (see S1)
      - signoff timing in ``shift``
-     - open
+     - scan ports pass; top sign-off open
    * - R14
      - Band paths of 3.3 mm understated as 1.7 mm
      - minor
@@ -110,7 +110,7 @@ First round
      - minor
      - No chain crosses a group; ``scan_out`` from the last flop
      - chain check, shift timing of scan ports
-     - lane pass; top open
+     - pass, lane 8 x 340, top 23 x 363
 
 Second round
 ------------
