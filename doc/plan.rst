@@ -203,7 +203,7 @@ The largest good-tap weight of one pixel is the sum of the positive products
 of the 2-D kernel. At phase 1/2 on both axes that is about 1.2718² + 0.2718²,
 and 1.6919 with the table's rounded weights (every negative tap bad). One
 frame at c = 1.0 therefore adds at most 1.6919 x 2^12 = 6,929 to the weight
-sum. Keeping the weight sum below 2^21, as the architecture asks, allows
+sum. Keeping the weight sum below 2^21, which leaves the 24-bit field four times its need, allows
 2^21 / 6,929 = 302 frames. We set the largest co-add at 256 frames of weight
 up to 1.0, which reaches 1,773,824 (84.6% of 2^21). The flux sum then stays
 below 256 x 1.6919 x 65534 x 2^12 = 1.163 x 10^11, 21% of 2^39, so saturation

@@ -1,7 +1,7 @@
 Lane placement
 ==============
 
-The lane flow (``make lane``) was first run with the architecture's
+The lane flow (``make lane``) was first run with the first
 estimated outline, 900 um wide, and then with the width that the block's
 floorplan needs.
 

@@ -1,7 +1,7 @@
 Lane routing trial
 ==================
 
-The architecture's risk for the lane is pin access on the four banks, which
+The lane's main layout risk is pin access on the four banks, which
 are turned (R90 west, R270 east) so that their pins face the centre column.
 Before the clock tree, the placed lane was routed globally and in detail as a
 trial (``flow/lane/trial_route.tcl``).
