@@ -127,3 +127,12 @@ clock tree. Area is standard-cell area.
      - n/a
      - n/a
      - n/a
+   * - top_routed
+     - top
+     - routed, extracted
+     - -0.095
+     - -0.095
+     - -0.111 slow, -0.060 fast
+     - 0
+     - 0 router markers
+     - n/a
