@@ -10,7 +10,9 @@ SG13G2 at 115 MHz: one lane partition (`rsmp_lane`, five SRAMs) hardened once
 and placed four times under the top (`rsmp_top`), 20 SRAMs in all, with
 staggered-shift scan.
 
-![The routed lane, 969.6 x 1,568.7 um](runs/lane.png)
+![The routed block, 3,999 x 2,000 um: four lanes on the north edge, the band below](runs/top.png)
+
+The routed lane alone is in `runs/lane.png`.
 
 The specification is in `doc/`: the interface (ports, registers, protocols),
 the plan (processing, number formats, floorplan, power and clocking), the
@@ -18,15 +20,15 @@ verification note and the design review table.
 
 ## Targets and results
 
-Figures come from commit 3e04325; the last column names the record in
+Figures come from commits 3e04325 (lane) and 1a5b62d (top); the last column names the record in
 `runs/` or the check that made each one.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, func and capture | 115 MHz (8.695 ns) at the slow corner | lane sign-off slack +0.228 ns over every mode and corner; top at global route -0.024 ns | lane_signoff; top_back_end |
-| Hold, fast corner | no violation | lane +0.049 ns; top -0.222 ns on scan-chain paths at global route | lane_signoff; top_back_end |
+| Clock, func and capture | 115 MHz (8.695 ns) at the slow corner | lane sign-off slack +0.228 ns over every mode and corner; top routed and extracted -0.095 ns | lane_signoff; top_routed |
+| Hold, slow and fast corners | no violation | lane +0.049 ns; top -0.111 ns slow, -0.060 ns fast on scan-chain paths | lane_signoff; top_routed |
 | Throughput, four output pixels | at most 7 cycles at TAPS 6 | 7.000 cycles at 22-row and 32-row windows | bench `workload` |
-| Insertion and skew, func, flat | at most 5.1 ns, within 0.6 ns | 3.40 to 3.99 ns, 0.59 ns skew at the slow corner | top_back_end |
+| Insertion and skew, func, flat | at most 5.1 ns, within 0.6 ns | 3.46 to 3.84 ns, 0.38 ns skew at the slow corner, routed | top_routed |
 | Shift-group separation | 1.5 ns at the flops, every corner | 1.639 ns slow, 1.034 ns fast (missed) | stagger |
 | Starting utilization, partitions | 52% | 52.0% (lane 969.6 x 1,568.7 um) | lane_placement |
 | Block outline | 2:1, channels at most 40 um | 3,999 x 2,000 um, 39.8 um channels | top_placement |
@@ -50,9 +52,11 @@ Not signed off.
   simulation, equivalence, coverage 99% of lines, mutants, power and IR
   among its 28 checks). The shift-power variant passes every check but
   `record`, since both variants are recorded under one name.
-* The top is through its clock tree and global route. Open: hold on
-  scan-chain paths at global route, hold in capture and shift on the ring
-  domain, detailed route, GDS and the full sign-off at the top.
+* The top is routed to GDS (0 router violations, 0 antenna nets) with its
+  flow's own extracted timing at -0.095 ns setup and -0.111 ns hold (scan
+  paths). Open: those misses (an ECO stage on the routed database), hold in
+  capture and shift on the ring domain, IR at the twelve taps, and the full
+  sign-off at the top, which has not been run.
 * The shift-group separation misses at the fast corner after three attempts
   (`runs/stagger.rst`), and stays open with its best figure.
 * RTL is not frozen yet. `signoff/pending` lists the open items; mutant
