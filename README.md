@@ -52,11 +52,14 @@ Not signed off.
   simulation, equivalence, coverage 99% of lines, mutants, power and IR
   among its 28 checks). The shift-power variant passes every check but
   `record`, since both variants are recorded under one name.
-* The top is routed to GDS (0 router violations, 0 antenna nets) with its
-  flow's own extracted timing at -0.095 ns setup and -0.111 ns hold (scan
-  paths). Open: those misses (an ECO stage on the routed database), hold in
-  capture and shift on the ring domain, IR at the twelve taps, and the full
-  sign-off at the top, which has not been run.
+* The top is routed to GDS (0 router violations, 0 antenna nets), with its
+  flow's extracted timing at -0.095 ns setup and -0.111 ns hold (scan
+  paths). Its first full sign-off (`runs/top_signoff.rst`) passes bench,
+  gate-level simulation, equivalence, coverage, routing, power, IR, LVS and
+  more, and fails crossings (entries not yet written), macros (the lane's
+  LEF changed after the top was routed), electrical, clock slew and capture
+  port skew, and sdc (scan ports timed at the pins); each is in
+  `signoff/pending`.
 * The shift-group separation misses at the fast corner after three attempts
   (`runs/stagger.rst`), and stays open with its best figure.
 * RTL is not frozen yet. `signoff/pending` lists the open items; mutant
