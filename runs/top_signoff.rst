@@ -5,9 +5,12 @@ Top sign-off, first full run
 flow, ``build/rsmp_top/final.odb`` and ``final.gds``), the first full run at
 this level. It is meant to find what closure has to fix.
 
-Passed: lock, design, size, antenna, placement, structure, grid, bench,
-equiv, parasitics, corners, coverage, exceptions, constrained, routing,
-power, lvs, ir, rtl and gatesim.
+Verdict: SIGNOFF FAIL, 24 checks passed. Passed: lock, design, size,
+antenna, placement, structure, grid, bench, equiv, parasitics, corners,
+coverage (99.3% of lines, 99.1% of branches), exceptions, constrained,
+routing, power (191.2 mW with the functional workload), ir (0.157% at the
+twelve taps, limit 1.0%), drc, lvs, rtl, gatesim, mutants (90% of 30, 95% of
+20), levels (the lane's own PASS) and goals.
 
 Failed, each listed in ``signoff/pending`` with its figure:
 
@@ -27,6 +30,13 @@ Failed, each listed in ``signoff/pending`` with its figure:
   plan (Scan) sets out, but the check counts port budgets from the mean
   clock arrival, which puts them at [-3.72, -1.55] ns in func.
 
-The checks slack, drc, mutants, levels and record had not reported when this
-record was written; the flow's own extracted timing of the same database is
--0.095 ns setup and -0.111 ns hold (runs, top routed).
+* slack: setup -0.510 ns from ``header_valid_reg`` to a co-add set's clock
+  gate enable (``u_frame_ctrl.g_set[0].u_set_gate``), output setup -0.412 ns
+  to ``scan_out[3]``; hold -0.099 ns (slow) and -0.073 ns (fast) in func on
+  scan-chain paths, and down to -2.50 ns in capture and shift on the ring
+  domain, which is not balanced or repaired in those modes.
+* record: no row yet for the top in ``runs/signoff.csv``.
+
+The flow's own extracted timing of the same database read -0.095 ns setup and
+-0.111 ns hold (runs, top routed); the clock-gate enable path is the one the
+flow's func-mode report did not show at its true depth.

@@ -33,7 +33,7 @@ Figures come from commits 3e04325 (lane) and 1a5b62d (top); the last column name
 | Starting utilization, partitions | 52% | 52.0% (lane 969.6 x 1,568.7 um) | lane_placement |
 | Block outline | 2:1, channels at most 40 um | 3,999 x 2,000 um, 39.8 um channels | top_placement |
 | Accumulator update bound | at most 6 cycles | 4 cycles, proved by k-induction on z3 | `make formal` |
-| Static IR drop | 2% at 1.25 x peak, lane 0.6%, top 1.0% | lane 0.136% VDD, 0.141% VSS (func, 38.5 mW); 0.053% (shift, 10.8 mW); top not measured | lane_signoff |
+| Static IR drop | 2% at 1.25 x peak, lane 0.6%, top 1.0% | lane 0.141% (func, 38.5 mW), 0.053% (shift, 10.8 mW); top 0.157% at the twelve taps (func, 191 mW) | lane_signoff; top_signoff |
 | Scan chains | at most 400 flops, none across groups | lane 8 x 340, top 23 x 363 | lane_signoff; top_back_end |
 | Scan ports through lockup latches | setup and hold met | worst 0.209 ns hold, fast corner | top_back_end |
 | Lane size | about 18,000 cells (limits: 36,000 planned) | 35,791 cells, 2,716 flops | first_synthesis |
@@ -54,9 +54,10 @@ Not signed off.
   `record`, since both variants are recorded under one name.
 * The top is routed to GDS (0 router violations, 0 antenna nets), with its
   flow's extracted timing at -0.095 ns setup and -0.111 ns hold (scan
-  paths). Its first full sign-off (`runs/top_signoff.rst`) passes bench,
-  gate-level simulation, equivalence, coverage, routing, power, IR, LVS and
-  more, and fails crossings (entries not yet written), macros (the lane's
+  paths). Its first full sign-off (`runs/top_signoff.rst`) passes 24 checks,
+  DRC, LVS, gate-level simulation, equivalence, coverage, mutants, power
+  (191 mW) and IR (0.157% at the twelve taps) among them, and fails slack
+  (setup -0.51 ns, hold -2.50 ns on the ring domain in test modes), crossings (entries not yet written), macros (the lane's
   LEF changed after the top was routed), electrical, clock slew and capture
   port skew, and sdc (scan ports timed at the pins); each is in
   `signoff/pending`.
