@@ -1,6 +1,7 @@
 # PROJECT CHECKS
 # What signoff does not measure: shift-group edge separation, scan port timing through the lockup
-# latches, four-state reset behaviour, and TopMetal2 wide-line spacing. Each fails when it cannot run.
+# latches, four-state reset behaviour, TopMetal2 wide-line spacing, flat timing through the lanes and
+# the scan flush of every chain. Each fails when it cannot run.
 # The checks read the databases as they are and never rebuild them, so a missing input fails.
 
 CHECKS_BUILD = $(BUILD)/checks
@@ -9,9 +10,9 @@ CHECK_LANE_VIEWS ?= $(LANE_VIEWS)
 CHECK_OPENROAD = TMPDIR=/tmp openroad -exit -no_init -no_splash
 PYTHON_EXE ?= python3
 
-.PHONY: checks check-stagger check-scan-ports check-xreset check-tm2
+.PHONY: checks check-stagger check-scan-ports check-xreset check-tm2 check-flat check-flush
 
-checks: check-stagger check-scan-ports check-xreset check-tm2
+checks: check-stagger check-scan-ports check-xreset check-tm2 check-flat check-flush
 
 # Three corners, one session each.
 check-stagger:
@@ -43,3 +44,23 @@ check-tm2:
 		echo "$(CHECKS_BUILD)/tm2/top.def" > $(CHECKS_BUILD)/tm2/layout.txt; \
 	fi
 	$(PYTHON_EXE) scripts/tm2_spacing.py $$(cat $(CHECKS_BUILD)/tm2/layout.txt) --report $(CHECKS_BUILD)/tm2/violations.txt
+
+# FINAL NETLISTS
+# Flat timing and the scan flush read both levels' final netlists, and flat timing their SPEF.
+CHECK_TOP_FINAL ?= $(TOP_BUILD)/final
+CHECK_LANE_FINAL ?= $(LANE_BUILD)/final
+FLAT_JOBS ?= 3
+
+# Six sessions (three modes at two corners), FLAT_JOBS at a time.
+check-flat:
+	@mkdir -p $(CHECKS_BUILD)/flat
+	TOP_NETLIST=$(CHECK_TOP_FINAL).v TOP_SPEF=$(CHECK_TOP_FINAL).spef \
+		LANE_NETLIST=$(CHECK_LANE_FINAL).v LANE_SPEF=$(CHECK_LANE_FINAL).spef \
+		FLAT_OUT=$(CHECKS_BUILD)/flat FLAT_JOBS=$(FLAT_JOBS) \
+		sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(CHECKS_BUILD)/flat/report.txt 2>&1; \
+		status=$$?; cat $(CHECKS_BUILD)/flat/report.txt; exit $$status
+
+check-flush:
+	TOP_NETLIST=$(CHECK_TOP_FINAL).v LANE_NETLIST=$(CHECK_LANE_FINAL).v \
+		TOP_CHAIN_LIST=$(TOP_BUILD)/chains.txt LANE_CHAIN_LIST=$(LANE_BUILD)/chains.txt \
+		FLUSH_OUT=$(CHECKS_BUILD)/flush scripts/scan_flush.sh

@@ -116,3 +116,43 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the top's chains stitched by location after placement"
+
+# CLOCK-DOMAIN CROSSINGS
+# Ring to core and back: a request toggle and an acknowledge toggle, each through a two-flop
+# synchronizer; address, data and the write flag stay held while the request crosses.
+[[crossing]]
+scheme = "synchroniser"
+from = ["ring_request_reg", "ring_acknowledge_reg"]
+reason = "toggle handshake between the ring node and the registers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["ring_request_address[*]_reg", "ring_request_data[*]_reg", "ring_request_write_reg"]
+reason = "held by the ring node from the request toggle until the acknowledge returns"
+
+[[crossing]]
+scheme = "qualified"
+from = ["ring_read_data[*]_reg"]
+reason = "held by the registers from the acknowledge toggle until the next request"
+
+# Resets: each is released through its own domain's synchronizer, and each domain sees the
+# other's reset through a synchronizer as well.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins into their own and the other domain's synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.second_stage_reg", "u_ring_reset.second_stage_reg"]
+modes = ["func"]
+reason = "synchronized resets, released in their own domain"
+
+# In capture and shift, test_mode bypasses the reset synchronizers and the ring domain runs on clk.
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["capture", "shift"]
+reason = "test mode drives every reset straight from its pin, as scan needs"
+
