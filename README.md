@@ -28,7 +28,7 @@ Figures come from commits 3e04325 (lane) and 1a5b62d (top); the last column name
 | Clock, func and capture | 115 MHz (8.695 ns) at the slow corner | lane sign-off slack +0.228 ns over every mode and corner; top routed and extracted -0.095 ns | lane_signoff; top_routed |
 | Hold, slow and fast corners | no violation | lane +0.049 ns; top -0.111 ns slow, -0.060 ns fast on scan-chain paths | lane_signoff; top_routed |
 | Throughput, four output pixels | at most 7 cycles at TAPS 6 | 7.000 cycles at 22-row and 32-row windows | bench `workload` |
-| Insertion and skew, func, flat | at most 5.1 ns, within 0.6 ns | 3.46 to 3.84 ns, 0.38 ns skew at the slow corner, routed | top_routed |
+| Insertion and skew, func, flat | at most 5.1 ns, within 0.6 ns | 3.18 to 3.79 ns, 0.607 ns skew at the slow corner, both levels flat (missed by 7 ps) | own_checks |
 | Shift-group separation | 1.5 ns at the flops, every corner | 1.639 ns slow, 1.034 ns fast (missed) | stagger |
 | Starting utilization, partitions | 52% | 52.0% (lane 969.6 x 1,568.7 um) | lane_placement |
 | Block outline | 2:1, channels at most 40 um | 3,999 x 2,000 um, 39.8 um channels | top_placement |
@@ -61,6 +61,9 @@ Not signed off.
   LEF changed after the top was routed), electrical, clock slew and capture
   port skew, and sdc (scan ports timed at the pins); each is in
   `signoff/pending`.
+* The project's own checks: flat timing of both levels fails (setup -0.152 ns,
+  hold -0.111 ns in func, and the ring domain in test modes); the scan flush
+  passes all 55 chains (`runs/own_checks.rst`).
 * The shift-group separation misses at the fast corner after three attempts
   (`runs/stagger.rst`), and stays open with its best figure.
 * RTL is not frozen yet. `signoff/pending` lists the open items; mutant
