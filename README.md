@@ -20,13 +20,13 @@ verification note and the design review table.
 
 ## Targets and results
 
-Figures come from commits 3e04325 (lane) and 1a5b62d (top); the last column names the record in
+Figures come from commits 3e04325 (lane) and 1a5b62d (top's layout), with the top's sign-off and own checks run on that layout; the last column names the record in
 `runs/` or the check that made each one.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, func and capture | 115 MHz (8.695 ns) at the slow corner | lane sign-off slack +0.228 ns over every mode and corner; top routed and extracted -0.095 ns | lane_signoff; top_routed |
-| Hold, slow and fast corners | no violation | lane +0.049 ns; top -0.111 ns slow, -0.060 ns fast on scan-chain paths | lane_signoff; top_routed |
+| Clock, func and capture | 115 MHz (8.695 ns) at the slow corner | lane sign-off slack +0.228 ns over every mode and corner; top sign-off -0.510 ns (a clock-gate enable path; the flow read -0.095 ns) | lane_signoff; top_signoff |
+| Hold, slow and fast corners | no violation | lane +0.049 ns; top -0.099 ns (func) on scan-chain paths, -2.50 ns on the ring domain in capture and shift | lane_signoff; top_signoff |
 | Throughput, four output pixels | at most 7 cycles at TAPS 6 | 7.000 cycles at 22-row and 32-row windows | bench `workload` |
 | Insertion and skew, func, flat | at most 5.1 ns, within 0.6 ns | 3.18 to 3.79 ns, 0.607 ns skew at the slow corner, both levels flat (missed by 7 ps) | own_checks |
 | Shift-group separation | 1.5 ns at the flops, every corner | 1.639 ns slow, 1.034 ns fast (missed) | stagger |
@@ -57,7 +57,7 @@ Not signed off.
   paths). Its first full sign-off (`runs/top_signoff.rst`) passes 24 checks,
   DRC, LVS, gate-level simulation, equivalence, coverage, mutants, power
   (191 mW) and IR (0.157% at the twelve taps) among them, and fails slack
-  (setup -0.51 ns, hold -2.50 ns on the ring domain in test modes), crossings (entries not yet written), macros (the lane's
+  (setup -0.51 ns, hold -2.50 ns on the ring domain in test modes), crossings (three top chains end on ring-domain flops), macros (the lane's
   LEF changed after the top was routed), electrical, clock slew and capture
   port skew, and sdc (scan ports timed at the pins); each is in
   `signoff/pending`.
