@@ -21,6 +21,7 @@ endef
 include flow/lane.mk
 include flow/top.mk
 include flow/checks.mk
+include flow/signoff.mk
 
 # LANDING CHECKS
 # The README's test command. Function of the RTL with mutants, the lane's flow through

@@ -95,16 +95,38 @@ set_output_delay {*}$core_outside -max 3.5 [get_ports frame_done]
 set_output_delay {*}$core_outside -min 0.0 [get_ports frame_done]
 
 # TEST PORT TIMING
-# Scan ports, and the ring ports while the ring domain runs on clk, are timed against clk at the pins with a
-# quarter of the period on each side: 10 ns in shift. Lane 3 launches its scan_out up to 16.5 ns late (the
-# stagger's slow-corner spread), which leaves 13.5 ns of the 40 ns cycle for its path to the pin.
+# Scan ports, and the ring ports while the ring domain runs on clk, get a quarter of the period on each side
+# of the mean clock arrival: 10 ns in shift. In shift each lane's chain tails launch on its own stagger step,
+# so a lane's scan_out counts from that group's clock, while every scan_in is taken by a lockup latch or a
+# chain head of the top group.
 set test_budget [expr {$clk_period / 4.0}]
 set scan_inputs [get_ports {scan_in[*]}]
-set scan_outputs [get_ports {scan_out[*]}]
-set_input_delay -clock clk -max $test_budget $scan_inputs
-set_input_delay -clock clk -min 0.0 $scan_inputs
-set_output_delay -clock clk -max $test_budget $scan_outputs
-set_output_delay -clock clk -min 0.0 $scan_outputs
+set_input_delay {*}$core_outside -max $test_budget $scan_inputs
+set_input_delay {*}$core_outside -min 0.0 $scan_inputs
+set lane_chains [llength [get_pins {u_lane0/scan_out[*]}]]
+set top_chains [expr {[llength [get_ports {scan_out[*]}]] - 4 * $lane_chains}]
+set top_scan_outputs {}
+set lane_scan_outputs {{} {} {} {}}
+foreach port [get_ports {scan_out[*]}] {
+  regexp {\[(\d+)\]} [get_name $port] -> index
+  if {$index < $top_chains} {
+    lappend top_scan_outputs $port
+  } else {
+    set lane [expr {($index - $top_chains) / $lane_chains}]
+    lset lane_scan_outputs $lane [concat [lindex $lane_scan_outputs $lane] [list $port]]
+  }
+}
+set_output_delay {*}$core_outside -max $test_budget $top_scan_outputs
+set_output_delay {*}$core_outside -min 0.0 $top_scan_outputs
+for {set lane 0} {$lane < 4} {incr lane} {
+  if {$MODE eq "shift"} {
+    set lane_outside [at_mean_arrival lane${lane}_group_clk]
+  } else {
+    set lane_outside $core_outside
+  }
+  set_output_delay {*}$lane_outside -max $test_budget [lindex $lane_scan_outputs $lane]
+  set_output_delay {*}$lane_outside -min 0.0 [lindex $lane_scan_outputs $lane]
+}
 
 # RING PORT
 if {$MODE eq "func"} {
@@ -114,10 +136,10 @@ if {$MODE eq "func"} {
   set_output_delay {*}$ring_outside -max 20.0 [get_ports ring_out]
   set_output_delay {*}$ring_outside -min 0.0 [get_ports ring_out]
 } else {
-  set_input_delay -clock clk -max $test_budget [get_ports ring_in]
-  set_input_delay -clock clk -min 0.0 [get_ports ring_in]
-  set_output_delay -clock clk -max $test_budget [get_ports ring_out]
-  set_output_delay -clock clk -min 0.0 [get_ports ring_out]
+  set_input_delay {*}$core_outside -max $test_budget [get_ports ring_in]
+  set_input_delay {*}$core_outside -min 0.0 [get_ports ring_in]
+  set_output_delay {*}$core_outside -max $test_budget [get_ports ring_out]
+  set_output_delay {*}$core_outside -min 0.0 [get_ports ring_out]
 }
 
 # RING CROSSING

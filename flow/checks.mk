@@ -6,6 +6,7 @@
 
 CHECKS_BUILD = $(BUILD)/checks
 CHECK_TOP_ODB ?= $(TOP_BUILD)/place.odb
+CHECK_TOP_SPEF ?=
 CHECK_LANE_VIEWS ?= $(LANE_VIEWS)
 CHECK_OPENROAD = TMPDIR=/tmp openroad -exit -no_init -no_splash
 PYTHON_EXE ?= python3
@@ -17,13 +18,13 @@ checks: check-stagger check-scan-ports check-xreset check-tm2 check-flat check-f
 # Three corners, one session each.
 check-stagger:
 	@mkdir -p $(CHECKS_BUILD)/stagger
-	STAGGER_DB=$(CHECK_TOP_ODB) LANE_VIEWS=$(CHECK_LANE_VIEWS) STAGGER_OUT=$(CHECKS_BUILD)/stagger \
+	STAGGER_DB=$(CHECK_TOP_ODB) STAGGER_SPEF=$(CHECK_TOP_SPEF) LANE_VIEWS=$(CHECK_LANE_VIEWS) STAGGER_OUT=$(CHECKS_BUILD)/stagger \
 		$(CHECK_OPENROAD) scripts/stagger_separation.tcl > $(CHECKS_BUILD)/stagger/report.txt 2>&1; \
 		status=$$?; cat $(CHECKS_BUILD)/stagger/report.txt; exit $$status
 
 check-scan-ports:
 	@mkdir -p $(CHECKS_BUILD)/scan_ports
-	SCAN_DB=$(CHECK_TOP_ODB) LANE_VIEWS=$(CHECK_LANE_VIEWS) SCAN_OUT=$(CHECKS_BUILD)/scan_ports \
+	SCAN_DB=$(CHECK_TOP_ODB) SCAN_SPEF=$(CHECK_TOP_SPEF) LANE_VIEWS=$(CHECK_LANE_VIEWS) SCAN_OUT=$(CHECKS_BUILD)/scan_ports \
 		$(CHECK_OPENROAD) scripts/scan_port_timing.tcl > $(CHECKS_BUILD)/scan_ports/report.txt 2>&1; \
 		status=$$?; cat $(CHECKS_BUILD)/scan_ports/report.txt; exit $$status
 

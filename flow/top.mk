@@ -28,7 +28,7 @@ define top_stage
 	$(TOP_OPENROAD) flow/top/$(1).tcl > $(TOP_BUILD)/$(1).log 2>&1 || (tail -30 $(TOP_BUILD)/$(1).log; false)
 endef
 
-.PHONY: top top-synth top-views top-scan top-floorplan top-pdn top-place top-chains top-cts top-grt top-route \
+.PHONY: top top-synth top-views top-scan top-floorplan top-pdn top-place top-chains top-cts top-grt top-route top-eco \
 	top-final top-gds top-image top-early top-clean
 
 top: top-place
@@ -42,6 +42,7 @@ top-chains: $(TOP_BUILD)/chains.odb
 top-cts: $(TOP_BUILD)/cts.odb
 top-grt: $(TOP_BUILD)/grt.odb
 top-route: $(TOP_BUILD)/route.odb
+top-eco: $(TOP_BUILD)/eco.odb
 top-final: $(TOP_BUILD)/final.odb
 top-gds: $(TOP_BUILD)/final.gds
 top-image: $(TOP_BUILD)/top.png
@@ -135,8 +136,16 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.stamp
 	$(call top_stage,route)
 	cat $(TOP_BUILD)/route_report.txt
 
+# ECO ON THE ROUTED WIRES
+$(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/route.odb $(TOP_SDC) flow/top/eco.tcl flow/top/clocks.tcl flow/common/clock_report.tcl $(TOP_TCL) FORCE
+	$(call content_stamp,$(FLOW_THREADS))
+
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.stamp
+	$(call top_stage,eco)
+	cat $(TOP_BUILD)/eco_report.txt
+
 # FILL, DATABASE, NETLIST AND DEF
-$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/route.odb $(TOP_SDC) flow/top/final.tcl flow/top/clocks.tcl flow/common/clock_report.tcl $(TOP_TCL) FORCE
+$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/eco.odb $(TOP_SDC) flow/top/final.tcl flow/top/clocks.tcl flow/common/clock_report.tcl $(TOP_TCL) FORCE
 	$(call content_stamp,$(FLOW_THREADS))
 
 $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v &: $(TOP_BUILD)/final.stamp

@@ -1,4 +1,5 @@
 include = ["signoff/rsmp_lane.limits.toml", "signoff/rsmp_lane_power_$powermode.toml"]
+name = "rsmp_lane-$powermode"
 design = "designs/rsmp_lane.json"
 patience = 2
 

@@ -56,9 +56,73 @@ proc band_order {members band_height upward} {
   return $order
 }
 
-# A chain that ends on a synchronizer's first stage would carry a metastable bit to its scan_out.
-proc first_stage {member} {
-  return [string match *first_stage_reg* [lindex $member 0]]
+# CHAIN ENDS
+# A chain's last flop drives its scan_out, which is timed on clk. It must be a core flop and no stage of a
+# synchronizer: a first stage would carry a metastable bit out, a reset synchronizer's output would feed
+# the port, and a flop of the ring domain would cross from ring_clk in func. Among the last flops of a
+# chain, the one nearest the scan_out pin with few loads is moved to the end.
+set ring_flops {}
+set queue [list [[[$block findInst u_ring_clock.u_mux] findITerm X] getNet]]
+while {[llength $queue] > 0} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend queue [$output getNet]
+        }
+      }
+    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      dict set ring_flops [$inst getName] 1
+    }
+  }
+}
+puts "ring domain flops: [dict size $ring_flops]"
+
+proc bad_end {member} {
+  global ring_flops
+  set name [lindex $member 0]
+  return [expr {[string match *_stage_reg* $name] || [dict exists $ring_flops $name]}]
+}
+
+proc load_count {member} {
+  set net [[[lindex $member 3] findITerm Q] getNet]
+  return [expr {$net eq "NULL" ? 0 : [llength [$net getITerms]] - 1}]
+}
+
+set end_window 40
+set end_loads 3
+proc choose_end {members pin} {
+  global end_window end_loads
+  lassign $pin pin_x pin_y
+  set last [expr {[llength $members] - 1}]
+  set best ""
+  for {set position $last} {$position >= max(0, $last - $end_window)} {incr position -1} {
+    set member [lindex $members $position]
+    if {[bad_end $member] || [load_count $member] > $end_loads} {
+      continue
+    }
+    set distance [expr {abs([lindex $member 1] - $pin_x) + abs([lindex $member 2] - $pin_y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $position]
+    }
+  }
+  for {set position $last} {$best eq "" && $position >= 0} {incr position -1} {
+    if {![bad_end [lindex $members $position]]} {
+      set best [list 0 $position]
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 51 "a chain of [llength $members] flops has no flop that may end it"
+  }
+  set position [lindex $best 1]
+  set chosen [lindex $members $position]
+  return [concat [lreplace $members $position $position] [list $chosen]]
 }
 
 set by_x [lsort -real -index 1 [lsort -index 0 $flops]]
@@ -71,16 +135,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set half [expr {[llength $strip] / 2}]
   set north [band_order [lrange $strip 0 [expr {$half - 1}]] $band_height 1]
   set south [band_order [lrange $strip $half end] $band_height 0]
-  set members [concat $north $south]
-  set last [expr {[llength $members] - 1}]
-  for {set position [expr {$last - 1}]} {$position >= 0 && [first_stage [lindex $members $last]]} {incr position -1} {
-    set swapped [lindex $members $position]
-    lset members $position [lindex $members $last]
-    lset members $last $swapped
-  }
-  if {[first_stage [lindex $members end]]} {
-    utl::error FLW 51 "chain $chain ends on synchronizer stage [lindex $members end 0]"
-  }
+  set pin [$block findBTerm "scan_out\[$chain\]"]
+  set box [$pin getBBox]
+  set members [choose_end [concat $north $south] \
+    [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}] [expr {[$box yMax] / double($micron)}]]]
   lappend chains $members
 }
 

@@ -239,6 +239,42 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf sg13g2_buf_8 -buf
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 200 -repair_clock_nets
 unset_dont_touch $placed_nets
+
+# CLOCK FANOUT
+# The tree builder drives a small gated net of up to 16 registers from one root buffer, past the
+# kit's fanout limit of 8. Each such net gets a buffer for every eight loads, grouped from west to
+# east, so that all its registers stay one level apart from the root.
+set split_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] <= 8} {
+    continue
+  }
+  set placed {}
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    set pin_name "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
+    lappend placed [list $x $y [string map {[ \\[ ] \\]} $pin_name]]
+  }
+  set placed [lsort -integer -index 0 $placed]
+  set group_count [expr {([llength $placed] + 7) / 8}]
+  set group_size [expr {([llength $placed] + $group_count - 1) / $group_count}]
+  for {set start 0} {$start < [llength $placed]} {incr start $group_size} {
+    set group [lrange $placed $start [expr {$start + $group_size - 1}]]
+    set x [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 0}]] / [llength $group] / double($micron)}]
+    set y [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 1}]] / [llength $group] / double($micron)}]
+    set name clk_split_$split_buffers
+    insert_buffer -load_pins [get_pins [lmap member $group {lindex $member 2}]] \
+      -buffer_cell sg13g2_buf_8 -location [list $x $y] -buffer_name $name -net_name $name
+    lappend clock_cells $name
+    incr split_buffers
+  }
+}
+puts "clock fanout: $split_buffers buffers"
 detailed_placement
 
 # BALANCE
@@ -472,6 +508,43 @@ for {set lane 0} {$lane < 4} {incr lane} {
   set added [pad_after u_stagger_lane$lane.u_select.u_mux [expr {$lane_target - [dict get $pins $lane]}] clk_lane${lane}_pad]
   puts "lane$lane branch: $added buffers"
 }
+
+# RING DOMAIN IN TEST MODES
+# In capture and shift the ring domain takes the top group's clock through its mux, from a leaf of the
+# gates' tree, about 0.7 ns ahead of the top's registers. Buffers ahead of the mux's test input bring
+# its registers to the top registers' mean, so that its paths to and from the core, and its port
+# registers, see no more skew than the rest. In func it runs on ring_clk, which they do not touch.
+set ring_mux u_ring_clock.u_mux
+set ring_sinks [sinks_of_net [[[$block findInst $ring_mux] findITerm X] getNet]]
+estimate_parasitics -placement
+set top_times [lmap {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] \
+  {expr {[dict get $corners slow] * 1e9}}]
+set top_mean [expr {[tcl::mathop::+ {*}$top_times] / [llength $top_times]}]
+unset_case_analysis [get_ports test_mode]
+set_case_analysis 1 [get_ports test_mode]
+set ring_pads 0
+set loads [get_pins $ring_mux/A1]
+lassign [location_um [$block findInst $ring_mux]] x y
+foreach pass {1 2 3} {
+  estimate_parasitics -placement
+  lassign [window_of $ring_sinks slow] ring_low ring_mean ring_high
+  puts [format "ring domain pass %d: %.3f / %.3f / %.3f ns against the top registers' mean %.3f ns, %d buffers" \
+    $pass $ring_low $ring_mean $ring_high $top_mean $ring_pads]
+  set count [expr {int(round(($top_mean - $ring_mean) / 0.13))}]
+  if {$count <= 0} {
+    break
+  }
+  for {set index 0} {$index < $count} {incr index} {
+    set name clk_ring_pad_$ring_pads
+    set pad [get_full_name [insert_buffer -load_pins $loads -buffer_cell $pad_cell \
+      -location [list [expr {$x - 3.0}] $y] -buffer_name $name -net_name $name]]
+    lappend clock_cells $pad
+    set loads [get_pins $pad/A]
+    incr ring_pads
+  }
+}
+unset_case_analysis [get_ports test_mode]
+set_case_analysis 0 [get_ports test_mode]
 detailed_placement
 global_connect
 set_dont_touch [get_cells -quiet {u_stagger_*}]
@@ -498,10 +571,18 @@ repair_design
 repair_timing -setup -setup_margin 0.0 -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20
 
+# CAPTURE HOLD
+# In capture the ring domain and the reset bypass run on clk, which func does not time.
+unset_case_analysis [get_ports test_mode]
+set_case_analysis 1 [get_ports test_mode]
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
+unset_case_analysis [get_ports test_mode]
+set_case_analysis 0 [get_ports test_mode]
+
 # LOCKUP LATCH HOLD
-# Timing repair leaves the lockup latches' data inputs alone. scan_in is launched on clk at the pin and
-# the latch closes on the top tree's late edge, so each latch gets delay cells in front of it until its
-# hold is met with the same margin at both corners.
+# Timing repair leaves the lockup latches' data inputs alone, so each latch gets delay cells in front of
+# it until its hold is met with the same margin at both corners.
 proc hold_slack {pin corner} {
   set path [find_timing_paths -to $pin -path_delay min -corner $corner -group_path_count 1]
   return [expr {[llength $path] ? [get_property [lindex $path 0] slack] : 1.0}]

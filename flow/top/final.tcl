@@ -2,7 +2,7 @@ source flow/top/views.tcl
 source flow/common/clock_report.tcl
 source flow/top/clocks.tcl
 
-load_checkpoint $stage_dir/route.odb
+load_checkpoint $stage_dir/eco.odb
 set ::clock_tree_built 1
 read_constraints
 

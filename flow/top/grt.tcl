@@ -76,7 +76,7 @@ report_corner_slack $report_path
 # Hold is repaired after the tree only: at global route one pass over 455 endpoints had not ended after
 # ten minutes.
 free_scan_enable
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 400
 repair_timing -setup -setup_margin 0.0 -repair_tns 100
 global_route -start_incremental
 detailed_placement
