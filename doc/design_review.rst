@@ -22,9 +22,9 @@ First round
      - Covered by
      - Result
    * - R1
-     - Whole rows sent to one lane at a time starve the other lanes'    c refill slots: 4 pixels per 7.8 to 12 cycles
-     - ritical  W
-     - indows interleaved in 2-beat units, 4-beat landing buffer a lane
+     - Whole rows sent to one lane at a time starve the other lanes' refill slots: 4 pixels per 7.8 to 12 cycles
+     - critical
+     - Windows interleaved in 2-beat units, 4-beat landing buffer a lane
      - bench ``workload``, ``FIGURE quad_cycles`` at 22 and 32 rows
      - pass, 7.000 both
    * - R2
@@ -61,7 +61,7 @@ First round
      - Functional paths between shift groups miss hold by up to 8 ns
      - major
      - Generated clock per group in shift; inter-group functional paths false in shift only
-     - signoff timing in ``shift``, chain check          p
+     - signoff timing in ``shift``, chain check
      - lane pass; top open
    * - R8
      - A reset of one domain alone replays the last ring write
@@ -78,8 +78,8 @@ First round
    * - R10
      - Half of the accumulator's data pins lie over the bank columns
      - major
-     - Full-width standard-cell strip under the accumulator             p
-     - laced timing of the accumulator loop, floorplan   p check
+     - Full-width standard-cell strip under the accumulator
+     - placed timing of the accumulator loop, floorplan check
      - pass, lane signed off
    * - R11
      - Top IR cannot carry current north-south with horizontal TopMetal2
@@ -96,7 +96,7 @@ First round
    * - R13
      - Scan ports timed from one mean arrival over five groups
      - major
-     - Scan ports timed against the undelayed ``clk`` with lockup latches ahead of the lanes (see S1)
+     - Every ``scan_in`` taken in the top group (lockup latches ahead of the lanes, see S1) and timed from its mean arrival; in shift each lane's ``scan_out`` timed from its own group's clock
      - signoff timing in ``shift``
      - scan ports pass; top sign-off open
    * - R14
@@ -128,7 +128,7 @@ Second round
    * - S1
      - Lane 3's chain head captures 16 ns after the tester changes ``scan_in``, so it takes the next bit; timing against the group's own delayed clock hides it
      - major
-     - Scan ports timed against the undelayed ``clk``; a lockup latch, open while ``clk`` is low, ahead of each lane's ``scan_in``
+     - A lockup latch in the top group, open while ``clk`` is low, ahead of each lane's ``scan_in``, so every ``scan_in`` is taken on the undelayed group's clock
      - scan port script (``make check-scan-ports``), signoff timing in ``shift``, scan flush
      - pass, 0.209 ns hold fast after the tree
    * - S2

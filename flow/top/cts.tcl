@@ -242,8 +242,8 @@ unset_dont_touch $placed_nets
 
 # CLOCK FANOUT
 # The tree builder drives a small gated net of up to 16 registers from one root buffer, past the
-# kit's fanout limit of 8. Each such net gets a buffer for every eight loads, grouped from west to
-# east, so that all its registers stay one level apart from the root.
+# kit's fanout limit of 8. The root is copied beside itself for each further eight loads, grouped
+# from west to east, so that the registers keep their depth in the tree.
 set split_buffers 0
 foreach inst [$block getInsts] {
   if {![string match clkbuf_* [$inst getName]]} {
@@ -257,19 +257,29 @@ foreach inst [$block getInsts] {
   set placed {}
   foreach iterm $loads {
     lassign [[$iterm getInst] getLocation] x y
-    set pin_name "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"
-    lappend placed [list $x $y [string map {[ \\[ ] \\]} $pin_name]]
+    lappend placed [list $x $y $iterm]
   }
   set placed [lsort -integer -index 0 $placed]
   set group_count [expr {([llength $placed] + 7) / 8}]
   set group_size [expr {([llength $placed] + $group_count - 1) / $group_count}]
-  for {set start 0} {$start < [llength $placed]} {incr start $group_size} {
+  set input_net [[$inst findITerm A] getNet]
+  for {set start $group_size} {$start < [llength $placed]} {incr start $group_size} {
     set group [lrange $placed $start [expr {$start + $group_size - 1}]]
-    set x [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 0}]] / [llength $group] / double($micron)}]
-    set y [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 1}]] / [llength $group] / double($micron)}]
     set name clk_split_$split_buffers
-    insert_buffer -load_pins [get_pins [lmap member $group {lindex $member 2}]] \
-      -buffer_cell sg13g2_buf_8 -location [list $x $y] -buffer_name $name -net_name $name
+    set copy [odb::dbInst_create $block [$inst getMaster] $name]
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    [$copy findITerm A] connect $input_net
+    [$copy findITerm X] connect $output
+    foreach member $group {
+      set iterm [lindex $member 2]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    set x [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 0}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 1}]] / [llength $group]}]
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
     lappend clock_cells $name
     incr split_buffers
   }
