@@ -161,8 +161,9 @@ set reset_inputs [get_ports {rst_n ring_rst_n}]
 set_max_delay -ignore_clock_latency $clk_period -from $reset_inputs  ;# asynchronous reset release bound
 set_false_path -hold -from $reset_inputs  ;# asynchronous reset inputs, bounded above
 
-# The lanes' rst_n pins are bounded the same way, because a lane's timing view may carry no check on them.
-set_max_delay -ignore_clock_latency $clk_period -to [get_pins u_lane*/rst_n]  ;# lane reset release bound
+# A lane's view may carry no check on its rst_n pin, and the lane itself takes the release at 60% of the
+# period after its clock, so the top's part of that path gets the same 60%.
+set_max_delay -ignore_clock_latency [expr {0.6 * $clk_period}] -to [get_pins u_lane*/rst_n]  ;# lane reset release budget
 
 # SHIFT GROUPS
 # The scan flop checks setup and hold on D whatever scan_en is, and functional paths between groups would miss
