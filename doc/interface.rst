@@ -268,10 +268,10 @@ shift      1              1            40 ns     on ``clk`` through ``rsmp_clock
 * ``scan_en`` changes only while ``clk`` is held low, with at least 40 ns of
   low ``clk`` before and after the change. Edges are still travelling through
   the stagger delay lines for up to about 17 ns after ``clk`` stops.
-* Every scan port is timed against ``clk`` at the block's pins. A lane's
-  ``scan_in`` passes a lockup latch in the top group that is open while
-  ``clk`` is low, so each lane takes the bit that the tester set one cycle
-  earlier, whatever its stagger delay.
+* Scan ports have a quarter of the period on each side of the clock (10 ns
+  in shift). A lane's ``scan_in`` passes a lockup latch in the top group
+  that is open while ``clk`` is low, so each lane takes the bit that the
+  tester set one cycle earlier, whatever its stagger delay.
 * Each ``scan_out`` comes from the last flop of its chain.
 * SRAMs are disabled while ``scan_en`` is high, so shifting keeps their
   contents.

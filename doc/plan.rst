@@ -478,10 +478,11 @@ group and hold at most 400 flops. The tester launches ``scan_in`` on the
 undelayed ``clk``; lane n's chain heads sit up to four steps (18 ns at the
 slow corner) later, which would take the new bit instead of the current one.
 Each lane's ``scan_in`` therefore passes a lockup latch in the top group that
-is open while ``clk`` is low, and every scan port is timed against the
-undelayed ``clk``. Each ``scan_out`` comes from its chain's last flop; lane
-3's changes about 19 ns into the 40 ns cycle at the slow corner, which leaves
-the tester 20 ns.
+is open while ``clk`` is low, so every ``scan_in`` is taken in the top group
+and timed from the top group's mean clock arrival. Each ``scan_out`` comes
+from its chain's last flop and is timed from its own group's clock in shift;
+lane 3's changes about 19 ns into the 40 ns cycle at the slow corner, which
+leaves the tester 20 ns.
 
 In shift mode the SDC creates a generated clock at each group's select and
 declares functional paths between flops of different groups false. The flops

@@ -582,12 +582,15 @@ repair_timing -setup -setup_margin 0.0 -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20
 
 # CAPTURE HOLD
-# In capture the ring domain and the reset bypass run on clk, which func does not time.
+# In capture the ring domain and the reset bypass run on clk, which func does not time. scan_en is held
+# low here: left free with test_mode high, the group selects would pass the stagger taps as well, and
+# the lanes' late shift edges would call for hold buffers on functional paths.
 unset_case_analysis [get_ports test_mode]
 set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
-unset_case_analysis [get_ports test_mode]
+unset_case_analysis [get_ports {test_mode scan_en}]
 set_case_analysis 0 [get_ports test_mode]
 
 # LOCKUP LATCH HOLD

@@ -40,8 +40,9 @@ repair_timing -setup -setup_margin 0.0 -repair_tns 100
 repair_timing -hold -hold_margin 0.04 -max_buffer_percent 5
 unset_case_analysis [get_ports test_mode]
 set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -hold -hold_margin 0.04 -max_buffer_percent 5
-unset_case_analysis [get_ports test_mode]
+unset_case_analysis [get_ports {test_mode scan_en}]
 set_case_analysis 0 [get_ports test_mode]
 
 # Only new and resized cells may move.
