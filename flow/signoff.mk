@@ -19,31 +19,38 @@ endef
 FINAL_CHECKS = CHECK_TOP_ODB=$(TOP_BUILD)/final.odb CHECK_TOP_SPEF=$(TOP_BUILD)/final.spef \
 	CHECK_TM2_GDS=$(TOP_BUILD)/final.gds XCHECK_NETLIST=
 
-.PHONY: signoff signoff-build signoff-lane signoff-top signoff-checks signoff-summary
+.PHONY: signoff signoff-build signoff-runs signoff-checks signoff-summary \
+	signoff-lane-func signoff-lane-shift signoff-top-func signoff-top-shift
 
+# The four sign-off runs go side by side, then the checks, two at a time.
 signoff:
 	@rm -rf $(SIGNOFF_STATUS)
 	$(MAKE) signoff-build
-	$(MAKE) signoff-lane signoff-top signoff-checks
+	$(MAKE) -j 4 signoff-runs
+	$(MAKE) -j 2 signoff-checks
 	$(MAKE) signoff-summary
 
 signoff-build: lane-handoff top-gds top-image
 
-signoff-lane:
+signoff-runs: signoff-lane-func signoff-lane-shift signoff-top-func signoff-top-shift
+
+signoff-lane-func:
 	$(call signoff_step,lane_func,signoff run signoff/rsmp_lane.toml $(SIGNOFF_FLAGS))
+
+signoff-lane-shift:
 	$(call signoff_step,lane_shift,signoff run signoff/rsmp_lane.toml -D powermode=shift $(SIGNOFF_FLAGS))
 
-signoff-top:
+signoff-top-func:
 	$(call signoff_step,top_func,signoff run signoff/rsmp_top.toml $(SIGNOFF_FLAGS))
+
+signoff-top-shift:
 	$(call signoff_step,top_shift,signoff run signoff/rsmp_top.toml -D powermode=shift $(SIGNOFF_FLAGS))
 
-signoff-checks:
-	$(call signoff_step,stagger,$(MAKE) check-stagger $(FINAL_CHECKS))
-	$(call signoff_step,scan_ports,$(MAKE) check-scan-ports $(FINAL_CHECKS))
-	$(call signoff_step,xreset,$(MAKE) check-xreset $(FINAL_CHECKS))
-	$(call signoff_step,tm2,$(MAKE) check-tm2 $(FINAL_CHECKS))
-	$(call signoff_step,flat,$(MAKE) check-flat $(FINAL_CHECKS))
-	$(call signoff_step,flush,$(MAKE) check-flush $(FINAL_CHECKS))
+SIGNOFF_CHECKS = stagger scan-ports xreset tm2 flat flush
+signoff-checks: $(SIGNOFF_CHECKS:%=signoff-check-%)
+
+signoff-check-%:
+	$(call signoff_step,$*,$(MAKE) check-$* $(FINAL_CHECKS))
 
 signoff-summary:
 	python3 scripts/signoff_summary.py $(SIGNOFF_STATUS) $(BUILD)/signoff > $(BUILD)/signoff_summary.txt; \

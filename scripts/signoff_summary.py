@@ -11,7 +11,7 @@ STEPS = [
     ("top_func", "rsmp_top-func"),
     ("top_shift", "rsmp_top-shift"),
     ("stagger", None),
-    ("scan_ports", None),
+    ("scan-ports", None),
     ("xreset", None),
     ("tm2", None),
     ("flat", None),
