@@ -5,6 +5,9 @@ source flow/top/clocks.tcl
 load_checkpoint $stage_dir/chains.odb
 read_constraints
 
+# Sign-off times the clock gates' enables as gating checks, so repair sees them too.
+sta::set_gated_clk_checks_enabled 1
+
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 set groups {top lane0 lane1 lane2 lane3}

@@ -6,6 +6,9 @@ load_checkpoint $stage_dir/route.odb
 set ::clock_tree_built 1
 read_constraints
 
+# Sign-off times the clock gates' enables as gating checks, so repair sees them too.
+sta::set_gated_clk_checks_enabled 1
+
 set block [ord::get_db_block]
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 

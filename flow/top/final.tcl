@@ -6,6 +6,9 @@ load_checkpoint $stage_dir/eco.odb
 set ::clock_tree_built 1
 read_constraints
 
+# Sign-off times the clock gates' enables as gating checks, so repair sees them too.
+sta::set_gated_clk_checks_enabled 1
+
 # FILL
 # Plain fill only. Decap cells placed after routing break Metal1 spacing to the wires.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -6,6 +6,9 @@ load_checkpoint $stage_dir/cts.odb
 set ::clock_tree_built 1
 read_constraints
 
+# Sign-off times the clock gates' enables as gating checks, so repair sees them too.
+sta::set_gated_clk_checks_enabled 1
+
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
 
@@ -76,7 +79,7 @@ report_corner_slack $report_path
 # Hold is repaired after the tree only: at global route one pass over 455 endpoints had not ended after
 # ten minutes.
 free_scan_enable
-repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 400
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.0 -repair_tns 100
 global_route -start_incremental
 detailed_placement
