@@ -65,3 +65,33 @@ analysis, 1.17 ns before skew), one shared chain at 48 pairs (slow spread
 21.3 ns) and at 40 pairs (fast gap 1.034 ns). The target stays open with that
 best figure. The next step is to balance the ring domain into the top
 group's tree in shift, which narrows the top group's window by about 0.5 ns.
+
+After the ring domain balance, 40 pairs
+---------------------------------------
+
+The ring domain now joins the top group's tree in shift, 0.02 ns from the
+top registers' mean at the slow corner. ``make check-stagger`` on the tree
+database of commit b3a1b05 (``build/rsmp_top/cts.odb``):
+
+==========  ============  =====================================  ============================
+Corner      Per pair      Least gap                              Lane 3 rise before top fall
+==========  ============  =====================================  ============================
+slow        0.1069 ns     2.154 ns (top fall / lane 3 rise)      2.154 ns
+typical     0.0670 ns     1.578 ns (top rise / lane 0 rise)      8.836 ns
+fast        0.0452 ns     0.916 ns (top rise / lane 0 rise)      12.440 ns
+==========  ============  =====================================  ============================
+
+The fast corner still misses, and by more than before. The top group's
+rise window is 1.484 to 2.005 ns at the fast corner, while lane 0's begins at
+2.922 ns. The gaps between lanes are 1.29, 1.18 and 1.02 ns there, because
+the script applies the 5% derates to the whole path, shared chain included,
+so that each window widens by a tenth of its tap's delay. The script also
+takes each lane's insertion from its Liberty view (0.355 to 0.410 ns at the
+fast corner), while the routed lane measures 0.639 to 0.738 ns, and 1.507 to
+1.736 ns against the view's 0.810 to 0.941 ns at the slow corner. With the
+measured figures the fast gaps grow by about 0.3 ns and the slow lead falls
+by about 0.7 ns, so no step passes both corners either way.
+
+The separation target stays open with this figure. A fourth attempt needs a
+delay element whose slow-to-fast ratio is well under the inverter pair's
+2.34, such as wire-dominated segments, and is not part of this pass.
