@@ -81,6 +81,30 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# The router cannot read back the routed patches that reach the lanes' and the block's off-grid pins
+# (DRT-1010, a non-orthogonal wire), so every net of a lane pin or a port is routed again as well, on
+# its stored guide.
+set lane_nets 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $touched [$net getName]]} {
+    dict set touched [$net getName] $net
+    incr lane_nets
+  }
+}
+foreach lane [$block getInsts] {
+  if {![[$lane getMaster] isBlock] || ![string match u_lane* [$lane getName]]} {
+    continue
+  }
+  foreach iterm [$lane getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $touched [$net getName]]} {
+      dict set touched [$net getName] $net
+      incr lane_nets
+    }
+  }
+}
+puts "eco: $lane_nets lane pin and port nets routed again"
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -106,6 +130,7 @@ check_supplies
 set channel [open $report_path a]
 puts $channel "eco_cells $changed_cells"
 puts $channel "eco_nets [dict size $touched]"
+puts $channel "eco_pin_nets $lane_nets"
 puts $channel "router_violations [detailed_route_num_drvs]"
 puts $channel "antenna_rounds $round"
 puts $channel "antenna_nets $antenna_nets"
