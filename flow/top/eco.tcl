@@ -36,7 +36,6 @@ foreach inst [$block getInsts] {
 # REPAIR
 # As after the tree: shift paths stay timed with scan_en free, then capture, where the ring domain and
 # the reset bypass run on clk.
-global_route -start_incremental
 free_scan_enable
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.0 -repair_tns 100
@@ -81,39 +80,27 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# The router cannot read back the routed patches that reach the lanes' and the block's off-grid pins
-# (DRT-1010, a non-orthogonal wire), so every net of a lane pin or a port is routed again as well, on
-# its stored guide.
-set lane_nets 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $touched [$net getName]]} {
-    dict set touched [$net getName] $net
-    incr lane_nets
-  }
-}
-foreach lane [$block getInsts] {
-  if {![[$lane getMaster] isBlock] || ![string match u_lane* [$lane getName]]} {
-    continue
-  }
-  foreach iterm [$lane getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $touched [$net getName]]} {
-      dict set touched [$net getName] $net
-      incr lane_nets
+# A detailed route in a new session cannot take up the routed wires as they are: it read back 444,000
+# violations on the lanes' and ports' off-grid patches, and ended with open pins on untouched nets. So
+# every signal wire goes, and the block is routed again from a new global route with the settings of
+# the first.
+set signal_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
     }
+    incr signal_nets
   }
 }
-puts "eco: $lane_nets lane pin and port nets routed again"
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: $changed_cells cells new, resized or moved, [dict size $touched] nets to route again"
+puts "eco: $changed_cells cells new, resized or moved, [dict size $touched] nets touched, $signal_nets signal nets routed again"
 global_connect
-global_route -end_incremental -congestion_report_file $stage_dir/eco_congestion.rpt
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+pin_access
+global_route -congestion_report_file $stage_dir/eco_congestion.rpt
 
 # DETAILED ROUTE AND ANTENNAS
 detailed_route -output_drc $stage_dir/eco_drc.rpt -verbose 1
@@ -130,7 +117,7 @@ check_supplies
 set channel [open $report_path a]
 puts $channel "eco_cells $changed_cells"
 puts $channel "eco_nets [dict size $touched]"
-puts $channel "eco_pin_nets $lane_nets"
+puts $channel "eco_routed_nets $signal_nets"
 puts $channel "router_violations [detailed_route_num_drvs]"
 puts $channel "antenna_rounds $round"
 puts $channel "antenna_nets $antenna_nets"
