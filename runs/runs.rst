@@ -136,3 +136,30 @@ clock tree. Area is standard-cell area.
      - 0
      - 0 router markers
      - n/a
+   * - top_closure, tree (b3a1b05)
+     - top
+     - clock tree
+     - 0.000
+     - 0
+     - +0.030 slow, +0.036 fast
+     - n/a
+     - n/a
+     - 1,035,251
+   * - stagger, ring domain balanced (b3a1b05)
+     - top
+     - clock tree
+     - gap 2.154 slow, 0.916 fast
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - top_closure, global route (680a074)
+     - top
+     - global route
+     - -0.030
+     - -0.030
+     - -0.293 slow, -0.091 fast
+     - 0
+     - n/a
+     - n/a
