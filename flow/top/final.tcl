@@ -9,6 +9,19 @@ read_constraints
 # Sign-off times the clock gates' enables as gating checks, so repair sees them too.
 sta::set_gated_clk_checks_enabled 1
 
+# NET NAMES
+# A net named like an instance makes the written netlist illegal Verilog (the clock copies of the tree
+# stage share their names with their output nets), so such a net is renamed.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "nets renamed: $renamed"
+
 # FILL
 # Plain fill only. Decap cells placed after routing break Metal1 spacing to the wires.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
