@@ -62,7 +62,7 @@ First round
      - major
      - Generated clock per group in shift; inter-group functional paths false in shift only
      - signoff timing in ``shift``, chain check
-     - lane pass; top open
+     - lane pass; top TOP_R7
    * - R8
      - A reset of one domain alone replays the last ring write
      - major
@@ -73,8 +73,8 @@ First round
      - ``scan_en`` changed while edges are in the delay lines gives a spurious or lost shift edge
      - major
      - ``scan_en`` changes only after 40 ns of low ``clk``, before and after
-     - bench ``shift``, scan flush
-     - bench pass; flush open
+     - bench ``shift``, scan flush (``make check-flush``)
+     - pass, 55 chains on the final netlists
    * - R10
      - Half of the accumulator's data pins lie over the bank columns
      - major
@@ -86,19 +86,19 @@ First round
      - major
      - Lane TopMetal1 straps carry the vertical current, fed at both ends; the lane's run is fed only there
      - signoff ``ir`` at lane (end-fed) and top (twelve taps)
-     - lane pass, 0.141%; top open
+     - lane pass, 0.141% (func), 0.053% (shift); top TOP_R11
    * - R12
      - Stagger sized with the wrong slow/fast ratio puts lane 3 1.1 ns from the top group's falling edge
      - major
      - Shared chain of inverter pairs, 40 a step (placed ratio 2.34); branches balanced within 0.1 ns
      - stagger separation script (``make check-stagger``)
-     - open, 1.034 ns fast
+     - open, 1.085 ns fast on the routed top
    * - R13
      - Scan ports timed from one mean arrival over five groups
      - major
      - Every ``scan_in`` taken in the top group (lockup latches ahead of the lanes, see S1) and timed from its mean arrival; in shift each lane's ``scan_out`` timed from its own group's clock
-     - signoff timing in ``shift``
-     - scan ports pass; top sign-off open
+     - signoff timing in ``shift`` (``sdc``, ``clocks``, ``slack``)
+     - top TOP_R13
    * - R14
      - Band paths of 3.3 mm understated as 1.7 mm
      - minor
@@ -130,13 +130,13 @@ Second round
      - major
      - A lockup latch in the top group, open while ``clk`` is low, ahead of each lane's ``scan_in``, so every ``scan_in`` is taken on the undelayed group's clock
      - scan port script (``make check-scan-ports``), signoff timing in ``shift``, scan flush
-     - pass, 0.209 ns hold fast after the tree
+     - flush pass; the scan port script, which launches ``scan_in`` at the pins, fails by 2.6 ns (listed)
    * - S2
      - Separate delay lines cannot keep 1.5 ns between lanes 2 and 3 with 5% derates (1.17 ns before skew)
      - major
      - One shared chain with a tap per group, step 2.0 ns fast
      - stagger separation script (``make check-stagger``)
-     - open, 1.034 ns fast
+     - open, 1.085 ns fast on the routed top
    * - S3
      - Tile origins written for the next co-add are used by the last frame of the current one, or not yet by the first frame of the next
      - major

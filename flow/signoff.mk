@@ -22,7 +22,8 @@ FINAL_CHECKS = CHECK_TOP_ODB=$(TOP_BUILD)/final.odb CHECK_TOP_SPEF=$(TOP_BUILD)/
 .PHONY: signoff signoff-build signoff-runs signoff-checks signoff-summary \
 	signoff-lane-func signoff-lane-shift signoff-top-func signoff-top-shift
 
-# The four sign-off runs go side by side, then the checks, two at a time.
+# The four sign-off runs go side by side, the top's once the lane's functional run has written the
+# report that the top's levels check reads; then the checks, two at a time.
 signoff:
 	@rm -rf $(SIGNOFF_STATUS)
 	$(MAKE) signoff-build
@@ -40,10 +41,10 @@ signoff-lane-func:
 signoff-lane-shift:
 	$(call signoff_step,lane_shift,signoff run signoff/rsmp_lane.toml -D powermode=shift $(SIGNOFF_FLAGS))
 
-signoff-top-func:
+signoff-top-func: signoff-lane-func
 	$(call signoff_step,top_func,signoff run signoff/rsmp_top.toml $(SIGNOFF_FLAGS))
 
-signoff-top-shift:
+signoff-top-shift: signoff-lane-func
 	$(call signoff_step,top_shift,signoff run signoff/rsmp_top.toml -D powermode=shift $(SIGNOFF_FLAGS))
 
 SIGNOFF_CHECKS = stagger scan-ports xreset tm2 flat flush

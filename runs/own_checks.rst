@@ -2,8 +2,57 @@ Own checks on the routed design
 ===============================
 
 The project's own checks (``flow/checks.mk``) cover what the sign-off command
-does not measure. Results on the routed lane and top (commit 1a5b62d's
-databases):
+does not measure. ``make signoff`` runs all six on the final databases.
+
+Closure pass
+------------
+
+Results on the layouts of commit 06d5694 (both levels), run by
+``make signoff-checks`` in the working build, whose top and lane DEF and
+netlists are byte-identical to those that ``make signoff`` rebuilt on a clean
+checkout:
+
+=================  ======  ==============================================================
+Check              Result  Figure
+=================  ======  ==============================================================
+flat timing        fail    setup met in every mode (+0.123 ns func slow); hold -0.038 ns
+                           fast on five SCD endpoints in ``u_loader`` (func, capture,
+                           shift); func skew 0.626 ns slow against 0.6, insertion 3.469 to
+                           4.095 ns slow, 1.505 to 1.775 ns fast (skew 0.270 ns)
+shift separation   fail    fast 1.085 ns (top rise to lane 0 rise), slow 2.568 ns,
+                           typical 1.624 ns, on the routed top with its SPEF
+scan ports         fail    lockup latch hold -2.614 ns slow, -1.176 ns fast, with scan_in
+                           launched at the pins (see below)
+four-state reset   pass    no control output unknown after reset (RTL, Icarus)
+TopMetal2 spacing  pass    no line wider than 5 um within 5 um of another over 50 um
+scan flush         pass    all 55 chains deliver their pattern (final netlists, Icarus)
+=================  ======  ==============================================================
+
+The flat hold misses are what the ECO's full reroute changed after its
+repair, which left 0.04 ns of margin on extracted wires. The flat skew runs
+from a register inside lane 0 (``u_coadder.add_weight[12]_reg``, 3.469 ns) to
+a top register (``dist_v[45]_reg``, 4.095 ns): the top's leaves end later
+than the middle of the lanes' window that the tree was balanced to. A second
+ECO round did not fit this pass.
+
+The scan port script keeps the earlier reference: the tester launches
+``scan_in`` on ``clk`` at the block's pins. The SDC now counts every scan port
+from its group's mean clock arrival, as the sign-off port rules require, so
+the flow no longer puts about 265 delay cells ahead of the lockup latches,
+and the script's hold at the latches fails by 2.6 ns. Both references are
+listed in ``signoff/pending`` (``scan_port_pin_timing``) until the tester's
+interface settles which one holds. With the latches bypassed the script
+still shows lane 3 missing hold by 17.8 ns, so the latches remain needed
+under either reference.
+
+The SDC limits no slew on clock paths, so the clock-pin slew check that the
+requirements ask for in that case does not apply. The sign-off command's
+``clocks`` check holds clock-pin slew to 150 ps at the typical corner.
+
+First full pass
+---------------
+
+Results on the routed lane and top of commit 1a5b62d:
 
 Flat timing (``make check-flat``): both levels' final netlists, the top's
 SPEF and each lane's SPEF under its instance, one session a mode and corner.
