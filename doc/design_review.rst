@@ -62,7 +62,7 @@ First round
      - major
      - Generated clock per group in shift; inter-group functional paths false in shift only
      - signoff timing in ``shift``, chain check
-     - lane pass; top TOP_R7
+     - lane pass; top: shift hold met, -0.033 ns fast in func and capture on four scan-chain endpoints (listed)
    * - R8
      - A reset of one domain alone replays the last ring write
      - major
@@ -86,7 +86,7 @@ First round
      - major
      - Lane TopMetal1 straps carry the vertical current, fed at both ends; the lane's run is fed only there
      - signoff ``ir`` at lane (end-fed) and top (twelve taps)
-     - lane pass, 0.141% (func), 0.053% (shift); top TOP_R11
+     - lane pass, 0.141% (func), 0.053% (shift); top 0.157% (first pass's layout)
    * - R12
      - Stagger sized with the wrong slow/fast ratio puts lane 3 1.1 ns from the top group's falling edge
      - major
@@ -98,7 +98,7 @@ First round
      - major
      - Every ``scan_in`` taken in the top group (lockup latches ahead of the lanes, see S1) and timed from its mean arrival; in shift each lane's ``scan_out`` timed from its own group's clock
      - signoff timing in ``shift`` (``sdc``, ``clocks``, ``slack``)
-     - top TOP_R13
+     - top: ``sdc`` and port skew pass
    * - R14
      - Band paths of 3.3 mm understated as 1.7 mm
      - minor

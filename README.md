@@ -28,15 +28,15 @@ byte-identical to those (see Sign-off below).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, func and capture | 115 MHz (8.695 ns) at the slow corner | lane sign-off slack +0.228 ns over every mode and corner; top TOP_SETUP; flat +0.123 ns | lane_signoff; top_closure; own_checks |
-| Hold, slow and fast corners | no violation | lane +0.049 ns; top TOP_HOLD; flat -0.038 ns fast on five scan-chain endpoints | lane_signoff; top_closure; own_checks |
+| Clock, func and capture | 115 MHz (8.695 ns) at the slow corner | lane sign-off slack +0.228 ns over every mode and corner; top -0.067 ns on one path; flat +0.123 ns | lane_signoff; top_closure; own_checks |
+| Hold, slow and fast corners | no violation | lane +0.049 ns; top -0.033 ns at the fast corner on four scan-chain endpoints; flat -0.038 ns fast on five scan-chain endpoints | lane_signoff; top_closure; own_checks |
 | Throughput, four output pixels | at most 7 cycles at TAPS 6 | 7.000 cycles at 22-row and 32-row windows | bench `workload` |
 | Insertion and skew, func, flat | at most 5.1 ns, within 0.6 ns | 3.469 to 4.095 ns, 0.626 ns skew at the slow corner (missed by 26 ps); 0.270 ns fast | own_checks |
 | Shift-group separation | 1.5 ns at the flops, every corner | 2.568 ns slow, 1.624 ns typical, 1.085 ns fast (missed) | stagger; own_checks |
 | Starting utilization, partitions | 52% | 52.0% (lane 969.6 x 1,568.7 um) | lane_placement |
 | Block outline | 2:1, channels at most 40 um | 3,999 x 2,000 um, 39.8 um channels | top_placement |
 | Accumulator update bound | at most 6 cycles | 4 cycles, proved by k-induction on z3 | `make formal` |
-| Static IR drop | 2% at 1.25 x peak, lane 0.6%, top 1.0% | lane 0.141% (func, 38.5 mW), 0.053% (shift, 10.8 mW); top TOP_IR | lane_signoff; top_closure |
+| Static IR drop | 2% at 1.25 x peak, lane 0.6%, top 1.0% | lane 0.141% (func, 38.5 mW), 0.053% (shift, 10.8 mW); top 0.157% at the twelve taps on the first pass's layout (func, 191 mW) | lane_signoff; top_closure |
 | Scan chains | at most 400 flops, none across groups | lane 8 x 340, top 23 x 362 to 363, every chain ending on a core flop; all 55 flushed on the final netlists | top_closure; own_checks |
 | Lane size | about 18,000 cells (limits: 36,000 planned) | 35,791 cells, 2,716 flops | first_synthesis |
 | Top size | about 13,000 cells (limits: 26,000 planned) | 35,942 cells, 8,336 flops at synthesis | first_synthesis |
@@ -57,7 +57,12 @@ freeze) has landed, with the misses below listed in `signoff/pending`.
   flops, the ring domain balanced in test modes, capture hold repair, gated
   roots split, gating checks in the flow, the lane's reset release budgeted,
   and an ECO stage on extracted wires before fill. It is routed to GDS with
-  0 router violations and 0 antenna nets. TOP_STATUS
+  0 router violations and 0 antenna nets. Its sign-off on this layout passes sdc, crossings, macros,
+  port skew and every other check that had run when the record was written;
+  it misses setup by 0.067 ns on one path and hold by 0.033 ns on four
+  scan-chain endpoints after the ECO's full reroute, slew and capacitance on
+  eight long nets each, and clock-pin slew at typical on 84 gated registers
+  (`runs/top_closure.rst`, `signoff/pending`).
 * The project's own checks on the final layouts (`runs/own_checks.rst`): the
   scan flush (55 chains), the four-state reset check and TopMetal2 spacing
   pass; flat timing misses hold by 0.038 ns at the fast corner and skew by
@@ -84,7 +89,7 @@ fixes to the top's last stages followed (commits de210f7 and 50b02bf for the
 ECO stage's routing, 06d5694 for a net name that made the netlist illegal
 Verilog), and the same build tree, pulled to each, resumed from the first
 stage whose inputs had changed. The layouts it built are byte-identical to
-the working build's. Its summary is `runs/signoff_summary.txt`. CLEAN_STATUS
+the working build's. Its summary is `runs/signoff_summary.txt`.
 
 ## Use
 
