@@ -163,3 +163,12 @@ clock tree. Area is standard-cell area.
      - 0
      - n/a
      - n/a
+   * - top_closure, routed (06d5694)
+     - top
+     - routed, ECO, sign-off
+     - -0.067
+     - -0.067
+     - -0.033 fast
+     - 0
+     - 0 router markers
+     - n/a

@@ -56,4 +56,43 @@ A first version of the capture hold repair left ``scan_en`` free with
 Results
 -------
 
-To be filled from the rebuilt top's sign-off.
+The rebuilt top (commit 06d5694; the same layout as commit 50b02bf's, with
+16 nets renamed) routed with 0 violations and 0 antenna nets. The ECO stage
+added 15 buffers and 6 resizes for slew and capacitance and 228 hold
+buffers on the extracted wires, then routed the whole block again.
+
+========================================  ======================  ======================
+Item                                      First full run          Closure pass
+========================================  ======================  ======================
+setup, slow, worst                        -0.510 ns (gating)      -0.067 ns, one path
+hold, worst                               -2.50 ns (capture)      -0.033 ns fast, 4 ends
+sdc items                                 fail                    pass
+crossings                                 fail (chain ends)       pass
+macros                                    fail (stale LEF)        pass
+capture port skew                         0.777 ns                pass
+clock-pin slew, typical                   240.9 ps, 59 pins       370.2 ps, 84 pins
+electrical, slew                          3.783 ns                2.877 ns, 8 pins
+electrical, capacitance                   368.4 fF                326.6 fF, 8 pins
+electrical, fanout                        16 on 17 pins           pass
+flow's extracted hold, slow / fast        -0.111 / -0.060 ns      +0.069 / -0.036 ns
+flat skew, func slow                      0.607 ns                0.626 ns
+========================================  ======================  ======================
+
+From the sign-off's func report::
+
+    fail setup/func/slow_1p08V_125C: -0.067357 ns (at least 0),
+      g_band[0].g_map_stage[0].u_stage.in_valid_reg/Q to u_mapper.step_f[75]_reg/D;
+      1 of 17311 endpoints miss
+    fail hold/func/fast_1p32V_m40C: -0.033484 ns (at least 0),
+      u_mapper.u_multiplier.partial_high[5]_reg/Q to u_loader.g_landing[1].entry[68]_reg/SCD;
+      4 of 17227 endpoints miss
+    fail slew/func/typ_1p20V_25C: 370.22 ps (at most 150),
+      u_frame_ctrl.entry_height[51]_reg/CLK; 84 of 8368 pins over
+
+What is left comes from the ECO's full reroute, which moved setup and hold
+by up to 0.1 ns after its repair, and from the frame controller's gated
+field registers, whose clock copies stand at their loads' centroid with
+long wires from the gate. Clock-pin slew got worse, which points at those
+copies; the next round should place each copy beside its root and repair on
+the rerouted wires. The DRC, LVS, power and IR checks of the top's sign-off
+on this layout are in ``runs/signoff_summary.txt``.
