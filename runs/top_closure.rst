@@ -95,4 +95,4 @@ field registers, whose clock copies stand at their loads' centroid with
 long wires from the gate. Clock-pin slew got worse, which points at those
 copies; the next round should place each copy beside its root and repair on
 the rerouted wires. The DRC, LVS, power and IR checks of the top's sign-off
-on this layout are in ``runs/signoff_summary.txt``.
+on this layout are in ``runs/signoff_summary.rst``.
