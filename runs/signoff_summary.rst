@@ -12,7 +12,7 @@ netlists it built are byte-identical to the working build's.
 The top's two sign-off runs first started beside the lane's and errored in
 drc, lvs, power and ir for want of the lane's report, so they were stopped
 and started again once the lane's functional run had passed. The target now
-orders them that way. This record was written at 11:30 with the top's runs
+orders them that way. This record was written with the top's runs
 still going; the checks listed as running had not ended then.
 
 Sign-off runs in that tree (its ``signoff/pending`` was commit 06d5694's,

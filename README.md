@@ -89,7 +89,7 @@ fixes to the top's last stages followed (commits de210f7 and 50b02bf for the
 ECO stage's routing, 06d5694 for a net name that made the netlist illegal
 Verilog), and the same build tree, pulled to each, resumed from the first
 stage whose inputs had changed. The layouts it built are byte-identical to
-the working build's. Its summary is `runs/signoff_summary.txt`.
+the working build's. Its record is `runs/signoff_summary.rst`.
 
 ## Use
 
