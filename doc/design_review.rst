@@ -86,7 +86,7 @@ First round
      - major
      - Lane TopMetal1 straps carry the vertical current, fed at both ends; the lane's run is fed only there
      - signoff ``ir`` at lane (end-fed) and top (twelve taps)
-     - lane pass, 0.141% (func), 0.053% (shift); top 0.157% (first pass's layout)
+     - lane pass, 0.141% (func), 0.053% (shift); top pass, 0.158% (func), 0.156% (shift)
    * - R12
      - Stagger sized with the wrong slow/fast ratio puts lane 3 1.1 ns from the top group's falling edge
      - major

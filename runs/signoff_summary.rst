@@ -12,8 +12,7 @@ netlists it built are byte-identical to the working build's.
 The top's two sign-off runs first started beside the lane's and errored in
 drc, lvs, power and ir for want of the lane's report, so they were stopped
 and started again once the lane's functional run had passed. The target now
-orders them that way. This record was written with the top's runs
-still going; the checks listed as running had not ended then.
+orders them that way.
 
 Sign-off runs in that tree (its ``signoff/pending`` was commit 06d5694's,
 which still had rows for crossings and macros; both checks fail only with
@@ -24,14 +23,12 @@ Run              Result
 ===============  ======================================================================
 rsmp_lane-func   SIGNOFF PASS, 28 checks (record within 2% of runs/signoff.csv)
 rsmp_lane-shift  SIGNOFF PASS, 28 checks
-rsmp_top-func    pass: design, size, placement, antenna, structure, grid, equiv, bench,
-                 parasitics, corners, routing, lvs, power, coverage; open (listed):
-                 electrical, slack; still running: ir, drc, mutants, gatesim, rtl,
-                 clocks, sdc, levels, record
-rsmp_top-shift   pass: design, size, placement, structure, antenna, equiv, grid,
-                 parasitics, bench, corners, exceptions, constrained, sdc, lvs,
-                 routing, coverage; open (listed): electrical, slack, clocks; still
-                 running: power, ir, drc and the rest
+rsmp_top-func    SIGNOFF FAIL, 24 passed (DRC, LVS, gatesim, equiv, rtl, coverage,
+                 mutants 90% and 95%, power 196.1 mW, IR 0.158%, levels among them);
+                 open (listed): slack, clocks, electrical, record; failed: crossings
+                 and macros, by their stale pending rows alone
+rsmp_top-shift   SIGNOFF FAIL, the same 24 passed (power 185.1 mW, IR 0.156% with
+                 the shift workload); the same open and failed checks
 ===============  ======================================================================
 
 Own checks in that tree (``make signoff-checks``), the same results as in

@@ -94,5 +94,5 @@ by up to 0.1 ns after its repair, and from the frame controller's gated
 field registers, whose clock copies stand at their loads' centroid with
 long wires from the gate. Clock-pin slew got worse, which points at those
 copies; the next round should place each copy beside its root and repair on
-the rerouted wires. The DRC, LVS, power and IR checks of the top's sign-off
-on this layout are in ``runs/signoff_summary.rst``.
+the rerouted wires. DRC, LVS, gate-level simulation, power (196.1 mW func, 185.1 mW shift) and
+IR (0.158% and 0.156%) pass on this layout (``runs/signoff_summary.rst``).

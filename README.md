@@ -36,7 +36,7 @@ byte-identical to those (see Sign-off below).
 | Starting utilization, partitions | 52% | 52.0% (lane 969.6 x 1,568.7 um) | lane_placement |
 | Block outline | 2:1, channels at most 40 um | 3,999 x 2,000 um, 39.8 um channels | top_placement |
 | Accumulator update bound | at most 6 cycles | 4 cycles, proved by k-induction on z3 | `make formal` |
-| Static IR drop | 2% at 1.25 x peak, lane 0.6%, top 1.0% | lane 0.141% (func, 38.5 mW), 0.053% (shift, 10.8 mW); top 0.157% at the twelve taps on the first pass's layout (func, 191 mW) | lane_signoff; top_closure |
+| Static IR drop | 2% at 1.25 x peak, lane 0.6%, top 1.0% | lane 0.141% (func, 38.5 mW), 0.053% (shift, 10.8 mW); top 0.158% at the twelve taps (func, 196.1 mW), 0.156% (shift, 185.1 mW) | lane_signoff; top_closure |
 | Scan chains | at most 400 flops, none across groups | lane 8 x 340, top 23 x 362 to 363, every chain ending on a core flop; all 55 flushed on the final netlists | top_closure; own_checks |
 | Lane size | about 18,000 cells (limits: 36,000 planned) | 35,791 cells, 2,716 flops | first_synthesis |
 | Top size | about 13,000 cells (limits: 26,000 planned) | 35,942 cells, 8,336 flops at synthesis | first_synthesis |
@@ -58,11 +58,13 @@ freeze) has landed, with the misses below listed in `signoff/pending`.
   roots split, gating checks in the flow, the lane's reset release budgeted,
   and an ECO stage on extracted wires before fill. It is routed to GDS with
   0 router violations and 0 antenna nets. Its sign-off on this layout passes sdc, crossings, macros,
-  port skew and every other check that had run when the record was written;
+  port skew and every other check but the ones below;
   it misses setup by 0.067 ns on one path and hold by 0.033 ns on four
   scan-chain endpoints after the ECO's full reroute, slew and capacitance on
   eight long nets each, and clock-pin slew at typical on 84 gated registers
-  (`runs/top_closure.rst`, `signoff/pending`).
+  (`runs/top_closure.rst`, `signoff/pending`). Both power modes' runs pass
+  24 checks, DRC, LVS, gate-level simulation, equivalence, coverage, mutants,
+  power and IR among them (`runs/signoff_summary.rst`).
 * The project's own checks on the final layouts (`runs/own_checks.rst`): the
   scan flush (55 chains), the four-state reset check and TopMetal2 spacing
   pass; flat timing misses hold by 0.038 ns at the fast corner and skew by
