@@ -43,9 +43,10 @@ byte-identical to those (see Sign-off below).
 
 ## Status
 
-Not signed off. Issue-level status: the first full pass (both levels to GDS,
-full sign-off in every mode and power mode, own checks, `make signoff`, RTL
-freeze) has landed, with the misses below listed in `signoff/pending`.
+Not signed off. Closed: both levels routed to GDS, the full sign-off of both
+levels in every mode and both power modes, the own checks, `make signoff`
+and the RTL freeze, with every miss listed in `signoff/pending`. Open: the
+misses below, and a `make signoff` run on one commit without a resume.
 
 * The lane is signed off at its level in both power modes:
   `signoff run signoff/rsmp_lane.toml` gives SIGNOFF PASS (28 checks, DRC,
@@ -57,9 +58,9 @@ freeze) has landed, with the misses below listed in `signoff/pending`.
   flops, the ring domain balanced in test modes, capture hold repair, gated
   roots split, gating checks in the flow, the lane's reset release budgeted,
   and an ECO stage on extracted wires before fill. It is routed to GDS with
-  0 router violations and 0 antenna nets. Its sign-off on this layout passes sdc, crossings, macros,
-  port skew and every other check but the ones below;
-  it misses setup by 0.067 ns on one path and hold by 0.033 ns on four
+  0 router violations and 0 antenna nets. Its sign-off on this layout passes
+  sdc, crossings, macros, port skew and every other check but the ones
+  below. It misses setup by 0.067 ns on one path and hold by 0.033 ns on four
   scan-chain endpoints after the ECO's full reroute, slew and capacitance on
   eight long nets each, and clock-pin slew at typical on 84 gated registers
   (`runs/top_closure.rst`, `signoff/pending`). Both power modes' runs pass
