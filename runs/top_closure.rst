@@ -92,7 +92,10 @@ From the sign-off's func report::
 What is left comes from the ECO's full reroute, which moved setup and hold
 by up to 0.1 ns after its repair, and from the frame controller's gated
 field registers, whose clock copies stand at their loads' centroid with
-long wires from the gate. Clock-pin slew got worse, which points at those
+long wires from the gate. A trial ECO with margins of 0.12 ns for hold and
+0.1 ns for setup, to absorb the reroute, found 3,188 hold endpoints and
+stopped at the resizer's buffer limit (RSZ-0060) after 2,714 buffers, so the
+next round needs the reroute kept local instead. Clock-pin slew got worse, which points at those
 copies; the next round should place each copy beside its root and repair on
 the rerouted wires. DRC, LVS, gate-level simulation, power (196.1 mW func, 185.1 mW shift) and
 IR (0.158% and 0.156%) pass on this layout (``runs/signoff_summary.rst``).
