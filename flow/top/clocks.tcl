@@ -60,3 +60,29 @@ proc free_scan_enable {} {
   unset_case_analysis [get_ports scan_en]
   set_false_path -from [get_ports scan_en]
 }
+
+# Clock-pin slew: the worst over the clock pins of registers, latches and gates and the inputs of the
+# tree's buffers, at the slow corner, and the pins over a bound. Sign-off limits it at the typical
+# corner, where slews read about two thirds of the slow corner's, so the flow counts pins over 0.22 ns.
+proc report_clock_pin_slew {path {bound 0.22}} {
+  set worst 0.0
+  set worst_pin ""
+  set over 0
+  set count 0
+  set pins [concat [get_pins -quiet -hierarchical */CLK] [get_pins -quiet -hierarchical */GATE_N] \
+    [get_pins -quiet -of_objects [get_cells -quiet clk*] -filter "direction == input"]]
+  foreach pin $pins {
+    set slew [get_property $pin slew_max]
+    incr count
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [get_full_name $pin]
+    }
+    if {$slew > $bound} {
+      incr over
+    }
+  }
+  set channel [open $path a]
+  puts $channel [format "clock_pin_slew_slow_ns %.3f at %s, %d of %d pins over %.2f" $worst $worst_pin $over $count $bound]
+  close $channel
+}

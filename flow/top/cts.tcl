@@ -246,7 +246,9 @@ unset_dont_touch $placed_nets
 # CLOCK FANOUT
 # The tree builder drives a small gated net of up to 16 registers from one root buffer, past the
 # kit's fanout limit of 8. The root is copied beside itself for each further eight loads, grouped
-# from west to east, so that the registers keep their depth in the tree.
+# from west to east, so that the registers keep their depth in the tree. A copy's net is named apart
+# from the copy: with both named alike, the written parasitics read back the net's nodes as pins of the
+# cell (STA-1652), and the routed timing lost those nets' wires.
 set split_buffers 0
 foreach inst [$block getInsts] {
   if {![string match clkbuf_* [$inst getName]]} {
@@ -270,7 +272,7 @@ foreach inst [$block getInsts] {
     set group [lrange $placed $start [expr {$start + $group_size - 1}]]
     set name clk_split_$split_buffers
     set copy [odb::dbInst_create $block [$inst getMaster] $name]
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_net]
     $output setSigType CLOCK
     [$copy findITerm A] connect $input_net
     [$copy findITerm X] connect $output
@@ -469,11 +471,38 @@ proc leaf_groups {} {
 proc group_mean {members} {
   return [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
 }
+# The pad next to the registers drives the whole leaf. A frame controller field gate's registers lie
+# up to 1,300 um apart, and a four-drive pad there gave 0.55 ns of clock slew at the slow corner, where
+# a sixteen-drive one gave 0.21 ns on the same wires. Every leaf driver whose registers see more than
+# leaf_slew is made stronger, one size at a time, after each pass; a third pass trims the leaves
+# that a stronger driver made early.
+set leaf_slew 0.2
+proc size_leaf_drivers {} {
+  global block leaf_slew
+  set resized 0
+  foreach size {sg13g2_buf_8 sg13g2_buf_16} {
+    dict for {driver members} [leaf_groups] {
+      set cell [file dirname $driver]
+      set master [[[$block findInst [string map {[ \\[ ] \\]} $cell]] getMaster] getName]
+      if {$master ni {sg13g2_buf_4 sg13g2_buf_8} || $master eq $size} {
+        continue
+      }
+      set slew [tcl::mathfunc::max {*}[lmap member $members {get_property [get_pins [lindex $member 0]] slew_max}]]
+      if {$slew > $leaf_slew} {
+        replace_cell [get_cells $cell] $size
+        incr resized
+      }
+    }
+    estimate_parasitics -placement
+  }
+  return $resized
+}
+set resized_leaves 0
 set groups [leaf_groups]
 set latest [tcl::mathfunc::max {*}[lmap {driver members} $groups {group_mean $members}]]
 set leaf_pads 0
 set leaf_delay 0.13
-foreach pass {1 2} {
+foreach pass {1 2 3} {
   set trimmed 0
   dict for {driver members} $groups {
     set mean [group_mean $members]
@@ -494,10 +523,11 @@ foreach pass {1 2} {
     incr trimmed
   }
   estimate_parasitics -placement
+  incr resized_leaves [size_leaf_drivers]
   set groups [leaf_groups]
   set group_means [lmap {driver members} $groups {group_mean $members}]
-  puts [format "leaf trim pass %d: %d leaves trimmed, %d buffers so far, leaf means %.3f to %.3f ns" \
-    $pass $trimmed $leaf_pads [tcl::mathfunc::min {*}$group_means] [tcl::mathfunc::max {*}$group_means]]
+  puts [format "leaf trim pass %d: %d leaves trimmed, %d buffers so far, %d drivers resized, leaf means %.3f to %.3f ns" \
+    $pass $trimmed $leaf_pads $resized_leaves [tcl::mathfunc::min {*}$group_means] [tcl::mathfunc::max {*}$group_means]]
 }
 
 lassign [top_window slow] top_low top_high
@@ -648,6 +678,7 @@ set_case_analysis 0 [get_ports scan_en]
 check_top_constraints
 report_flat "after repair" $report_path
 report_clock_arrivals clk $report_path
+report_clock_pin_slew $report_path
 report_corner_slack $report_path
 
 set area 0.0

@@ -34,16 +34,21 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
-# As after the tree: shift paths stay timed with scan_en free, then capture, where the ring domain and
-# the reset bypass run on clk.
+# The global router takes up the stored guides, so that only the nets that the repairs touch get new
+# ones. As after the tree: shift paths stay timed with scan_en free, then capture, where the ring domain
+# and the reset bypass run on clk.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+global_route -start_incremental
 free_scan_enable
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.0 -repair_tns 100
-repair_timing -hold -hold_margin 0.04 -max_buffer_percent 5
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
 unset_case_analysis [get_ports test_mode]
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -hold -hold_margin 0.04 -max_buffer_percent 5
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
 unset_case_analysis [get_ports {test_mode scan_en}]
 set_case_analysis 0 [get_ports test_mode]
 
@@ -82,8 +87,8 @@ foreach inst [$block getInsts] {
 }
 # A detailed route in a new session cannot take up the routed wires as they are: it read back 444,000
 # violations on the lanes' and ports' off-grid patches, and ended with open pins on untouched nets. So
-# every signal wire goes, and the block is routed again from a new global route with the settings of
-# the first.
+# every signal wire goes, and the block is routed again on its stored guides; only the touched nets get
+# new guides. A fresh global route in their place moved setup and hold by up to 0.1 ns after the repair.
 set signal_nets 0
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} {
@@ -96,11 +101,7 @@ foreach net [$block getNets] {
 }
 puts "eco: $changed_cells cells new, resized or moved, [dict size $touched] nets touched, $signal_nets signal nets routed again"
 global_connect
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
-pin_access
-global_route -congestion_report_file $stage_dir/eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $stage_dir/eco_congestion.rpt
 
 # DETAILED ROUTE AND ANTENNAS
 detailed_route -output_drc $stage_dir/eco_drc.rpt -verbose 1

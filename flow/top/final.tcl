@@ -45,6 +45,7 @@ set report_path $stage_dir/final_report.txt
 file delete $report_path
 report_flat "routed, extracted" $report_path
 report_clock_arrivals clk $report_path
+report_clock_pin_slew $report_path
 report_corner_slack $report_path
 report_checks -path_delay max -corner slow -group_path_count 5 -format end -digits 3 > $stage_dir/final_timing.txt
 report_checks -path_delay min -corner fast -group_path_count 5 -format end -digits 3 >> $stage_dir/final_timing.txt
