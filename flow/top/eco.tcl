@@ -41,36 +41,6 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
 global_route -start_incremental
-
-# CLOCK DRIVERS
-# On the routed wires a few of the tree builder's own nets still carry more clock slew than sign-off
-# allows (0.43 ns at the slow corner into six leaf buffers, about 0.29 ns at typical against 0.15).
-# Each tree buffer whose loads see more than clock_slew is made stronger, one size at a time, before
-# the hold and setup repairs, which then see the earlier registers. The trunk, the lane branches and
-# the stagger cells keep their sizes.
-set clock_slew 0.2
-set sized_clock_drivers 0
-foreach size {sg13g2_buf_8 sg13g2_buf_16} {
-  foreach cell [get_cells -quiet clk*] {
-    set name [get_full_name $cell]
-    set master [get_property $cell ref_name]
-    if {$master ni {sg13g2_buf_4 sg13g2_buf_8} || $master eq $size ||
-        [string match clk_trunk_* $name] || [string match clk_lane*_branch_* $name]} {
-      continue
-    }
-    set output [get_pins -of_objects $cell -filter "direction == output"]
-    set loads [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
-    set worst [tcl::mathfunc::max 0.0 {*}[lmap load $loads {get_property $load slew_max}]]
-    if {$worst > $clock_slew} {
-      unset_dont_touch $cell
-      replace_cell $cell $size
-      set_dont_touch $cell
-      incr sized_clock_drivers
-    }
-  }
-}
-puts "eco: $sized_clock_drivers clock drivers made stronger"
-
 free_scan_enable
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
@@ -146,7 +116,6 @@ global_connect
 check_supplies
 
 set channel [open $report_path a]
-puts $channel "eco_clock_drivers $sized_clock_drivers"
 puts $channel "eco_cells $changed_cells"
 puts $channel "eco_nets [dict size $touched]"
 puts $channel "eco_routed_nets $signal_nets"
