@@ -62,7 +62,7 @@ First round
      - major
      - Generated clock per group in shift; inter-group functional paths false in shift only
      - signoff timing in ``shift``, chain check
-     - lane pass; top: shift hold met, -0.033 ns fast in func and capture on four scan-chain endpoints (listed)
+     - lane pass; top: hold met in shift, func and capture at both corners (second closure round)
    * - R8
      - A reset of one domain alone replays the last ring write
      - major
@@ -92,7 +92,7 @@ First round
      - major
      - Shared chain of inverter pairs, 40 a step (placed ratio 2.34); branches balanced within 0.1 ns
      - stagger separation script (``make check-stagger``)
-     - open, 1.085 ns fast on the routed top
+     - open, 1.043 ns fast on the routed top (second closure round)
    * - R13
      - Scan ports timed from one mean arrival over five groups
      - major
@@ -136,7 +136,7 @@ Second round
      - major
      - One shared chain with a tap per group, step 2.0 ns fast
      - stagger separation script (``make check-stagger``)
-     - open, 1.085 ns fast on the routed top
+     - open, 1.043 ns fast on the routed top (second closure round)
    * - S3
      - Tile origins written for the next co-add are used by the last frame of the current one, or not yet by the first frame of the next
      - major

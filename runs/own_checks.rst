@@ -4,6 +4,40 @@ Own checks on the routed design
 The project's own checks (``flow/checks.mk``) cover what the sign-off command
 does not measure. ``make signoff`` runs all six on the final databases.
 
+Second closure round
+--------------------
+
+Results on commit 835e754's top layout and the lane of commit 3e04325, run
+by ``make signoff-checks`` in the working build:
+
+=================  ======  ==============================================================
+Check              Result  Figure
+=================  ======  ==============================================================
+flat timing        fail    setup and hold met in every mode at both corners: func slow
+                           setup +0.183 ns, hold +0.092 ns slow and +0.030 ns fast
+                           (``u_loader.pin_beat[18]_reg/D``), shift hold +0.044 ns fast;
+                           func skew 0.715 ns slow against 0.6 (insertion 3.315 to
+                           4.030 ns), 0.310 ns fast (1.446 to 1.756 ns)
+shift separation   fail    fast 1.043 ns (top rise to lane 0 rise), slow 2.517 ns,
+                           typical 1.564 ns, on the routed top with its SPEF
+scan ports         fail    lockup latch hold -2.598 ns slow, -1.177 ns fast, with scan_in
+                           launched at the pins (as before)
+four-state reset   pass    no control output unknown after reset (RTL, Icarus)
+TopMetal2 spacing  pass    no line wider than 5 um within 5 um of another over 50 um
+scan flush         pass    all 55 chains deliver their pattern (final netlists, Icarus)
+=================  ======  ==============================================================
+
+The hold misses of the closure pass are gone. The flat skew grew from
+0.626 ns to 0.715 ns: its earliest pin is still lane 0's
+``u_coadder.add_weight[12]_reg`` (3.315 ns), and its latest is now a lockup
+latch at the head of a lane 0 chain (``g_lane_scan[0].g_chain[4].u_lockup.u_latch``,
+4.030 ns), which the check counts as a register clock pin. The flow's final report,
+which adds the routed lane's own tree figures to each lane pin's arrival,
+reads the lanes' flops from 3.590 ns and 0.421 ns of skew; flat timing reads
+lane 0's earliest flop 0.275 ns earlier than that. Flat setup here (+0.183 ns)
+differs from sign-off's (-0.192 ns) because this check reads the flow's
+parasitics and sign-off extracts its own.
+
 Closure pass
 ------------
 

@@ -172,3 +172,39 @@ clock tree. Area is standard-cell area.
      - 0
      - 0 router markers
      - n/a
+   * - top_closure, second round, tree (835e754)
+     - top
+     - clock tree
+     - 0.000
+     - 0
+     - +0.034 slow, +0.036 fast
+     - n/a
+     - n/a
+     - 1,035,970
+   * - top_closure, second round, global route (835e754)
+     - top
+     - global route
+     - -0.046
+     - -0.070
+     - -0.299 slow, -0.127 fast
+     - 0
+     - n/a
+     - n/a
+   * - top_closure, second round, routed (835e754)
+     - top
+     - routed, ECO on stored guides, extracted
+     - +0.046
+     - 0
+     - +0.092 slow, +0.043 fast
+     - 0
+     - 0 router markers
+     - n/a
+   * - top_closure, ECO clock-driver sizing (406f829, reverted)
+     - top
+     - routed, ECO, extracted
+     - +0.069
+     - 0
+     - -0.006 slow, -0.024 fast
+     - 0
+     - 0 router markers
+     - n/a

@@ -95,3 +95,20 @@ by about 0.7 ns, so no step passes both corners either way.
 The separation target stays open with this figure. A fourth attempt needs a
 delay element whose slow-to-fast ratio is well under the inverter pair's
 2.34, such as wire-dominated segments, and is not part of this pass.
+
+Second closure round
+--------------------
+
+``make check-stagger`` on the routed top of commit 835e754 with its SPEF
+(the second closure round rebuilt the top from its tree stage on):
+
+==========  ============  =====================================  ============================
+Corner      Per pair      Least gap                              Lane 3 rise before top fall
+==========  ============  =====================================  ============================
+slow        0.1038 ns     2.517 ns (top rise / lane 0 rise)      2.599 ns
+typical     0.0653 ns     1.564 ns (top rise / lane 0 rise)      9.070 ns
+fast        0.0443 ns     1.043 ns (top rise / lane 0 rise)      12.564 ns
+==========  ============  =====================================  ============================
+
+The fast corner misses by 0.457 ns; the script finds no step of 1 to 200
+pairs that passes every corner.

@@ -99,3 +99,110 @@ next round needs the reroute kept local instead. Clock-pin slew got worse, which
 copies; the next round should place each copy beside its root and repair on
 the rerouted wires. DRC, LVS, gate-level simulation, power (196.1 mW func, 185.1 mW shift) and
 IR (0.158% and 0.156%) pass on this layout (``runs/signoff_summary.rst``).
+
+Second round
+------------
+
+The closure pass's misses were read on its layout (commit 06d5694) and in a
+trial ECO on its routed database, and every fix they justified went into one
+rebuild of the top from its tree stage (commits 835e754 and 406f829). The
+lane was not rebuilt.
+
+* **The ECO's reroute.** The closure pass's ECO repaired on extracted wires
+  and then routed the block from a new global route, which moved setup and
+  hold by up to 0.1 ns after the repair. The ECO now takes up the stored
+  guides (``global_route -start_incremental`` before the repairs,
+  ``-end_incremental`` after them), so only the nets that the repairs touch
+  get new guides, and still removes every signal wire before the detailed
+  route, which cannot read back the routed patches at the lanes' off-grid
+  pins. A trial on the closure pass's routed database (margins 0.05 ns for
+  setup and hold, 306 + 3 hold buffers, 16 resizes) routed with 0 violations
+  and 0 antenna nets in 43 minutes and read, extracted, hold +0.108 ns slow
+  and +0.038 ns fast with setup met, where the full reroute had read
+  -0.036 ns fast.
+* **Clock copies' parasitics.** The fanout copies and their output nets had
+  the same names, so the written SPEF's internal nodes of those nets read
+  back as pins of the copies (STA-1652 on every node) and the ECO timed the
+  16 nets without their wires. The nets are now named ``clk_split_N_net``.
+* **Clock-pin slew at the frame controller.** The 84 pins over the limit
+  were registers of the frame controller's field gates, whose registers lie
+  up to 1,300 um apart on one leaf (``entry_height`` near x = 1,650 um and
+  ``entry_wx`` near x = 350 um). The leaf trim's four-drive pad drove 314 fF
+  of wire there: 0.55 ns at the slow corner. On the same wires a
+  sixteen-drive pad read 0.21 ns. The tree stage now makes every leaf driver
+  whose registers see more than 0.2 ns at the slow corner stronger, one size
+  at a time, after each trim pass, and trims a third time. Two other
+  remedies were tried at the tree stage and dropped: cutting wide leaves into
+  groups with copies at their centres (126 copies on the leaf buffers' input
+  nets made those registers 0.26 ns later, and the trim then padded the rest
+  by 2,900 buffers more), and delaying leaf buffers ahead of themselves,
+  so that the leaf buffer kept driving the leaf (11,171 pads after two
+  trim passes, leaf means 4.210 to 4.410 ns; stopped).
+* **Clock slew on the tree builder's nets, tried and reverted.** On the
+  rebuilt layout six leaf buffers behind one ``buf_8`` read 0.431 ns at
+  their inputs (slow), and four clock gates' inputs 0.357 ns. An ECO step
+  that made each tree buffer whose loads saw more than 0.2 ns on the
+  extracted wires stronger before the repairs (commit 406f829, 13 buffers)
+  cut the worst to 0.259 ns and the pins over 0.22 ns from 20 to 6, but the
+  repair and reroute after it left hold at -0.024 ns fast and -0.006 ns
+  slow, where the layout without it reads +0.043 and +0.092 ns. It was
+  reverted (commit a0471e4); these nets need the stronger drivers at the
+  tree stage, before the hold repair, which did not fit this round.
+* **Clock-pin slew in the flow.** The tree and final stages now report the
+  worst clock-pin slew at the slow corner and the pins over 0.22 ns, about
+  0.15 ns at typical.
+
+Second round results
+--------------------
+
+The rebuilt top (commit 835e754) routed with 0 violations and 0 antenna
+nets. Its ECO made 5 resizes and 7 buffers for slew and capacitance, 4
+setup resizes and 277 hold buffers, and routed the block again on its
+stored guides. The flow's extracted figures after the ECO: setup +0.046 ns
+slow, hold +0.092 ns slow and +0.043 ns fast; clock-pin slew 0.431 ns worst
+at the slow corner with 20 pins over 0.22 ns.
+
+Sign-off, both power modes, in the working build (``runs/own_checks.rst``
+has the own checks on the same layout):
+
+========================================  ======================  ======================
+Item                                      Closure pass (06d5694)  Second round (835e754)
+========================================  ======================  ======================
+setup, slow, worst                        -0.067 ns, one path     -0.192 ns, 10 ends
+hold, every mode and corner               -0.033 ns fast, 4 ends  pass
+clock-pin slew, typical                   370.2 ps, 84 pins       185.2 ps, 13 pins
+electrical, slew                          2.877 ns, 8 pins        pass
+electrical, capacitance                   326.6 fF, 8 pins        335.4 fF, 2 pins
+power, func / shift                       196.1 / 185.1 mW        196.1 / 185.2 mW
+IR, func / shift                          0.158% / 0.156%         0.158% / 0.156%
+flat skew, func slow (own check)          0.626 ns                0.715 ns
+========================================  ======================  ======================
+
+From the sign-off's func report::
+
+    fail setup/func/slow_1p08V_125C: -0.19176 ns (at least 0),
+      u_normalizer.intake_flux[3]_reg/Q_N to
+      u_normalizer.g_unit[0].u_unit.load_divisor[15]_reg/D;
+      10 of 17311 endpoints miss, by 0.6496 ns in all
+    fail capacitance/func/slow_1p08V_125C: 2 pins over;
+      worst g_band[0].acc_data[238]_reg/Q 335.4 fF (at most 300)
+    fail slew/func/typ_1p20V_25C: 185.17 ps (at most 150),
+      u_frame_ctrl.entry_height[16]_reg/CLK; 13 of 8368 pins over
+
+The setup path runs through an ``sg13g2_a21oi_1`` that drives 120 fF
+(1.22 ns, slew 1.54 ns) and an ``sg13g2_nand2_1`` on 88 fF (0.70 ns) in
+sign-off's extraction, where the flow's extraction reads the path with
++0.046 ns and flat timing on the flow's parasitics +0.183 ns. The ECO's
+repairs therefore stop short of what sign-off reads on these long nets; a
+further round needs sign-off's parasitics, or a margin on net capacitance,
+in the ECO.
+
+How the runs went: the two full runs started with the lane report of the
+clean-checkout run in place, whose lane GDS has other bytes than the working
+build's (the same DEF), so lvs errored ("nothing shows that this macro is
+clean"), levels failed, and power counted the lanes by their Liberty alone;
+the working build's own lane run (SIGNOFF PASS, 29 checks) then replaced
+that report. lvs (PASS, 10 of 10), power and IR (the figures above) were run
+again with ``--only`` and an output folder of their own. The shift run's drc
+was killed (klayout exit -9, with two DRC runs and other runs sharing the
+machine's memory) and was run again with levels.
