@@ -203,6 +203,8 @@ build's (the same DEF), so lvs errored ("nothing shows that this macro is
 clean"), levels failed, and power counted the lanes by their Liberty alone;
 the working build's own lane run (SIGNOFF PASS, 29 checks) then replaced
 that report. lvs (PASS, 10 of 10), power and IR (the figures above) were run
-again with ``--only`` and an output folder of their own. The shift run's drc
-was killed (klayout exit -9, with two DRC runs and other runs sharing the
-machine's memory) and was run again with levels.
+again with ``--only`` and an output folder of their own. levels was run again
+with ``--only`` in each power mode (PASS). The shift run's drc was killed
+(klayout exit -9, with two DRC runs and other runs sharing the machine's
+memory); DRC reads only the GDS, which both power modes share, so the func
+run's drc stands for both; it had not ended when this record was written.
