@@ -204,7 +204,8 @@ clean"), levels failed, and power counted the lanes by their Liberty alone;
 the working build's own lane run (SIGNOFF PASS, 29 checks) then replaced
 that report. lvs (PASS, 10 of 10), power and IR (the figures above) were run
 again with ``--only`` and an output folder of their own. levels was run again
-with ``--only`` in each power mode (PASS). The shift run's drc was killed
-(klayout exit -9, with two DRC runs and other runs sharing the machine's
-memory); DRC reads only the GDS, which both power modes share, so the func
-run's drc stands for both; it had not ended when this record was written.
+with ``--only`` in each power mode (PASS). In both full runs drc ended with
+klayout exit -9 and no output (3,417 s and 6,276 s into the runs, while
+other runs shared the machine); the log does not say whether the tool's
+time-out or memory ended it. A run of drc alone (``--only drc``) was
+started again on the same GDS.

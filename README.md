@@ -59,8 +59,10 @@ listed in `signoff/pending`. Open: the misses below.
   router violations and 0 antenna nets, the top's sign-off now passes hold
   in every mode, slew, fanout, port skew, sdc, crossings, macros, LVS,
   levels, equivalence, gate-level simulation, coverage, mutants, power and
-  IR; its DRC run had not ended when this was written (the clean-checkout
-  run's DRC passed on the closure pass's layout). It misses setup by
+  IR. Its DRC ended with the checker killed (exit -9) in both full runs
+  while other runs shared the machine, and is open until a run of its own
+  reports (the clean-checkout run's DRC passed on the closure pass's
+  layout). It misses setup by
   0.192 ns on 10 endpoints (sign-off's extraction reads the path's long nets
   heavier than the flow's, which reads +0.046 ns), capacitance on 2 pins
   (335.4 fF against 300) and clock-pin slew at typical on 13 pins (185.2 ps
