@@ -27,3 +27,8 @@ uncertainty_ns = [0.05, 0.26]
 [[timing.clock]]
 name = ["*"]
 uncertainty_ns = [0.05, 0.26]
+
+# Outline at RTL freeze: 969.6 x 1,568.7 um, 52% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 1521100

@@ -79,6 +79,11 @@ name = ["*"]
 driver = "sg13g2_buf_2"
 load_ff = 20
 
+# Outline at RTL freeze: 3,999.24 x 1,999.62 um, four lanes in a row above the band.
+[[goal]]
+figure = "die_area_um2"
+max = 7997000
+
 [[goal]]
 figure = "quad_cycles_six_taps"
 value = "bench_quad_cycles * bench_taps / 6"
