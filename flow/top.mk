@@ -29,7 +29,7 @@ define top_stage
 endef
 
 .PHONY: top top-synth top-views top-scan top-floorplan top-pdn top-place top-chains top-cts top-grt top-route top-eco \
-	top-final top-gds top-image top-early top-clean
+	top-final top-gds top-image top-correlation top-early top-clean
 
 top: top-place
 top-synth: $(TOP_BUILD)/synth.v
@@ -137,7 +137,7 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.stamp
 	cat $(TOP_BUILD)/route_report.txt
 
 # ECO ON THE ROUTED WIRES
-$(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/route.odb $(TOP_SDC) flow/top/eco.tcl flow/top/clocks.tcl flow/common/clock_report.tcl $(TOP_TCL) FORCE
+$(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/route.odb $(TOP_SDC) flow/top/eco.tcl flow/top/parasitics.tcl flow/top/clocks.tcl flow/common/clock_report.tcl $(TOP_TCL) FORCE
 	$(call content_stamp,$(FLOW_THREADS))
 
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.stamp
@@ -145,7 +145,7 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.stamp
 	cat $(TOP_BUILD)/eco_report.txt
 
 # FILL, DATABASE, NETLIST AND DEF
-$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/eco.odb $(TOP_SDC) flow/top/final.tcl flow/top/clocks.tcl flow/common/clock_report.tcl $(TOP_TCL) FORCE
+$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/eco.odb $(TOP_SDC) flow/top/final.tcl flow/top/parasitics.tcl flow/top/clocks.tcl flow/common/clock_report.tcl $(TOP_TCL) FORCE
 	$(call content_stamp,$(FLOW_THREADS))
 
 $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v &: $(TOP_BUILD)/final.stamp
@@ -171,6 +171,14 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(TOP_LANE_LEF) $(LANE_BUILD)/fin
 $(TOP_BUILD)/top.png: $(TOP_BUILD)/final.gds flow/common/layout_image.py
 	klayout -zz -rd gds_file=$< -rd png_file=$@ -rd lyp=$(TOP_KIT)/sg13g2.lyp -rd width=1000 -rd height=500 \
 	  -r flow/common/layout_image.py > $(TOP_BUILD)/image.log 2>&1 || (tail -20 $(TOP_BUILD)/image.log; false)
+
+# CORRELATION WITH SIGN-OFF
+# Slack at each corner and at the endpoints named, on the final database extracted as sign-off does.
+CORRELATION_ENDPOINTS ?=
+top-correlation: $(TOP_BUILD)/final.odb
+	$(TOP_ENV) CORRELATION_ENDPOINTS="$(CORRELATION_ENDPOINTS)" openroad -exit -no_init -no_splash flow/top/correlation.tcl \
+		> $(TOP_BUILD)/correlation.log 2>&1 || (tail -30 $(TOP_BUILD)/correlation.log; false)
+	cat $(TOP_BUILD)/correlation_report.txt
 
 # EARLY SIGN-OFF
 # Constraints of every mode on the synthesized netlist.

@@ -1,6 +1,7 @@
 source flow/top/views.tcl
 source flow/common/clock_report.tcl
 source flow/top/clocks.tcl
+source flow/top/parasitics.tcl
 
 load_checkpoint $stage_dir/eco.odb
 set ::clock_tree_built 1
@@ -37,10 +38,9 @@ write_verilog $stage_dir/final.v
 write_verilog -include_pwr_gnd $stage_dir/final_pg.v
 
 # EXTRACTED TIMING
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $stage_dir/final.spef
-read_spef $stage_dir/final.spef
+# final.spef holds the extracted capacitance at 1 pF; final_slow.spef and final_fast.spef are scaled as
+# sign-off scales them, and the reports below read those.
+read_signoff_parasitics final
 set report_path $stage_dir/final_report.txt
 file delete $report_path
 report_flat "routed, extracted" $report_path
