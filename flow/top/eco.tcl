@@ -1,6 +1,7 @@
 source flow/top/views.tcl
 source flow/common/clock_report.tcl
 source flow/top/clocks.tcl
+source flow/top/parasitics.tcl
 
 load_checkpoint $stage_dir/route.odb
 set ::clock_tree_built 1
@@ -14,11 +15,8 @@ set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 
 # EXTRACTED PARASITICS
 # The global route reads some long nets at a third of their routed capacitance, so the last slew,
-# capacitance and hold repairs are made on the routed wires.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $stage_dir/eco_routed.spef
-read_spef $stage_dir/eco_routed.spef
+# capacitance and hold repairs are made on the routed wires, extracted and scaled as sign-off does.
+read_signoff_parasitics eco_routed
 
 set report_path $stage_dir/eco_report.txt
 file delete $report_path
@@ -41,9 +39,179 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
 global_route -start_incremental
+set micron [$block getDbUnitsPerMicron]
+set eco_cells {}
+
+proc location_um {inst} {
+  global micron
+  lassign [$inst getLocation] x y
+  return [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]]
+}
+
+proc odb_inst {name} {
+  return [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
+}
+
+# CLOCK LEAVES BY LOCATION
+# The registers behind one frame controller field gate lie where their fields are read, up to 1,460 um
+# apart, and the tree builder drives a handful of them as one leaf: on commit 835e754's top, seven leaves
+# of 4 or 5 registers from one sixteen-drive pad each, whose wires gave 185 ps of clock slew at typical
+# on 13 pins (sign-off's limit is 150). A sixteen-drive pad on the same wires had already cut 0.55 ns to
+# 0.21 ns at slow; the rest is the wire. So a leaf whose sinks span more than leaf_span is cut by location:
+# its sinks, sorted from west to east, form clusters no wider than cluster_span, and every cluster but the
+# one nearest the leaf's driver gets an eight-drive buffer of its own at its centre, fed from the leaf.
+# Leaves into clock gates are left as built: a buffer there would move every register behind the gate.
+set leaf_span 700.0
+set cluster_span 400.0
+set split_leaves 0
+set split_buffers 0
+foreach net [$block getNets] {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {CLK GATE_N} &&
+        [[[$iterm getInst] getMaster] getName] ne "sg13g2_slgcp_1"} {
+      lappend sinks $iterm
+    }
+  }
+  if {[llength $sinks] < 2} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set placed {}
+  foreach iterm $sinks {
+    lappend placed [list {*}[location_um [$iterm getInst]] $iterm]
+  }
+  set xs [lmap member $placed {lindex $member 0}]
+  set ys [lmap member $placed {lindex $member 1}]
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$span <= $leaf_span} {
+    continue
+  }
+  set clusters {}
+  set cluster {}
+  foreach member [lsort -real -index 0 $placed] {
+    if {[llength $cluster] > 0 && [lindex $member 0] - [lindex $cluster 0 0] > $cluster_span} {
+      lappend clusters $cluster
+      set cluster {}
+    }
+    lappend cluster $member
+  }
+  lappend clusters $cluster
+  lassign [location_um [$driver getInst]] driver_x driver_y
+  set nearest ""
+  set index 0
+  foreach cluster $clusters {
+    foreach member $cluster {
+      set distance [expr {abs([lindex $member 0] - $driver_x) + abs([lindex $member 1] - $driver_y)}]
+      if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance $index]
+      }
+    }
+    incr index
+  }
+  set index 0
+  foreach cluster $clusters {
+    if {$index != [lindex $nearest 1]} {
+      set x [expr {[tcl::mathop::+ {*}[lmap member $cluster {lindex $member 0}]] / [llength $cluster]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap member $cluster {lindex $member 1}]] / [llength $cluster]}]
+      set pins [lmap member $cluster {set iterm [lindex $member 2]; get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+      set name clk_leaf_split_$split_buffers
+      lappend eco_cells [get_full_name [insert_buffer -load_pins $pins -buffer_cell sg13g2_buf_8 \
+        -location [list $x $y] -buffer_name $name -net_name $name]]
+      incr split_buffers
+    }
+    incr index
+  }
+  puts [format "clock leaf %s: %d sinks over %.0f um, %d clusters" [$net getName] [llength $sinks] $span [llength $clusters]]
+  incr split_leaves
+}
+puts "clock leaves by location: $split_leaves leaves split, $split_buffers buffers"
+
+# LANE CLOCK PINS
+# Flat timing reads each lane's registers from its clk pin on, so the spread of the four pins adds to the
+# flat skew: 2.083 to 2.252 ns at slow on commit 835e754's top, whose flat skew of 0.715 ns ran from lane 0's
+# earliest register. Each lane pin more than lane_pin_tolerance earlier than the latest gets eight-drive
+# buffers right in front of it, each worth its own measured delay, until it is within the tolerance.
+set lane_pin_tolerance 0.03
+set lane_arrivals {}
+for {set lane 0} {$lane < 4} {incr lane} {
+  dict set lane_arrivals $lane [rise_arrival u_lane$lane/clk slow]
+}
+set lane_latest [tcl::mathfunc::max {*}[dict values $lane_arrivals]]
+set lane_pads 0
+set step 0.09
+for {set lane 0} {$lane < 4} {incr lane} {
+  set arrival [dict get $lane_arrivals $lane]
+  set box [[[$block findInst u_lane$lane] findITerm clk] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}]
+  set y [expr {[$box yMin] / double($micron) - 6.0}]
+  set loads [get_pins u_lane$lane/clk]
+  set added 0
+  # A buffer goes in only while the gap exceeds the tolerance and half the last measured step, so that
+  # no pin overshoots the latest by more than the gap that it closes.
+  while {$lane_latest - $arrival > max($lane_pin_tolerance, $step / 2.0) && $added < 4} {
+    set name clk_lane${lane}_pin_pad_$added
+    set pad [get_full_name [insert_buffer -load_pins $loads -buffer_cell sg13g2_buf_8 \
+      -location [list $x $y] -buffer_name $name -net_name $name]]
+    lappend eco_cells $pad
+    set step [expr {[rise_arrival $pad/X slow] - [rise_arrival $pad/A slow]}]
+    set arrival [expr {$arrival + $step}]
+    set loads [get_pins $pad/A]
+    incr added
+    incr lane_pads
+  }
+  puts [format "lane%d clk pin: %.3f ns at slow, latest %.3f ns, %d buffers of %.3f ns, now about %.3f ns" $lane \
+    [dict get $lane_arrivals $lane] $lane_latest $added $step $arrival]
+}
+
+# SCAN INPUTS AT THE PINS
+# Sign-off's port rules time scan_in from the top group's mean clock arrival. The tester launches it on clk
+# at the block's pins, which is earlier by the whole insertion (about 1.6 ns fast and 3.8 ns slow), so the
+# flow holds every scan_in path to that stricter reference: its minimum input delay counts from clk at the
+# pin, with no latency reference. The chain heads then get hold buffers from the repair below, and the
+# lockup latches, which the repair leaves alone, delay cells in front of them.
+set_input_delay -clock clk -min 0.0 [get_ports {scan_in[*]}]
+proc hold_slack {pin corner} {
+  set path [find_timing_paths -to $pin -path_delay min -corner $corner -group_path_count 1]
+  return [expr {[llength $path] ? [get_property [lindex $path 0] slack] : 1.0}]
+}
+set delay_cell sg13g2_dlygate4sd3_1
+set cell_delay {fast 0.25 slow 0.6}
+set latch_delays 0
+foreach pass {1 2 3} {
+  set added 0
+  foreach latch [get_cells -filter "ref_name == sg13g2_dllrq_1" *] {
+    set data [get_pins [get_full_name $latch]/D]
+    set count 0
+    foreach corner {fast slow} {
+      set missing [expr {0.05 + 0.02 - [hold_slack $data $corner]}]
+      set count [expr {max($count, int(ceil($missing / [dict get $cell_delay $corner])))}]
+    }
+    set loads $data
+    lassign [location_um [odb_inst [get_full_name $latch]]] x y
+    for {set index 0} {$index < $count} {incr index} {
+      set name scan_pin_hold_$latch_delays
+      set delay [get_full_name [insert_buffer -load_pins $loads -buffer_cell $delay_cell \
+        -location [list $x [expr {$y + 4.0}]] -buffer_name $name -net_name $name]]
+      lappend eco_cells $delay
+      set loads [get_pins $delay/A]
+      incr latch_delays
+      incr added
+    }
+  }
+  puts "lockup latch hold at the pins, pass $pass: $added delay cells, $latch_delays in all"
+  if {$added == 0} {
+    break
+  }
+}
+set_dont_touch [get_cells $eco_cells]
+
 free_scan_enable
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.08 -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
 unset_case_analysis [get_ports test_mode]
 set_case_analysis 1 [get_ports test_mode]
