@@ -304,6 +304,28 @@ Read request to write-back is therefore 4 cycles against the bound of 6, and a
 pixel's write lands before the lane's next read 7 cycles later, so no bypass is
 needed. An assertion in ``rsmp_coadder`` and a formal proof hold the bound.
 
+Size
+----
+
+We plan a lane of about 36,000 cells and a top of about 36,000 at ``TAPS`` = 6,
+buffers and tie cells aside. The requirements' first estimates (about 18,000
+and 13,000) left out the scan flops' muxing, the band's 240-bit accumulation
+stages and the top's control registers, which the first synthesis counted.
+The specification's limits plan 36,000 for the lane and 26,000 for the top,
+and sign-off accepts up to 1.5 times that.
+
+=======  ===========  ===========  =================  ====================
+Level    Planned      Limits       First synthesis    Sign-off's count
+=======  ===========  ===========  =================  ====================
+lane     36,000       36,000       35,791             35,772
+top      36,000       26,000       35,942             35,876
+=======  ===========  ===========  =================  ====================
+
+Sign-off's count is its ``logic_cells`` figure on the routed design of the
+second closure round (lane of commit 3e04325, top of commit 835e754). Its
+``synth_cells`` figure, which keeps buffers and ties, reads 45,356 for the
+lane and 35,878 for the top.
+
 Floorplan
 ---------
 
