@@ -19,21 +19,22 @@ endef
 FINAL_CHECKS = CHECK_TOP_ODB=$(TOP_BUILD)/final.odb CHECK_TOP_SPEF=$(TOP_BUILD)/final.spef \
 	CHECK_TM2_GDS=$(TOP_BUILD)/final.gds XCHECK_NETLIST=
 
-.PHONY: signoff signoff-build signoff-runs signoff-checks signoff-summary \
+.PHONY: signoff signoff-build signoff-lane-runs signoff-checks signoff-summary \
 	signoff-lane-func signoff-lane-shift signoff-top-func signoff-top-shift
 
-# The four sign-off runs go side by side, the top's once the lane's functional run has written the
-# report that the top's levels check reads; then the checks, two at a time.
+# The lane's two runs and the project's checks go side by side. Each top run then goes alone: its DRC
+# was killed (klayout exit -9) twice while other runs shared the machine.
 signoff:
 	@rm -rf $(SIGNOFF_STATUS)
 	$(MAKE) signoff-build
-	$(MAKE) -j 4 signoff-runs
-	$(MAKE) -j 2 signoff-checks
+	$(MAKE) -j 3 signoff-lane-runs signoff-checks
+	$(MAKE) signoff-top-func
+	$(MAKE) signoff-top-shift
 	$(MAKE) signoff-summary
 
 signoff-build: lane-handoff top-gds top-image
 
-signoff-runs: signoff-lane-func signoff-lane-shift signoff-top-func signoff-top-shift
+signoff-lane-runs: signoff-lane-func signoff-lane-shift
 
 signoff-lane-func:
 	$(call signoff_step,lane_func,signoff run signoff/rsmp_lane.toml $(SIGNOFF_FLAGS))
@@ -41,10 +42,11 @@ signoff-lane-func:
 signoff-lane-shift:
 	$(call signoff_step,lane_shift,signoff run signoff/rsmp_lane.toml -D powermode=shift $(SIGNOFF_FLAGS))
 
-signoff-top-func: signoff-lane-func
+# Each top run reads the lane's report of the same power mode.
+signoff-top-func:
 	$(call signoff_step,top_func,signoff run signoff/rsmp_top.toml $(SIGNOFF_FLAGS))
 
-signoff-top-shift: signoff-lane-func
+signoff-top-shift:
 	$(call signoff_step,top_shift,signoff run signoff/rsmp_top.toml -D powermode=shift $(SIGNOFF_FLAGS))
 
 SIGNOFF_CHECKS = stagger scan-ports xreset tm2 flat flush

@@ -38,7 +38,7 @@ name = "rsmp_lane"
 lef = "build/rsmp_lane/views/rsmp_lane.lef"
 gds = "build/rsmp_lane/final.gds"
 lib = { slow = "build/rsmp_lane/views/rsmp_lane_slow.lib", typical = "build/rsmp_lane/views/rsmp_lane_typ.lib", fast = "build/rsmp_lane/views/rsmp_lane_fast.lib" }
-report = "build/signoff/rsmp_lane-func/report.json"
+report = "build/signoff/rsmp_lane-$powermode/report.json"
 
 # Zero-delay simulation sees no difference between a group's delayed tap and
 # the undelayed clock, so a mutant inside the chain cannot fail any run.
