@@ -22,6 +22,7 @@ include flow/lane.mk
 include flow/top.mk
 include flow/checks.mk
 include flow/signoff.mk
+include flow/handoff.mk
 
 # LANDING CHECKS
 # The README's test command. Function of the RTL with mutants, the lane's flow through

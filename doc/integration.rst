@@ -1,0 +1,580 @@
+Vitebsk-RSMP integration notes
+==============================
+
+Vitebsk-RSMP resamples detector frames onto a fixed sky grid and co-adds them
+into four output tiles of 32 x 16 pixels. It is one hard block in IHP SG13G2,
+clocked at 115 MHz. A lane partition (``rsmp_lane``) is hardened once and
+placed four times in a row along the block's north edge. The top
+(``rsmp_top``) holds the tile loader, the distortion mapper, the readout
+normalizer, the register ring node and the frame control in a band below the
+lanes. On the chip the pixel stream arrives on the west edge from the
+detector-readout block, which sits across the die, and the co-added tiles
+leave on the east edge. Clock, resets, register ring, frame sideband and test
+ports enter on the south edge, and supply comes in at twelve taps on
+TopMetal2 along the north and south edges.
+
+We read the figures below from the layouts that the README names, the lane
+of commit 3e04325 and the top of commit 835e754 (second closure round), and
+each one names the report or run that produced it. The block is not signed
+off. The README carries the current release status, and the misses that are
+still open are listed at the end of these notes.
+
+Outline
+-------
+
+The block is a 2:1 rectangle of 3,999.24 x 1,999.62 um (7.997 mm2). Its core
+lies one site (0.48 um) and one row (3.78 um) inside the outline. The four
+lanes, 969.6 x 1,568.7 um each and upright (R0), fill the north edge with
+39.84 um channels, and the band below them is 430.92 um high
+(``build/rsmp_top/outline.txt``).
+
+========  ======================  ======================
+Instance  x (um)                  y (um)
+========  ======================  ======================
+u_lane0   0.48 to 970.08          430.92 to 1,999.62
+u_lane1   1,009.92 to 1,979.52    430.92 to 1,999.62
+u_lane2   2,019.36 to 2,988.96    430.92 to 1,999.62
+u_lane3   3,028.80 to 3,998.40    430.92 to 1,999.62
+========  ======================  ======================
+
+Pins
+^^^^
+
+Pins sit on the west, east and south edges, and none on the north edge.
+Those on the west and east edges are on Metal3 (0.72 x 0.2 um), those on the
+south edge on Metal2 (0.2 x 0.72 um, and 0.2 x 2.0 um for ``clk``). Positions
+are those of the routed top (``build/rsmp_top/final.def``).
+
+=====================================================  =====  ====================================
+Ports                                                  Edge   Position (um)
+=====================================================  =====  ====================================
+``pix_data[63:0]``, ``pix_valid``, ``pix_ready``       west   y 283.08 to 419.58
+``tile_data[31:0]``, ``tile_valid``, ``tile_ready``    east   y 350.28 to 419.58
+``clk``                                                south  x 1,999.68
+``rst_n``, ``ring_rst_n``                              south  x 1,993.92 and 1,998.72
+``ring_clk``, ``ring_in``, ``ring_out``                south  x 1,996.32 to 2,005.92
+``frame_start``, ``frame_done``                        south  x 2,003.52 and 1,991.52
+``test_mode``, ``scan_en``                             south  x 1,883.52 and 1,881.12
+``scan_in[22:0]`` (top chains)                         south  x 1,600.32 to 1,691.52
+``scan_out[22:0]`` (top chains)                        south  x 1,965.12 to 2,034.72
+``scan_in[30:23]``, ``scan_out[30:23]``                south  x 597.12 to 633.12 (lane 0)
+``scan_in[38:31]``, ``scan_out[38:31]``                south  x 1,607.52 to 1,643.52 (lane 1)
+``scan_in[46:39]``                                     south  x 2,356.32 to 2,373.12 (lane 2)
+``scan_out[46:39]``                                    south  x 2,637.12 to 2,653.92 (lane 2)
+``scan_in[54:47]``                                     south  x 3,364.32 to 3,381.12 (lane 3)
+``scan_out[54:47]``                                    south  x 3,645.12 to 3,661.92 (lane 3)
+=====================================================  =====  ====================================
+
+The pin placer chooses each position inside a region that the floorplan
+script (``flow/top/floorplan.tcl``) sets, so a rebuild can move a pin within
+its region. The LEF abstract of the hand-off is the reference for the chip.
+
+* West and east pins lie between 10 um and 420 um above the south edge, at
+  band height.
+* ``clk`` is fixed at the centre of the south edge. The resets, ring, frame
+  sideband and test controls lie within 120 um of the centre.
+* The top's scan pins lie within 400 um of the centre, and each lane's within
+  150 um of that lane's centre line.
+
+Layers and keep-outs
+^^^^^^^^^^^^^^^^^^^^
+
+The top routes signals on Metal2 to TopMetal1 and puts only supply on
+TopMetal2, as the specification's limits require (signals up to TopMetal1,
+supply up to TopMetal2). Sign-off's routing check finds 0 nets above
+TopMetal1 on the routed top, with this signal wire on each layer
+(``build/signoff/rsmp_top-func/report.json``):
+
+=========  ==============
+Layer      Signal wire
+=========  ==============
+Metal1     0 um
+Metal2     608,263 um
+Metal3     1,188,577 um
+Metal4     464,588 um
+Metal5     1,173,338 um
+TopMetal1  277 um
+TopMetal2  0 um
+=========  ==============
+
+* The chip routes nothing over the block. Each layer from Metal1 to TopMetal2
+  carries the block's wires or supply straps across the outline.
+* Inside the block, standard-cell rows stop 2 um from each lane, and the
+  channels hold no rows, only the supply columns. The lanes are placed FIRM.
+  Over the lanes TopMetal1 belongs to the lanes' straps, so the top puts an
+  obstruction there.
+* The VDD edge strap of the south edge lies 3.78 to 23.78 um above the
+  outline. A chip TopMetal2 line wider than 5 um that runs beside the south
+  edge for more than 50 um must therefore stay at least 1.22 um outside the
+  outline to keep the kit's 5 um (TM2.bR). The north edge strap ends 13.78 um
+  inside the outline.
+
+Power
+-----
+
+Supply enters at twelve taps on TopMetal2, six a rail, at 1/6, 1/2 and 5/6 of
+the width on the edge straps of the north and south edges. The power grid
+stage writes them into ``build/rsmp_top/taps.txt``, and the same points are
+the ideal sources of the IR runs (``[power]`` in ``signoff/rsmp_top.toml``).
+
+====  ================================  ==========  ====================
+Rail  x (um)                            y (um)      Edge strap
+====  ================================  ==========  ====================
+VDD   666.54, 1,999.62 and 3,332.70     13.78       south, outer
+VSS   666.54, 1,999.62 and 3,332.70     38.78       south, inner
+VSS   666.54, 1,999.62 and 3,332.70     1,950.84    north, inner
+VDD   666.54, 1,999.62 and 3,332.70     1,975.84    north, outer
+====  ================================  ==========  ====================
+
+The taps feed this grid (``flow/top/pdn.tcl``, counted in
+``build/rsmp_top/final.def``):
+
+=========  =========================  =======  ========  ==================================================
+Layer      Straps                     Width    Pitch     Position
+=========  =========================  =======  ========  ==================================================
+TopMetal2  one VDD and one VSS        20 um    5 um gap  east-west, on the tap lines above
+           along each edge
+TopMetal2  31 VDD and 31 VSS          10 um    60 um     east-west, VDD y 68.78 to 1,868.78, VSS 98.78 to 1,898.78
+TopMetal1  79 VDD and 79 VSS          8 um     50.47 um  north-south in the band and the channels, one pair in each channel
+Metal1     followpins                 0.44 um  3.78 um   each row
+=========  =========================  =======  ========  ==================================================
+
+* The edge straps carry the taps' current along the north and south edges.
+  The TopMetal1 columns in the band and the channels and the lanes' straps
+  carry it north to south, and the 10 um TopMetal2 straps tie them together
+  across the block.
+* Over the lane row the vertical current runs in the lanes' TopMetal1 straps
+  (4.4 um at a 27 um pitch), which the top joins from its TopMetal2 straps.
+  Each channel holds one VDD and one VSS column from the band to the north
+  edge straps, and the power grid stage fails when one is missing.
+* At both edges the VDD strap is the outer one, so a VSS feed reaches its
+  strap across the VDD strap on a lower layer. The IR runs take the taps as
+  ideal points, and the drop of such a feed is not measured.
+* No TopMetal2 line wider than 5 um comes within 5 um of another over more
+  than 50 um on the routed top (the project's TopMetal2 spacing check, in the
+  run record *Own checks on the routed design*).
+
+IR drop
+^^^^^^^
+
+The specification's limit is 2% per rail at 1.25 times each peak workload,
+which is 1.6% at the workload's own power. The plan (Power) splits it 0.6%
+for the lane and 1.0% for the top, both at the slow corner, since the drops
+of the two levels add. Static drops at the slow corner:
+
+=====  =====  ========  ========  ========  =====  ===========================================
+Level  Mode   Power     VDD       VSS       Limit  Run
+=====  =====  ========  ========  ========  =====  ===========================================
+lane   func   38.46 mW  0.136%    0.141%    0.6%   ``build/signoff/rsmp_lane-func``
+lane   shift  10.82 mW  0.050%    0.053%    0.6%   ``build/signoff/rsmp_lane-shift``
+top    func   196.1 mW  0.146%    0.158%    1.0%   ``build/signoff/rsmp_top-func-power``
+top    shift  185.2 mW  0.136%    0.156%    1.0%   ``build/signoff/rsmp_top-shift-power``
+=====  =====  ========  ========  ========  =====  ===========================================
+
+The top's runs count each lane with the 38.46 mW of the lane's functional
+run, in shift as well, so the top's figures are estimates that rest on the
+lane's power and are pessimistic in shift. The IR reports of each mode
+against the taps are in the ``ir`` folder of each run.
+
+The plan's split gives the whole limit to the block's two levels and leaves
+no share of it to the chip's grid ahead of the taps. Measured, the block
+takes 0.298% in func and 0.209% in shift at the workload's power (worst rail
+of each level added), which is 0.373% and 0.262% at 1.25 times that power.
+If the chip counts its drop up to the taps against the same 2%, it may
+therefore take 1.627% (17.6 mV at 1.08 V) in func and 1.738% (18.8 mV) in
+shift. These two figures are arithmetic on the runs above, not a separate
+run.
+
+Clocks
+------
+
+``clk`` enters on Metal2 at the centre of the south edge. A trunk of placed
+buffers runs to the band centre and feeds one shared stagger chain with a
+tap for each shift group. Each group's select (``rsmp_shift_stagger``)
+passes the undelayed trunk in func and capture, and its tap in shift. The
+lane branches end at the lanes' ``clk`` pins, centred on their south edges,
+and the top branch feeds the top's tree, which is balanced to the lanes'
+pin-to-register latency.
+
+``ring_clk`` (20 MHz, asynchronous to ``clk``) enters on Metal2 beside
+``clk`` and clocks the ring domain's 133 registers in func. In capture and
+shift a clock mux puts the ring domain on ``clk``, and ``ring_clk`` is then
+unused.
+
+Insertion delay
+^^^^^^^^^^^^^^^
+
+The chip balances its registers on the block's interfaces against the mean
+clock arrival at the block's registers, because the port budgets count from
+it (Ports). Sign-off reads it on the routed top (``clock_arrival`` figures
+in ``build/signoff/rsmp_top-func/report.json``, where ``clock_latency_ns``
+is the first row):
+
+=======  =============  ========  ========  ========
+Mode     Clock          Slow      Typical   Fast
+=======  =============  ========  ========  ========
+func     ``clk``        3.896 ns  2.415 ns  1.598 ns
+capture  ``clk``        3.896 ns  2.415 ns  1.598 ns
+shift    top group      3.655 ns  2.264 ns  1.499 ns
+func     ``ring_clk``   0.910 ns  0.561 ns  0.356 ns
+=======  =============  ========  ========  ========
+
+Measured flat through both levels in func, with the lanes' netlists and
+SPEF under their instances (the project's flat timing check,
+``build/checks/flat/report.txt``):
+
+======  ====================  ========  ====================
+Corner  Register clock pins   Skew      SRAM clock pins
+======  ====================  ========  ====================
+slow    3.315 to 4.030 ns     0.715 ns  3.341 to 3.579 ns
+fast    1.446 to 1.756 ns     0.310 ns  1.437 to 1.548 ns
+======  ====================  ========  ====================
+
+* The targets are at most 5.1 ns of insertion and 0.6 ns of skew in func.
+  Insertion meets its target. Skew misses by 0.115 ns at the slow corner,
+  where the earliest pin is lane 0's ``u_coadder.add_weight[12]_reg`` and the
+  latest a lockup latch of the top
+  (``g_lane_scan[0].g_chain[4].u_lockup.u_latch``).
+* The flat check does not run at the typical corner and does not report
+  insertion in capture or shift, so those figures are not measured flat.
+* The lanes' ``clk`` pins see the clock at 2.083, 2.199, 2.242 and 2.252 ns
+  slow and 0.878, 0.914, 0.932 and 0.951 ns fast, lanes 0 to 3
+  (``build/rsmp_top/final_report.txt``). That report, which adds the routed
+  lane's tree to each lane pin, reads 3.590 to 4.011 ns with 0.421 ns of
+  skew slow and 1.517 to 1.721 ns with 0.205 ns fast. Sign-off's
+  ``clock_skew_ns``, with the lanes timed by their Liberty views, is
+  0.417 ns.
+* Clock-pin slew is 185.2 ps at typical on 13 of 8,368 pins against 150 ps,
+  which is open.
+
+Port skew
+^^^^^^^^^
+
+The port registers' clock arrival stays close to the mean that the budgets
+count from (``clocks`` check of ``build/signoff/rsmp_top-func/report.json``):
+
+=======  ============  ========  ========  ========  ======  ==============
+Mode     Clock         Slow      Typical   Fast      Limit   Port registers
+=======  ============  ========  ========  ========  ======  ==============
+func     ``clk``       0.151 ns  0.093 ns  0.066 ns  0.5 ns  201
+func     ``ring_clk``  0.009 ns  0.008 ns  0.007 ns  1.5 ns  2
+capture  ``clk``       0.152 ns  0.092 ns  0.066 ns  0.5 ns  203
+shift    top group     0.155 ns  0.092 ns  0.066 ns  1.2 ns  203
+=======  ============  ========  ========  ========  ======  ==============
+
+Ports
+-----
+
+Every port is registered inside the block next to its pin. A budget below is
+the time that the chip may use outside the block, and it counts from the
+clock edge at the block's port registers, not from the edge at the ``clk``
+pin. ``constraints/rsmp_top.sdc`` sets each port delay with
+``at_mean_arrival``, which names as ``-reference_pin`` the register whose
+clock arrival lies nearest the mean (in func at the slow corner, sign-off
+took ``u_mapper.step_f[29]_reg/CLK``). The chip therefore times its side of
+each interface against an edge that reaches the block's registers one mean
+insertion delay after the ``clk`` pin. Each minimum delay is 0 ns, so the
+chip may change an input at that edge itself.
+
+=======================================  ====  ==============  ===============  ===================
+Ports                                    Dir   Modes           Budget (max)     Clock
+=======================================  ====  ==============  ===============  ===================
+``pix_data[63:0]``, ``pix_valid``        in    all             5.65 ns          ``clk``
+``pix_ready``                            out   all             5.65 ns          ``clk``
+``tile_ready``                           in    all             3.9 ns           ``clk``
+``tile_data[31:0]``, ``tile_valid``      out   all             3.9 ns           ``clk``
+``frame_start``                          in    all             3.5 ns           ``clk``
+``frame_done``                           out   all             3.5 ns           ``clk``
+``ring_in``                              in    func            20 ns            ``ring_clk``
+``ring_out``                             out   func            20 ns            ``ring_clk``
+``ring_in``, ``ring_out``                both  capture, shift  quarter period   ``clk``
+``scan_in[54:0]``                        in    all             quarter period   ``clk``
+``scan_out[22:0]``                       out   all             quarter period   ``clk``
+``scan_out[54:23]``                      out   func, capture   quarter period   ``clk``
+``scan_out[54:23]``                      out   shift           10 ns            the lane's group
+=======================================  ====  ==============  ===============  ===================
+
+* In shift the top group's clock stands for ``clk``. A quarter period is
+  2.174 ns in func and capture and 10 ns in shift.
+* A lane's ``scan_out`` in shift counts from that lane's group clock at its
+  select, because no register of the top is on that clock.
+* Each input is driven by ``sg13g2_buf_2`` and each output loads 20 fF.
+* On the second round's layout sign-off reads output setup +1.647 ns
+  (``pix_ready``, slow) and output hold +0.133 ns (``scan_out[11]``, fast)
+  as the worst port paths.
+
+Resets
+------
+
+``rst_n`` (core) and ``ring_rst_n`` (ring) are active low. Each asserts
+asynchronously and is released through a two-flop synchronizer
+(``rsmp_reset_sync``) in its own domain, and each domain also sees the other
+domain's reset through its handshake synchronizer. The lanes share the core
+reset, released by the top. In capture and shift ``test_mode`` bypasses the
+synchronizers, so each reset pin reaches the registers of its domain
+directly. Minimum lengths are those of the interface note (Resets):
+
+==============  ===============================  ==========================================
+Reset           Minimum length                   Clears
+==============  ===============================  ==========================================
+``rst_n``       4 ``ring_clk`` cycles (200 ns)   the core (frames in flight, lanes,
+                                                 registers, co-add sets). SRAM contents
+                                                 are kept.
+``ring_rst_n``  3 ``ring_clk`` and 4 ``clk``     the ring node and the core's end of the
+                cycles                           handshake. Core registers are kept.
+==============  ===============================  ==========================================
+
+* While ``rst_n`` is low, ``pix_ready``, ``tile_valid`` and ``frame_done``
+  are low and ``frame_start`` is ignored. The reset ends at the second rising
+  edge of ``clk`` after its release, and each ``clk`` port works from the
+  next cycle.
+* ``ring_rst_n`` ends at the second rising edge of ``ring_clk`` after its
+  release, and ``ring_out`` is 0 while it is low. It resets the whole ring
+  together, so ``ring_in`` is idle when it ends.
+* The SDC bounds the release from each reset pin to one core period and cuts
+  its hold, since the pins are asynchronous. Sign-off reads recovery
+  +1.868 ns in func and +2.844 ns in capture, where ``rst_n`` reaches the
+  registers directly (slow corner).
+* The bench's core, ring and combined reset runs apply each reset at its
+  minimum length and pass on RTL and on both netlists (``bench`` and
+  ``gatesim`` checks of ``build/signoff/rsmp_top-func/report.json``).
+
+Test
+----
+
+=========  =============  ===========  ===================  ======================
+Mode       ``test_mode``  ``scan_en``  ``clk``              Ring domain
+=========  =============  ===========  ===================  ======================
+func       0              0            8.695 ns (115 MHz)   ``ring_clk``, 50 ns
+capture    1              0            8.695 ns (115 MHz)   on ``clk``
+shift      1              1            40 ns (25 MHz)       on ``clk``
+=========  =============  ===========  ===================  ======================
+
+``test_mode`` is static in each mode. ``scan_en`` changes only while ``clk``
+is held low, with at least 40 ns of low ``clk`` before and after the change,
+because edges still travel through the stagger chain after ``clk`` stops. The
+last one, lane 3's falling edge, reaches its flops 20.47 ns after ``clk``
+falls at the slow corner (``build/checks/stagger/report.txt``, derated).
+SRAMs are disabled while ``scan_en`` is high, so shifting keeps their
+contents.
+
+Shift stagger
+^^^^^^^^^^^^^
+
+In shift the five groups are clocked in the order top, lane 0, lane 1, lane 2
+and lane 3, one step apart, from one shared chain of inverter pairs
+(``rsmp_pkg::STAGGER_STEP_PAIRS`` = 40). Rising and falling edges of
+neighbouring groups must be at least 1.5 ns apart at the flops at each
+corner, with 5% derates. The stagger separation check on the routed top with
+its SPEF gives these rising-edge windows at the flops, in ns from the rising
+edge at the ``clk`` pin (``build/checks/stagger/report.txt``, and the run
+record *Shift stagger*, second closure round):
+
+=======  ================  ================  ================  ================  ================
+Corner   Top               Lane 0            Lane 1            Lane 2            Lane 3
+=======  ================  ================  ================  ================  ================
+slow     3.196 to 3.983    6.500 to 7.332    10.496 to 11.747  14.488 to 16.160  18.409 to 20.496
+typical  2.040 to 2.535    4.098 to 4.623    6.606 to 7.394    9.119 to 10.171   11.600 to 12.914
+fast     1.386 to 1.739    2.782 to 3.136    4.482 to 5.014    6.188 to 6.900    7.881 to 8.772
+=======  ================  ================  ================  ================  ================
+
+=======  ===============  ============  ============================
+Corner   Step, nominal    Least gap     Lane 3 rise before top fall
+=======  ===============  ============  ============================
+slow     4.150 ns         2.517 ns      2.599 ns
+typical  2.613 ns         1.564 ns      9.070 ns
+fast     1.773 ns         1.043 ns      12.564 ns
+=======  ===============  ============  ============================
+
+The least gap lies between the top group and lane 0 at each corner, and it
+misses 1.5 ns at the fast corner. The check takes each lane's insertion from
+its Liberty view, so the lane parts of these windows are estimates.
+
+Scan chains
+^^^^^^^^^^^
+
+Every flop is a scan flop (``sg13g2_sdfrbp_1``), and no chain leaves its
+group. ``rsmp_pkg`` sets ``TOP_CHAINS`` = 23 and ``LANE_CHAINS`` = 8, so the
+block has 55 chains and ``scan_in`` and ``scan_out`` are 55 bits wide
+(``build/rsmp_top/chains_report.txt``, ``build/rsmp_lane/chains_report.txt``):
+
+=======  ======  ===========  ===============================  ==========
+Group    Chains  Port bits    Flops a chain                    Scan flops
+=======  ======  ===========  ===============================  ==========
+top      23      0 to 22      363 (chains 0 to 9), else 362    8,336
+lane 0   8       23 to 30     340 (chains 0 to 3), else 339    2,716
+lane 1   8       31 to 38     as lane 0                        2,716
+lane 2   8       39 to 46     as lane 0                        2,716
+lane 3   8       47 to 54     as lane 0                        2,716
+=======  ======  ===========  ===============================  ==========
+
+* The longest chain holds 363 flops, against at most 400.
+* Each lane's ``scan_in`` passes a lockup latch in the top group that is open
+  while ``clk`` is low (32 latches), so each lane takes the bit that the
+  tester set one cycle earlier, whatever its stagger delay. The latch adds no
+  shift cycle.
+* Each ``scan_out`` comes from its chain's last flop. The top's chains end on
+  core flops that are no synchronizer stage.
+* The scan flush shifts a distinct pattern through all 55 chains on the final
+  netlists and passes (``build/checks/flush/run.log``).
+
+Scan windows at the pins
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The interface note (Test control) gives scan ports a quarter of the period on
+each side of the clock, 10 ns in shift. As the SDC states it, that clock is
+the top group's mean arrival A (3.655 ns slow, 2.264 ns typical and 1.499 ns
+fast, from the insertion table). Seen at the pins in shift:
+
+* ``scan_in`` may change from A to A + 10 ns after a rising edge of ``clk``
+  at the pin, and must then stay stable until A after the next edge.
+* The top's ``scan_out`` bits change no earlier than A after a rising edge
+  and have settled 10 ns before A after the next edge, so the tester strobes
+  them from A + 30 ns to A + 40 ns. Each lane's ``scan_out`` is timed the
+  same way against its group's clock. Sign-off's least output setup
+  slack in shift is +25.05 ns at the slow corner (``scan_out[39]``, lane 2).
+* In func and capture the same rules hold with 2.174 ns in place of 10 ns
+  and a period of 8.695 ns.
+
+A tester that launches ``scan_in`` on the edge at the pin itself breaks the
+first rule. Timed that way, the lockup latches miss hold by 2.598 ns slow and
+1.177 ns fast (the project's scan port check,
+``build/checks/scan_ports/report.txt``), and which reference the tester uses
+is one of the open items.
+
+Lane partition
+--------------
+
+The lane is 969.6 x 1,568.7 um (``build/rsmp_lane/views/rsmp_lane.lef``,
+class BLOCK). It routes signals on Metal2 to Metal5 and puts its supply pins
+on TopMetal1, and its abstract obstructs Metal1 to TopMetal1 from
+x = 4.175 um to 964.8 um over the whole height. It is signed off at its level
+in both power modes (``build/signoff/rsmp_lane-func`` and
+``build/signoff/rsmp_lane-shift``, SIGNOFF PASS).
+
+Pin order
+^^^^^^^^^
+
+All 214 signal pins are on the south edge, on Metal4 (0.3 x 1.0 um), at a
+2.4 um pitch from x = 218.4 um to 729.6 um. They follow
+``flow/lane/pin_order.txt`` from west to east, each bus from bit 0, with the
+clock at the centre of the edge. Positions are from
+``build/rsmp_lane/views/pin_order.txt``:
+
+=================  ================  ===============================================================
+Group              x (um)            Pins
+=================  ================  ===============================================================
+test, west         218.4 to 240.0    ``test_mode``, ``scan_en``, ``scan_in[7:0]``
+window             242.4 to 422.4    ``win_valid``, ``win_ready``, ``win_row[5:0]``, ``win_beat[3:0]``,
+                                     ``win_data[63:0]``
+coordinates        424.8 to 482.4    ``map_valid``, ``map_ready``, ``map_skip``, ``map_x[10:0]``,
+                                     ``map_y[10:0]``
+clock              484.8             ``clk``
+reset              487.2             ``rst_n``
+frame              489.6 to 552.0    ``frm_start``, ``frm_first``, ``frm_last``, ``frm_height[6:0]``,
+                                     ``frm_weight[15:0]``, ``frm_done``
+accumulator flush  554.4 to 710.4    ``acc_valid``, ``acc_ready``, ``acc_weight[23:0]``,
+                                     ``acc_flux[39:0]``
+test, east         712.8 to 729.6    ``scan_out[7:0]``
+=================  ================  ===============================================================
+
+Supply pins
+^^^^^^^^^^^
+
+``VDD`` and ``VSS`` are TopMetal1 straps, 4.4 um wide, that run the whole
+height of the lane at a 27 um pitch for each net, with VDD and VSS 13.5 um
+apart (``flow/lane/pdn.tcl``). The SRAMs' ``VDD!`` and ``VDDARRAY!`` join
+``VDD`` and their ``VSS!`` joins ``VSS`` inside the lane.
+
+====  ======  ==========================
+Net   Straps  Centre lines, x (um)
+====  ======  ==========================
+VDD   35      27.3 to 945.3
+VSS   36      13.8 to 958.8
+====  ======  ==========================
+
+The lane's IR run feeds the straps only at their north and south ends
+(y = 2.2 um and 1,566.5 um, ``[power]`` in ``signoff/rsmp_lane.toml``), as
+the top does, and reads 0.141% in func and 0.053% in shift against 0.6%.
+
+Lane timing
+^^^^^^^^^^^
+
+* Each lane input and output is registered next to its pin. The top gets
+  60% of the period on each side, 5.217 ns in func and capture and 24 ns in
+  shift, counted from the lane's mean clock arrival
+  (``constraints/rsmp_lane.sdc``).
+* Pin-to-register insertion averages 1.735 ns slow, 1.065 ns typical and
+  0.690 ns fast, with 0.241 ns of skew and 0.162 ns of port skew
+  (``build/signoff/rsmp_lane-func/report.json``). The flow reads 1.507 to
+  1.736 ns slow and 0.639 to 0.738 ns fast
+  (``build/rsmp_lane/final_report.txt``).
+* ``rst_n`` asserts asynchronously and is released synchronously by the top.
+  The lane takes the release at 60% of the period after its clock, and the
+  top's part of that path has the same 60%.
+
+Views
+-----
+
+``make handoff`` writes the views of both levels under ``build/handoff/``
+from their final databases, with a manifest that lists every file:
+
+==================  ============================================  ===================================
+View                ``rsmp_top``                                  ``rsmp_lane``
+==================  ============================================  ===================================
+GDS                 final layout                                  final layout
+LEF                 abstract                                      abstract
+Liberty             slow (1.08 V, 125 C), typical (1.20 V,        the same three corners, each in
+                    25 C) and fast (1.32 V, -40 C), each corner   its own session
+                    written in its own session
+Netlist             final netlist                                 final netlist
+SPEF                one file a corner                             one file a corner
+SDC                 one file a mode (func, capture, shift)        one file a mode
+Pin order           in the LEF                                    order of ``flow/lane/pin_order.txt``
+Supply pins         TopMetal2, in the LEF                         TopMetal1
+==================  ============================================  ===================================
+
+The target reads the final databases in ``build/rsmp_top/`` and
+``build/rsmp_lane/``. On a clean checkout those come from the flow, and
+``make signoff`` rebuilds both levels from RTL in about four hours (run
+record *make signoff on a clean checkout*). The top and its sign-off used the
+lane's views in ``build/rsmp_lane/views/`` (LEF, Liberty at three corners,
+pin order), which ``make lane-handoff`` writes. The figures in these notes
+come from the flow's and sign-off's reports on the databases, not from the
+hand-off files.
+
+Open misses
+-----------
+
+Each miss stands in ``signoff/pending`` with its figure. On the second
+round's layout:
+
+=====================  ================================================  ==============  ======================================
+Item                   Figure                                            Target          Report
+=====================  ================================================  ==============  ======================================
+rsmp_top:slack         setup -0.192 ns slow on 10 endpoints in the       0 ns            ``build/signoff/rsmp_top-func``
+                       normalizer, func and capture (flow's extraction
+                       +0.046 ns, flat +0.183 ns)
+rsmp_top:electrical    capacitance 335.4 fF on                           300 fF          ``build/signoff/rsmp_top-func``
+                       ``g_band[0].acc_data[238]_reg/Q``, 2 pins slow,
+                       1 typical
+rsmp_top:clocks        clock-pin slew 185.2 ps at typical on 13 of       150 ps          ``build/signoff/rsmp_top-func``
+                       8,368 pins (frame controller)
+rsmp_top:drc           no result, since the checker was killed (exit     no violation    ``build/signoff/rsmp_top-func``
+                       -9) in both full runs. A run of DRC alone has
+                       not reported yet.
+rsmp_top:record        no row for the top in ``runs/signoff.csv``        a row           ``build/signoff/rsmp_top-func``
+                       until a full run passes
+flat_timing            func skew 0.715 ns slow (3.315 to 4.030 ns)       0.6 ns          ``build/checks/flat/report.txt``
+stagger_separation     1.043 ns fast between the top group and lane 0    1.5 ns          ``build/checks/stagger/report.txt``
+                       (slow 2.517 ns, typical 1.564 ns)
+scan_port_pin_timing   lockup latch hold -2.598 ns slow and -1.177 ns    0 ns            ``build/checks/scan_ports/report.txt``
+                       fast, with ``scan_in`` launched at the pins
+=====================  ================================================  ==============  ======================================
+
+Hold passes in every mode at both corners, and LVS and the levels check pass
+in separate runs (``build/signoff/rsmp_top-lvs``,
+``build/signoff/rsmp_top-func-levels`` and
+``build/signoff/rsmp_top-shift-levels``). The stagger separation has missed
+after four attempts and stays open with its best figure (run record *Shift
+stagger*).
