@@ -25,7 +25,7 @@ include flow/signoff.mk
 include flow/handoff.mk
 
 # LANDING CHECKS
-# The README's test command. Function of the RTL with mutants, the lane's flow through
+# The README's test command. Function of the RTL with coverage and mutants, the lane's flow through
 # placement with its own failure checks, every level's constraints, and the floorplan rules.
 CI_BUILD = $(BUILD)/ci
 .PHONY: ci ci-function ci-lane ci-early ci-rules formal
@@ -34,7 +34,7 @@ ci: ci-function formal ci-lane ci-early ci-rules
 	@echo "CI PASS"
 
 ci-function:
-	signoff run signoff/rsmp_top.toml --only lock,design,bench,mutants -j $(FLOW_THREADS) --out $(CI_BUILD)/function
+	signoff run signoff/rsmp_top.toml --only lock,design,bench,coverage,mutants -j $(FLOW_THREADS) --out $(CI_BUILD)/function
 
 ci-lane: lane-place lane-check
 
