@@ -220,6 +220,10 @@ repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
 unset_case_analysis [get_ports {test_mode scan_en}]
 set_case_analysis 0 [get_ports test_mode]
 
+# Global connection skips cells marked do-not-touch (ODB-0383), so the ECO's own cells are freed now
+# that the repairs are done.
+unset_dont_touch [get_cells $eco_cells]
+
 # Only new and resized cells may move.
 set fixed {}
 foreach inst [$block getInsts] {
