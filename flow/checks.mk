@@ -15,11 +15,12 @@ PYTHON_EXE ?= python3
 
 checks: check-stagger check-scan-ports check-xreset check-tm2 check-flat check-flush
 
-# Three corners, one session each.
+# Three corners, one session each, on both levels' final netlists and SPEF.
 check-stagger:
 	@mkdir -p $(CHECKS_BUILD)/stagger
-	STAGGER_DB=$(CHECK_TOP_ODB) STAGGER_SPEF=$(CHECK_TOP_SPEF) LANE_VIEWS=$(CHECK_LANE_VIEWS) STAGGER_OUT=$(CHECKS_BUILD)/stagger \
-		$(CHECK_OPENROAD) scripts/stagger_separation.tcl > $(CHECKS_BUILD)/stagger/report.txt 2>&1; \
+	TOP_NETLIST=$(CHECK_TOP_FINAL).v TOP_SPEF=$(CHECK_TOP_FINAL).spef \
+		LANE_NETLIST=$(CHECK_LANE_FINAL).v LANE_SPEF=$(CHECK_LANE_FINAL).spef STAGGER_OUT=$(CHECKS_BUILD)/stagger \
+		TMPDIR=/tmp sta -no_init -no_splash -exit scripts/stagger_separation.tcl > $(CHECKS_BUILD)/stagger/report.txt 2>&1; \
 		status=$$?; cat $(CHECKS_BUILD)/stagger/report.txt; exit $$status
 
 check-scan-ports:
@@ -47,7 +48,7 @@ check-tm2:
 	$(PYTHON_EXE) scripts/tm2_spacing.py $$(cat $(CHECKS_BUILD)/tm2/layout.txt) --report $(CHECKS_BUILD)/tm2/violations.txt
 
 # FINAL NETLISTS
-# Flat timing and the scan flush read both levels' final netlists, and flat timing their SPEF.
+# Flat timing, the stagger check and the scan flush read both levels' final netlists, and the first two their SPEF.
 CHECK_TOP_FINAL ?= $(TOP_BUILD)/final
 CHECK_LANE_FINAL ?= $(LANE_BUILD)/final
 FLAT_JOBS ?= 3

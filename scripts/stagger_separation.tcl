@@ -1,12 +1,10 @@
 # Shift-group edge separation of rsmp_top in shift mode, one OpenSTA session a corner.
 #
-#   openroad -exit -no_init -no_splash scripts/stagger_separation.tcl
+#   sta -no_init -no_splash -exit scripts/stagger_separation.tcl
 #
 # Without CORNER the script runs itself once for each corner and combines the results. Settings come
-# from the environment: STAGGER_DB (placed or routed top), STAGGER_SPEF (parasitics of a routed top,
-# else placement estimates), LANE_VIEWS (the lane's Liberty views), LANE_INSERTION ("min max" in ns,
-# used in place of the views' clock tree paths), GROUP_SKEW (intra-group skew of a group that has no
-# tree yet), SEPARATION and STAGGER_OUT.
+# from the environment: TOP_NETLIST, TOP_SPEF, LANE_NETLIST and LANE_SPEF (both levels' final views,
+# linked as in flat timing), STAGGER_SDC, SEPARATION and STAGGER_OUT.
 
 proc env_or {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -21,32 +19,53 @@ proc fail {message} {
 }
 
 set corners {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C}
-set db_path [env_or STAGGER_DB build/rsmp_top/place.odb]
 set out_dir [env_or STAGGER_OUT build/checks/stagger]
 set separation [env_or SEPARATION 1.5]
-set group_skew [env_or GROUP_SKEW 0.3]
 set groups {top lane0 lane1 lane2 lane3}
+set top_netlist [env_or TOP_NETLIST build/rsmp_top/final.v]
+set top_spef [env_or TOP_SPEF build/rsmp_top/final.spef]
+set lane_netlist [env_or LANE_NETLIST build/rsmp_lane/final.v]
+set lane_spef [env_or LANE_SPEF build/rsmp_lane/final.spef]
+set sdc [env_or STAGGER_SDC constraints/rsmp_top.sdc]
+set inputs [list $top_netlist $top_spef $lane_netlist $lane_spef $sdc]
+
+proc checksums {files} {
+  foreach file $files {
+    if {![file readable $file]} {
+      fail "missing input $file"
+    }
+  }
+  return [exec md5sum {*}$files]
+}
 
 # DRIVER
-# One session a corner, because a generated clock's latency mixes corners in a shared session.
+# One session a corner, because a generated clock's latency mixes corners in a shared session. A new
+# layout can replace the final views while the sessions run, so the inputs' checksums must not change.
 if {![info exists ::env(CORNER)]} {
   file mkdir $out_dir
+  set before [checksums $inputs]
+  foreach line [split $before "\n"] {
+    puts "note: input md5 $line"
+  }
   set feasible {}
   set verdicts {}
   foreach corner $corners {
     set log $out_dir/$corner.log
     set ::env(CORNER) $corner
-    set status [catch {exec openroad -exit -no_init -no_splash [info script] > $log 2>@1} message]
+    set status [catch {exec sta -no_init -no_splash -exit [info script] > $log 2>@1} message]
     unset ::env(CORNER)
     set text [read [set channel [open $log]]]
     close $channel
     foreach line [split $text "\n"] {
-      if {[regexp {^(STAGGER|group|branch|pair|step|lead|assume|note)\M} $line]} {
+      if {[regexp {^(STAGGER|group|window|branch|insertion|cppr|pair|step|lead|assume|note|annotation)\M} $line]} {
         puts $line
       }
     }
-    if {![regexp -line {^STAGGER (PASS|FAIL) corner (\S+)} $text -> verdict seen] || $seen ne $corner} {
+    if {![regexp -line {^STAGGER (PASS|FAIL) corner ([^\s:]+)} $text -> verdict seen] || $seen ne $corner} {
       fail "no verdict from the $corner session (exit status $status), see $log"
+    }
+    if {$verdict eq "PASS" && $status != 0} {
+      fail "the $corner session passed but ended with an error, see $log"
     }
     if {![regexp -line {^pairs passing (\S+): (.*)$} $text -> seen pairs] || $seen ne $corner} {
       fail "no pair-count search from the $corner session, see $log"
@@ -54,6 +73,9 @@ if {![info exists ::env(CORNER)]} {
     dict set feasible $corner $pairs
     dict set verdicts $corner $verdict
     puts ""
+  }
+  if {[checksums $inputs] ne $before} {
+    fail "inputs changed while the sessions ran, so the corners may not see one layout"
   }
 
   set common {}
@@ -76,10 +98,10 @@ if {![info exists ::env(CORNER)]} {
 
   set failed [dict keys [dict filter $verdicts value FAIL]]
   if {[llength $failed] > 0} {
-    puts "STAGGER FAIL: separation missed at [join $failed {, }]"
+    puts "STAGGER FAIL: separation missed at [join $failed {, }] (gaps with common path pessimism removed)"
     exit 1
   }
-  puts "STAGGER PASS: every corner"
+  puts "STAGGER PASS: every corner (gaps with common path pessimism removed)"
   exit 0
 }
 
@@ -89,17 +111,15 @@ if {$corner ni $corners} {
   fail "unknown corner $corner"
 }
 set kind [lindex [split $corner _] 0]
+file mkdir $out_dir
 
 source flow/common/platform.tcl
-set lane_views [env_or LANE_VIEWS build/rsmp_lane/views]
 set macro_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $kind]
 set libraries [list $platform_dir/lib/sg13g2_stdcell_$corner.lib]
 foreach name $macro_names {
   lappend libraries $sram_dir/lib/${name}_$macro_corner.lib
 }
-set lane_lib $lane_views/rsmp_lane_$kind.lib
-lappend libraries $lane_lib
-foreach file [concat $libraries [list $db_path]] {
+foreach file [concat $libraries $inputs] {
   if {![file readable $file]} {
     fail "missing input $file"
   }
@@ -108,109 +128,87 @@ foreach file [concat $libraries [list $db_path]] {
 foreach library $libraries {
   read_liberty $library
 }
-read_db $db_path
-source $platform_dir/setRC.tcl
+read_verilog $lane_netlist
+read_verilog $top_netlist
+if {![link_design rsmp_top]} {
+  fail "cannot link rsmp_top"
+}
+set lanes [get_cells -quiet u_lane*]
+if {[llength $lanes] != 4} {
+  fail "found [llength $lanes] lane instances, not 4"
+}
+foreach lane $lanes {
+  if {![get_property $lane is_hierarchical]} {
+    fail "[get_full_name $lane] is a leaf cell, so the lane netlist did not bind"
+  }
+}
 
-# LANE INSERTION
-# The lane's pin-to-flop insertion is read from its view's clock tree paths, one figure for each edge.
-proc lane_insertion {path} {
-  set text [read [set channel [open $path]]]
+# PARASITICS
+# One extraction serves every corner, read with the capacitance scaled as sign-off scales it (1.12 at
+# the slow corner, 1 at typical, 0.88 at fast) by rewriting each SPEF's *C_UNIT line.
+proc scaled_spef {path kind label} {
+  global out_dir
+  set scale [dict get {slow 1.12 typ 1 fast 0.88} $kind]
+  set channel [open $path]
+  set text [read $channel]
   close $channel
-  if {![regexp {pin\s*\(\s*"?clk"?\s*\)\s*\{(.*?)\n    \}} $text -> clock_pin]} {
-    fail "no clk pin in $path"
+  if {[regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" text] != 1} {
+    fail "$path has no single line '*C_UNIT 1 PF'"
   }
-  set found {}
-  foreach side {min max} {
-    set pattern [string map [list SIDE $side] {timing_type\s*:\s*SIDE_clock_tree_path\s*;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.eE+]+)"\);\s*\}\s*cell_fall\(scalar\)\s*\{\s*values\("([-0-9.eE+]+)"\);}]
-    if {![regexp $pattern $clock_pin -> rise fall]} {
-      fail "no ${side}_clock_tree_path on clk in $path"
-    }
-    dict set found $side rise $rise
-    dict set found $side fall $fall
-  }
-  return $found
+  set scaled $out_dir/${label}_$kind.spef
+  set channel [open $scaled w]
+  puts -nonewline $channel $text
+  close $channel
+  return $scaled
 }
-
-if {[info exists ::env(LANE_INSERTION)] && $::env(LANE_INSERTION) ne ""} {
-  lassign $::env(LANE_INSERTION) low high
-  if {![string is double -strict $low] || ![string is double -strict $high]} {
-    fail "LANE_INSERTION must be two figures in ns, not '$::env(LANE_INSERTION)'"
-  }
-  set insertion [dict create min [dict create rise $low fall $low] max [dict create rise $high fall $high]]
-  set insertion_source "given figure"
-} else {
-  set insertion [lane_insertion $lane_lib]
-  set insertion_source $lane_lib
+set top_scaled [scaled_spef $top_spef $kind top]
+read_spef $top_scaled
+set lane_scaled [scaled_spef $lane_spef $kind lane]
+foreach index {0 1 2 3} {
+  read_spef -path u_lane$index $lane_scaled
 }
-
-# GROUP ROOTS
-# A group clock net that still drives registers has no tree yet. Its loads are taken off in this session
-# (the database is not written), the root then drives one root buffer input, and the tree is assumed to
-# match the lanes' insertion with GROUP_SKEW of spread.
-set block [ord::get_db_block]
-set block_masters {}
-foreach library [[ord::get_db] getLibs] {
-  foreach master [$library getMasters] {
-    if {[$master isBlock]} {
-      lappend block_masters [$master getName]
-    }
-  }
+file delete $top_scaled $lane_scaled
+report_parasitic_annotation -report_unannotated > $out_dir/${corner}_annotation.txt
+set annotation [read [set channel [open $out_dir/${corner}_annotation.txt]]]
+close $channel
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  fail "no parasitic annotation report"
 }
-set register_cells {}
-foreach cell [all_registers -cells] {
-  if {[get_property $cell ref_name] ni $block_masters} {
-    dict set register_cells [get_full_name $cell] 1
+# Open outputs drive nothing, so only drivers with a load count. Nets through a lane pin are read
+# from both files and may be listed as partly annotated, which is not counted.
+set driven {}
+foreach line [lrange [split $annotation "\n"] 1 end] {
+  set name [string trim $line]
+  if {[string match Found* $name]} {
+    break
   }
-}
-set root_buffer_load [get_property [get_lib_pins */sg13g2_buf_8/A] capacitance]
-if {![string is double -strict $root_buffer_load]} {
-  fail "no input capacitance for sg13g2_buf_8/A"
-}
-set treeless {}
-foreach group $groups {
-  set root [get_pins -quiet u_stagger_$group.u_select.u_mux/X]
-  if {[llength $root] != 1} {
-    fail "no group clock select u_stagger_$group.u_select.u_mux"
-  }
-  set net_name [get_full_name [get_nets -of_objects $root]]
-  set register_loads 0
-  foreach load [get_pins -quiet -of_objects [get_nets $net_name] -filter "direction == input"] {
-    if {[dict exists $register_cells [get_full_name [get_cells -of_objects $load]]]} {
-      incr register_loads
-    }
-  }
-  if {$register_loads == 0} {
+  if {$name eq ""} {
     continue
   }
-  if {$group ne "top"} {
-    fail "lane group $group drives $register_loads registers of the top"
+  set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+  if {$net eq "" || $net eq "NULL"} {
+    continue
   }
-  set select [$block findInst u_stagger_$group.u_select.u_mux]
-  if {$select eq "NULL"} {
-    fail "u_stagger_$group.u_select.u_mux is not in the database"
+  if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+    lappend driven $name
   }
-  set net [[$select findITerm X] getNet]
-  set detached 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm disconnect
-      incr detached
-    }
-  }
-  set_load $root_buffer_load [get_nets $net_name]
-  lappend treeless $group
-  puts "note: $group group has no tree yet: $register_loads registers hang on $net_name, $detached loads taken off"
+}
+puts "annotation $kind: $unannotated drivers without parasitics, [llength $driven] of them with a load, $partial partly annotated"
+if {[llength $driven] > 0} {
+  fail "[llength $driven] loaded nets without parasitics, first [lindex $driven 0]"
 }
 
 # SHIFT MODE
 set ::MODE shift
-read_sdc [env_or STAGGER_SDC constraints/rsmp_top.sdc]
+read_sdc $sdc
 set_propagated_clock [all_clocks]
-if {[info exists ::env(STAGGER_SPEF)] && $::env(STAGGER_SPEF) ne ""} {
-  read_spef $::env(STAGGER_SPEF)
-} else {
-  estimate_parasitics -placement
-}
+set derate_early 0.95
+set derate_late 1.05
+set_timing_derate -early $derate_early -cell_delay
+set_timing_derate -late $derate_late -cell_delay
+set_timing_derate -early $derate_early -net_delay
+set_timing_derate -late $derate_late -net_delay
 set period [get_property [get_clocks clk] period]
 set half [expr {$period / 2.0}]
 if {abs($period - 40.0) > 1e-6} {
@@ -218,37 +216,117 @@ if {abs($period - 40.0) > 1e-6} {
 }
 sta::worst_slack_cmd max
 
-# Latency in ns of one transition at a pin, early (min) or late (max), from the clock's matching edge.
-proc latency {pin clock_name transition side} {
+# Latency in ns of one transition at a pin, early (min) or late (max), from the clock's edge. The edge
+# is the pin's own transition unless an odd count of inverters lies between them.
+proc latency {pin clock_name transition side {edge ""}} {
   if {[llength $pin] != 1} {
     fail "no single pin for [get_full_name $pin]"
   }
+  if {$edge eq ""} {
+    set edge $transition
+  }
   set pin_name [get_full_name $pin]
-  set mark [expr {$transition eq "rise" ? "^" : "v"}]
+  set vertices [$pin vertices]
+  if {[llength $vertices] == 0} {
+    fail "no timing vertex at $pin_name"
+  }
+  set mark [expr {$edge eq "rise" ? "^" : "v"}]
   set best ""
-  set paths [[lindex [$pin vertices] 0] path_iterator $transition $side]
+  set paths [[lindex $vertices 0] path_iterator $transition $side]
   while {[$paths has_next]} {
     set path [$paths next]
-    if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock (?:prop|ideal)\)} [$path tag] -> clock edge]} {
+    if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock (?:prop|ideal)\)} [$path tag] -> clock clock_mark]} {
       continue
     }
-    if {$clock ne $clock_name || $edge ne $mark} {
+    if {$clock ne $clock_name || $clock_mark ne $mark} {
       continue
     }
-    set time [expr {([$path arrival] - [[sta::find_clock $clock] time $transition]) * 1e9}]
+    set time [expr {([$path arrival] - [[sta::find_clock $clock] time $edge]) * 1e9}]
     if {$best eq "" || ($side eq "min" && $time < $best) || ($side eq "max" && $time > $best)} {
       set best $time
     }
   }
   $paths finish
   if {$best eq ""} {
-    fail "no $side $transition arrival of $clock_name at $pin_name"
+    fail "no $side $transition arrival of $clock_name ($edge edge) at $pin_name"
   }
   return $best
 }
 
-# ARRIVALS
-# measured: {group {rise|fall {min|max ns}}} at the group's flops; chain: the stagger chain's part of it.
+# REGISTER CLOCK PINS
+# measured: {group {rise|fall {min|max ns}}}, the earliest early and the latest late arrival over the
+# group's flops and latches. SRAM clock pins are left out, since the separation holds at the flops.
+set measured {}
+set extremes {}
+set counts {}
+foreach group $groups {
+  set clock ${group}_group_clk
+  set pins {}
+  set macros 0
+  set outside 0
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      incr macros
+      continue
+    }
+    if {$group ne "top" && ![string match u_$group/* [get_full_name $pin]]} {
+      incr outside
+    }
+    lappend pins $pin
+  }
+  if {[llength $pins] == 0} {
+    fail "no register clock pin on $clock"
+  }
+  dict set counts $group [list [llength $pins] $outside $macros]
+  foreach transition {rise fall} {
+    foreach side {min max} {
+      set time ""
+      foreach pin $pins {
+        set at [latency $pin $clock $transition $side]
+        if {$time eq "" || ($side eq "min" && $at < $time) || ($side eq "max" && $at > $time)} {
+          set time $at
+          set extreme [get_full_name $pin]
+        }
+      }
+      dict set measured $group $transition $side $time
+      dict set extremes $group $transition $side $extreme
+    }
+  }
+}
+
+# STAGGER CHAIN
+# Each group's tap is traced from its select's shift input back to the clk port. The list holds the
+# driver pins, tap first and port last.
+proc tap_path {group} {
+  set pin [get_pins -quiet u_stagger_$group.u_select.u_mux/A1]
+  if {[llength $pin] != 1} {
+    fail "no group clock select u_stagger_$group.u_select.u_mux"
+  }
+  set path {}
+  while {[llength $path] < 1000} {
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] == 0} {
+      set port [get_ports -quiet -of_objects $net]
+      if {[llength $port] != 1 || [get_full_name $port] ne "clk"} {
+        fail "the $group tap net [get_full_name $net] has neither a chain inverter nor the clk port as driver"
+      }
+      lappend path [sta::get_port_pin $port]
+      return $path
+    }
+    if {[llength $driver] != 1} {
+      fail "the $group tap net [get_full_name $net] has [llength $driver] drivers"
+    }
+    set cell [get_cells -of_objects $driver]
+    if {[get_property $cell ref_name] ne "sg13g2_inv_1" || ![string match u_stagger_lane*.u_delay [get_full_name $cell]]} {
+      fail "the $group tap net [get_full_name $net] is driven by [get_full_name $cell], not a chain inverter"
+    }
+    lappend path $driver
+    set pin [get_pins -of_objects $cell -filter "direction == input"]
+  }
+  fail "the $group tap does not reach the clk port within 1000 cells"
+}
+
 set chain_input {}
 foreach load [get_pins -of_objects [get_nets clk] -filter "direction == input"] {
   if {[string match u_stagger_lane0.* [get_full_name $load]] && [get_property [get_cells -of_objects $load] ref_name] eq "sg13g2_inv_1"} {
@@ -258,52 +336,95 @@ foreach load [get_pins -of_objects [get_nets clk] -filter "direction == input"] 
 if {[llength $chain_input] != 1} {
   fail "the stagger chain does not start on net clk with one inverter of u_stagger_lane0"
 }
-set measured {}
+
+# chain: the part of each group's arrival from the chain input to its tap; spread: late minus early
+# arrival (the derates' share) at the chain input.
+set taps {}
 set chain {}
-set derate_early 0.95
-set derate_late 1.05
+set spread {}
+foreach transition {rise fall} {
+  dict set spread input $transition [expr {[latency $chain_input clk $transition max] - [latency $chain_input clk $transition min]}]
+}
 foreach group $groups {
-  set clock ${group}_group_clk
+  set path [tap_path $group]
+  dict set taps $group $path
+  set inverters [expr {[llength $path] - 1}]
   foreach transition {rise fall} {
+    set pin_transition $transition
+    if {$inverters % 2} {
+      set pin_transition [expr {$transition eq "rise" ? "fall" : "rise"}]
+    }
     foreach side {min max} {
       if {$group eq "top"} {
-        set root [latency [get_pins u_stagger_top.u_select.u_mux/X] $clock $transition $side]
-        if {"top" in $treeless} {
-          set spread [expr {$side eq "min" ? 0.0 : $group_skew}]
-          set target [dict get $insertion min $transition]
-          set derate [expr {$side eq "min" ? $derate_early : $derate_late}]
-          set time [expr {$root + $derate * ($target + $spread)}]
-        } else {
-          set time ""
-          foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
-            set at [latency $pin $clock $transition $side]
-            if {$time eq "" || ($side eq "min" && $at < $time) || ($side eq "max" && $at > $time)} {
-              set time $at
-            }
-          }
-          if {$time eq ""} {
-            fail "no register clock pin on $clock"
-          }
-        }
         dict set chain $group $transition $side 0.0
       } else {
-        set pin_time [latency [get_pins u_$group/clk] $clock $transition $side]
-        set derate [expr {$side eq "min" ? $derate_early : $derate_late}]
-        set time [expr {$pin_time + $derate * [dict get $insertion $side $transition]}]
-        set tap [latency [get_pins u_stagger_$group.u_select.u_mux/A1] clk $transition $side]
-        set start [latency $chain_input clk $transition $side]
-        dict set chain $group $transition $side [expr {$tap - $start}]
-        dict set measured $group tap $transition $side $tap
-        dict set measured $group pin $transition $side $pin_time
+        set at [latency [lindex $path 0] clk $pin_transition $side $transition]
+        dict set chain $group $transition $side [expr {$at - [latency $chain_input clk $transition $side]}]
+        dict set measured $group tap $transition $side \
+          [latency [get_pins u_stagger_$group.u_select.u_mux/A1] clk $pin_transition $side $transition]
       }
-      dict set measured $group $transition $side $time
     }
   }
 }
 
+# Common path of two groups: the last driver pin that both taps pass through. commons holds its name,
+# its count of inverters from the port and the derate spread there for each transition at the flops.
+set commons {}
+for {set i 0} {$i < [llength $groups]} {incr i} {
+  for {set j [expr {$i + 1}]} {$j < [llength $groups]} {incr j} {
+    set first [lindex $groups $i]
+    set second [lindex $groups $j]
+    set other [lmap pin [dict get $taps $second] {get_full_name $pin}]
+    set path [dict get $taps $first]
+    set common ""
+    for {set index 0} {$index < [llength $path]} {incr index} {
+      if {[get_full_name [lindex $path $index]] in $other} {
+        set common [lindex $path $index]
+        set inverters [expr {[llength $path] - 1 - $index}]
+        break
+      }
+    }
+    if {$common eq ""} {
+      fail "the taps of $first and $second share no pin"
+    }
+    foreach transition {rise fall} {
+      set pin_transition $transition
+      if {$inverters % 2} {
+        set pin_transition [expr {$transition eq "rise" ? "fall" : "rise"}]
+      }
+      set full [expr {[latency $common clk $pin_transition max $transition] - [latency $common clk $pin_transition min $transition]}]
+      dict set commons $first $second $transition [list [get_full_name $common] $inverters $full]
+    }
+  }
+}
+
+# LANE CLOCK PINS
+# The lane's clk pin is hierarchical, so its arrival is read at the lane's own loads of that net.
+foreach group [lrange $groups 1 end] {
+  set loads [get_pins -quiet -of_objects [get_nets -quiet u_$group/clk] -filter "direction == input"]
+  if {[llength $loads] == 0} {
+    fail "no load on u_$group/clk inside the lane"
+  }
+  set early ""
+  set late ""
+  foreach load $loads {
+    set at [latency $load ${group}_group_clk rise min]
+    if {$early eq "" || $at < $early} {
+      set early $at
+    }
+    set at [latency $load ${group}_group_clk rise max]
+    if {$late eq "" || $at > $late} {
+      set late $at
+    }
+  }
+  dict set measured $group pin rise min $early
+  dict set measured $group pin rise max $late
+}
+
 # SEPARATION
-# Edge windows in one cycle: rise [early, late] from 0, fall from the half period. Gaps are taken
-# modulo the period, since lane 3's fall can end past the next rise of the top group.
+# Edge windows in one cycle: rise [early, late] from 0, fall from the half period. The chain's share of
+# each window scales with the pair count for the search below. Gaps are taken modulo the period, since
+# lane 3's fall can end past the next rise of the top group.
 proc windows {scale} {
   global groups measured chain half
   set found {}
@@ -336,11 +457,24 @@ proc gap {first second period} {
   return $best
 }
 
+# Derate spread in ns over the common path of two groups, for one transition at the flops. Scaling
+# applies to the chain between the chain input and the common point.
+proc common_spread {first second transition scale} {
+  global spread commons
+  lassign [dict get $commons $first $second $transition] name inverters full
+  if {$inverters == 0} {
+    return $full
+  }
+  set input [dict get $spread input $transition]
+  return [expr {$input + $scale * ($full - $input)}]
+}
+
 # Worst gap between edges of different groups, its pair, and the lead of the last rise on the top fall.
-# Two lanes share the chain up to the earlier one's tap, so for edges of one transition the derate on
-# that common part is taken back (clock reconvergence pessimism). Rise against fall keeps it.
-proc judge {found scale} {
-  global groups period chain
+# Two groups that share the chain up to the earlier tap see one physical delay on that segment, so with
+# cppr set the derates apply only to the divergent parts, as common path pessimism removal does in STA.
+# Opposite transitions cross the segment as separate events and keep the full derate.
+proc judge {found scale cppr} {
+  global groups period
   set worst ""
   set worst_pair ""
   for {set i 0} {$i < [llength $groups]} {incr i} {
@@ -350,11 +484,11 @@ proc judge {found scale} {
       foreach one {rise fall} {
         foreach other {rise fall} {
           set distance [gap [dict get $found $first $one] [dict get $found $second $other] $period]
-          if {$first ne "top" && $one eq $other} {
-            set common [expr {$scale * ([dict get $chain $first $one max] - [dict get $chain $first $one min])}]
+          if {$cppr && $one eq $other} {
             lassign [dict get $found $first $one] low high
             lassign [dict get $found $second $other] other_low other_high
-            set distance [expr {$other_low - $high + $common}]
+            set credit [common_spread $first $second $one $scale]
+            set distance [expr {max($other_low - $high, $low - $other_high) + $credit}]
             foreach shift [list [expr {-$period}] $period] {
               set wrapped [expr {max($other_low + $shift - $high, $low - $other_high - $shift)}]
               set distance [expr {min($distance, $wrapped)}]
@@ -373,13 +507,12 @@ proc judge {found scale} {
 }
 
 # REPORT
-puts "assume: shift mode from the SDC, clk period [format %.1f $period] ns, derates early $derate_early and late $derate_late"
-puts "assume: lane insertion pin to flop from $insertion_source, rise [format %.3f [dict get $insertion min rise]] to [format %.3f [dict get $insertion max rise]] ns, fall [format %.3f [dict get $insertion min fall]] to [format %.3f [dict get $insertion max fall]] ns, derated"
-if {[llength $treeless] > 0} {
-  puts "assume: no tree yet for [join $treeless {, }]: root at the group select, tree insertion taken as the lanes' least insertion with $group_skew ns intra-group skew"
-}
-if {![info exists ::env(STAGGER_SPEF)] || $::env(STAGGER_SPEF) eq ""} {
-  puts "assume: placement parasitics (estimate_parasitics -placement) on $db_path"
+puts "assume: shift mode from $sdc, clk period [format %.1f $period] ns, derates early $derate_early and late $derate_late on cells and nets, propagated clocks"
+puts "assume: $top_netlist with $top_spef, $lane_netlist with $lane_spef under each lane instance"
+dict for {group count} $counts {
+  lassign $count pins outside macros
+  set place [expr {$group eq "top" ? "" : " ($outside in the top)"}]
+  puts "note: $group group: $pins register clock pins$place, $macros SRAM clock pins left out"
 }
 
 set found [windows 1.0]
@@ -391,12 +524,22 @@ foreach group $groups {
   puts [format "group %-6s %-9s %9.3f %9.3f %9.3f %9.3f %9.3f" $kind $group $rise_low $rise_high $fall_low $fall_high \
     [dict get $chain $group rise max]]
 }
+puts ""
+foreach group $groups {
+  puts [format "window %s %s: rise %.3f to %.3f ns, earliest %s, latest %s" $kind $group \
+    {*}[dict get $found $group rise] [dict get $extremes $group rise min] [dict get $extremes $group rise max]]
+}
 
 puts ""
 foreach group [lrange $groups 1 end] {
   set tap [dict get $measured $group tap rise max]
   set pin [dict get $measured $group pin rise max]
   puts [format "branch %s %s: tap %.3f ns, lane clk pin %.3f ns, select and branch %.3f ns (late rise)" $kind $group $tap $pin [expr {$pin - $tap}]]
+}
+foreach group [lrange $groups 1 end] {
+  set early [expr {[dict get $measured $group rise min] - [dict get $measured $group pin rise min]}]
+  set late [expr {[dict get $measured $group rise max] - [dict get $measured $group pin rise max]}]
+  puts [format "insertion %s %s: lane clk pin to flops %.3f ns early, %.3f ns late (rise, derated)" $kind $group $early $late]
 }
 
 set step_pairs ""
@@ -426,16 +569,26 @@ set step_nominal [expr {($step_early / $derate_early + $step_late / $derate_late
 puts [format "step %s: %d pairs, nominal %.3f ns (%.4f ns a pair), early-derated %.3f, late-derated %.3f, spread of four late %.3f" \
   $kind $step_pairs $step_nominal [expr {$step_nominal / $step_pairs}] $step_early $step_late [dict get $chain lane3 rise max]]
 
-lassign [judge $found 1.0] worst worst_pair lead
-puts [format "pair %s: least gap %.3f ns between %s (need %.2f)" $kind $worst $worst_pair $separation]
+puts ""
+for {set i 0} {$i < [llength $groups] - 1} {incr i} {
+  set first [lindex $groups $i]
+  set second [lindex $groups [expr {$i + 1}]]
+  lassign [dict get $commons $first $second rise] name inverters full
+  puts [format "cppr %s %s / %s: common to %s after %d inverters, derates taken back %.3f ns (rise)" $kind $first $second \
+    $name $inverters $full]
+}
+
+lassign [judge $found 1.0 1] worst worst_pair lead
+lassign [judge $found 1.0 0] full_worst full_pair
+puts [format "pair %s: least gap %.3f ns between %s, common path pessimism removed (need %.2f, judged)" $kind $worst $worst_pair $separation]
+puts [format "pair %s: least gap %.3f ns between %s, full derate (reported only)" $kind $full_worst $full_pair]
 puts [format "lead %s: lane3 rise ends %.3f ns before the top fall begins (need %.2f)" $kind $lead $separation]
 
 # PAIR COUNT
-# The chain's share of each window scales with the pair count, the rest (select, branch, tree) stays.
 set passing {}
 for {set count 1} {$count <= 200} {incr count} {
   set scale [expr {double($count) / $step_pairs}]
-  lassign [judge [windows $scale] $scale] trial_worst trial_pair trial_lead
+  lassign [judge [windows $scale] $scale 1] trial_worst trial_pair trial_lead
   if {$trial_worst >= $separation && $trial_lead >= $separation} {
     lappend passing $count
   }
@@ -447,9 +600,10 @@ if {[llength $passing] > 0} {
   puts "note: at $kind, no pair count from 1 to 200 passes"
 }
 
+set verdict [format "least gap %.3f ns with common path pessimism removed, lead %.3f ns" $worst $lead]
 if {$worst >= $separation && $lead >= $separation} {
-  puts "STAGGER PASS corner $corner"
+  puts "STAGGER PASS corner $corner: $verdict"
   exit 0
 }
-puts "STAGGER FAIL corner $corner"
+puts "STAGGER FAIL corner $corner: $verdict"
 exit 1
