@@ -109,7 +109,24 @@ foreach file [concat $libraries [list $top_netlist $top_spef $lane_netlist $lane
   }
 }
 
-# The openroad extraction rules hold one model, so the same SPEF serves both corners.
+# The openroad extraction rules hold one model. Sign-off reads that extraction with the capacitance
+# scaled by 1.12 at the slow corner and 0.88 at the fast one, so each SPEF is read here with its
+# *C_UNIT line rewritten the same way.
+proc scaled_spef {path kind label} {
+  global out_dir
+  set scale [dict get {slow 1.12 fast 0.88} $kind]
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  if {[regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" text] != 1} {
+    fail "$path has no single line '*C_UNIT 1 PF'"
+  }
+  set scaled $out_dir/${label}_$kind.spef
+  set channel [open $scaled w]
+  puts -nonewline $channel $text
+  close $channel
+  return $scaled
+}
 foreach library $libraries {
   read_liberty $library
 }
@@ -131,10 +148,13 @@ set leaf_count [llength [get_cells -hierarchical -quiet *]]
 puts "note: $mode $kind linked $leaf_count instances from $top_netlist and $lane_netlist"
 
 # PARASITICS
-read_spef $top_spef
+set top_scaled [scaled_spef $top_spef $kind ${mode}_top]
+read_spef $top_scaled
+set lane_scaled [scaled_spef $lane_spef $kind ${mode}_lane]
 foreach index {0 1 2 3} {
-  read_spef -path u_lane$index $lane_spef
+  read_spef -path u_lane$index $lane_scaled
 }
+file delete $top_scaled $lane_scaled
 report_parasitic_annotation -report_unannotated > $out_dir/${mode}_${corner}_annotation.txt
 set annotation [read [set channel [open $out_dir/${mode}_${corner}_annotation.txt]]]
 close $channel
