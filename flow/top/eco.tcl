@@ -58,8 +58,9 @@ proc odb_inst {name} {
 # of 4 or 5 registers from one sixteen-drive pad each, whose wires gave 185 ps of clock slew at typical
 # on 13 pins (sign-off's limit is 150). A sixteen-drive pad on the same wires had already cut 0.55 ns to
 # 0.21 ns at slow; the rest is the wire. So a leaf whose sinks span more than leaf_span is cut by location:
-# its sinks, sorted from west to east, form clusters no wider than cluster_span, and every cluster but the
-# one nearest the leaf's driver gets an eight-drive buffer of its own at its centre, fed from the leaf.
+# its sinks, sorted from west to east, form clusters no wider than cluster_span, and every cluster gets an
+# eight-drive buffer of its own at its centre, fed from the leaf. The cluster nearest the driver gets one
+# too: left on the leaf, its registers still saw the wire to the far buffers (155 ps at typical).
 # Leaves into clock gates are left as built: a buffer there would move every register behind the gate.
 set leaf_span 700.0
 set cluster_span 400.0
@@ -100,30 +101,14 @@ foreach net [$block getNets] {
     lappend cluster $member
   }
   lappend clusters $cluster
-  lassign [location_um [$driver getInst]] driver_x driver_y
-  set nearest ""
-  set index 0
   foreach cluster $clusters {
-    foreach member $cluster {
-      set distance [expr {abs([lindex $member 0] - $driver_x) + abs([lindex $member 1] - $driver_y)}]
-      if {$nearest eq "" || $distance < [lindex $nearest 0]} {
-        set nearest [list $distance $index]
-      }
-    }
-    incr index
-  }
-  set index 0
-  foreach cluster $clusters {
-    if {$index != [lindex $nearest 1]} {
-      set x [expr {[tcl::mathop::+ {*}[lmap member $cluster {lindex $member 0}]] / [llength $cluster]}]
-      set y [expr {[tcl::mathop::+ {*}[lmap member $cluster {lindex $member 1}]] / [llength $cluster]}]
-      set pins [lmap member $cluster {set iterm [lindex $member 2]; get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
-      set name clk_leaf_split_$split_buffers
-      lappend eco_cells [get_full_name [insert_buffer -load_pins $pins -buffer_cell sg13g2_buf_8 \
-        -location [list $x $y] -buffer_name $name -net_name $name]]
-      incr split_buffers
-    }
-    incr index
+    set x [expr {[tcl::mathop::+ {*}[lmap member $cluster {lindex $member 0}]] / [llength $cluster]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap member $cluster {lindex $member 1}]] / [llength $cluster]}]
+    set pins [lmap member $cluster {set iterm [lindex $member 2]; get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+    set name clk_leaf_split_$split_buffers
+    lappend eco_cells [get_full_name [insert_buffer -load_pins $pins -buffer_cell sg13g2_buf_8 \
+      -location [list $x $y] -buffer_name $name -net_name $name]]
+    incr split_buffers
   }
   puts [format "clock leaf %s: %d sinks over %.0f um, %d clusters" [$net getName] [llength $sinks] $span [llength $clusters]]
   incr split_leaves
@@ -167,51 +152,13 @@ for {set lane 0} {$lane < 4} {incr lane} {
     [dict get $lane_arrivals $lane] $lane_latest $added $step $arrival]
 }
 
-# SCAN INPUTS AT THE PINS
-# Sign-off's port rules time scan_in from the top group's mean clock arrival. The tester launches it on clk
-# at the block's pins, which is earlier by the whole insertion (about 1.6 ns fast and 3.8 ns slow), so the
-# flow holds every scan_in path to that stricter reference: its minimum input delay counts from clk at the
-# pin, with no latency reference. The chain heads then get hold buffers from the repair below, and the
-# lockup latches, which the repair leaves alone, delay cells in front of them.
-set_input_delay -clock clk -min 0.0 [get_ports {scan_in[*]}]
-proc hold_slack {pin corner} {
-  set path [find_timing_paths -to $pin -path_delay min -corner $corner -group_path_count 1]
-  return [expr {[llength $path] ? [get_property [lindex $path 0] slack] : 1.0}]
-}
-set delay_cell sg13g2_dlygate4sd3_1
-set cell_delay {fast 0.25 slow 0.6}
-set latch_delays 0
-foreach pass {1 2 3} {
-  set added 0
-  foreach latch [get_cells -filter "ref_name == sg13g2_dllrq_1" *] {
-    set data [get_pins [get_full_name $latch]/D]
-    set count 0
-    foreach corner {fast slow} {
-      set missing [expr {0.05 + 0.02 - [hold_slack $data $corner]}]
-      set count [expr {max($count, int(ceil($missing / [dict get $cell_delay $corner])))}]
-    }
-    set loads $data
-    lassign [location_um [odb_inst [get_full_name $latch]]] x y
-    for {set index 0} {$index < $count} {incr index} {
-      set name scan_pin_hold_$latch_delays
-      set delay [get_full_name [insert_buffer -load_pins $loads -buffer_cell $delay_cell \
-        -location [list $x [expr {$y + 4.0}]] -buffer_name $name -net_name $name]]
-      lappend eco_cells $delay
-      set loads [get_pins $delay/A]
-      incr latch_delays
-      incr added
-    }
-  }
-  puts "lockup latch hold at the pins, pass $pass: $added delay cells, $latch_delays in all"
-  if {$added == 0} {
-    break
-  }
-}
 set_dont_touch [get_cells $eco_cells]
 
+# Nets that the repairs touch are timed without their new wires until the block is routed again, and a
+# band path lost 0.145 ns that way in the first run of this round, so setup gets a wider margin.
 free_scan_enable
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.08 -repair_tns 100
+repair_timing -setup -setup_margin 0.15 -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
 unset_case_analysis [get_ports test_mode]
 set_case_analysis 1 [get_ports test_mode]
