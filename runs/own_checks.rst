@@ -4,6 +4,49 @@ Own checks on the routed design
 The project's own checks (``flow/checks.mk``) cover what the sign-off command
 does not measure. ``make signoff`` runs all six on the final databases.
 
+Third closure round
+-------------------
+
+Results on the top layout of commit a47326b's flow and the lane of commit
+3e04325, run by ``make signoff-checks`` in the working build. Flat timing
+and the stagger check now read both levels' SPEF with sign-off's
+capacitance scales, and the stagger check reads the lanes' own netlists and
+parasitics and removes the shared chain's pessimism:
+
+=================  ======  ==============================================================
+Check              Result  Figure
+=================  ======  ==============================================================
+flat timing        pass    every mode at both corners: func slow setup +0.022 ns, hold
+                           +0.075 ns slow and +0.007 ns fast; func skew 0.558 ns slow
+                           (insertion 3.578 to 4.136 ns), 0.239 ns fast
+shift separation   fail    slow 1.436 ns (top fall to lane 3 rise), typical 1.951 ns,
+                           fast 1.283 ns (top rise to lane 0 rise), against 1.5
+scan ports         fail    lockup latch hold -2.741 ns slow, -1.214 ns fast, with
+                           scan_in launched at the pins
+four-state reset   pass    no control output unknown after reset (RTL, Icarus)
+TopMetal2 spacing  pass    no line wider than 5 um within 5 um of another over 50 um
+scan flush         pass    all 55 chains deliver their pattern (final netlists, Icarus)
+=================  ======  ==============================================================
+
+The flat skew passes because the ECO brought the four lane clock pins within
+0.051 ns of each other (2.299 to 2.350 ns at slow, from 2.156 to 2.328),
+which lifted lane 0's earliest register from 3.432 to past 3.578 ns; the
+earliest is now lane 2's ``u_coadder.add_weight[12]_reg`` and the latest
+still a lockup latch (4.136 ns). Read with the scaled SPEF, commit 835e754's
+layout had given 0.700 ns.
+
+The scan port check keeps failing. Holding ``scan_in`` from the pins in the
+ECO (209 delay cells ahead of the latches) was tried and taken out: at the
+slow corner the delayed data reached the latches in their open phase and
+lane scan_in setup in func fell to -2.321 ns (``runs/top_closure.rst``,
+third round). That is the third way tried (flow delay with the pin
+reference in the SDC, the SDC's mean reference, and the pin reference in
+the flow alone). The latches take the top group's clock at its full
+insertion, about 1.6 ns fast and 3.9 ns slow, which a tester that launches
+at the pins must cover with delay; clocking them from the root of the tree
+instead would take that insertion out of the hold and is left for a later
+tree change.
+
 Second closure round
 --------------------
 

@@ -208,3 +208,21 @@ clock tree. Area is standard-cell area.
      - 0
      - 0 router markers
      - n/a
+   * - top_closure, third round, first ECO run (scan_in held at the pins, withdrawn)
+     - top
+     - routed, ECO on sign-off's parasitics, extracted
+     - -2.321
+     - -71.411
+     - +0.098 slow, +0.017 fast
+     - 0
+     - 0 router markers
+     - n/a
+   * - top_closure, third round (a47326b)
+     - top
+     - routed, ECO on sign-off's parasitics, signed off in func
+     - +0.022
+     - 0
+     - +0.075 slow, +0.007 fast
+     - 0
+     - 0 router markers
+     - 1,046,557

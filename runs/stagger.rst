@@ -112,3 +112,46 @@ fast        0.0443 ns     1.043 ns (top rise / lane 0 rise)      12.564 ns
 
 The fast corner misses by 0.457 ns; the script finds no step of 1 to 200
 pairs that passes every corner.
+
+Third closure round: measurement
+--------------------------------
+
+The script used to take each lane's insertion from its Liberty view and to
+derate every edge over its whole path from ``clk``. It now links both
+levels' final netlists, reads the top's SPEF and the lane's SPEF under each
+lane with sign-off's capacitance scale for the corner (1.12 slow, 1 typical,
+0.88 fast), and takes each group's window from its own flops and latches.
+Where two groups share the chain up to the earlier tap, that shared segment
+is one physical delay for both, so the derate spread at the last shared pin
+is given back, as common path pessimism removal does in STA. The verdict
+uses that figure, and the fully derated gap is printed beside it. A fault
+case (``tests/faults/share_stagger_tap.py``) moves lane 1's select onto lane
+0's tap, and the check fails at every corner (fast -0.216 ns).
+
+The lanes' own trees read 0.507 to 0.638 ns at fast, where their Liberty
+views gave 0.355 to 0.410 ns, and 1.121 to 1.450 ns at slow. On the third
+round's layout:
+
+==========  ==============================  ==============================  ============================
+Corner      Least gap, pessimism removed    Least gap, full derate          Lane 3 rise before top fall
+==========  ==============================  ==============================  ============================
+slow        1.436 ns (top fall / lane 3)    1.436 ns (top fall / lane 3)    1.436 ns
+typical     1.951 ns (top rise / lane 0)    1.313 ns (lane 2 / lane 3)      8.704 ns
+fast        1.283 ns (top rise / lane 0)    0.876 ns (lane 2 / lane 3)      12.523 ns
+==========  ==============================  ==============================  ============================
+
+The fast corner still misses, by 0.217 ns, and the slow corner now misses
+too, by 0.064 ns, because the scaled capacitance makes the chain slower
+there. The top group and lane 0 share only the ``clk`` port, so removing
+pessimism gives nothing back on the fast pair. On commit 835e754's layout
+the script gave fast 1.233 ns and slow 2.054 ns without the scale and
+1.199 and 1.430 ns with it.
+
+With the step the same for every lane, fast needs at least 47 pairs and
+slow allows at most 41, so no step passes both corners, and moving delay
+into the first segment (about ten more pairs ahead of lane 0) would widen
+the fast gap while narrowing the slow lead below 1.5 ns. The top group's
+own rise window is 0.333 ns at fast (1.344 to 1.677 ns), set by the gated
+subtrees and their padding. The target stays open with the figures above,
+after five attempts; what limits it is the inverter pair's slow-to-fast
+ratio against a slow lead that the late derate over 17 ns of chain uses up.

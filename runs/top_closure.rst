@@ -209,3 +209,133 @@ klayout exit -9 and no output (3,417 s and 6,276 s into the runs, while
 other runs shared the machine); the log does not say whether the tool's
 time-out or memory ended it. A run of drc alone (``--only drc``) was
 started again on the same GDS.
+
+Third round
+-----------
+
+The second round's misses were read again, and the first one found was a
+correlation fault rather than a timing one.
+
+Correlation with sign-off. Sign-off extracts the routed layout with OpenRCX
+on the kit's pattern rules and the technology LEF's cut resistances, as the
+flow does, and then writes each corner's SPEF with the capacitance unit
+scaled: ``*C_UNIT 1.12 PF`` at slow, 1 at typical and 0.88 at fast (its
+``parasitics/`` folder). The flow had read its own extraction at 1 pF for
+every corner, so at the slow corner every load was 12% lighter than
+sign-off's. ``flow/top/parasitics.tcl`` now writes and reads the same three
+files, and the ECO and final stages use it. ``make top-correlation`` on
+commit 835e754's layout (the second round's, unchanged):
+
+========================================  =============  =============  =============
+Figure, slow corner                       Flow before    Flow now       Sign-off
+========================================  =============  =============  =============
+worst setup slack                         +0.046 ns      -0.192 ns      -0.192 ns
+setup at ``...load_divisor[15]_reg/D``    n/a            -0.1918 ns     -0.19176 ns
+setup TNS                                 0              -0.650 ns      -0.6496 ns
+worst hold slack                          +0.092 ns      +0.102 ns      +0.10154 ns
+========================================  =============  =============  =============
+
+The two agree within a picosecond, so the ECO carries no extra setup or
+capacitance margin for extraction. Flat timing (``scripts/flat_timing.tcl``)
+and the stagger check read the same scales; flat timing on that layout then
+reads setup -0.192 ns, as sign-off does, where it had read +0.183 ns.
+
+Clock-pin slew at typical. Sign-off judges clock-pin slew only at the
+typical corner, which the flow does not load. ``make top-clock-slew`` reads
+the final database at typical alone. It counts register, latch and lane
+clock pins and leaves the clock gates' own inputs out, as sign-off does; on
+commit 835e754's layout it gives 185.2 ps at
+``u_frame_ctrl.entry_height[16]_reg/CLK`` with 13 pins over 150 ps,
+sign-off's figure.
+
+The normalizer's setup path. The eight divider units sit together at the
+east end of the band (x 3,293 to 3,980 um), and the intake registers 400 to
+1,000 um west of them (``intake_flux`` at x 2,823 to 2,940 um). Once the
+ECO saw sign-off's loads it met the path by sizing (below), so the fan-out
+is not the cause and the intake registers keep one copy; the RTL is
+unchanged.
+
+DRC alone. ``signoff run signoff/rsmp_top.toml --only drc`` on commit
+835e754's GDS with nothing else on the machine passed (``drc`` 1,696 s,
+28 min 19 s in all). Its KLayout processes together peaked at 11.1 GB
+(sampled every 10 s, the largest single one at 4.7 GB), with 15.3 GB in use
+on the machine. ``make signoff`` now runs the lane's two runs and the own
+checks side by side and then each top run alone.
+
+ECO changes, each from a read report:
+
+* Repairs on sign-off's parasitics, with 20% slew and capacitance margins.
+* Clock leaves by location. Seven frame controller field leaves drove 4 or
+  5 registers each over 1.3 to 1.5 mm from one sixteen-drive pad. Each leaf
+  whose sinks span more than 700 um is cut into clusters no wider than
+  400 um, each with an eight-drive buffer at its centre.
+* Lane clock pins. They arrived from 2.156 to 2.328 ns at slow, and lane 0's
+  earliest register set the flat skew, so each pin more than 0.03 ns early
+  gets eight-drive buffers in front of it (two for lane 0, one for lane 1).
+* Setup margin 0.15 ns, since nets that a repair touches are timed without
+  their new wires until the block is routed again.
+
+A first run also held ``scan_in`` from ``clk`` at the block's pins, with 209
+delay cells ahead of the lockup latches. That put the latches' data into
+their open phase: lane scan_in setup in func fell to -2.321 ns
+(``u_lane1/scan_in[1]``), and the hold buffers it added on the chain heads
+left SCD setup at -1.323 ns. It was taken out again (commit a47326b).
+
+Third round results
+-------------------
+
+The ECO (commit a47326b's flow, six threads) split seven leaves with 14
+buffers, put two buffers before lane 0's pin and one before lane 1's, and
+then repaired 31 slew, 3 fanout and 78 capacitance violations (16 resizes,
+44 buffers), 26 setup endpoints (21 resizes, 0.153 ns at the end) and 296
+hold endpoints (290 buffers). It moved or changed 387 cells, routed the
+block again with 0 violations, and left one antenna net after three rounds
+of diodes. The final stage, on sign-off's parasitics, reads setup +0.022 ns
+at slow and hold +0.075 ns slow and +0.007 ns fast.
+
+Sign-off of that layout in func (``signoff run signoff/rsmp_top.toml -j 6``,
+in the working build; the shift run started beside it was stopped to leave
+the DRC its memory, and the shift power mode's own checks, power, IR and
+levels, were run with ``--only``: 74.6 mW, 0.074%, pass):
+
+========================================  ======================  ======================
+Item                                      Second round (835e754)  Third round (a47326b)
+========================================  ======================  ======================
+setup, slow, worst                        -0.192 ns, 10 ends      +0.022 ns
+hold, every mode and corner               pass                    +0.007 ns fast
+clock-pin slew, typical                   185.2 ps, 13 pins       156.1 ps, 4 pins
+electrical, capacitance, slow             335.4 fF, 2 pins        343.9 fF, 2 pins
+antenna (OpenROAD's rule)                 pass                    1 net, ratio 255.9
+drc                                       killed (exit -9)        pass
+lvs, levels, equiv, gatesim, mutants      pass                    pass
+power, func                               196.1 mW                196.1 mW
+IR, func                                  0.158%                  0.158%
+========================================  ======================  ======================
+
+From the sign-off's func report::
+
+    fail capacitance/func/slow_1p08V_125C: 2 pins over; worst wire22493/X
+      343.9 fF (at most 300), g_band[0].acc_data[214]_reg/Q 313.7 fF
+    fail slew/func/typ_1p20V_25C: 156.06 ps (at most 150),
+      u_frame_ctrl.entry_height[44]_reg/CLK; 4 of 8368 pins over
+    fail nets: 1 nets break an antenna rule: net13913 on Metal3 at
+      fanout13916/A (ratio 255.88, at most 200.00)
+
+Setup and hold now pass in every mode at every corner, and the flow's
+final figures equal sign-off's (+0.022 and +0.007 ns). What is left:
+
+* Capacitance. ``wire22493`` is a buffer that the ECO's own repair put on a
+  long net, and the band register's net was touched by a hold buffer. Both
+  were timed without wires until the block was routed again. A second ECO
+  round on the routed wires is the fix.
+* Clock-pin slew. The four registers are ``entry_height[42,44,47,48]``,
+  whose leaf pad sits 790 um west of them, while the registers themselves
+  lie within 50 um. The leaf split measured the sinks' spread and not the
+  distance from the driver.
+* Antenna. ``net13913`` keeps a Metal3 ratio of 255.9 after three rounds of
+  diodes, on OpenROAD's rule, which sign-off's antenna check also reads.
+
+Not checked here: the shift power mode's full run, whose other checks do not
+depend on the power mode, and a clean-checkout rebuild of this layout. The
+func run's figures were written to ``runs/signoff.csv`` by ``--record`` and
+not committed, since the run failed.

@@ -21,83 +21,95 @@ verification note and the design review table.
 ## Targets and results
 
 Figures come from commit 3e04325 for the lane's layout (unchanged since) and
-from commit 835e754 for the top's layout, its sign-off and the project's own
-checks. The flow at the latest commit builds that layout: the one later
-flow change (406f829) was reverted in a0471e4. The last column names the
-record in `runs/` or the check that made each one.
+from the top layout that commit a47326b's flow built (third closure round,
+six threads), with its sign-off in func, its shift power mode's power, IR
+and levels, and the project's own checks, all in the working build. The last
+column names the record in `runs/` or the check that made each one. The flow
+at the latest commit adds a second ECO round after that layout (below).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, func and capture | 115 MHz (8.695 ns) at the slow corner | lane sign-off slack +0.228 ns over every mode and corner; top -0.192 ns on 10 endpoints in the normalizer (the flow's extraction reads +0.046 ns); flat +0.183 ns on the flow's parasitics | lane_signoff; top_closure; own_checks |
-| Hold, slow and fast corners | no violation | lane +0.049 ns; top met in every mode at both corners; flat +0.030 ns fast | lane_signoff; top_closure; own_checks |
+| Clock, func and capture | 115 MHz (8.695 ns) at the slow corner | lane sign-off slack +0.228 ns over every mode and corner; top +0.022 ns (sign-off, every mode); flat +0.022 ns | lane_signoff; top_closure; own_checks |
+| Hold, slow and fast corners | no violation | lane +0.049 ns; top +0.007 ns fast, +0.075 ns slow; flat the same | lane_signoff; top_closure; own_checks |
 | Throughput, four output pixels | at most 7 cycles at TAPS 6 | 7.000 cycles at 22-row and 32-row windows | bench `workload` |
-| Insertion and skew, func, flat | at most 5.1 ns, within 0.6 ns | 3.315 to 4.030 ns, 0.715 ns skew at the slow corner (missed by 115 ps; the latest pin is a lockup latch); 0.310 ns fast | own_checks |
-| Shift-group separation | 1.5 ns at the flops, every corner | 2.517 ns slow, 1.564 ns typical, 1.043 ns fast (missed) | stagger; own_checks |
+| Insertion and skew, func, flat | at most 5.1 ns, within 0.6 ns | 3.578 to 4.136 ns, 0.558 ns skew at the slow corner; 0.239 ns fast | own_checks |
+| Shift-group separation | 1.5 ns at the flops, every corner | 1.436 ns slow, 1.951 ns typical, 1.283 ns fast (missed) | stagger; own_checks |
 | Starting utilization, partitions | 52% | 52.0% (lane 969.6 x 1,568.7 um) | lane_placement |
 | Block outline | 2:1, channels at most 40 um | 3,999 x 2,000 um, 39.8 um channels | top_placement |
 | Accumulator update bound | at most 6 cycles | 4 cycles, proved by k-induction on z3 | `make formal` |
-| Static IR drop | 2% at 1.25 x peak, lane 0.6%, top 1.0% | lane 0.141% (func, 38.5 mW), 0.053% (shift, 10.8 mW); top 0.158% at the twelve taps (func, 196.1 mW), 0.156% (shift, 185.2 mW) | lane_signoff; top_closure |
+| Static IR drop | 2% at 1.25 x peak, lane 0.6%, top 1.0% | lane 0.141% (func, 38.5 mW), 0.053% (shift, 10.8 mW); top 0.158% at the twelve taps (func, 196.1 mW), 0.074% (shift, 74.6 mW); both levels added at 1.25 x, 0.373% | ir; top_closure |
 | Scan chains | at most 400 flops, none across groups | lane 8 x 340, top 23 x 362 to 363, every chain ending on a core flop; all 55 flushed on the final netlists | top_closure; own_checks |
-| Lane size | about 18,000 cells (limits: 36,000 planned) | 35,791 cells, 2,716 flops | first_synthesis |
-| Top size | about 13,000 cells (limits: 26,000 planned) | 35,942 cells, 8,336 flops at synthesis | first_synthesis |
+| Lane size | about 18,000 cells (plan: about 36,000) | 35,791 cells at first synthesis, 35,772 by sign-off's count | first_synthesis; plan |
+| Top size | about 13,000 cells (plan: about 36,000) | 35,942 cells at first synthesis, 35,876 by sign-off's count | first_synthesis; plan |
 
 ## Status
 
 Not signed off. Closed: both levels routed to GDS, the full sign-off of both
 levels in every mode and both power modes, the own checks, an uninterrupted
-`make signoff` on a clean checkout, and the RTL freeze, with every miss
-listed in `signoff/pending`. Open: the misses below.
+`make signoff` on a clean checkout (commit b711e84), the RTL freeze, and the
+hand-off scripts and notes (`make handoff`, `doc/integration.rst`,
+`runs/ir.rst`). Open: closure of the top and two own checks, listed in
+`signoff/pending`, and release 1.0.
 
 * The lane is signed off at its level in both power modes:
   `signoff run signoff/rsmp_lane.toml` gives SIGNOFF PASS (28 checks, DRC,
   LVS, gate-level simulation, equivalence, coverage 99% of lines, mutants,
   power and IR among them), and so does `-D powermode=shift`
   (`rsmp_lane-func` and `rsmp_lane-shift` in `runs/signoff.csv`).
-* The top went through two closure rounds (`runs/top_closure.rst`). The
-  second made the ECO reroute on its stored guides, so that its repairs
-  hold, and gave the tree's wide leaves stronger drivers. Routed with 0
-  router violations and 0 antenna nets, the top's sign-off now passes hold
-  in every mode, slew, fanout, port skew, sdc, crossings, macros, LVS,
-  levels, equivalence, gate-level simulation, coverage, mutants, power and
-  IR. Its DRC ended with the checker killed (exit -9) in both full runs
-  while other runs shared the machine, and is open until a run of its own
-  reports (the clean-checkout run's DRC passed on the closure pass's
-  layout). It misses setup by
-  0.192 ns on 10 endpoints (sign-off's extraction reads the path's long nets
-  heavier than the flow's, which reads +0.046 ns), capacitance on 2 pins
-  (335.4 fF against 300) and clock-pin slew at typical on 13 pins (185.2 ps
-  against 150) (`signoff/pending`).
-* The project's own checks on the final layouts (`runs/own_checks.rst`): the
-  scan flush (55 chains), the four-state reset check and TopMetal2 spacing
-  pass; flat timing meets setup and hold in every mode and misses func skew
-  (0.715 ns against 0.6); the scan port script, which launches `scan_in` at
-  the pins, fails by 2.6 ns since the SDC counts scan ports from the mean
-  clock arrival.
-* The shift-group separation misses at the fast corner after four attempts
-  (`runs/stagger.rst`), and stays open with its best figure.
+* The top went through three closure rounds (`runs/top_closure.rst`). The
+  third found that sign-off reads every capacitance 12% heavier at the slow
+  corner than the flow did; the flow now extracts as sign-off does and its
+  figures match sign-off's within a picosecond. On that layout the top's
+  sign-off passes setup and hold in every mode at every corner, DRC (also
+  alone: 28 minutes, 11.1 GB of KLayout at peak), LVS, levels, equivalence,
+  gate-level simulation, coverage, mutants, power and IR. It misses
+  capacitance on 2 pins (343.9 fF against 300), clock-pin slew at typical on
+  4 pins (156.1 ps against 150) and the antenna rule on one net (ratio 255.9
+  against 200), and it has no record row yet.
+* The project's own checks on the final layouts (`runs/own_checks.rst`): flat
+  timing with insertion and skew, the scan flush (55 chains), the four-state
+  reset check and TopMetal2 spacing pass. The scan port script, which
+  launches `scan_in` at the pins, fails by 1.2 ns fast (three ways tried),
+  and the shift-group separation misses at the fast and slow corners after
+  five attempts (`runs/stagger.rst`).
 * RTL freeze: commit b13c02e (the stagger step of 40 inverter pairs). The
   closure rounds found no fault in the RTL; every miss they fixed lay in the
-  constraints, the stitching, the tree or the repair. A later RTL change
-  needs a reason from a report, a review finding or a failing test.
+  constraints, the stitching, the tree, the repair or the extraction. A later
+  RTL change needs a reason from a report, a review finding or a failing
+  test.
 * Mutant survivors that a zero-delay bench cannot reach are in
   `runs/mutants.rst`.
+
+## Release 1.0
+
+Not cut. The release needs the top signed off in both power modes and a
+recorded `make signoff` and `make handoff` on a clean checkout. The second
+ECO round, which repairs capacitance on the routed wires and splits clock
+leaves by their distance from the driver, is the next step towards it.
+
+The hand-off set is built by `make handoff` under `build/handoff/`: for the
+top and the lane, the GDS, a LEF abstract, Liberty at slow, typical and
+fast (a session each), the final netlist, SPEF at each corner and the SDC of
+func, capture and shift; the lane's pin order; a manifest with checksums and
+the commit; and a read-back of every view (`readback.txt`). The chip team's
+notes are in `doc/integration.rst`, and the IR reports for each mode in
+`runs/ir.rst`.
 
 ## Sign-off
 
 `make signoff` rebuilds both levels from RTL to GDS and views, runs the
 sign-off command on each level in both power modes (each run times func,
-capture and shift), four side by side, then the six own checks, and writes a
-summary (`build/signoff_summary.txt`; `RECORD=1` adds `--record`). It ran
-without a stop on a clean checkout of commit b711e84 with six threads and an
-empty `HOME` in 238 minutes: the lane passed in both power modes, the top
-(built by the closure pass's flow) failed slack, clocks, electrical and
-record, and the own checks gave the results listed in
-`runs/signoff_summary.rst`. The second closure round came after that run and
-changed only the top's tree and ECO stages; its layout was built and signed
-off in the working build, resumed from the tree stage, with lvs, levels,
-power and IR run again with `--only` once the working build's own lane run
-had replaced a lane report copied from the clean checkout
-(`runs/top_closure.rst`).
+capture and shift) and the six own checks, and writes a summary
+(`build/signoff_summary.txt`; `RECORD=1` adds `--record`). The lane's two
+runs and the own checks go side by side, then each top run alone, since the
+top's DRC was killed twice beside other runs. It last ran without a stop on
+a clean checkout of commit b711e84 with six threads and an empty `HOME` in
+238 minutes, with the runs side by side: the lane passed in both power
+modes, the top (built by the closure pass's flow) failed slack, clocks,
+electrical and record (`runs/signoff_summary.rst`). The second and third
+closure rounds came after that run and changed only the top's tree and ECO
+stages; their layouts were built and signed off in the working build,
+resumed from the tree and ECO stages.
 
 ## Use
 
@@ -105,13 +117,15 @@ The test command, which `.ci/run` calls on a clean checkout:
 
     make ci
 
-It runs the sign-off command's function checks with mutants, the
+It runs the sign-off command's function checks with coverage and mutants, the
 accumulator proof, the lane's flow through placement with the floorplan
 check, the early sign-off of both levels, and the floorplan check against a
-broken copy that must fail (about 14 minutes on four threads). Other targets:
+broken copy that must fail (about 20 minutes on four threads). Other targets:
 `make lane-handoff` (the lane to GDS and views), `make top-grt` (the top
 through global route), `make top-image` (the top to GDS and its picture),
-`make signoff` (everything, as above), `make checks` (the own checks, on the
+`make signoff` (everything, as above), `make handoff` (the hand-off
+views), `make top-correlation` and `make top-clock-slew` (the final top's
+slack and clock-pin slew as sign-off reads them), `make checks` (the own checks, on the
 placed top unless told otherwise), `python3 model/test_model.py` and
 `python3 model/gen_cases.py` (model self-test and case files). The full
 sign-off of a level is `signoff run signoff/rsmp_lane.toml` (add
