@@ -3,7 +3,15 @@ source flow/common/clock_report.tcl
 source flow/top/clocks.tcl
 source flow/top/parasitics.tcl
 
-load_checkpoint $stage_dir/route.odb
+# ECO ROUNDS
+# The first round starts from the routed block and makes the clock edits; the second starts from the
+# first's result and repairs on its routed wires what the first could only estimate: a net that a repair
+# touches has no wire until the block is routed again, and the first round left 344 fF on a new buffer's
+# output and 314 fF on a band register (sign-off's limit is 300).
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set eco_input [dict get {1 route 2 eco} $eco_round]
+set eco_name [dict get {1 eco 2 eco2} $eco_round]
+load_checkpoint $stage_dir/$eco_input.odb
 set ::clock_tree_built 1
 read_constraints
 
@@ -16,9 +24,9 @@ set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 # EXTRACTED PARASITICS
 # The global route reads some long nets at a third of their routed capacitance, so the last slew,
 # capacitance and hold repairs are made on the routed wires, extracted and scaled as sign-off does.
-read_signoff_parasitics eco_routed
+read_signoff_parasitics ${eco_name}_routed
 
-set report_path $stage_dir/eco_report.txt
+set report_path $stage_dir/${eco_name}_report.txt
 file delete $report_path
 set channel [open $report_path w]
 puts $channel "# routed, before the ECO"
@@ -52,12 +60,15 @@ proc odb_inst {name} {
   return [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $name]]
 }
 
+if {$eco_round == 1} {
+
 # CLOCK LEAVES BY LOCATION
 # The registers behind one frame controller field gate lie where their fields are read, up to 1,460 um
 # apart, and the tree builder drives a handful of them as one leaf: on commit 835e754's top, seven leaves
 # of 4 or 5 registers from one sixteen-drive pad each, whose wires gave 185 ps of clock slew at typical
 # on 13 pins (sign-off's limit is 150). A sixteen-drive pad on the same wires had already cut 0.55 ns to
-# 0.21 ns at slow; the rest is the wire. So a leaf whose sinks span more than leaf_span is cut by location:
+# 0.21 ns at slow; the rest is the wire. So a leaf whose sinks and driver span more than leaf_span (one
+# such leaf drives four registers 790 um from its pad) is cut by location:
 # its sinks, sorted from west to east, form clusters no wider than cluster_span, and every cluster gets an
 # eight-drive buffer of its own at its centre, fed from the leaf. The cluster nearest the driver gets one
 # too: left on the leaf, its registers still saw the wire to the far buffers (155 ps at typical).
@@ -85,8 +96,9 @@ foreach net [$block getNets] {
   foreach iterm $sinks {
     lappend placed [list {*}[location_um [$iterm getInst]] $iterm]
   }
-  set xs [lmap member $placed {lindex $member 0}]
-  set ys [lmap member $placed {lindex $member 1}]
+  lassign [location_um [$driver getInst]] driver_x driver_y
+  set xs [concat [lmap member $placed {lindex $member 0}] [list $driver_x]]
+  set ys [concat [lmap member $placed {lindex $member 1}] [list $driver_y]]
   set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   if {$span <= $leaf_span} {
     continue
@@ -152,13 +164,16 @@ for {set lane 0} {$lane < 4} {incr lane} {
     [dict get $lane_arrivals $lane] $lane_latest $added $step $arrival]
 }
 
-set_dont_touch [get_cells $eco_cells]
+}
+if {[llength $eco_cells] > 0} {
+  set_dont_touch [get_cells $eco_cells]
+}
 
 # Nets that the repairs touch are timed without their new wires until the block is routed again, and a
-# band path lost 0.145 ns that way in the first run of this round, so setup gets a wider margin.
+# band path lost 0.145 ns that way, so the first round's setup margin is wider than the second's.
 free_scan_enable
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.15 -repair_tns 100
+repair_timing -setup -setup_margin [dict get {1 0.15 2 0.05} $eco_round] -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
 unset_case_analysis [get_ports test_mode]
 set_case_analysis 1 [get_ports test_mode]
@@ -169,7 +184,9 @@ set_case_analysis 0 [get_ports test_mode]
 
 # Global connection skips cells marked do-not-touch (ODB-0383), so the ECO's own cells are freed now
 # that the repairs are done.
-unset_dont_touch [get_cells $eco_cells]
+if {[llength $eco_cells] > 0} {
+  unset_dont_touch [get_cells $eco_cells]
+}
 
 # Only new and resized cells may move.
 set fixed {}
@@ -220,17 +237,17 @@ foreach net [$block getNets] {
 }
 puts "eco: $changed_cells cells new, resized or moved, [dict size $touched] nets touched, $signal_nets signal nets routed again"
 global_connect
-global_route -end_incremental -congestion_report_file $stage_dir/eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $stage_dir/${eco_name}_congestion.rpt
 
 # DETAILED ROUTE AND ANTENNAS
-detailed_route -output_drc $stage_dir/eco_drc.rpt -verbose 1
+detailed_route -output_drc $stage_dir/${eco_name}_drc.rpt -verbose 1
 set round 0
 while {[check_antennas] > 0 && $round < 3} {
   repair_antennas -ratio_margin 20
-  detailed_route -output_drc $stage_dir/eco_drc.rpt -verbose 1
+  detailed_route -output_drc $stage_dir/${eco_name}_drc.rpt -verbose 1
   incr round
 }
-set antenna_nets [check_antennas -report_file $stage_dir/eco_antennas.txt]
+set antenna_nets [check_antennas -report_file $stage_dir/${eco_name}_antennas.txt]
 global_connect
 check_supplies
 
@@ -243,5 +260,5 @@ puts $channel "antenna_rounds $round"
 puts $channel "antenna_nets $antenna_nets"
 close $channel
 
-write_checkpoint eco
+write_checkpoint $eco_name
 puts [read [open $report_path]]
