@@ -13,8 +13,8 @@ leave on the east edge. Clock, resets, register ring, frame sideband and test
 ports enter on the south edge, and supply comes in at twelve taps on
 TopMetal2 along the north and south edges.
 
-We read the figures below from the layouts that the README names, the lane
-of commit 3e04325 and the top of commit 835e754 (second closure round), and
+We read the figures below from the layouts of the third closure round, the
+lane of commit 3e04325 and the top that commit a47326b's flow built, and
 each one names the report or run that produced it. The block is not signed
 off. The README carries the current release status, and the misses that are
 still open are listed at the end of these notes.
@@ -89,11 +89,11 @@ TopMetal1 on the routed top, with this signal wire on each layer
 Layer      Signal wire
 =========  ==============
 Metal1     0 um
-Metal2     608,263 um
-Metal3     1,188,577 um
-Metal4     464,588 um
-Metal5     1,173,338 um
-TopMetal1  277 um
+Metal2     610,909 um
+Metal3     1,221,053 um
+Metal4     460,141 um
+Metal5     1,140,660 um
+TopMetal1  280 um
 TopMetal2  0 um
 =========  ==============
 
@@ -167,23 +167,23 @@ Level  Mode   Power     VDD       VSS       Limit  Run
 =====  =====  ========  ========  ========  =====  ===========================================
 lane   func   38.46 mW  0.136%    0.141%    0.6%   ``build/signoff/rsmp_lane-func``
 lane   shift  10.82 mW  0.050%    0.053%    0.6%   ``build/signoff/rsmp_lane-shift``
-top    func   196.1 mW  0.146%    0.158%    1.0%   ``build/signoff/rsmp_top-func-power``
-top    shift  185.2 mW  0.136%    0.156%    1.0%   ``build/signoff/rsmp_top-shift-power``
+top    func   196.1 mW  0.146%    0.158%    1.0%   ``build/signoff/rsmp_top-func``
+top    shift  74.6 mW   0.063%    0.074%    1.0%   ``build/signoff/rsmp_top-shift-r3``
 =====  =====  ========  ========  ========  =====  ===========================================
 
-The top's runs count each lane with the 38.46 mW of the lane's functional
-run, in shift as well, so the top's figures are estimates that rest on the
-lane's power and are pessimistic in shift. The IR reports of each mode
+The top's runs count each lane with the power of the lane's own run in the
+same mode (38.46 mW in func, 10.82 mW in shift), so the top's figures are
+estimates that rest on the lane's reports. The IR reports of each mode
 against the taps are in the ``ir`` folder of each run.
 
 The plan's split gives the whole limit to the block's two levels and leaves
 no share of it to the chip's grid ahead of the taps. Measured, the block
-takes 0.298% in func and 0.209% in shift at the workload's power (worst rail
-of each level added), which is 0.373% and 0.262% at 1.25 times that power.
-If the chip counts its drop up to the taps against the same 2%, it may
-therefore take 1.627% (17.6 mV at 1.08 V) in func and 1.738% (18.8 mV) in
-shift. These two figures are arithmetic on the runs above, not a separate
-run.
+takes 0.298% in func and 0.127% in shift at the workload's power (worst rail
+of each level added, VSS in both modes), which is 0.373% and 0.158% at 1.25
+times that power. If the chip counts its drop up to the taps against the
+same 2%, it may therefore take 1.627% (17.6 mV at 1.08 V) in func and
+1.842% (19.9 mV) in shift. These two figures are arithmetic on the runs
+above, not a separate run.
 
 Clocks
 ------
@@ -213,10 +213,10 @@ is the first row):
 =======  =============  ========  ========  ========
 Mode     Clock          Slow      Typical   Fast
 =======  =============  ========  ========  ========
-func     ``clk``        3.896 ns  2.415 ns  1.598 ns
-capture  ``clk``        3.896 ns  2.415 ns  1.598 ns
-shift    top group      3.655 ns  2.264 ns  1.499 ns
-func     ``ring_clk``   0.910 ns  0.561 ns  0.356 ns
+func     ``clk``        3.891 ns  2.412 ns  1.596 ns
+capture  ``clk``        3.891 ns  2.412 ns  1.596 ns
+shift    top group      3.650 ns  2.262 ns  1.498 ns
+func     ``ring_clk``   0.907 ns  0.560 ns  0.355 ns
 =======  =============  ========  ========  ========
 
 Measured flat through both levels in func, with the lanes' netlists and
@@ -226,26 +226,27 @@ SPEF under their instances (the project's flat timing check,
 ======  ====================  ========  ====================
 Corner  Register clock pins   Skew      SRAM clock pins
 ======  ====================  ========  ====================
-slow    3.315 to 4.030 ns     0.715 ns  3.341 to 3.579 ns
-fast    1.446 to 1.756 ns     0.310 ns  1.437 to 1.548 ns
+slow    3.578 to 4.136 ns     0.558 ns  3.592 to 3.717 ns
+fast    1.456 to 1.695 ns     0.239 ns  1.453 to 1.507 ns
 ======  ====================  ========  ====================
 
 * The targets are at most 5.1 ns of insertion and 0.6 ns of skew in func.
-  Insertion meets its target. Skew misses by 0.115 ns at the slow corner,
-  where the earliest pin is lane 0's ``u_coadder.add_weight[12]_reg`` and the
-  latest a lockup latch of the top
-  (``g_lane_scan[0].g_chain[4].u_lockup.u_latch``).
+  Both are met. Skew keeps 0.042 ns of margin at the slow corner, where the
+  earliest pin is lane 2's ``u_coadder.add_weight[12]_reg`` and the latest a
+  lockup latch of the top (``g_lane_scan[0].g_chain[4].u_lockup.u_latch``).
 * The flat check does not run at the typical corner and does not report
   insertion in capture or shift, so those figures are not measured flat.
-* The lanes' ``clk`` pins see the clock at 2.083, 2.199, 2.242 and 2.252 ns
-  slow and 0.878, 0.914, 0.932 and 0.951 ns fast, lanes 0 to 3
+* The lanes' ``clk`` pins see the clock at 2.342, 2.350, 2.299 and 2.317 ns
+  slow and 0.944, 0.943, 0.918 and 0.929 ns fast, lanes 0 to 3
   (``build/rsmp_top/final_report.txt``). That report, which adds the routed
-  lane's tree to each lane pin, reads 3.590 to 4.011 ns with 0.421 ns of
-  skew slow and 1.517 to 1.721 ns with 0.205 ns fast. Sign-off's
+  lane's tree to each lane pin, reads 3.692 to 4.107 ns with 0.415 ns of
+  skew slow and 1.513 to 1.695 ns with 0.182 ns fast. Sign-off's
   ``clock_skew_ns``, with the lanes timed by their Liberty views, is
-  0.417 ns.
-* Clock-pin slew is 185.2 ps at typical on 13 of 8,368 pins against 150 ps,
-  which is open.
+  0.415 ns.
+* Clock-pin slew is 156.1 ps at typical on 4 of 8,368 pins against 150 ps
+  (``u_frame_ctrl.entry_height[44]_reg`` and three registers beside it),
+  which is open. The flow's own typical report
+  (``build/rsmp_top/typical_clock_slew.txt``) reads the same figure.
 
 Port skew
 ^^^^^^^^^
@@ -256,10 +257,10 @@ count from (``clocks`` check of ``build/signoff/rsmp_top-func/report.json``):
 =======  ============  ========  ========  ========  ======  ==============
 Mode     Clock         Slow      Typical   Fast      Limit   Port registers
 =======  ============  ========  ========  ========  ======  ==============
-func     ``clk``       0.151 ns  0.093 ns  0.066 ns  0.5 ns  201
+func     ``clk``       0.154 ns  0.096 ns  0.070 ns  0.5 ns  201
 func     ``ring_clk``  0.009 ns  0.008 ns  0.007 ns  1.5 ns  2
-capture  ``clk``       0.152 ns  0.092 ns  0.066 ns  0.5 ns  203
-shift    top group     0.155 ns  0.092 ns  0.066 ns  1.2 ns  203
+capture  ``clk``       0.154 ns  0.095 ns  0.070 ns  0.5 ns  203
+shift    top group     0.154 ns  0.095 ns  0.069 ns  1.2 ns  203
 =======  ============  ========  ========  ========  ======  ==============
 
 Ports
@@ -271,10 +272,10 @@ clock edge at the block's port registers, not from the edge at the ``clk``
 pin. ``constraints/rsmp_top.sdc`` sets each port delay with
 ``at_mean_arrival``, which names as ``-reference_pin`` the register whose
 clock arrival lies nearest the mean (in func at the slow corner, sign-off
-took ``u_mapper.step_f[29]_reg/CLK``). The chip therefore times its side of
-each interface against an edge that reaches the block's registers one mean
-insertion delay after the ``clk`` pin. Each minimum delay is 0 ns, so the
-chip may change an input at that edge itself.
+took ``g_band[0].acc_data[245]_reg/CLK``). The chip therefore times its side
+of each interface against an edge that reaches the block's registers one
+mean insertion delay after the ``clk`` pin. Each minimum delay is 0 ns, so
+the chip may change an input at that edge itself.
 
 =======================================  ====  ==============  ===============  ===================
 Ports                                    Dir   Modes           Budget (max)     Clock
@@ -299,8 +300,8 @@ Ports                                    Dir   Modes           Budget (max)     
 * A lane's ``scan_out`` in shift counts from that lane's group clock at its
   select, because no register of the top is on that clock.
 * Each input is driven by ``sg13g2_buf_2`` and each output loads 20 fF.
-* On the second round's layout sign-off reads output setup +1.647 ns
-  (``pix_ready``, slow) and output hold +0.133 ns (``scan_out[11]``, fast)
+* On the third round's layout sign-off reads output setup +1.650 ns
+  (``pix_ready``, slow) and output hold +0.135 ns (``tile_data[5]``, fast)
   as the worst port paths.
 
 Resets
@@ -333,7 +334,7 @@ Reset           Minimum length                   Clears
   together, so ``ring_in`` is idle when it ends.
 * The SDC bounds the release from each reset pin to one core period and cuts
   its hold, since the pins are asynchronous. Sign-off reads recovery
-  +1.868 ns in func and +2.844 ns in capture, where ``rst_n`` reaches the
+  +1.839 ns in func and +2.794 ns in capture, where ``rst_n`` reaches the
   registers directly (slow corner).
 * The bench's core, ring and combined reset runs apply each reset at its
   minimum length and pass on RTL and on both netlists (``bench`` and
@@ -353,7 +354,7 @@ shift      1              1            40 ns (25 MHz)       on ``clk``
 ``test_mode`` is static in each mode. ``scan_en`` changes only while ``clk``
 is held low, with at least 40 ns of low ``clk`` before and after the change,
 because edges still travel through the stagger chain after ``clk`` stops. The
-last one, lane 3's falling edge, reaches its flops 20.47 ns after ``clk``
+last one, lane 3's falling edge, reaches its flops 21.62 ns after ``clk``
 falls at the slow corner (``build/checks/stagger/report.txt``, derated).
 SRAMs are disabled while ``scan_en`` is high, so shifting keeps their
 contents.
@@ -365,30 +366,36 @@ In shift the five groups are clocked in the order top, lane 0, lane 1, lane 2
 and lane 3, one step apart, from one shared chain of inverter pairs
 (``rsmp_pkg::STAGGER_STEP_PAIRS`` = 40). Rising and falling edges of
 neighbouring groups must be at least 1.5 ns apart at the flops at each
-corner, with 5% derates. The stagger separation check on the routed top with
-its SPEF gives these rising-edge windows at the flops, in ns from the rising
-edge at the ``clk`` pin (``build/checks/stagger/report.txt``, and the run
-record *Shift stagger*, second closure round):
+corner, with 5% derates. The stagger separation check links both levels'
+final netlists and reads the top's SPEF and each lane's SPEF under its
+instance, with sign-off's capacitance scale for the corner. It gives these
+rising-edge windows at the flops, in ns from the rising edge at the ``clk``
+pin (``build/checks/stagger/report.txt``, and the run record *Shift
+stagger*, third closure round):
 
 =======  ================  ================  ================  ================  ================
 Corner   Top               Lane 0            Lane 1            Lane 2            Lane 3
 =======  ================  ================  ================  ================  ================
-slow     3.196 to 3.983    6.500 to 7.332    10.496 to 11.747  14.488 to 16.160  18.409 to 20.496
-typical  2.040 to 2.535    4.098 to 4.623    6.606 to 7.394    9.119 to 10.171   11.600 to 12.914
-fast     1.386 to 1.739    2.782 to 3.136    4.482 to 5.014    6.188 to 6.900    7.881 to 8.772
+slow     3.278 to 4.091    7.313 to 8.347    11.335 to 12.790  15.380 to 17.262  19.415 to 21.724
+typical  2.037 to 2.531    4.482 to 5.117    6.937 to 7.830    9.401 to 10.553   11.866 to 13.279
+fast     1.344 to 1.677    2.959 to 3.376    4.587 to 5.175    6.215 to 6.975    7.850 to 8.782
 =======  ================  ================  ================  ================  ================
 
-=======  ===============  ============  ============================
-Corner   Step, nominal    Least gap     Lane 3 rise before top fall
-=======  ===============  ============  ============================
-slow     4.150 ns         2.517 ns      2.599 ns
-typical  2.613 ns         1.564 ns      9.070 ns
-fast     1.773 ns         1.043 ns      12.564 ns
-=======  ===============  ============  ============================
+=======  ===============  ============  ===========================  ============================
+Corner   Step, nominal    Least gap     Between                      Lane 3 rise before top fall
+=======  ===============  ============  ===========================  ============================
+slow     4.283 ns         1.436 ns      top fall and lane 3 rise     1.436 ns
+typical  2.612 ns         1.951 ns      top rise and lane 0 rise     8.704 ns
+fast     1.728 ns         1.283 ns      top rise and lane 0 rise     12.523 ns
+=======  ===============  ============  ===========================  ============================
 
-The least gap lies between the top group and lane 0 at each corner, and it
-misses 1.5 ns at the fast corner. The check takes each lane's insertion from
-its Liberty view, so the lane parts of these windows are estimates.
+Where two groups share the chain up to the earlier group's tap, the check
+gives back the derate on that shared part, as common path pessimism removal
+does, and the least gaps above are read that way. With the full derate the
+least gap is 1.313 ns typical and 0.876 ns fast, between lanes 2 and 3. The
+separation misses 1.5 ns at the fast corner and at the slow corner, where
+lane 3's rising edge ends 1.436 ns before the top group's falling edge
+begins.
 
 Scan chains
 ^^^^^^^^^^^
@@ -423,7 +430,7 @@ Scan windows at the pins
 
 The interface note (Test control) gives scan ports a quarter of the period on
 each side of the clock, 10 ns in shift. As the SDC states it, that clock is
-the top group's mean arrival A (3.655 ns slow, 2.264 ns typical and 1.499 ns
+the top group's mean arrival A (3.650 ns slow, 2.262 ns typical and 1.498 ns
 fast, from the insertion table). Seen at the pins in shift:
 
 * ``scan_in`` may change from A to A + 10 ns after a rising edge of ``clk``
@@ -432,13 +439,13 @@ fast, from the insertion table). Seen at the pins in shift:
   and have settled 10 ns before A after the next edge, so the tester strobes
   them from A + 30 ns to A + 40 ns. Each lane's ``scan_out`` is timed the
   same way against its group's clock. Sign-off's least output setup
-  slack in shift is +25.05 ns at the slow corner (``scan_out[39]``, lane 2).
+  slack in shift is +24.98 ns at the slow corner (``scan_out[29]``, lane 0).
 * In func and capture the same rules hold with 2.174 ns in place of 10 ns
   and a period of 8.695 ns.
 
 A tester that launches ``scan_in`` on the edge at the pin itself breaks the
-first rule. Timed that way, the lockup latches miss hold by 2.598 ns slow and
-1.177 ns fast (the project's scan port check,
+first rule. Timed that way, the lockup latches miss hold by 2.741 ns slow and
+1.214 ns fast (the project's scan port check,
 ``build/checks/scan_ports/report.txt``), and which reference the tester uses
 is one of the open items.
 
@@ -546,35 +553,34 @@ hand-off files.
 Open misses
 -----------
 
-Each miss stands in ``signoff/pending`` with its figure. On the second
+Each miss stands in ``signoff/pending`` with its figure. On the third
 round's layout:
 
 =====================  ================================================  ==============  ======================================
 Item                   Figure                                            Target          Report
 =====================  ================================================  ==============  ======================================
-rsmp_top:slack         setup -0.192 ns slow on 10 endpoints in the       0 ns            ``build/signoff/rsmp_top-func``
-                       normalizer, func and capture (flow's extraction
-                       +0.046 ns, flat +0.183 ns)
-rsmp_top:electrical    capacitance 335.4 fF on                           300 fF          ``build/signoff/rsmp_top-func``
-                       ``g_band[0].acc_data[238]_reg/Q``, 2 pins slow,
-                       1 typical
-rsmp_top:clocks        clock-pin slew 185.2 ps at typical on 13 of       150 ps          ``build/signoff/rsmp_top-func``
-                       8,368 pins (frame controller)
-rsmp_top:drc           no result, since the checker was killed (exit     no violation    ``build/signoff/rsmp_top-func``
-                       -9) in both full runs. A run of DRC alone has
-                       not reported yet.
+stagger_separation     slow 1.436 ns (top group's fall, lane 3's rise),  1.5 ns          ``build/checks/stagger/report.txt``
+                       typical 1.951 ns, fast 1.283 ns (top group's
+                       and lane 0's rises)
+rsmp_top:electrical    capacitance 343.9 fF on ``wire22493/X`` and       300 fF          ``build/signoff/rsmp_top-func``
+                       313.7 fF on ``g_band[0].acc_data[214]_reg/Q``,
+                       2 pins slow, 1 typical
+rsmp_top:clocks        clock-pin slew 156.1 ps at typical on 4 of        150 ps          ``build/signoff/rsmp_top-func``
+                       8,368 pins
+                       (``u_frame_ctrl.entry_height[44]_reg`` and three
+                       beside it)
 rsmp_top:record        no row for the top in ``runs/signoff.csv``        a row           ``build/signoff/rsmp_top-func``
                        until a full run passes
-flat_timing            func skew 0.715 ns slow (3.315 to 4.030 ns)       0.6 ns          ``build/checks/flat/report.txt``
-stagger_separation     1.043 ns fast between the top group and lane 0    1.5 ns          ``build/checks/stagger/report.txt``
-                       (slow 2.517 ns, typical 1.564 ns)
-scan_port_pin_timing   lockup latch hold -2.598 ns slow and -1.177 ns    0 ns            ``build/checks/scan_ports/report.txt``
+scan_port_pin_timing   lockup latch hold -2.741 ns slow and -1.214 ns    0 ns            ``build/checks/scan_ports/report.txt``
                        fast, with ``scan_in`` launched at the pins
+rsmp_top:antenna       ``net13913`` on Metal3 at ``fanout13916/A``,      ratio 200       ``build/signoff/rsmp_top-func``
+                       ratio 255.88
 =====================  ================================================  ==============  ======================================
 
-Hold passes in every mode at both corners, and LVS and the levels check pass
-in separate runs (``build/signoff/rsmp_top-lvs``,
-``build/signoff/rsmp_top-func-levels`` and
-``build/signoff/rsmp_top-shift-levels``). The stagger separation has missed
-after four attempts and stays open with its best figure (run record *Shift
-stagger*).
+Setup and hold pass in every mode at every corner, both in sign-off and in
+the flat timing check, and DRC, LVS and the levels check pass in the same
+func run (``build/signoff/rsmp_top-func``). In the shift power mode only
+power, IR and levels were run (``build/signoff/rsmp_top-shift-r3``, all
+pass), since its other checks do not depend on the power mode. The stagger
+separation has missed after five attempts and stays open with its best
+figure (run record *Shift stagger*).

@@ -147,8 +147,9 @@ pessimism gives nothing back on the fast pair. On commit 835e754's layout
 the script gave fast 1.233 ns and slow 2.054 ns without the scale and
 1.199 and 1.430 ns with it.
 
-With the step the same for every lane, fast needs at least 47 pairs and
-slow allows at most 41, so no step passes both corners, and moving delay
+With the step the same for every lane, the script's search finds 46 to 100
+pairs passing at fast, 33 to 66 at typical and 24 to 39 at slow, so no step
+passes every corner, and moving delay
 into the first segment (about ten more pairs ahead of lane 0) would widen
 the fast gap while narrowing the slow lead below 1.5 ns. The top group's
 own rise window is 0.333 ns at fast (1.344 to 1.677 ns), set by the gated
