@@ -29,7 +29,7 @@ define top_stage
 endef
 
 .PHONY: top top-synth top-views top-scan top-floorplan top-pdn top-place top-chains top-cts top-grt top-route top-eco \
-	top-eco2 top-final top-gds top-image top-correlation top-clock-slew top-early top-clean
+	top-final top-gds top-image top-correlation top-clock-slew top-early top-clean
 
 top: top-place
 top-synth: $(TOP_BUILD)/synth.v
@@ -43,7 +43,6 @@ top-cts: $(TOP_BUILD)/cts.odb
 top-grt: $(TOP_BUILD)/grt.odb
 top-route: $(TOP_BUILD)/route.odb
 top-eco: $(TOP_BUILD)/eco.odb
-top-eco2: $(TOP_BUILD)/eco2.odb
 top-final: $(TOP_BUILD)/final.odb
 top-gds: $(TOP_BUILD)/final.gds
 top-image: $(TOP_BUILD)/top.png
@@ -145,16 +144,8 @@ $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.stamp
 	$(call top_stage,eco)
 	cat $(TOP_BUILD)/eco_report.txt
 
-# SECOND ECO ROUND ON ITS ROUTED WIRES
-$(TOP_BUILD)/eco2.stamp: $(TOP_BUILD)/eco.odb $(TOP_SDC) flow/top/eco.tcl flow/top/parasitics.tcl flow/top/clocks.tcl flow/common/clock_report.tcl $(TOP_TCL) FORCE
-	$(call content_stamp,$(FLOW_THREADS))
-
-$(TOP_BUILD)/eco2.odb: $(TOP_BUILD)/eco2.stamp
-	ECO_ROUND=2 $(TOP_OPENROAD) flow/top/eco.tcl > $(TOP_BUILD)/eco2.log 2>&1 || (tail -30 $(TOP_BUILD)/eco2.log; false)
-	cat $(TOP_BUILD)/eco2_report.txt
-
 # FILL, DATABASE, NETLIST AND DEF
-$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/eco2.odb $(TOP_SDC) flow/top/final.tcl flow/top/parasitics.tcl flow/top/clocks.tcl flow/common/clock_report.tcl $(TOP_TCL) FORCE
+$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/eco.odb $(TOP_SDC) flow/top/final.tcl flow/top/parasitics.tcl flow/top/clocks.tcl flow/common/clock_report.tcl $(TOP_TCL) FORCE
 	$(call content_stamp,$(FLOW_THREADS))
 
 $(TOP_BUILD)/final.odb $(TOP_BUILD)/final.def $(TOP_BUILD)/final.v &: $(TOP_BUILD)/final.stamp

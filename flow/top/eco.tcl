@@ -4,10 +4,10 @@ source flow/top/clocks.tcl
 source flow/top/parasitics.tcl
 
 # ECO ROUNDS
-# The first round starts from the routed block and makes the clock edits; the second starts from the
-# first's result and repairs on its routed wires what the first could only estimate: a net that a repair
-# touches has no wire until the block is routed again, and the first round left 344 fF on a new buffer's
-# output and 314 fF on a band register (sign-off's limit is 300).
+# The stage is one round from the routed block, with the clock edits. ECO_ROUND=2 runs a second round
+# from its result, repairing on the routed wires what the first could only estimate; tried once, it took
+# capacitance from 2 pins to 1 but its full reroute moved a band path from +0.006 to -0.176 ns, so the
+# final stage reads the first round.
 set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 set eco_input [dict get {1 route 2 eco} $eco_round]
 set eco_name [dict get {1 eco 2 eco2} $eco_round]

@@ -3,7 +3,7 @@ source flow/common/clock_report.tcl
 source flow/top/clocks.tcl
 source flow/top/parasitics.tcl
 
-load_checkpoint $stage_dir/eco2.odb
+load_checkpoint $stage_dir/eco.odb
 set ::clock_tree_built 1
 read_constraints
 
