@@ -92,7 +92,7 @@ First round
      - major
      - Shared chain of inverter pairs, 40 a step (placed ratio 2.34); branches balanced within 0.1 ns
      - stagger separation script (``make check-stagger``)
-     - open, 1.283 ns fast and 1.436 ns slow, flat on both levels' SPEF (third closure round)
+     - open, 1.282 ns fast and 1.466 ns slow, flat on both levels' SPEF (third closure round)
    * - R13
      - Scan ports timed from one mean arrival over five groups
      - major
@@ -130,13 +130,13 @@ Second round
      - major
      - A lockup latch in the top group, open while ``clk`` is low, ahead of each lane's ``scan_in``, so every ``scan_in`` is taken on the undelayed group's clock
      - scan port script (``make check-scan-ports``), signoff timing in ``shift``, scan flush
-     - flush pass; sign-off's shift timing passes; the scan port script, which launches ``scan_in`` at the pins, fails by 2.741 ns slow and 1.214 ns fast (listed, third closure round)
+     - flush pass; sign-off's shift timing passes; the scan port script, which launches ``scan_in`` at the pins, fails by 2.727 ns slow and 1.207 ns fast (listed, third closure round)
    * - S2
      - Separate delay lines cannot keep 1.5 ns between lanes 2 and 3 with 5% derates (1.17 ns before skew)
      - major
      - One shared chain with a tap per group, step 2.0 ns fast
      - stagger separation script (``make check-stagger``)
-     - open, 1.283 ns fast and 1.436 ns slow, flat on both levels' SPEF (third closure round)
+     - open, 1.282 ns fast and 1.466 ns slow, flat on both levels' SPEF (third closure round)
    * - S3
      - Tile origins written for the next co-add are used by the last frame of the current one, or not yet by the first frame of the next
      - major

@@ -14,7 +14,7 @@ ports enter on the south edge, and supply comes in at twelve taps on
 TopMetal2 along the north and south edges.
 
 We read the figures below from the layouts of the third closure round, the
-lane of commit 3e04325 and the top that commit a47326b's flow built, and
+lane of commit 3e04325 and the top that commit 635a570's flow built, and
 each one names the report or run that produced it. The block is not signed
 off. The README carries the current release status, and the misses that are
 still open are listed at the end of these notes.
@@ -168,7 +168,7 @@ Level  Mode   Power     VDD       VSS       Limit  Run
 lane   func   38.46 mW  0.136%    0.141%    0.6%   ``build/signoff/rsmp_lane-func``
 lane   shift  10.82 mW  0.050%    0.053%    0.6%   ``build/signoff/rsmp_lane-shift``
 top    func   196.1 mW  0.146%    0.158%    1.0%   ``build/signoff/rsmp_top-func``
-top    shift  74.6 mW   0.063%    0.074%    1.0%   ``build/signoff/rsmp_top-shift-r3``
+top    shift  74.6 mW   0.063%    0.074%    1.0%   ``build/signoff/rsmp_top-shift``
 =====  =====  ========  ========  ========  =====  ===========================================
 
 The top's runs count each lane with the power of the lane's own run in the
@@ -213,9 +213,9 @@ is the first row):
 =======  =============  ========  ========  ========
 Mode     Clock          Slow      Typical   Fast
 =======  =============  ========  ========  ========
-func     ``clk``        3.891 ns  2.412 ns  1.596 ns
-capture  ``clk``        3.891 ns  2.412 ns  1.596 ns
-shift    top group      3.650 ns  2.262 ns  1.498 ns
+func     ``clk``        3.888 ns  2.410 ns  1.595 ns
+capture  ``clk``        3.888 ns  2.410 ns  1.595 ns
+shift    top group      3.646 ns  2.260 ns  1.496 ns
 func     ``ring_clk``   0.907 ns  0.560 ns  0.355 ns
 =======  =============  ========  ========  ========
 
@@ -226,26 +226,24 @@ SPEF under their instances (the project's flat timing check,
 ======  ====================  ========  ====================
 Corner  Register clock pins   Skew      SRAM clock pins
 ======  ====================  ========  ====================
-slow    3.578 to 4.136 ns     0.558 ns  3.592 to 3.717 ns
-fast    1.456 to 1.695 ns     0.239 ns  1.453 to 1.507 ns
+slow    3.579 to 4.121 ns     0.542 ns  3.592 to 3.717 ns
+fast    1.456 to 1.695 ns     0.238 ns  1.453 to 1.507 ns
 ======  ====================  ========  ====================
 
 * The targets are at most 5.1 ns of insertion and 0.6 ns of skew in func.
-  Both are met. Skew keeps 0.042 ns of margin at the slow corner, where the
+  Both are met. Skew keeps 0.058 ns of margin at the slow corner, where the
   earliest pin is lane 2's ``u_coadder.add_weight[12]_reg`` and the latest a
   lockup latch of the top (``g_lane_scan[0].g_chain[4].u_lockup.u_latch``).
 * The flat check does not run at the typical corner and does not report
   insertion in capture or shift, so those figures are not measured flat.
-* The lanes' ``clk`` pins see the clock at 2.342, 2.350, 2.299 and 2.317 ns
-  slow and 0.944, 0.943, 0.918 and 0.929 ns fast, lanes 0 to 3
+* The lanes' ``clk`` pins see the clock at 2.344, 2.350, 2.299 and 2.324 ns
+  slow and 0.943, 0.944, 0.917 and 0.932 ns fast, lanes 0 to 3
   (``build/rsmp_top/final_report.txt``). That report, which adds the routed
-  lane's tree to each lane pin, reads 3.692 to 4.107 ns with 0.415 ns of
-  skew slow and 1.513 to 1.695 ns with 0.182 ns fast. Sign-off's
-  ``clock_skew_ns``, with the lanes timed by their Liberty views, is
-  0.415 ns.
-* Clock-pin slew is 156.1 ps at typical on 4 of 8,368 pins against 150 ps
-  (``u_frame_ctrl.entry_height[44]_reg`` and three registers beside it),
-  which is open. The flow's own typical report
+  lane's tree to each lane pin, reads 3.700 to 4.106 ns slow and 1.516 to
+  1.693 ns fast. Sign-off's ``clock_skew_ns``, with the lanes timed by their
+  Liberty views, is 0.406 ns.
+* Clock-pin slew is 144.0 ps at typical (``dist_v[108]_reg``) against
+  150 ps, which passes. The flow's own typical report
   (``build/rsmp_top/typical_clock_slew.txt``) reads the same figure.
 
 Port skew
@@ -257,10 +255,10 @@ count from (``clocks`` check of ``build/signoff/rsmp_top-func/report.json``):
 =======  ============  ========  ========  ========  ======  ==============
 Mode     Clock         Slow      Typical   Fast      Limit   Port registers
 =======  ============  ========  ========  ========  ======  ==============
-func     ``clk``       0.154 ns  0.096 ns  0.070 ns  0.5 ns  201
+func     ``clk``       0.145 ns  0.088 ns  0.064 ns  0.5 ns  201
 func     ``ring_clk``  0.009 ns  0.008 ns  0.007 ns  1.5 ns  2
-capture  ``clk``       0.154 ns  0.095 ns  0.070 ns  0.5 ns  203
-shift    top group     0.154 ns  0.095 ns  0.069 ns  1.2 ns  203
+capture  ``clk``       0.145 ns  0.088 ns  0.064 ns  0.5 ns  203
+shift    top group     0.149 ns  0.088 ns  0.064 ns  1.2 ns  203
 =======  ============  ========  ========  ========  ======  ==============
 
 Ports
@@ -272,7 +270,7 @@ clock edge at the block's port registers, not from the edge at the ``clk``
 pin. ``constraints/rsmp_top.sdc`` sets each port delay with
 ``at_mean_arrival``, which names as ``-reference_pin`` the register whose
 clock arrival lies nearest the mean (in func at the slow corner, sign-off
-took ``g_band[0].acc_data[245]_reg/CLK``). The chip therefore times its side
+took ``u_frame_ctrl.entry_wx[59]_reg/CLK``). The chip therefore times its side
 of each interface against an edge that reaches the block's registers one
 mean insertion delay after the ``clk`` pin. Each minimum delay is 0 ns, so
 the chip may change an input at that edge itself.
@@ -384,9 +382,9 @@ fast     1.344 to 1.677    2.959 to 3.376    4.587 to 5.175    6.215 to 6.975   
 =======  ===============  ============  ===========================  ============================
 Corner   Step, nominal    Least gap     Between                      Lane 3 rise before top fall
 =======  ===============  ============  ===========================  ============================
-slow     4.283 ns         1.436 ns      top fall and lane 3 rise     1.436 ns
-typical  2.612 ns         1.951 ns      top rise and lane 0 rise     8.704 ns
-fast     1.728 ns         1.283 ns      top rise and lane 0 rise     12.523 ns
+slow     4.283 ns         1.466 ns      top fall and lane 3 rise     1.466 ns
+typical  2.612 ns         1.952 ns      top rise and lane 0 rise     8.717 ns
+fast     1.728 ns         1.282 ns      top rise and lane 0 rise     12.530 ns
 =======  ===============  ============  ===========================  ============================
 
 Where two groups share the chain up to the earlier group's tap, the check
@@ -394,7 +392,7 @@ gives back the derate on that shared part, as common path pessimism removal
 does, and the least gaps above are read that way. With the full derate the
 least gap is 1.313 ns typical and 0.876 ns fast, between lanes 2 and 3. The
 separation misses 1.5 ns at the fast corner and at the slow corner, where
-lane 3's rising edge ends 1.436 ns before the top group's falling edge
+lane 3's rising edge ends 1.466 ns before the top group's falling edge
 begins.
 
 Scan chains
@@ -430,7 +428,7 @@ Scan windows at the pins
 
 The interface note (Test control) gives scan ports a quarter of the period on
 each side of the clock, 10 ns in shift. As the SDC states it, that clock is
-the top group's mean arrival A (3.650 ns slow, 2.262 ns typical and 1.498 ns
+the top group's mean arrival A (3.646 ns slow, 2.260 ns typical and 1.496 ns
 fast, from the insertion table). Seen at the pins in shift:
 
 * ``scan_in`` may change from A to A + 10 ns after a rising edge of ``clk``
@@ -444,8 +442,8 @@ fast, from the insertion table). Seen at the pins in shift:
   and a period of 8.695 ns.
 
 A tester that launches ``scan_in`` on the edge at the pin itself breaks the
-first rule. Timed that way, the lockup latches miss hold by 2.741 ns slow and
-1.214 ns fast (the project's scan port check,
+first rule. Timed that way, the lockup latches miss hold by 2.727 ns slow and
+1.207 ns fast (the project's scan port check,
 ``build/checks/scan_ports/report.txt``), and which reference the tester uses
 is one of the open items.
 
@@ -554,33 +552,26 @@ Open misses
 -----------
 
 Each miss stands in ``signoff/pending`` with its figure. On the third
-round's layout:
+round's layout (second pass):
 
 =====================  ================================================  ==============  ======================================
 Item                   Figure                                            Target          Report
 =====================  ================================================  ==============  ======================================
-stagger_separation     slow 1.436 ns (top group's fall, lane 3's rise),  1.5 ns          ``build/checks/stagger/report.txt``
-                       typical 1.951 ns, fast 1.283 ns (top group's
+stagger_separation     slow 1.466 ns (top group's fall, lane 3's rise),  1.5 ns          ``build/checks/stagger/report.txt``
+                       typical 1.952 ns, fast 1.282 ns (top group's
                        and lane 0's rises)
-rsmp_top:electrical    capacitance 343.9 fF on ``wire22493/X`` and       300 fF          ``build/signoff/rsmp_top-func``
-                       313.7 fF on ``g_band[0].acc_data[214]_reg/Q``,
+rsmp_top:electrical    capacitance 343.2 fF on ``wire22498/X`` and       300 fF          ``build/signoff/rsmp_top-func``
+                       314.0 fF on ``g_band[0].acc_data[214]_reg/Q``,
                        2 pins slow, 1 typical
-rsmp_top:clocks        clock-pin slew 156.1 ps at typical on 4 of        150 ps          ``build/signoff/rsmp_top-func``
-                       8,368 pins
-                       (``u_frame_ctrl.entry_height[44]_reg`` and three
-                       beside it)
 rsmp_top:record        no row for the top in ``runs/signoff.csv``        a row           ``build/signoff/rsmp_top-func``
                        until a full run passes
-scan_port_pin_timing   lockup latch hold -2.741 ns slow and -1.214 ns    0 ns            ``build/checks/scan_ports/report.txt``
+scan_port_pin_timing   lockup latch hold -2.727 ns slow and -1.207 ns    0 ns            ``build/checks/scan_ports/report.txt``
                        fast, with ``scan_in`` launched at the pins
-rsmp_top:antenna       ``net13913`` on Metal3 at ``fanout13916/A``,      ratio 200       ``build/signoff/rsmp_top-func``
-                       ratio 255.88
 =====================  ================================================  ==============  ======================================
 
 Setup and hold pass in every mode at every corner, both in sign-off and in
-the flat timing check, and DRC, LVS and the levels check pass in the same
-func run (``build/signoff/rsmp_top-func``). In the shift power mode only
-power, IR and levels were run (``build/signoff/rsmp_top-shift-r3``, all
-pass), since its other checks do not depend on the power mode. The stagger
-separation has missed after five attempts and stays open with its best
-figure (run record *Shift stagger*).
+the flat timing check. Every other sign-off check passes in both power
+modes (``build/signoff/rsmp_top-func`` and ``build/signoff/rsmp_top-shift``),
+DRC, LVS, antenna and clock-pin slew among them. The stagger separation has
+missed after five attempts and stays open with its best figure (run record
+*Shift stagger*).

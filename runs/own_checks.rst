@@ -4,6 +4,26 @@ Own checks on the routed design
 The project's own checks (``flow/checks.mk``) cover what the sign-off command
 does not measure. ``make signoff`` runs all six on the final databases.
 
+Third closure round, second pass
+--------------------------------
+
+On the top layout of commit 635a570's flow (``make signoff-checks`` in the
+working build):
+
+=================  ======  ==============================================================
+Check              Result  Figure
+=================  ======  ==============================================================
+flat timing        pass    every mode at both corners: func slow setup +0.006 ns, hold
+                           +0.068 ns slow and +0.001 ns fast; func skew 0.542 ns slow
+                           (insertion 3.579 to 4.121 ns), 0.238 ns fast
+shift separation   fail    slow 1.466 ns, typical 1.952 ns, fast 1.282 ns against 1.5
+scan ports         fail    lockup latch hold -2.727 ns slow, -1.207 ns fast, with scan_in
+                           launched at the pins
+four-state reset   pass    no control output unknown after reset (RTL, Icarus)
+TopMetal2 spacing  pass    no line wider than 5 um within 5 um of another over 50 um
+scan flush         pass    all 55 chains deliver their pattern (final netlists, Icarus)
+=================  ======  ==============================================================
+
 Third closure round
 -------------------
 

@@ -226,3 +226,21 @@ clock tree. Area is standard-cell area.
      - 0
      - 0 router markers
      - 1,046,557
+   * - top_closure, third round, second ECO round (tried, not adopted)
+     - top
+     - routed, two ECO rounds, extracted
+     - -0.176
+     - -0.333
+     - +0.114 slow, +0.046 fast
+     - 0
+     - 0 router markers
+     - n/a
+   * - top_closure, third round, second pass (635a570)
+     - top
+     - routed, ECO on sign-off's parasitics, signed off in both power modes
+     - +0.006
+     - 0
+     - +0.068 slow, +0.0045 fast
+     - 0
+     - 0 router markers
+     - 1,046,697

@@ -156,3 +156,7 @@ own rise window is 0.333 ns at fast (1.344 to 1.677 ns), set by the gated
 subtrees and their padding. The target stays open with the figures above,
 after five attempts; what limits it is the inverter pair's slow-to-fast
 ratio against a slow lead that the late derate over 17 ns of chain uses up.
+
+On the second pass's layout (commit 635a570's flow) the same script gives
+1.466 ns slow (top fall / lane 3), 1.952 ns typical and 1.282 ns fast (top
+rise / lane 0), with pessimism removed.

@@ -339,3 +339,70 @@ Not checked here: the shift power mode's full run, whose other checks do not
 depend on the power mode, and a clean-checkout rebuild of this layout. The
 func run's figures were written to ``runs/signoff.csv`` by ``--record`` and
 not committed, since the run failed.
+
+Third round, second pass
+------------------------
+
+Two fixes went into the ECO from the first pass's sign-off (commit
+408519c), and a second ECO round was tried on top.
+
+* A clock leaf is now split when its sinks and its driver together span
+  more than 700 um. The four registers at 156 ps lay within 50 um of each
+  other but 790 um from their pad, so the first pass had not split their
+  leaf. The ECO split 12 leaves with 19 buffers.
+* A second ECO round (``ECO_ROUND=2``) starts from the first round's routed
+  result and repairs on its extracted wires, where the first round had to
+  time the nets it touched without wires. On the routed wires it found 53
+  capacitance and 3 slew violations at the 20% margins (5 buffers in 55
+  nets, 1 resize), 2 setup endpoints and 30 hold endpoints (29 buffers).
+
+The second round's full reroute moved a band path by 0.18 ns:
+
+=====================================  ==================  ==================
+Figure (flow, sign-off's parasitics)   After round 1       After round 2
+=====================================  ==================  ==================
+setup, slow                            +0.006 ns           -0.176 ns
+hold, fast                             +0.004 ns           +0.046 ns
+capacitance over 300 fF, slow          2 pins              1 pin
+clock-pin slew at typical              144.0 ps, 0 over    143.2 ps, 0 over
+antenna nets                           0                   0
+=====================================  ==================  ==================
+
+The failing path after round 2 runs from ``u_mapper.step_height[23]_reg``
+to ``g_band[2].g_map_stage[0].u_stage.in_data[11]_reg/D``, through an
+``sg13g2_nand2_2`` on 290 fF (1.50 ns) and an ``sg13g2_buf_1`` on 209 fF
+(1.15 ns), a long mapper-to-band net that the reroute drew differently. The
+final stage therefore reads the first round (commit 635a570), and the second
+round stays in the script for a later ECO that keeps the untouched wires.
+
+Sign-off of the first round's layout with the new leaf split (commit
+635a570's flow, six threads), in the working build, both power modes side
+by side (``signoff run signoff/rsmp_top.toml -j 6 --record`` and
+``-D powermode=shift``):
+
+========================================  ======================  ======================
+Item                                      First pass (a47326b)    Second pass (635a570)
+========================================  ======================  ======================
+setup, slow, worst                        +0.022 ns               +0.006 ns
+hold, every mode and corner               +0.007 ns fast          +0.0045 ns fast
+clock-pin slew, typical                   156.1 ps, 4 pins        144.0 ps, pass
+electrical, capacitance, slow             343.9 fF, 2 pins        343.2 fF, 2 pins
+antenna                                   1 net                   pass
+drc, lvs, levels, equiv, gatesim          pass                    pass
+power, func / shift                       196.1 / 74.6 mW         196.1 / 74.6 mW
+IR, func / shift                          0.158% / 0.074%         0.158% / 0.074%
+verdict, each power mode                  FAIL                    29 checks pass
+========================================  ======================  ======================
+
+Both runs end ``SIGNOFF FAIL ... 29 passed; failed: record; open:
+electrical``. The record check fails only because ``--record`` wrote the
+figures while ``rsmp_top:record`` was still listed; the rows were not
+committed, since capacitance is still open::
+
+    fail capacitance/func/slow_1p08V_125C: 2 pins over; worst wire22498/X
+      343.2 fF (at most 300), g_band[0].acc_data[214]_reg/Q 314 fF (at most 300)
+
+Capacitance is the one miss left at the top. Both nets were touched by the
+ECO and timed without wires; a second round fixes one of them but reroutes
+everything. The next step is an ECO that keeps the routed wires of untouched
+nets, so that a second round changes only what it repairs.

@@ -21,19 +21,19 @@ verification note and the design review table.
 ## Targets and results
 
 Figures come from commit 3e04325 for the lane's layout (unchanged since) and
-from the top layout that commit a47326b's flow built (third closure round,
-six threads), with its sign-off in func, its shift power mode's power, IR
-and levels, and the project's own checks, all in the working build. The last
-column names the record in `runs/` or the check that made each one. The flow
-at the latest commit adds a second ECO round after that layout (below).
+from the top layout that commit 635a570's flow built (third closure round,
+second pass, six threads), with its sign-off in both power modes and the
+project's own checks, all in the working build. The flow at the latest
+commit builds that layout. The last column names the record in `runs/` or
+the check that made each one.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, func and capture | 115 MHz (8.695 ns) at the slow corner | lane sign-off slack +0.228 ns over every mode and corner; top +0.022 ns (sign-off, every mode); flat +0.022 ns | lane_signoff; top_closure; own_checks |
-| Hold, slow and fast corners | no violation | lane +0.049 ns; top +0.007 ns fast, +0.075 ns slow; flat the same | lane_signoff; top_closure; own_checks |
+| Clock, func and capture | 115 MHz (8.695 ns) at the slow corner | lane sign-off slack +0.228 ns over every mode and corner; top +0.006 ns (sign-off, every mode); flat +0.006 ns | lane_signoff; top_closure; own_checks |
+| Hold, slow and fast corners | no violation | lane +0.049 ns; top +0.0045 ns fast, +0.068 ns slow; flat +0.001 ns fast | lane_signoff; top_closure; own_checks |
 | Throughput, four output pixels | at most 7 cycles at TAPS 6 | 7.000 cycles at 22-row and 32-row windows | bench `workload` |
-| Insertion and skew, func, flat | at most 5.1 ns, within 0.6 ns | 3.578 to 4.136 ns, 0.558 ns skew at the slow corner; 0.239 ns fast | own_checks |
-| Shift-group separation | 1.5 ns at the flops, every corner | 1.436 ns slow, 1.951 ns typical, 1.283 ns fast (missed) | stagger; own_checks |
+| Insertion and skew, func, flat | at most 5.1 ns, within 0.6 ns | 3.579 to 4.121 ns, 0.542 ns skew at the slow corner; 0.238 ns fast | own_checks |
+| Shift-group separation | 1.5 ns at the flops, every corner | 1.466 ns slow, 1.952 ns typical, 1.282 ns fast (missed) | stagger; own_checks |
 | Starting utilization, partitions | 52% | 52.0% (lane 969.6 x 1,568.7 um) | lane_placement |
 | Block outline | 2:1, channels at most 40 um | 3,999 x 2,000 um, 39.8 um channels | top_placement |
 | Accumulator update bound | at most 6 cycles | 4 cycles, proved by k-induction on z3 | `make formal` |
@@ -59,19 +59,20 @@ hand-off scripts and notes (`make handoff`, `doc/integration.rst`,
 * The top went through three closure rounds (`runs/top_closure.rst`). The
   third found that sign-off reads every capacitance 12% heavier at the slow
   corner than the flow did; the flow now extracts as sign-off does and its
-  figures match sign-off's within a picosecond. On that layout the top's
-  sign-off passes setup and hold in every mode at every corner, DRC (also
-  alone: 28 minutes, 11.1 GB of KLayout at peak), LVS, levels, equivalence,
-  gate-level simulation, coverage, mutants, power and IR. It misses
-  capacitance on 2 pins (343.9 fF against 300), clock-pin slew at typical on
-  4 pins (156.1 ps against 150) and the antenna rule on one net (ratio 255.9
-  against 200), and it has no record row yet.
+  figures match sign-off's within a picosecond. It also splits clock leaves
+  by location and brings the lane clock pins together. On its layout the
+  top's sign-off passes 29 checks in each power mode: setup (+0.006 ns) and
+  hold (+0.0045 ns) in every mode at every corner, clock-pin slew (144.0 ps),
+  antenna, DRC (also alone: 28 minutes, 11.1 GB of KLayout at peak), LVS,
+  levels, equivalence, gate-level simulation, coverage, mutants, power and
+  IR. It misses capacitance on 2 pins (343.2 fF and 314.0 fF against 300),
+  and it has no record row yet.
 * The project's own checks on the final layouts (`runs/own_checks.rst`): flat
-  timing with insertion and skew, the scan flush (55 chains), the four-state
-  reset check and TopMetal2 spacing pass. The scan port script, which
-  launches `scan_in` at the pins, fails by 1.2 ns fast (three ways tried),
-  and the shift-group separation misses at the fast and slow corners after
-  five attempts (`runs/stagger.rst`).
+  timing with insertion and skew (0.542 ns), the scan flush (55 chains), the
+  four-state reset check and TopMetal2 spacing pass. The scan port script,
+  which launches `scan_in` at the pins, fails by 1.2 ns fast (three ways
+  tried), and the shift-group separation misses at the fast and slow corners
+  after five attempts (`runs/stagger.rst`).
 * RTL freeze: commit b13c02e (the stagger step of 40 inverter pairs). The
   closure rounds found no fault in the RTL; every miss they fixed lay in the
   constraints, the stitching, the tree, the repair or the extraction. A later
@@ -83,9 +84,11 @@ hand-off scripts and notes (`make handoff`, `doc/integration.rst`,
 ## Release 1.0
 
 Not cut. The release needs the top signed off in both power modes and a
-recorded `make signoff` and `make handoff` on a clean checkout. The second
-ECO round, which repairs capacitance on the routed wires and splits clock
-leaves by their distance from the driver, is the next step towards it.
+recorded `make signoff` and `make handoff` on a clean checkout. Capacitance
+on two nets that the ECO touched is the top's last miss; a second ECO round
+on the routed wires fixed one of them but its full reroute moved a band
+path to -0.176 ns, so the next step is an ECO that keeps the wires of the
+nets it does not touch.
 
 The hand-off set is built by `make handoff` under `build/handoff/`: for the
 top and the lane, the GDS, a LEF abstract, Liberty at slow, typical and
@@ -107,8 +110,8 @@ a clean checkout of commit b711e84 with six threads and an empty `HOME` in
 238 minutes, with the runs side by side: the lane passed in both power
 modes, the top (built by the closure pass's flow) failed slack, clocks,
 electrical and record (`runs/signoff_summary.rst`). The second and third
-closure rounds came after that run and changed only the top's tree and ECO
-stages; their layouts were built and signed off in the working build,
+closure rounds came after that run and changed only the top's tree, ECO and
+final stages; their layouts were built and signed off in the working build,
 resumed from the tree and ECO stages.
 
 ## Use
