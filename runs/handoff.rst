@@ -1,0 +1,39 @@
+Hand-off views
+==============
+
+``make handoff`` was run in the working build on the databases of the third
+closure round's second pass (lane of commit 3e04325, top of commit
+635a570's flow), at commit 84e131b with a clean tree, with the final
+databases marked as up to date (``-o``) so that nothing upstream was rebuilt.
+It took 3 min 58 s and wrote 26 files (435 MB) under ``build/handoff/``,
+listed with their checksums in ``manifest.txt``. Each view was read back
+once, in OpenROAD and OpenSTA for the LEF, Liberty, netlists, SPEF and SDC
+and in KLayout for the GDS (``readback.txt``)::
+
+    lef rsmp_lane.lef: macro rsmp_lane, 969.600 x 1568.700 um, class BLOCK, 214 signal and 2 supply pins, 6 obstructions
+    liberty rsmp_lane_slow.lib: library rsmp_lane_slow, 1 cells, 216 pins on rsmp_lane, named as in the abstract
+    liberty rsmp_lane_typ.lib: library rsmp_lane_typ, 1 cells, 216 pins on rsmp_lane, named as in the abstract
+    liberty rsmp_lane_fast.lib: library rsmp_lane_fast, 1 cells, 216 pins on rsmp_lane, named as in the abstract
+    netlist rsmp_lane.v: linked as rsmp_lane, 88338 instances, 43780 nets, 214 ports; cells without a timing view: none
+    spef rsmp_lane_slow.spef: *C_UNIT 1.12 PF, 41219 nets annotated at the slow corner, every loaded driver annotated, 2659 drivers without a load
+    spef rsmp_lane_typ.spef: *C_UNIT 1 PF, 41219 nets annotated at the typ corner, every loaded driver annotated, 2659 drivers without a load
+    spef rsmp_lane_fast.spef: *C_UNIT 0.88 PF, 41219 nets annotated at the fast corner, every loaded driver annotated, 2659 drivers without a load
+    sdc rsmp_lane_func.sdc: mode func, clocks clk; 274 set_input_delay, 152 set_output_delay, 2 set_case_analysis, 0 set_false_path, 0 set_multicycle_path, 0 set_max_delay
+    sdc rsmp_lane_capture.sdc: mode capture, clocks clk; 274 set_input_delay, 152 set_output_delay, 2 set_case_analysis, 0 set_false_path, 0 set_multicycle_path, 0 set_max_delay
+    sdc rsmp_lane_shift.sdc: mode shift, clocks clk; 274 set_input_delay, 152 set_output_delay, 2 set_case_analysis, 0 set_false_path, 0 set_multicycle_path, 0 set_max_delay
+    gds rsmp_lane.gds: top cell rsmp_lane, bounding box (0.000 0.000) to (969.600 1568.700) um, 969.600 x 1568.700 um, 218 cells, 35 layers
+    lef rsmp_top.lef: macro rsmp_top, 3999.240 x 1999.620 um, class BLOCK, 220 signal and 2 supply pins, 7 obstructions
+    liberty rsmp_top_slow.lib: library rsmp_top_slow, 1 cells, 222 pins on rsmp_top, named as in the abstract
+    liberty rsmp_top_typ.lib: library rsmp_top_typ, 1 cells, 222 pins on rsmp_top, named as in the abstract
+    liberty rsmp_top_fast.lib: library rsmp_top_fast, 1 cells, 222 pins on rsmp_top, named as in the abstract
+    netlist rsmp_top.v: linked as rsmp_top, 128896 instances, 62121 nets, 220 ports; cells without a timing view: none
+    spef rsmp_top_slow.spef: *C_UNIT 1.12 PF, 54218 nets annotated at the slow corner, every loaded driver annotated, 8186 drivers without a load
+    spef rsmp_top_typ.spef: *C_UNIT 1 PF, 54218 nets annotated at the typ corner, every loaded driver annotated, 8186 drivers without a load
+    spef rsmp_top_fast.spef: *C_UNIT 0.88 PF, 54218 nets annotated at the fast corner, every loaded driver annotated, 8186 drivers without a load
+    sdc rsmp_top_func.sdc: mode func, clocks clk ring_clk; 246 set_input_delay, 182 set_output_delay, 2 set_case_analysis, 3 set_false_path, 0 set_multicycle_path, 4 set_max_delay
+    sdc rsmp_top_capture.sdc: mode capture, clocks clk; 246 set_input_delay, 182 set_output_delay, 2 set_case_analysis, 1 set_false_path, 0 set_multicycle_path, 2 set_max_delay
+    sdc rsmp_top_shift.sdc: mode shift, clocks clk lane0_group_clk lane1_group_clk lane2_group_clk lane3_group_clk top_group_clk; 246 set_input_delay, 182 set_output_delay, 2 set_case_analysis, 3 set_false_path, 0 set_multicycle_path, 2 set_max_delay
+    gds rsmp_top.gds: top cell rsmp_top, bounding box (0.000 0.000) to (3999.240 1999.620) um, 3999.240 x 1999.620 um, 234 cells, 39 layers
+
+Not run yet: ``make handoff`` from a clean checkout, where it rebuilds both
+levels first, and the release run that records it.

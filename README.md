@@ -96,7 +96,9 @@ fast (a session each), the final netlist, SPEF at each corner and the SDC of
 func, capture and shift; the lane's pin order; a manifest with checksums and
 the commit; and a read-back of every view (`readback.txt`). The chip team's
 notes are in `doc/integration.rst`, and the IR reports for each mode in
-`runs/ir.rst`.
+`runs/ir.rst`. The set was built and read back on the working build's
+databases of the current layout (`runs/handoff.rst`), not yet from a clean
+checkout.
 
 ## Sign-off
 
