@@ -406,3 +406,12 @@ Capacitance is the one miss left at the top. Both nets were touched by the
 ECO and timed without wires; a second round fixes one of them but reroutes
 everything. The next step is an ECO that keeps the routed wires of untouched
 nets, so that a second round changes only what it repairs.
+
+What the remaining capacitance is: ``wire22498`` is an ``sg13g2_buf_1``
+that the ECO's repair placed at x = 2,033 um on the frame-weight net into
+lane 0 (``u_lane0/frm_weight[14]``), which it drives over about 1,500 um to
+the lane's pin and its antenna diode. The repair timed that new net without
+a wire and chose the smallest buffer. A repair with a maximum wire length
+(about 800 um, where 300 fF at the slow corner's scale is about 1,000 um of
+signal wire) would cut such nets before they are routed; that is the next
+change to try, on the first ECO round, so that it needs no second one.
