@@ -22,14 +22,15 @@ FINAL_CHECKS = CHECK_TOP_ODB=$(TOP_BUILD)/final.odb CHECK_TOP_SPEF=$(TOP_BUILD)/
 .PHONY: signoff signoff-build signoff-lane-runs signoff-checks signoff-summary \
 	signoff-lane-func signoff-lane-shift signoff-top-func signoff-top-shift
 
-# The lane's two runs and the project's checks go side by side. Each top run then goes alone: its DRC
-# was killed (klayout exit -9) twice while other runs shared the machine.
+# The lane's two runs and the project's checks go side by side, then the top's two runs side by side
+# with nothing else. A top run's DRC was killed (klayout exit -9) twice while the flow and other runs
+# shared the machine; alone, DRC peaked at 11.1 GB, and the top's two runs together, with nothing else
+# running, at 25 to 36 GB on this 47 GB machine (third closure round).
 signoff:
 	@rm -rf $(SIGNOFF_STATUS)
 	$(MAKE) signoff-build
 	$(MAKE) -j 3 signoff-lane-runs signoff-checks
-	$(MAKE) signoff-top-func
-	$(MAKE) signoff-top-shift
+	$(MAKE) -j 2 signoff-top-func signoff-top-shift
 	$(MAKE) signoff-summary
 
 signoff-build: lane-handoff top-gds top-image

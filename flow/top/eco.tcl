@@ -169,6 +169,143 @@ if {[llength $eco_cells] > 0} {
   set_dont_touch [get_cells $eco_cells]
 }
 
+# LOADS OF NETS WITHOUT WIRES
+# A net whose pins the repairs change loses its extracted parasitics, and repair reads it as its pins
+# alone until the block is routed again; the round also routes every net again, so a net near the limit
+# on one route can cross it on the next. On commit 635a570's top two such nets broke sign-off's
+# capacitance limit at the slow corner: wire22498, a one-drive buffer that repair_design put 1,494 um of
+# pin span from lane 0's frm_weight[14] pin (343.2 fF against 300), and g_band[0].acc_data[214]_reg, a
+# one-drive scan flop 950 um from its load in the normalizer (314.0 fF); band 0's other output
+# registers lie as far from it. So every signal net is given the load that its pin span would carry
+# once routed, and its driver is sized up within its family until that load is inside the repair's 20%
+# capacitance margin: all nets before the repairs, which then time the new sizes on the extracted
+# wires (a resized cell keeps its nets' parasitics), and the nets of new or resized cells after them.
+# Span capacitance, measured on that layout's routed and extracted top (final.spef at 1 pF, the 675
+# nets whose pins span more than 500 um): 0.197 fF per um of span at the median, 0.245 at the 90th
+# percentile and 0.295 at most. The 90th percentile, at the slow corner's scale of 1.12, is used, with
+# 5 fF a load pin.
+set span_cap_per_um [expr {0.245 * 1.12}]
+set span_pin_cap 5.0
+set span_cap_margin 0.8
+
+# Largest output capacitance limit of each cell at the slow corner, in fF.
+proc liberty_max_caps {path} {
+  set channel [open $path]
+  set caps {}
+  set cell ""
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*cell\s*\(\s*"?([^")]+)"?\s*\)} $line -> name]} {
+      set cell $name
+    } elseif {$cell ne "" && [regexp {^\s*max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value]} {
+      set value [expr {$value * 1000.0}]
+      if {![dict exists $caps $cell] || $value > [dict get $caps $cell]} {
+        dict set caps $cell $value
+      }
+    }
+  }
+  close $channel
+  return $caps
+}
+set max_caps [liberty_max_caps $cell_lib(slow)]
+if {[dict get $max_caps sg13g2_buf_1] != 300.0} {
+  utl::error FLW 73 "the slow library's sg13g2_buf_1 reads [dict get $max_caps sg13g2_buf_1] fF of capacitance limit, expected 300"
+}
+
+proc net_span_um {net} {
+  global micron
+  set xs {}
+  set ys {}
+  foreach term [concat [$net getITerms] [$net getBTerms]] {
+    set box [$term getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  return [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($micron)}]
+}
+
+# Signal nets on the pins of cells that are new or have a new master since the round began.
+proc repaired_nets {} {
+  global block before
+  set nets {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
+# Sizes up the driver of each net whose span load exceeds the margin; returns the number resized.
+proc size_for_span {nets} {
+  global max_caps dont_use_cells span_cap_per_um span_pin_cap span_cap_margin
+  set db [ord::get_db]
+  set resized 0
+  set short 0
+  foreach net $nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[$inst isDoNotTouch] || ![dict exists $max_caps $master] ||
+        ![regexp {^(sg13g2_.*_)([0-9]+)$} $master -> family drive]} {
+      continue
+    }
+    set span [net_span_um $net]
+    set load [expr {$span * $span_cap_per_um + ([llength [$net getITerms]] - 1) * $span_pin_cap}]
+    if {$load <= $span_cap_margin * [dict get $max_caps $master]} {
+      continue
+    }
+    # The smallest larger size of the family that holds the load inside the margin, else the largest.
+    set sizes {}
+    foreach candidate [dict keys $max_caps] {
+      if {[string first $family $candidate] == 0 &&
+          [regexp {^[0-9]+$} [string range $candidate [string length $family] end] size] &&
+          $size > $drive && $candidate ni $dont_use_cells && [$db findMaster $candidate] ne "NULL"} {
+        lappend sizes [list $candidate $size]
+      }
+    }
+    set choice ""
+    foreach candidate [lsort -integer -index 1 $sizes] {
+      set choice $candidate
+      if {$span_cap_margin * [dict get $max_caps [lindex $candidate 0]] >= $load} {
+        break
+      }
+    }
+    if {$choice eq ""} {
+      puts [format "span load: %s drives %s, %.0f um, about %.0f fF, no larger %s" [$inst getName] \
+        [$net getName] $span $load $master]
+      incr short
+      continue
+    }
+    replace_cell [get_cells [$inst getName]] [lindex $choice 0]
+    puts [format "span load: %s drives %s, %.0f um, about %.0f fF: %s to %s" [$inst getName] \
+      [$net getName] $span $load $master [lindex $choice 0]]
+    incr resized
+  }
+  puts "span load: $resized drivers sized up, $short with no larger size"
+  return [list $resized $short]
+}
+
+# Before the repairs: every signal net. Tried on the ECO database of commit 635a570's flow, the pass sized up
+# 223 drivers (98 scan flops, 115 buffers, 10 inverters); one nor2_2 had no larger size.
+set signal_nets_all {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL"} {
+    lappend signal_nets_all $net
+  }
+}
+lassign [size_for_span $signal_nets_all] span_resized_before span_short_before
+
 # Nets that the repairs touch are timed without their new wires until the block is routed again, and a
 # band path lost 0.145 ns that way, so the first round's setup margin is wider than the second's.
 free_scan_enable
@@ -181,6 +318,22 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
 unset_case_analysis [get_ports {test_mode scan_en}]
 set_case_analysis 0 [get_ports test_mode]
+
+lassign [size_for_span [repaired_nets]] span_resized span_short
+if {$span_resized > 0} {
+  # Stronger drivers shorten the paths that they launch, so hold is repaired again in both modes.
+  repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
+  unset_case_analysis [get_ports test_mode]
+  set_case_analysis 1 [get_ports test_mode]
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
+  unset_case_analysis [get_ports {test_mode scan_en}]
+  set_case_analysis 0 [get_ports test_mode]
+  # Hold buffers are new nets too.
+  lassign [size_for_span [repaired_nets]] second_resized second_short
+  incr span_resized $second_resized
+  set span_short $second_short
+}
 
 # Global connection skips cells marked do-not-touch (ODB-0383), so the ECO's own cells are freed now
 # that the repairs are done.
@@ -252,6 +405,10 @@ global_connect
 check_supplies
 
 set channel [open $report_path a]
+puts $channel "span_resized_before_repair $span_resized_before"
+puts $channel "span_short_before_repair $span_short_before"
+puts $channel "span_resized $span_resized"
+puts $channel "span_short $span_short"
 puts $channel "eco_cells $changed_cells"
 puts $channel "eco_nets [dict size $touched]"
 puts $channel "eco_routed_nets $signal_nets"

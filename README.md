@@ -106,8 +106,9 @@ checkout.
 sign-off command on each level in both power modes (each run times func,
 capture and shift) and the six own checks, and writes a summary
 (`build/signoff_summary.txt`; `RECORD=1` adds `--record`). The lane's two
-runs and the own checks go side by side, then each top run alone, since the
-top's DRC was killed twice beside other runs. It last ran without a stop on
+runs and the own checks go side by side, then the top's two runs side by
+side with nothing else on the machine (the top's DRC was killed twice while
+the flow and other runs shared it). It last ran without a stop on
 a clean checkout of commit b711e84 with six threads and an empty `HOME` in
 238 minutes, with the runs side by side: the lane passed in both power
 modes, the top (built by the closure pass's flow) failed slack, clocks,
