@@ -47,6 +47,15 @@ report_flat "routed, extracted" $report_path
 report_clock_arrivals clk $report_path
 report_clock_pin_slew $report_path
 report_corner_slack $report_path
+# Electrical limits (the cells' capacitance, slew and fanout limits and the constraints' own) at both
+# corners, as sign-off counts them on the same parasitics; the violators are listed in final_electrical.txt.
+report_check_types -max_capacitance -max_slew -max_fanout -violators > $stage_dir/final_electrical.txt
+set channel [open $stage_dir/final_electrical.txt]
+set violators [regexp -all -line {\(VIOLATED\)\s*$} [read $channel]]
+close $channel
+set channel [open $report_path a]
+puts $channel "electrical_violators $violators"
+close $channel
 report_checks -path_delay max -corner slow -group_path_count 5 -format end -digits 3 > $stage_dir/final_timing.txt
 report_checks -path_delay min -corner fast -group_path_count 5 -format end -digits 3 >> $stage_dir/final_timing.txt
 report_checks -path_delay max -corner slow -digits 3 -fields {slew cap fanout} >> $stage_dir/final_timing.txt
