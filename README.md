@@ -87,8 +87,11 @@ Not cut. The release needs the top signed off in both power modes and a
 recorded `make signoff` and `make handoff` on a clean checkout. Capacitance
 on two nets that the ECO touched is the top's last miss; a second ECO round
 on the routed wires fixed one of them but its full reroute moved a band
-path to -0.176 ns, so the next step is an ECO that keeps the wires of the
-nets it does not touch.
+path to -0.176 ns. The ECO now sizes each driver for its net's pin span
+before and after its repairs (commit bf96c86), and the release run is being
+made on a clean checkout of the commit that takes the capacitance and record
+rows out of `signoff/pending`; its result is not in yet, and the figures
+above stay those of the third round until it is.
 
 The hand-off set is built by `make handoff` under `build/handoff/`: for the
 top and the lane, the GDS, a LEF abstract, Liberty at slow, typical and
