@@ -306,27 +306,38 @@ foreach net [$block getNets] {
 }
 lassign [size_for_span $signal_nets_all] span_resized_before span_short_before
 
-# Nets that the repairs touch are timed without their new wires until the block is routed again, and a
-# band path lost 0.145 ns that way, so the first round's setup margin is wider than the second's.
+# MARGINS
+# The round routes every net again on its stored guides, and the detailed router draws the long nets
+# differently each time. On the same cells, the band path from u_mapper.step_height[23]_reg to
+# g_band[2].g_map_stage[0].u_stage.in_data[11]_reg/D read +0.128 ns on the routed block before the
+# ECO, +0.006 ns after commit 635a570's round and -0.115 ns after the first run of the span sizing (its
+# nand2_2 drove 243 fF before and 282 fF after), so the first round repairs setup to 0.35 ns. Hold at the
+# fast corner moved by 0.055 ns the same way (+0.05 at the repair, -0.005 ns on
+# u_frame_ctrl.entry_height[12]_reg/SCD after), so hold is repaired to 0.08 ns. On the routed block before
+# the ECO, 47 endpoints lie within 0.30 ns of setup, 62 within 0.40 ns, and 918 within 0.08 ns of hold.
+# ECO_SETUP_MARGIN and ECO_HOLD_MARGIN override them for a trial.
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : [dict get {1 0.35 2 0.05} $eco_round]}]
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.08}]
+puts "eco margins: setup $setup_margin ns, hold $hold_margin ns"
 free_scan_enable
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin [dict get {1 0.15 2 0.05} $eco_round] -repair_tns 100
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 unset_case_analysis [get_ports test_mode]
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 unset_case_analysis [get_ports {test_mode scan_en}]
 set_case_analysis 0 [get_ports test_mode]
 
 lassign [size_for_span [repaired_nets]] span_resized span_short
 if {$span_resized > 0} {
   # Stronger drivers shorten the paths that they launch, so hold is repaired again in both modes.
-  repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
   unset_case_analysis [get_ports test_mode]
   set_case_analysis 1 [get_ports test_mode]
   set_case_analysis 0 [get_ports scan_en]
-  repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
   unset_case_analysis [get_ports {test_mode scan_en}]
   set_case_analysis 0 [get_ports test_mode]
   # Hold buffers are new nets too.
@@ -400,6 +411,146 @@ while {[check_antennas] > 0 && $round < 3} {
   detailed_route -output_drc $stage_dir/${eco_name}_drc.rpt -verbose 1
   incr round
 }
+
+# FANOUT AFTER ANTENNA REPAIR
+# Antenna repair can put several diodes beside one pin, and sign-off counts each diode as a load against
+# the library's fanout limit (default_max_fanout, 8): in the first run of the span sizing, six diodes
+# went on a net with five flop inputs (fanout 11) and eight on one with four (fanout 12). Where there is
+# room, the diodes stay and the sinks farthest from them move to a new buffer at their own centre, as
+# many as it takes to bring the net back to the limit. Where the diodes alone fill it, they are removed
+# and the net is routed on a new guide. The block is then routed again and its antennas checked again.
+set channel [open $cell_lib(slow)]
+if {![regexp {default_max_fanout\s*:\s*([0-9.]+)} [read $channel] -> fanout_limit]} {
+  utl::error FLW 74 "no default_max_fanout in $cell_lib(slow)"
+}
+close $channel
+
+proc iterm_um {iterm} {
+  global micron
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $micron}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $micron}]]
+}
+
+# Nets whose drivers break the fanout limit, as the timer counts them (it reads some flop-input nets with
+# a diode and eight inputs as within the limit).
+proc nets_over_fanout {} {
+  global block stage_dir
+  set path $stage_dir/eco_fanout.txt
+  report_check_types -max_fanout -violators > $path
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  set over {}
+  foreach {line pin} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)\s*$} $text] {
+    set net [get_nets -of_objects [get_pins $pin]]
+    set db_net [$block findNet [string map {[ \\[ ] \\]} [get_full_name $net]]]
+    if {$db_net eq "NULL"} {
+      utl::error FLW 75 "no net in the database for fanout violator $pin"
+    }
+    lappend over $db_net
+  }
+  return $over
+}
+
+set fanout_splits 0
+set fanout_unsplit 0
+set over [nets_over_fanout]
+if {[llength $over] > 0} {
+  set before_split {}
+  foreach inst [$block getInsts] {
+    dict set before_split [$inst getName] 1
+  }
+  global_route -start_incremental
+  set split_nets {}
+  foreach net $over {
+    set diodes {}
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+        lappend diodes $iterm
+      } else {
+        lappend sinks $iterm
+      }
+    }
+    set loads [expr {[llength $diodes] + [llength $sinks]}]
+    set moved [expr {$loads - $fanout_limit + 1}]
+    if {[llength $diodes] == 0} {
+      puts [format "fanout: %s has %d loads and no diode, left" [$net getName] $loads]
+      incr fanout_unsplit
+      continue
+    }
+    # Where the diodes alone leave no room, they go, and the net gets a new guide and route; the antenna
+    # rounds below repair it again.
+    if {$moved > [llength $sinks] - 1} {
+      foreach iterm $diodes {
+        delete_instance [get_cells [[$iterm getInst] getName]]
+      }
+      puts [format "fanout: %s has %d loads (%d diodes), diodes removed for a new route" [$net getName] \
+        $loads [llength $diodes]]
+      lappend split_nets $net
+      incr fanout_unsplit
+      continue
+    }
+    set dx 0.0
+    set dy 0.0
+    foreach iterm $diodes {
+      lassign [iterm_um $iterm] x y
+      set dx [expr {$dx + $x / [llength $diodes]}]
+      set dy [expr {$dy + $y / [llength $diodes]}]
+    }
+    set ranked {}
+    foreach iterm $sinks {
+      lassign [iterm_um $iterm] x y
+      lappend ranked [list [expr {abs($x - $dx) + abs($y - $dy)}] $x $y $iterm]
+    }
+    set far [lrange [lsort -real -decreasing -index 0 $ranked] 0 [expr {$moved - 1}]]
+    set x [expr {[tcl::mathop::+ {*}[lmap member $far {lindex $member 1}]] / double($moved)}]
+    set y [expr {[tcl::mathop::+ {*}[lmap member $far {lindex $member 2}]] / double($moved)}]
+    set pins [lmap member $far {set iterm [lindex $member 3]; get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
+    set name fanout_split_$fanout_splits
+    insert_buffer -load_pins $pins -buffer_cell sg13g2_buf_2 -location [list $x $y] -buffer_name $name -net_name $name
+    puts [format "fanout: %s has %d loads (%d diodes); %d sinks moved to %s at (%.1f, %.1f)" [$net getName] \
+      $loads [llength $diodes] $moved $name $x $y]
+    lappend split_nets $net [$block findNet $name]
+    incr fanout_splits
+  }
+  if {[llength $split_nets] > 0} {
+    set fixed {}
+    foreach inst [$block getInsts] {
+      if {[dict exists $before_split [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend fixed $inst
+      }
+    }
+    detailed_placement
+    foreach inst $fixed {
+      $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    foreach net $split_nets {
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+  }
+  global_connect
+  global_route -end_incremental -congestion_report_file $stage_dir/${eco_name}_congestion_split.rpt
+  detailed_route -output_drc $stage_dir/${eco_name}_drc.rpt -verbose 1
+  set split_round 0
+  while {[check_antennas] > 0 && $split_round < 2} {
+    repair_antennas -ratio_margin 20
+    detailed_route -output_drc $stage_dir/${eco_name}_drc.rpt -verbose 1
+    incr split_round
+    incr round
+  }
+}
+set fanout_over [llength [nets_over_fanout]]
+puts "fanout: $fanout_splits nets split, $fanout_unsplit rerouted or left, $fanout_over over the limit now"
+
 set antenna_nets [check_antennas -report_file $stage_dir/${eco_name}_antennas.txt]
 global_connect
 check_supplies
@@ -409,6 +560,8 @@ puts $channel "span_resized_before_repair $span_resized_before"
 puts $channel "span_short_before_repair $span_short_before"
 puts $channel "span_resized $span_resized"
 puts $channel "span_short $span_short"
+puts $channel "fanout_splits $fanout_splits"
+puts $channel "fanout_over $fanout_over"
 puts $channel "eco_cells $changed_cells"
 puts $channel "eco_nets [dict size $touched]"
 puts $channel "eco_routed_nets $signal_nets"
