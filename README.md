@@ -88,10 +88,13 @@ recorded `make signoff` and `make handoff` on a clean checkout. Capacitance
 on two nets that the ECO touched is the top's last miss; a second ECO round
 on the routed wires fixed one of them but its full reroute moved a band
 path to -0.176 ns. The ECO now sizes each driver for its net's pin span
-before and after its repairs (commit bf96c86), and the release run is being
-made on a clean checkout of the commit that takes the capacitance and record
-rows out of `signoff/pending`; its result is not in yet, and the figures
-above stay those of the third round until it is.
+before and after its repairs (commit bf96c86). Its first run, in the working
+build, left no capacitance violation in the flow's count on sign-off's
+parasitics, but its full reroute moved the same band path to -0.115 ns,
+hold to -0.005 ns, and antenna diodes put two nets over the fanout limit; a
+release run started on commit 2692689 was stopped for it. Commit f59f8d4
+widens the ECO's setup and hold margins and splits such nets. The figures
+above stay those of the third round until a layout passes.
 
 The hand-off set is built by `make handoff` under `build/handoff/`: for the
 top and the lane, the GDS, a LEF abstract, Liberty at slow, typical and
