@@ -311,35 +311,60 @@ lassign [size_for_span $signal_nets_all] span_resized_before span_short_before
 # differently each time. On the same cells, the band path from u_mapper.step_height[23]_reg to
 # g_band[2].g_map_stage[0].u_stage.in_data[11]_reg/D read +0.128 ns on the routed block before the
 # ECO, +0.006 ns after commit 635a570's round and -0.115 ns after the first run of the span sizing (its
-# nand2_2 drove 243 fF before and 282 fF after), so the first round repairs setup to 0.35 ns. Hold at the
+# nand2_2 drove 243 fF before and 282 fF after), so the first round repairs setup to 0.35 ns; on the
+# routed block before the ECO, 47 endpoints lie within 0.30 ns of setup and 62 within 0.40 ns. Hold at the
 # fast corner moved by 0.055 ns the same way (+0.05 at the repair, -0.005 ns on
-# u_frame_ctrl.entry_height[12]_reg/SCD after), so hold is repaired to 0.08 ns. On the routed block before
-# the ECO, 47 endpoints lie within 0.30 ns of setup, 62 within 0.40 ns, and 918 within 0.08 ns of hold.
-# ECO_SETUP_MARGIN and ECO_HOLD_MARGIN override them for a trial.
+# u_frame_ctrl.entry_height[12]_reg/SCD after). A hold margin of 0.08 ns (918 endpoints) and of 0.07 ns
+# (581 buffers) was tried: both reached the reset tree's removal checks, and its new wires took 22 and 23
+# nets of antenna repair, up to 38 diodes on one net; the run at 0.08 ns then stopped inside the
+# detailed router (vector<bool>::_M_fill_insert). So hold stays at 0.05 ns. ECO_SETUP_MARGIN and
+# ECO_HOLD_MARGIN override them for a trial.
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : [dict get {1 0.35 2 0.05} $eco_round]}]
-set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.08}]
-puts "eco margins: setup $setup_margin ns, hold $hold_margin ns"
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.05}]
+# With ECO_DATA_HOLD_MARGIN above the hold margin (a trial), data hold is first repaired to it with the
+# registers' removal checks set aside, so that the reset tree keeps its wires, and then everything to the
+# hold margin.
+set data_hold_margin [expr {[info exists ::env(ECO_DATA_HOLD_MARGIN)] ? $::env(ECO_DATA_HOLD_MARGIN) : $hold_margin}]
+puts "eco margins: setup $setup_margin ns, hold $hold_margin ns, data hold $data_hold_margin ns"
+set reset_lib_cells {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master findMTerm RESET_B] ne "NULL" && [$master findMTerm CLK] ne "NULL"} {
+      lappend reset_lib_cells */[$master getName]
+    }
+  }
+}
+
+# Hold in both modes: scan_en free (shift paths), then capture.
+proc repair_hold_modes {margin} {
+  repair_timing -hold -hold_margin $margin -max_buffer_percent 5
+  unset_case_analysis [get_ports test_mode]
+  set_case_analysis 1 [get_ports test_mode]
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing -hold -hold_margin $margin -max_buffer_percent 5
+  unset_case_analysis [get_ports {test_mode scan_en}]
+  set_case_analysis 0 [get_ports test_mode]
+}
+
+proc repair_hold {} {
+  global hold_margin data_hold_margin reset_lib_cells
+  if {$data_hold_margin > $hold_margin} {
+    set cells [get_lib_cells $reset_lib_cells]
+    set_disable_timing $cells -from CLK -to RESET_B
+    repair_hold_modes $data_hold_margin
+    unset_disable_timing $cells -from CLK -to RESET_B
+  }
+  repair_hold_modes $hold_margin
+}
 free_scan_enable
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
-unset_case_analysis [get_ports test_mode]
-set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
-unset_case_analysis [get_ports {test_mode scan_en}]
-set_case_analysis 0 [get_ports test_mode]
+repair_hold
 
 lassign [size_for_span [repaired_nets]] span_resized span_short
 if {$span_resized > 0} {
   # Stronger drivers shorten the paths that they launch, so hold is repaired again in both modes.
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
-  unset_case_analysis [get_ports test_mode]
-  set_case_analysis 1 [get_ports test_mode]
-  set_case_analysis 0 [get_ports scan_en]
-  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
-  unset_case_analysis [get_ports {test_mode scan_en}]
-  set_case_analysis 0 [get_ports test_mode]
+  repair_hold
   # Hold buffers are new nets too.
   lassign [size_for_span [repaired_nets]] second_resized second_short
   incr span_resized $second_resized
@@ -389,8 +414,15 @@ foreach inst [$block getInsts] {
 # violations on the lanes' and ports' off-grid patches, and ended with open pins on untouched nets. So
 # every signal wire goes, and the block is routed again on its stored guides; only the touched nets get
 # new guides. A fresh global route in their place moved setup and hold by up to 0.1 ns after the repair.
+# With ECO_KEEP_CLOCK_WIRES=1 (a trial), clock nets that no changed cell touches keep their wires.
+set keep_clock_wires [expr {[info exists ::env(ECO_KEEP_CLOCK_WIRES)] && $::env(ECO_KEEP_CLOCK_WIRES) == 1}]
 set signal_nets 0
+set kept_clock_nets 0
 foreach net [$block getNets] {
+  if {$keep_clock_wires && [$net getSigType] eq "CLOCK" && ![dict exists $touched [$net getName]]} {
+    incr kept_clock_nets
+    continue
+  }
   if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -399,7 +431,7 @@ foreach net [$block getNets] {
     incr signal_nets
   }
 }
-puts "eco: $changed_cells cells new, resized or moved, [dict size $touched] nets touched, $signal_nets signal nets routed again"
+puts "eco: $changed_cells cells new, resized or moved, [dict size $touched] nets touched, $signal_nets signal nets routed again, $kept_clock_nets clock nets kept"
 global_connect
 global_route -end_incremental -congestion_report_file $stage_dir/${eco_name}_congestion.rpt
 
@@ -511,10 +543,12 @@ if {[llength $over] > 0} {
     set y [expr {[tcl::mathop::+ {*}[lmap member $far {lindex $member 2}]] / double($moved)}]
     set pins [lmap member $far {set iterm [lindex $member 3]; get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}]
     set name fanout_split_$fanout_splits
-    insert_buffer -load_pins $pins -buffer_cell sg13g2_buf_2 -location [list $x $y] -buffer_name $name -net_name $name
+    # The buffer's output net is found from the buffer: insert_buffer appends a number to the net name.
+    set buffer [get_full_name [insert_buffer -load_pins $pins -buffer_cell sg13g2_buf_2 -location [list $x $y] \
+      -buffer_name $name -net_name $name]]
     puts [format "fanout: %s has %d loads (%d diodes); %d sinks moved to %s at (%.1f, %.1f)" [$net getName] \
-      $loads [llength $diodes] $moved $name $x $y]
-    lappend split_nets $net [$block findNet $name]
+      $loads [llength $diodes] $moved $buffer $x $y]
+    lappend split_nets $net [[[odb_inst $buffer] findITerm X] getNet]
     incr fanout_splits
   }
   if {[llength $split_nets] > 0} {
