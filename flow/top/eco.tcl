@@ -314,26 +314,14 @@ lassign [size_for_span $signal_nets_all] span_resized_before span_short_before
 # nand2_2 drove 243 fF before and 282 fF after), so the first round repairs setup to 0.35 ns; on the
 # routed block before the ECO, 47 endpoints lie within 0.30 ns of setup and 62 within 0.40 ns. Hold at the
 # fast corner moved by 0.055 ns the same way (+0.05 at the repair, -0.005 ns on
-# u_frame_ctrl.entry_height[12]_reg/SCD after). A hold margin of 0.08 ns (918 endpoints) and of 0.07 ns
-# (581 buffers) was tried: both reached the reset tree's removal checks, and its new wires took 22 and 23
-# nets of antenna repair, up to 38 diodes on one net; the run at 0.08 ns then stopped inside the
-# detailed router (vector<bool>::_M_fill_insert). So hold stays at 0.05 ns. ECO_SETUP_MARGIN and
-# ECO_HOLD_MARGIN override them for a trial.
+# u_frame_ctrl.entry_height[12]_reg/SCD after). Hold margins of 0.08 ns (902 buffers) and 0.07 ns (581)
+# were tried: their reroutes took 23 and 22 nets of antenna repair, up to 38 diodes on one reset-tree net,
+# and the run at 0.08 ns stopped inside the detailed router (vector<bool>::_M_fill_insert). The same 902
+# buffers went in with the registers' removal checks set aside, so they are data-hold buffers, not the
+# reset tree's. So hold stays at 0.05 ns. ECO_SETUP_MARGIN and ECO_HOLD_MARGIN override them for a trial.
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : [dict get {1 0.35 2 0.05} $eco_round]}]
 set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.05}]
-# With ECO_DATA_HOLD_MARGIN above the hold margin (a trial), data hold is first repaired to it with the
-# registers' removal checks set aside, so that the reset tree keeps its wires, and then everything to the
-# hold margin.
-set data_hold_margin [expr {[info exists ::env(ECO_DATA_HOLD_MARGIN)] ? $::env(ECO_DATA_HOLD_MARGIN) : $hold_margin}]
-puts "eco margins: setup $setup_margin ns, hold $hold_margin ns, data hold $data_hold_margin ns"
-set reset_lib_cells {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[$master findMTerm RESET_B] ne "NULL" && [$master findMTerm CLK] ne "NULL"} {
-      lappend reset_lib_cells */[$master getName]
-    }
-  }
-}
+puts "eco margins: setup $setup_margin ns, hold $hold_margin ns"
 
 # Hold in both modes: scan_en free (shift paths), then capture.
 proc repair_hold_modes {margin} {
@@ -347,15 +335,10 @@ proc repair_hold_modes {margin} {
 }
 
 proc repair_hold {} {
-  global hold_margin data_hold_margin reset_lib_cells
-  if {$data_hold_margin > $hold_margin} {
-    set cells [get_lib_cells $reset_lib_cells]
-    set_disable_timing $cells -from CLK -to RESET_B
-    repair_hold_modes $data_hold_margin
-    unset_disable_timing $cells -from CLK -to RESET_B
-  }
+  global hold_margin
   repair_hold_modes $hold_margin
 }
+
 free_scan_enable
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
