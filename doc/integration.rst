@@ -13,7 +13,7 @@ leave on the east edge. Clock, resets, register ring, frame sideband and test
 ports enter on the south edge, and supply comes in at twelve taps on
 TopMetal2 along the north and south edges.
 
-We read the figures below from the layouts of the third closure round, the
+The figures below come from the layouts of the third closure round, the
 lane of commit 3e04325 and the top that commit 635a570's flow built, and
 each one names the report or run that produced it. The block is not signed
 off. The README carries the current release status, and the misses that are

@@ -111,7 +111,7 @@ Lagrange extrapolation from nodes 0, 8, 16 and 24 to pixel 31 amplifies node
 errors by at most 12.3 (the sum of the basis magnitudes at 31/8), where nodes
 four pixels apart would amplify them by 34,000. With distortion coefficients
 up to 16 pixels the model measures at most 0.0013 pixel against the exact
-cubic, and 0.004 pixel at 64 pixels, so we limit every distortion coefficient
+cubic, and 0.004 pixel at 64 pixels, so every distortion coefficient is limited
 to 64 pixels (0x004000), which keeps the error under 1/8 of the 1/32 phase
 step.
 
@@ -204,7 +204,7 @@ of the 2-D kernel. At phase 1/2 on both axes that is about 1.2718² + 0.2718²,
 and 1.6919 with the table's rounded weights (every negative tap bad). One
 frame at c = 1.0 therefore adds at most 1.6919 x 2^12 = 6,929 to the weight
 sum. Keeping the weight sum below 2^21, which leaves the 24-bit field four times its need, allows
-2^21 / 6,929 = 302 frames. We set the largest co-add at 256 frames of weight
+2^21 / 6,929 = 302 frames. The largest co-add is set at 256 frames of weight
 up to 1.0, which reaches 1,773,824 (84.6% of 2^21). The flux sum then stays
 below 256 x 1.6919 x 65534 x 2^12 = 1.163 x 10^11, 21% of 2^39, so saturation
 only acts on co-adds beyond the specified length or weights above 1.0.
@@ -307,7 +307,7 @@ needed. An assertion in ``rsmp_coadder`` and a formal proof hold the bound.
 Size
 ----
 
-We plan a lane of about 36,000 cells and a top of about 36,000 at ``TAPS`` = 6,
+The plan is a lane of about 36,000 cells and a top of about 36,000 at ``TAPS`` = 6,
 buffers and tie cells aside. The requirements' first estimates (about 18,000
 and 13,000) left out the scan flops' muxing, the band's 240-bit accumulation
 stages and the top's control registers, which the first synthesis counted.
@@ -395,7 +395,7 @@ north and south edges that the taps feed; TopMetal1 runs vertically in the
 band and the channels.
 
 The IR limit is 2% at 1.25 times each peak workload, so 1.6% at the
-workload's own power. We split it 0.6% for the lane and 1.0% for the top,
+workload's own power. It is split 0.6% for the lane and 1.0% for the top,
 both at the slow corner (1.08 V), since the drops of the two levels add.
 
 * Over the lane row the vertical current runs in the lanes' own TopMetal1
@@ -474,15 +474,15 @@ Cell                       Slow, each   Fast, each   Ratio
 
 A step of delay gates at 2.0 ns fast becomes 2.0 x 2.35 x 1.05 = 4.94 ns slow,
 over the 4.55 ns allowed. Buffers give 2.0 x 2.24 x 1.05 = 4.70 ns, also
-over. Inverters give 2.0 x 2.12 x 1.05 = 4.45 ns in the table above, so we
-build each step from pairs of ``sg13g2_inv_1``
+over. Inverters give 2.0 x 2.12 x 1.05 = 4.45 ns in the table above, so
+each step is built from pairs of ``sg13g2_inv_1``
 (``rsmp_pkg::STAGGER_STEP_PAIRS``).
 
 Placed, with wires, a pair measures 0.1055 ns slow and 0.0451 ns fast, a
 ratio of 2.34 (stagger separation script on the placed top, runs, stagger).
 At 48 pairs the slow spread was 21.3 ns late-derated, so lane 3's rising edge
 fell after the top group's falling edge; at most 41 pairs fit the slow
-corner. We use 40 pairs: 1.80 ns fast (1.71 ns early-derated) and 4.43 ns
+corner. The design uses 40 pairs: 1.80 ns fast (1.71 ns early-derated) and 4.43 ns
 slow late-derated, a spread of 17.7 ns. The fast corner then keeps 1.5 ns only
 if the branches after the taps are balanced within 0.1 ns and the groups'
 own skew in shift stays within about 0.15 ns at the fast corner (the lane

@@ -22,7 +22,7 @@ the 2,700 flops, each a 69 um2 scan flop, and by 13 multipliers (six
 horizontal taps, two vertical, and the co-adder's frame-weight products);
 the taps decide only 6,200 cells (17%). ``TAPS`` = 3 would halve the block's
 rate to four pixels per 14 cycles and double the bench's 256-frame run past
-its 40 s budget, so we keep ``TAPS`` = 6, the value nearest the planned
+its 40 s budget, so ``TAPS`` stays 6, the value nearest the planned
 36,000. The flops were first planned at 6 chains; 2,716 flops with 10%
 headroom need 8 chains of at most 400 (the floorplan check's first failure).
 

@@ -78,8 +78,8 @@ the west end of the band.
 Sum of the levels
 -----------------
 
-For each rail and mode we add the top's worst drop anywhere to the lane's
-worst drop, each from its own run in that mode, and multiply by 1.25, which
+For each rail and mode, the top's worst drop anywhere is added to the lane's
+worst drop, each from its own run in that mode, and multiplied by 1.25, which
 is exact for a static drop at 1.25 times the current. The sum is an upper
 bound on the drop at any lane cell: that drop is the lane's own drop with
 ideal strap ends plus a weighted mean of the top's drop at those ends, and

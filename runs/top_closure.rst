@@ -2,8 +2,8 @@ Top closure pass
 ================
 
 The first full sign-off of the top (``top_signoff``) failed slack, crossings,
-macros, electrical, clocks and sdc. We read each failing path and report and
-put every fix that they justified into one rebuild of the top from its scan
+macros, electrical, clocks and sdc. Each failing path and report was read, and
+every fix that they justified went into one rebuild of the top from its scan
 stage, with the lane's current views. The lane itself was not rebuilt.
 
 Causes and fixes
