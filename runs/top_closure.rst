@@ -415,3 +415,83 @@ a wire and chose the smallest buffer. A repair with a maximum wire length
 (about 800 um, where 300 fF at the slow corner's scale is about 1,000 um of
 signal wire) would cut such nets before they are routed; that is the next
 change to try, on the first ECO round, so that it needs no second one.
+
+Fourth round: capacitance at its cause
+--------------------------------------
+
+The third round's one miss was capacitance on two nets at the slow corner
+(``wire22498/X`` 343.2 fF and ``g_band[0].acc_data[214]_reg/Q`` 314.0 fF
+against 300). Both were read as pins alone when the ECO repaired them: the
+ECO's log says ``EST-0027 no estimated parasitics. Using wire load models``
+before each repair, so a net that a repair creates or re-connects has no
+wire until the block is routed again. ``wire22498`` is an ``sg13g2_buf_1``
+that repair_design put 1,494 um of pin span from lane 0's ``frm_weight[14]``
+pin; ``acc_data[214]_reg`` lies 950 um from its load in the normalizer, as
+do band 0's other output registers.
+
+On the third round's routed top (``final.spef`` at 1 pF), the 675 nets whose
+pins span more than 500 um carry 0.197 fF per um of span at the median,
+0.245 at the 90th percentile and 0.295 at most. The ECO now gives every
+signal net the load that its span would carry at the 90th percentile, at
+the slow corner's scale (1.12), plus 5 fF a pin, and sizes its driver up
+within its family until that load lies inside the repair's 20% capacitance
+margin: all nets before the repairs (a resized cell keeps its nets'
+extracted parasitics, checked on one flop: 0.314 pF before and after), and
+the nets of new or resized cells after them. The final stage now counts
+electrical-limit violators on sign-off's parasitics; on the third round's
+layout it lists the same two pins as sign-off.
+
+The clean-checkout run started on commit 2692689 built a top ``route.odb``
+byte-identical to the working build's, so each trial below, run from the
+working build's routed block with six threads, is what a clean checkout
+builds.
+
+=============================================  ==========  ========  ========  ========  ================
+Trial (ECO from the routed block)              Setup,      Hold,     Capaci-   Fanout    Antenna nets
+                                               slow        fast      tance     over 8    (first route)
+=============================================  ==========  ========  ========  ========  ================
+third round (635a570), for comparison          +0.006 ns   +0.004    2 pins    0         10
+span sizing, setup 0.15 / hold 0.05 (bf96c86)  -0.115 ns   -0.005    0         2         1
+setup 0.35 / hold 0.08                         stopped in the detailed router      23
+setup 0.30 / hold 0.07                         stopped in the fanout step (script  22
+                                               fault, fixed)
+setup 0.35 / hold 0.05, clock wires kept       stopped in the detailed router (DRT-0206)
+setup 0.35 / hold 0.05 (commit 9219fde)        +0.058 ns   +0.001    0         1         19
+=============================================  ==========  ========  ========  ========  ================
+
+Figures are the flow's, on sign-off's parasitics (``final_report.txt``).
+Commit 8aba3b4 removes only a trial switch that was off in the last trial,
+so it builds the same layout.
+
+* The span sizing cleared capacitance in every trial that finished: 226
+  drivers were sized up before the repairs (98 scan flops, buffers and
+  inverters), 2 after; one ``nor2_2`` has no larger size.
+* Setup. With the same cells, the band path from
+  ``u_mapper.step_height[23]_reg`` to
+  ``g_band[2].g_map_stage[0].u_stage.in_data[11]_reg/D`` read +0.128 ns on
+  the routed block before the ECO, +0.006 ns after the third round and
+  -0.115 ns after the first span-sizing run: the full reroute drew its
+  ``nand2_2`` net at 243 fF before and 282 fF after. The ECO now repairs
+  setup to 0.35 ns (47 endpoints lie within 0.30 ns on the routed block,
+  62 within 0.40 ns), which gave +0.058 ns.
+* Hold moved by 0.055 ns under the reroute the same way. Margins of 0.08 and
+  0.07 ns put in 902 and 581 buffers, and their reroutes took 22 and 23 nets
+  of antenna repair, up to 38 diodes on one reset-tree net; the run at 0.08
+  stopped inside the detailed router (``vector<bool>::_M_fill_insert``). The
+  same 902 buffers went in with the registers' removal checks set aside, so
+  they are data-hold buffers. Hold stays at 0.05 ns; it ended at +0.001 ns.
+* Fanout. Antenna repair puts several diodes beside one pin, and each diode
+  counts as a load against the library's fanout limit of 8. The ECO now
+  splits a net that is over the limit after antenna repair (its farthest
+  sinks move to a buffer) or, where the diodes alone fill the limit, removes
+  them so that the net is routed again on a new guide. In the last trial,
+  the reset tree's ``fanout13216`` net had 55 diodes on 7 reset pins after
+  the first route; removed and routed again, it took 12, and it ends at 19
+  loads. That is the one electrical miss left in the flow's count.
+* Keeping the clock nets' wires through the ECO's reroute (7,305 nets) did
+  not route: the detailed router stopped with a connectivity error.
+* One trial read its script while the script was edited, and stopped
+  (``STA-0341``); trials now run from a copy.
+
+What went unchecked: the trials that stopped have no timing figures, and
+only the last trial was signed off.
