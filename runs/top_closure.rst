@@ -495,3 +495,49 @@ so it builds the same layout.
 
 What went unchecked: the trials that stopped have no timing figures, and
 only the last trial was signed off.
+
+Fourth round sign-off
+~~~~~~~~~~~~~~~~~~~~~
+
+The last trial's layout (commit 9219fde's ECO, six threads, in the working
+build; final stage, GDS and picture by commit 8aba3b4's scripts) was signed
+off in both power modes side by side, with nothing else running but one ECO
+trial (``signoff run signoff/rsmp_top.toml -j 4 --record`` and
+``-D powermode=shift``). Both end::
+
+    SIGNOFF PASS rsmp_top-func: 30 passed; not applicable: frozen, rebuilt, faults, record
+    SIGNOFF PASS rsmp_top-shift: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+========================================  ======================  ======================
+Item                                      Third round (635a570)   Fourth round (9219fde)
+========================================  ======================  ======================
+setup, slow, worst (every mode)           +0.006 ns               +0.081 ns (scan_in[30]
+                                                                  to a lockup latch)
+hold, fast, worst (every mode)            +0.0045 ns              +0.0015 ns
+hold, slow, worst                         n/a                     +0.057 ns
+capacitance, slow, worst                  343.2 fF, 2 pins over   266.9 fF, 0 over
+slew, slow, worst                         pass                    2.033 ns (at most 2.507)
+fanout, worst                             pass                    7 (at most 8); diodes
+                                                                  count as capacitance
+clock-pin slew, typical                   144.0 ps                147.41 ps (at most 150)
+port skew, clk, typical                   n/a                     0.108 ns (at most 0.5)
+IR, func (VDD / VSS)                      0.158%                  0.146% / 0.158%
+IR, shift (VDD / VSS)                     0.074%                  0.063% / 0.074%
+power, func / shift                       196.1 / 74.6 mW         196.1 / 74.7 mW
+antenna, DRC, LVS, equivalence, gatesim   pass                    pass
+mutants, all / control                    90% / 95%               90% / 95%
+coverage, lines / branches                99.3% / 99.1%           99.3% / 99.1%
+verdict, each power mode                  FAIL (capacitance)      SIGNOFF PASS
+========================================  ======================  ======================
+
+The worst hold, +0.0015 ns at the fast corner on
+``u_frame_ctrl.entry_height[12]_reg/SCD``, is the thinnest figure; the
+flow's own count read +0.001 ns there. ``--record`` wrote the top's rows into
+``runs/signoff.csv``, and they are committed with this record; the record
+check reads them from the next run on. The layout picture in ``runs/top.png``
+is this layout's. The lane was not rebuilt; its rows and reports are those of
+commit 3e04325's layout.
+
+Not done in this round: the release run on a clean checkout. One was
+started on commit 2692689 and stopped once the first span-sizing run showed
+its setup, hold and fanout misses.

@@ -428,8 +428,10 @@ while {[check_antennas] > 0 && $round < 3} {
 }
 
 # FANOUT AFTER ANTENNA REPAIR
-# Antenna repair can put several diodes beside one pin, and sign-off counts each diode as a load against
-# the library's fanout limit (default_max_fanout, 8): in the first run of the span sizing, six diodes
+# Antenna repair can put several diodes beside one pin, and the flow's timer counts each diode as a load
+# against the library's fanout limit (default_max_fanout, 8). Sign-off counts diodes as capacitance and not
+# as fanout (its note on the electrical check), so this step keeps the flow's own count and the diodes'
+# load down rather than a sign-off limit. In the first run of the span sizing, six diodes
 # went on a net with five flop inputs (fanout 11) and eight on one with four (fanout 12). Where there is
 # room, the diodes stay and the sinks farthest from them move to a new buffer at their own centre, as
 # many as it takes to bring the net back to the limit. Where the diodes alone fill it, they are removed
@@ -555,7 +557,8 @@ if {[llength $over] > 0} {
     }
   }
   global_connect
-  global_route -end_incremental -congestion_report_file $stage_dir/${eco_name}_congestion_split.rpt
+  # A congestion report here was written under a garbled name in the working folder, so none is asked for.
+  global_route -end_incremental
   detailed_route -output_drc $stage_dir/${eco_name}_drc.rpt -verbose 1
   set split_round 0
   while {[check_antennas] > 0 && $split_round < 2} {

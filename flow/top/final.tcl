@@ -48,7 +48,9 @@ report_clock_arrivals clk $report_path
 report_clock_pin_slew $report_path
 report_corner_slack $report_path
 # Electrical limits (the cells' capacitance, slew and fanout limits and the constraints' own) at both
-# corners, as sign-off counts them on the same parasitics; the violators are listed in final_electrical.txt.
+# corners, on sign-off's parasitics; the violators are listed in final_electrical.txt. The timer counts
+# antenna diodes as fanout, where sign-off counts them as capacitance only, so a fanout line here can be
+# one that sign-off passes.
 report_check_types -max_capacitance -max_slew -max_fanout -violators > $stage_dir/final_electrical.txt
 set channel [open $stage_dir/final_electrical.txt]
 set violators [regexp -all -line {\(VIOLATED\)\s*$} [read $channel]]
