@@ -21,52 +21,59 @@ verification note and the design review table.
 ## Targets and results
 
 Figures come from commit 3e04325 for the lane's layout (unchanged since) and
-from the top layout that commit 635a570's flow built (third closure round,
-second pass, six threads), with its sign-off in both power modes and the
-project's own checks, all in the working build. The flow at the latest
-commit builds that layout. The last column names the record in `runs/` or
-the check that made each one.
+from the top layout that commit 9219fde's ECO built from the routed top
+(fourth closure round, six threads), with its sign-off in both power modes,
+all in the working build; the own checks' figures name their layout. The
+flow at the latest commit builds that layout (later commits change only
+comments and reports in the flow). The last column names the record in
+`runs/` or the check that made each one.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, func and capture | 115 MHz (8.695 ns) at the slow corner | lane sign-off slack +0.228 ns over every mode and corner; top +0.006 ns (sign-off, every mode); flat +0.006 ns | lane_signoff; top_closure; own_checks |
-| Hold, slow and fast corners | no violation | lane +0.049 ns; top +0.0045 ns fast, +0.068 ns slow; flat +0.001 ns fast | lane_signoff; top_closure; own_checks |
+| Clock, func and capture | 115 MHz (8.695 ns) at the slow corner | lane sign-off slack +0.228 ns over every mode and corner; top +0.081 ns (sign-off, every mode); flat +0.006 ns (third round's layout) | lane_signoff; top_closure; own_checks |
+| Hold, slow and fast corners | no violation | lane +0.049 ns; top +0.0015 ns fast, +0.057 ns slow (sign-off, every mode); flat +0.001 ns fast (third round's layout) | lane_signoff; top_closure; own_checks |
 | Throughput, four output pixels | at most 7 cycles at TAPS 6 | 7.000 cycles at 22-row and 32-row windows | bench `workload` |
 | Insertion and skew, func, flat | at most 5.1 ns, within 0.6 ns | 3.579 to 4.121 ns, 0.542 ns skew at the slow corner; 0.238 ns fast | own_checks |
 | Shift-group separation | 1.5 ns at the flops, every corner | 1.466 ns slow, 1.952 ns typical, 1.282 ns fast (missed) | stagger; own_checks |
 | Starting utilization, partitions | 52% | 52.0% (lane 969.6 x 1,568.7 um) | lane_placement |
 | Block outline | 2:1, channels at most 40 um | 3,999 x 2,000 um, 39.8 um channels | top_placement |
 | Accumulator update bound | at most 6 cycles | 4 cycles, proved by k-induction on z3 | `make formal` |
-| Static IR drop | 2% at 1.25 x peak, lane 0.6%, top 1.0% | lane 0.141% (func, 38.5 mW), 0.053% (shift, 10.8 mW); top 0.158% at the twelve taps (func, 196.1 mW), 0.074% (shift, 74.6 mW); both levels added at 1.25 x, 0.373% | ir; top_closure |
+| Static IR drop | 2% at 1.25 x peak, lane 0.6%, top 1.0% | lane 0.141% (func, 38.5 mW), 0.053% (shift, 10.8 mW); top 0.158% at the twelve taps (func, 196.1 mW), 0.074% (shift, 74.7 mW); both levels added at 1.25 x, 0.373% | ir; top_closure |
 | Scan chains | at most 400 flops, none across groups | lane 8 x 340, top 23 x 362 to 363, every chain ending on a core flop; all 55 flushed on the final netlists | top_closure; own_checks |
 | Lane size | about 18,000 cells (plan: about 36,000) | 35,791 cells at first synthesis, 35,772 by sign-off's count | first_synthesis; plan |
 | Top size | about 13,000 cells (plan: about 36,000) | 35,942 cells at first synthesis, 35,876 by sign-off's count | first_synthesis; plan |
 
 ## Status
 
-Not signed off. Closed: both levels routed to GDS, the full sign-off of both
-levels in every mode and both power modes, the own checks, an uninterrupted
-`make signoff` on a clean checkout (commit b711e84), the RTL freeze, and the
+Both levels are signed off in both power modes in the working build: the
+lane on commit 3e04325's layout and the top on the fourth round's layout
+(`signoff run signoff/rsmp_top.toml` and `-D powermode=shift` give SIGNOFF
+PASS, 30 checks each). Not yet done: `make signoff` of that flow on a clean
+checkout (release 1.0), and two own checks, listed in `signoff/pending`.
+Closed: both levels routed to GDS, an uninterrupted `make signoff` on a
+clean checkout of an earlier flow (commit b711e84), the RTL freeze, and the
 hand-off scripts and notes (`make handoff`, `doc/integration.rst`,
-`runs/ir.rst`). Open: closure of the top and two own checks, listed in
-`signoff/pending`, and release 1.0.
+`runs/ir.rst`).
 
 * The lane is signed off at its level in both power modes:
   `signoff run signoff/rsmp_lane.toml` gives SIGNOFF PASS (28 checks, DRC,
   LVS, gate-level simulation, equivalence, coverage 99% of lines, mutants,
   power and IR among them), and so does `-D powermode=shift`
   (`rsmp_lane-func` and `rsmp_lane-shift` in `runs/signoff.csv`).
-* The top went through three closure rounds (`runs/top_closure.rst`). The
-  third found that sign-off reads every capacitance 12% heavier at the slow
-  corner than the flow did; the flow now extracts as sign-off does and its
-  figures match sign-off's within a picosecond. It also splits clock leaves
-  by location and brings the lane clock pins together. On its layout the
-  top's sign-off passes 29 checks in each power mode: setup (+0.006 ns) and
-  hold (+0.0045 ns) in every mode at every corner, clock-pin slew (144.0 ps),
-  antenna, DRC (also alone: 28 minutes, 11.1 GB of KLayout at peak), LVS,
-  levels, equivalence, gate-level simulation, coverage, mutants, power and
-  IR. It misses capacitance on 2 pins (343.2 fF and 314.0 fF against 300),
-  and it has no record row yet.
+* The top went through four closure rounds (`runs/top_closure.rst`). The
+  third made the flow extract as sign-off does, split clock leaves by
+  location and brought the lane clock pins together; its layout missed only
+  capacitance on two nets that the ECO had repaired without their wires.
+  The fourth sizes every driver for its net's pin span at the routed
+  capacitance per um, repairs setup to 0.35 ns ahead of the ECO's full
+  reroute, and splits or reroutes nets that antenna diodes push over the
+  flow's fanout count. On its layout the top's sign-off passes every check
+  in each power mode: setup +0.081 ns and hold +0.0015 ns in every mode at
+  every corner, capacitance 266.9 fF at worst, clock-pin slew 147.4 ps,
+  antenna, DRC, LVS, levels, equivalence, gate-level simulation, coverage,
+  mutants, power (196.1 / 74.7 mW) and IR (`rsmp_top-func` and
+  `rsmp_top-shift` in `runs/signoff.csv`). Hold at +0.0015 ns is the
+  thinnest figure.
 * The project's own checks on the final layouts (`runs/own_checks.rst`): flat
   timing with insertion and skew (0.542 ns), the scan flush (55 chains), the
   four-state reset check and TopMetal2 spacing pass. The scan port script,
@@ -83,18 +90,13 @@ hand-off scripts and notes (`make handoff`, `doc/integration.rst`,
 
 ## Release 1.0
 
-Not cut. The release needs the top signed off in both power modes and a
-recorded `make signoff` and `make handoff` on a clean checkout. Capacitance
-on two nets that the ECO touched is the top's last miss; a second ECO round
-on the routed wires fixed one of them but its full reroute moved a band
-path to -0.176 ns. The ECO now sizes each driver for its net's pin span
-before and after its repairs (commit bf96c86). Its first run, in the working
-build, left no capacitance violation in the flow's count on sign-off's
-parasitics, but its full reroute moved the same band path to -0.115 ns,
-hold to -0.005 ns, and antenna diodes put two nets over the fanout limit; a
-release run started on commit 2692689 was stopped for it. Commit f59f8d4
-widens the ECO's setup and hold margins and splits such nets. The figures
-above stay those of the third round until a layout passes.
+Not cut. The top and the lane are signed off in the working build, and the
+flow at the latest commit rebuilds both layouts (a clean checkout of commit
+2692689 built a top routed database byte-identical to the working build's
+before the ECO). The release still needs the recorded `make signoff` and
+`make handoff` on a clean checkout, which take about five hours with six
+threads. A release run started on commit 2692689 was stopped when that
+commit's ECO missed setup and hold.
 
 The hand-off set is built by `make handoff` under `build/handoff/`: for the
 top and the lane, the GDS, a LEF abstract, Liberty at slow, typical and
@@ -103,8 +105,9 @@ func, capture and shift; the lane's pin order; a manifest with checksums and
 the commit; and a read-back of every view (`readback.txt`). The chip team's
 notes are in `doc/integration.rst`, and the IR reports for each mode in
 `runs/ir.rst`. The set was built and read back on the working build's
-databases of the current layout (`runs/handoff.rst`), not yet from a clean
-checkout.
+databases of the third round's layout (`runs/handoff.rst`), not yet on the
+fourth round's or from a clean checkout; `runs/ir.rst` and
+`doc/integration.rst` also give the third round's figures.
 
 ## Sign-off
 
