@@ -4,6 +4,31 @@ Own checks on the routed design
 The project's own checks (``flow/checks.mk``) cover what the sign-off command
 does not measure. ``make signoff`` runs all six on the final databases.
 
+Fourth closure round
+--------------------
+
+On the top layout of commit 9219fde's ECO (``make signoff-checks
+FLAT_JOBS=2`` in the working build, after the layout's sign-off):
+
+=================  ======  ==============================================================
+Check              Result  Figure
+=================  ======  ==============================================================
+flat timing        pass    every mode at both corners: func slow setup +0.153 ns, hold
+                           +0.057 ns slow and +0.001 ns fast; func skew 0.576 ns slow
+                           (insertion 3.582 to 4.158 ns), 0.248 ns fast
+shift separation   fail    slow 1.404 ns, typical 1.933 ns, fast 1.271 ns against 1.5
+scan ports         fail    lockup latch hold -2.773 ns slow, -1.232 ns fast, with scan_in
+                           launched at the pins
+four-state reset   pass    no control output unknown after reset (RTL)
+TopMetal2 spacing  pass    closest 5.000 um between a wide line and another shape
+scan flush         pass    all 55 chains deliver their pattern (final netlists)
+=================  ======  ==============================================================
+
+The flat skew rose from 0.542 to 0.576 ns against the limit of 0.6 ns: the
+latest clock pin is still a top lockup latch
+(``g_lane_scan[0].g_chain[4].u_lockup.u_latch``), the earliest lane 2's
+``u_coadder.add_weight[12]_reg``.
+
 Third closure round, second pass
 --------------------------------
 

@@ -23,18 +23,18 @@ verification note and the design review table.
 Figures come from commit 3e04325 for the lane's layout (unchanged since) and
 from the top layout that commit 9219fde's ECO built from the routed top
 (fourth closure round, six threads), with its sign-off in both power modes,
-all in the working build; the own checks' figures name their layout. The
+and the project's own checks, all in the working build. The
 flow at the latest commit builds that layout (later commits change only
 comments and reports in the flow). The last column names the record in
 `runs/` or the check that made each one.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, func and capture | 115 MHz (8.695 ns) at the slow corner | lane sign-off slack +0.228 ns over every mode and corner; top +0.081 ns (sign-off, every mode); flat +0.006 ns (third round's layout) | lane_signoff; top_closure; own_checks |
-| Hold, slow and fast corners | no violation | lane +0.049 ns; top +0.0015 ns fast, +0.057 ns slow (sign-off, every mode); flat +0.001 ns fast (third round's layout) | lane_signoff; top_closure; own_checks |
+| Clock, func and capture | 115 MHz (8.695 ns) at the slow corner | lane sign-off slack +0.228 ns over every mode and corner; top +0.081 ns (sign-off, every mode); flat +0.153 ns | lane_signoff; top_closure; own_checks |
+| Hold, slow and fast corners | no violation | lane +0.049 ns; top +0.0015 ns fast, +0.057 ns slow (sign-off, every mode); flat +0.001 ns fast | lane_signoff; top_closure; own_checks |
 | Throughput, four output pixels | at most 7 cycles at TAPS 6 | 7.000 cycles at 22-row and 32-row windows | bench `workload` |
-| Insertion and skew, func, flat | at most 5.1 ns, within 0.6 ns | 3.579 to 4.121 ns, 0.542 ns skew at the slow corner; 0.238 ns fast | own_checks |
-| Shift-group separation | 1.5 ns at the flops, every corner | 1.466 ns slow, 1.952 ns typical, 1.282 ns fast (missed) | stagger; own_checks |
+| Insertion and skew, func, flat | at most 5.1 ns, within 0.6 ns | 3.582 to 4.158 ns, 0.576 ns skew at the slow corner; 0.248 ns fast | own_checks |
+| Shift-group separation | 1.5 ns at the flops, every corner | 1.404 ns slow, 1.933 ns typical, 1.271 ns fast (missed) | stagger; own_checks |
 | Starting utilization, partitions | 52% | 52.0% (lane 969.6 x 1,568.7 um) | lane_placement |
 | Block outline | 2:1, channels at most 40 um | 3,999 x 2,000 um, 39.8 um channels | top_placement |
 | Accumulator update bound | at most 6 cycles | 4 cycles, proved by k-induction on z3 | `make formal` |
@@ -74,12 +74,14 @@ hand-off scripts and notes (`make handoff`, `doc/integration.rst`,
   mutants, power (196.1 / 74.7 mW) and IR (`rsmp_top-func` and
   `rsmp_top-shift` in `runs/signoff.csv`). Hold at +0.0015 ns is the
   thinnest figure.
-* The project's own checks on the final layouts (`runs/own_checks.rst`): flat
-  timing with insertion and skew (0.542 ns), the scan flush (55 chains), the
-  four-state reset check and TopMetal2 spacing pass. The scan port script,
-  which launches `scan_in` at the pins, fails by 1.2 ns fast (three ways
-  tried), and the shift-group separation misses at the fast and slow corners
-  after five attempts (`runs/stagger.rst`).
+* The project's own checks on the fourth round's layouts (`make
+  signoff-checks`, `runs/own_checks.rst`): flat timing with insertion and
+  skew (0.576 ns against 0.6), the scan flush (55 chains), the four-state
+  reset check and TopMetal2 spacing pass. The scan port script, which
+  launches `scan_in` at the pins, fails by 1.232 ns fast (three ways
+  tried), and the shift-group separation misses at the fast and slow
+  corners (1.271 and 1.404 ns against 1.5) after five attempts
+  (`runs/stagger.rst`).
 * RTL freeze: commit b13c02e (the stagger step of 40 inverter pairs). The
   closure rounds found no fault in the RTL; every miss they fixed lay in the
   constraints, the stitching, the tree, the repair or the extraction. A later
