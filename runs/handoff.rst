@@ -1,6 +1,30 @@
 Hand-off views
 ==============
 
+Fourth closure round
+--------------------
+
+``make handoff`` was run again in the working build on the fourth round's
+databases (lane of commit 3e04325, top of commit 9219fde's ECO), at commit
+6580633 with a clean tree, the final databases marked as up to date
+(``-o``) and the previous set moved aside. It took 4 min 15 s and wrote 26
+files (435 MB); ``manifest.txt`` names commit 6580633. The lane's views read
+back as under the third round below. The top's read back as::
+
+    lef rsmp_top.lef: macro rsmp_top, 3999.240 x 1999.620 um, class BLOCK, 220 signal and 2 supply pins, 7 obstructions
+    liberty rsmp_top_slow.lib: library rsmp_top_slow, 1 cells, 222 pins on rsmp_top, named as in the abstract
+    liberty rsmp_top_typ.lib: library rsmp_top_typ, 1 cells, 222 pins on rsmp_top, named as in the abstract
+    liberty rsmp_top_fast.lib: library rsmp_top_fast, 1 cells, 222 pins on rsmp_top, named as in the abstract
+    netlist rsmp_top.v: linked as rsmp_top, 128882 instances, 62094 nets, 220 ports; cells without a timing view: none
+    spef rsmp_top_slow.spef: *C_UNIT 1.12 PF, 54191 nets annotated at the slow corner, every loaded driver annotated, 8186 drivers without a load
+    gds rsmp_top.gds: top cell rsmp_top, bounding box (0.000 0.000) to (3999.240 1999.620) um, 3999.240 x 1999.620 um, 234 cells, 39 layers
+
+The typical and fast SPEF read back with the slow SPEF's counts, and the
+three SDC files with the same counts as under the third round.
+
+Third closure round
+-------------------
+
 ``make handoff`` was run in the working build on the databases of the third
 closure round's second pass (lane of commit 3e04325, top of commit
 635a570's flow), at commit 84e131b with a clean tree, with the final
