@@ -15,8 +15,15 @@ TopMetal2 along the north and south edges.
 
 The figures below come from the layouts of the third closure round, the
 lane of commit 3e04325 and the top that commit 635a570's flow built, and
-each one names the report or run that produced it. The block is not signed
-off. The README carries the current release status, and the misses that are
+each one names the report or run that produced it. The fourth closure round
+changed only the top's ECO; on its layout both levels pass sign-off in both
+power modes (run record *Top closure pass*, section *Fourth round
+sign-off*), and the figures that moved are: setup +0.081 ns and hold
++0.0015 ns at the top, capacitance 266.9 fF at worst, clock-pin slew
+147.4 ps at typical, flat insertion 3.582 to 4.158 ns at slow with 0.576 ns
+of skew (0.248 ns fast), IR 0.158% func and 0.074% shift, power 196.1 and
+74.7 mW, and the stagger and scan-port figures in ``signoff/pending``. The
+release is not cut; the README carries its status, and the misses that are
 still open are listed at the end of these notes.
 
 Outline

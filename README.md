@@ -107,9 +107,9 @@ func, capture and shift; the lane's pin order; a manifest with checksums and
 the commit; and a read-back of every view (`readback.txt`). The chip team's
 notes are in `doc/integration.rst`, and the IR reports for each mode in
 `runs/ir.rst`. The set was built and read back on the working build's
-databases of the third round's layout (`runs/handoff.rst`), not yet on the
-fourth round's or from a clean checkout; `runs/ir.rst` and
-`doc/integration.rst` also give the third round's figures.
+databases of the fourth round's layout (`runs/handoff.rst`), not yet from a
+clean checkout; `runs/ir.rst` and `doc/integration.rst` give the third
+round's figures, with the fourth round's changes listed in the notes.
 
 ## Sign-off
 
