@@ -558,23 +558,22 @@ hand-off files.
 Open misses
 -----------
 
-Each miss stands in ``signoff/pending`` with its figure. On the third
-round's layout (second pass):
+Each miss stands in ``signoff/pending`` with its figure. On the fourth
+round's layout:
 
 =====================  ================================================  ==============  ======================================
 Item                   Figure                                            Target          Report
 =====================  ================================================  ==============  ======================================
-stagger_separation     slow 1.466 ns (top group's fall, lane 3's rise),  1.5 ns          ``build/checks/stagger/report.txt``
-                       typical 1.952 ns, fast 1.282 ns (top group's
+stagger_separation     slow 1.404 ns (top group's fall, lane 3's rise),  1.5 ns          ``build/checks/stagger/report.txt``
+                       typical 1.933 ns, fast 1.271 ns (top group's
                        and lane 0's rises)
-rsmp_top:electrical    capacitance 343.2 fF on ``wire22498/X`` and       300 fF          ``build/signoff/rsmp_top-func``
-                       314.0 fF on ``g_band[0].acc_data[214]_reg/Q``,
-                       2 pins slow, 1 typical
-rsmp_top:record        no row for the top in ``runs/signoff.csv``        a row           ``build/signoff/rsmp_top-func``
-                       until a full run passes
-scan_port_pin_timing   lockup latch hold -2.727 ns slow and -1.207 ns    0 ns            ``build/checks/scan_ports/report.txt``
+scan_port_pin_timing   lockup latch hold -2.773 ns slow and -1.232 ns    0 ns            ``build/checks/scan_ports/report.txt``
                        fast, with ``scan_in`` launched at the pins
 =====================  ================================================  ==============  ======================================
+
+The third round's capacitance miss (343.2 fF on ``wire22498/X`` and
+314.0 fF on ``g_band[0].acc_data[214]_reg/Q``) is closed on the fourth
+round's layout, and the top now has its rows in ``runs/signoff.csv``.
 
 Setup and hold pass in every mode at every corner, both in sign-off and in
 the flat timing check. Every other sign-off check passes in both power
