@@ -244,3 +244,21 @@ clock tree. Area is standard-cell area.
      - 0
      - 0 router markers
      - 1,046,697
+   * - top_closure, fourth round, span sizing at the third round's margins (bf96c86)
+     - top
+     - routed, ECO on sign-off's parasitics, extracted
+     - -0.115
+     - -0.231
+     - +0.044 slow, -0.005 fast
+     - 0
+     - 0 router markers
+     - n/a
+   * - top_closure, fourth round (9219fde)
+     - top
+     - routed, ECO on sign-off's parasitics, signed off in both power modes (SIGNOFF PASS)
+     - +0.081
+     - 0
+     - +0.057 slow, +0.0015 fast
+     - 0
+     - 0 router markers
+     - 1,047,340
