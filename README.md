@@ -24,9 +24,10 @@ Figures come from commit 3e04325 for the lane's layout (unchanged since) and
 from the top layout that commit 9219fde's ECO built from the routed top
 (fourth closure round, six threads), with its sign-off in both power modes,
 and the project's own checks, all in the working build. The
-flow at the latest commit builds that layout (later commits change only
-comments and reports in the flow). The last column names the record in
-`runs/` or the check that made each one.
+flow at the latest commit should build that layout: later commits change
+only comments, reports and one report option in the ECO, and no rerun has
+confirmed it yet. The last column names the record in `runs/` or the check
+that made each one.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -41,7 +42,7 @@ comments and reports in the flow). The last column names the record in
 | Static IR drop | 2% at 1.25 x peak, lane 0.6%, top 1.0% | lane 0.141% (func, 38.5 mW), 0.053% (shift, 10.8 mW); top 0.158% at the twelve taps (func, 196.1 mW), 0.074% (shift, 74.7 mW); both levels added at 1.25 x, 0.373% | ir; top_closure |
 | Scan chains | at most 400 flops, none across groups | lane 8 x 340, top 23 x 362 to 363, every chain ending on a core flop; all 55 flushed on the final netlists | top_closure; own_checks |
 | Lane size | about 18,000 cells (plan: about 36,000) | 35,791 cells at first synthesis, 35,772 by sign-off's count | first_synthesis; plan |
-| Top size | about 13,000 cells (plan: about 36,000) | 35,942 cells at first synthesis, 35,876 by sign-off's count | first_synthesis; plan |
+| Top size | about 13,000 cells (plan: about 36,000) | 35,942 cells at first synthesis, 35,878 by sign-off's count (fourth round) | first_synthesis; plan |
 
 ## Status
 
