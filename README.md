@@ -124,10 +124,10 @@ the flow and other runs shared it). It last ran without a stop on
 a clean checkout of commit b711e84 with six threads and an empty `HOME` in
 238 minutes, with the runs side by side: the lane passed in both power
 modes, the top (built by the closure pass's flow) failed slack, clocks,
-electrical and record (`runs/signoff_summary.rst`). The second and third
-closure rounds came after that run and changed only the top's tree, ECO and
-final stages; their layouts were built and signed off in the working build,
-resumed from the tree and ECO stages.
+electrical and record (`runs/signoff_summary.rst`). The second, third and
+fourth closure rounds came after that run and changed only the top's tree,
+ECO and final stages; their layouts were built and signed off in the
+working build, resumed from the tree and ECO stages.
 
 ## Use
 
