@@ -538,6 +538,12 @@ check reads them from the next run on. The layout picture in ``runs/top.png``
 is this layout's. The lane was not rebuilt; its rows and reports are those of
 commit 3e04325's layout.
 
+The ECO of commit 4b5441b (the same behaviour; comments, reports and one
+report option changed) was rerun from the same routed top with six threads
+in a folder of its own, and its final stage, by the same commit, wrote a
+DEF byte-identical to the signed-off layout's, with the same ECO and final
+reports.
+
 Not done in this round: the release run on a clean checkout. One was
 started on commit 2692689 and stopped once the first span-sizing run showed
 its setup, hold and fanout misses.

@@ -24,9 +24,9 @@ Figures come from commit 3e04325 for the lane's layout (unchanged since) and
 from the top layout that commit 9219fde's ECO built from the routed top
 (fourth closure round, six threads), with its sign-off in both power modes,
 and the project's own checks, all in the working build. The
-flow at the latest commit should build that layout: later commits change
-only comments, reports and one report option in the ECO, and no rerun has
-confirmed it yet. The last column names the record in `runs/` or the check
+flow at the latest commit builds that layout: its ECO, rerun from the
+same routed top with six threads at commit 4b5441b, gave a final DEF
+byte-identical to the signed-off one (`runs/top_closure.rst`). The last column names the record in `runs/` or the check
 that made each one.
 
 | Target | Specification | Measured | Run |
