@@ -557,7 +557,8 @@ if {[llength $over] > 0} {
     }
   }
   global_connect
-  # A congestion report here was written under a garbled name in the working folder, so none is asked for.
+  # No congestion report is asked for here. After this incremental route the router still writes one into
+  # the working folder under a garbled name (the same with or without the option); it is not used.
   global_route -end_incremental
   detailed_route -output_drc $stage_dir/${eco_name}_drc.rpt -verbose 1
   set split_round 0
