@@ -13,17 +13,11 @@ leave on the east edge. Clock, resets, register ring, frame sideband and test
 ports enter on the south edge, and supply comes in at twelve taps on
 TopMetal2 along the north and south edges.
 
-The figures below come from the layouts of the third closure round, the
-lane of commit 3e04325 and the top that commit 635a570's flow built, and
-each one names the report or run that produced it. The fourth closure round
-changed only the top's ECO; on its layout both levels pass sign-off in both
-power modes (run record *Top closure pass*, section *Fourth round
-sign-off*), and the figures that moved are: setup +0.081 ns and hold
-+0.0015 ns at the top, capacitance 266.9 fF at worst, clock-pin slew
-147.4 ps at typical, flat insertion 3.582 to 4.158 ns at slow with 0.576 ns
-of skew (0.248 ns fast), IR 0.158% func and 0.074% shift, power 196.1 and
-74.7 mW, and the stagger and scan-port figures in ``signoff/pending``. The
-release is not cut; the README carries its status, and the misses that are
+The figures below come from the release 1.0 run (run record *Release 1.0*),
+which rebuilt both levels from RTL on a clean checkout of commit d684228 and
+signed them off: the lane's layout is commit 3e04325's and the top's that of
+the fourth closure round. Each figure names the report or run that produced
+it, with ``build/`` the release run's build folder. The misses that are
 still open are listed at the end of these notes.
 
 Outline
@@ -96,11 +90,11 @@ TopMetal1 on the routed top, with this signal wire on each layer
 Layer      Signal wire
 =========  ==============
 Metal1     0 um
-Metal2     610,909 um
-Metal3     1,221,053 um
-Metal4     460,141 um
-Metal5     1,140,660 um
-TopMetal1  280 um
+Metal2     612,568 um
+Metal3     1,232,061 um
+Metal4     458,926 um
+Metal5     1,132,181 um
+TopMetal1  268 um
 TopMetal2  0 um
 =========  ==============
 
@@ -175,7 +169,7 @@ Level  Mode   Power     VDD       VSS       Limit  Run
 lane   func   38.46 mW  0.136%    0.141%    0.6%   ``build/signoff/rsmp_lane-func``
 lane   shift  10.82 mW  0.050%    0.053%    0.6%   ``build/signoff/rsmp_lane-shift``
 top    func   196.1 mW  0.146%    0.158%    1.0%   ``build/signoff/rsmp_top-func``
-top    shift  74.6 mW   0.063%    0.074%    1.0%   ``build/signoff/rsmp_top-shift``
+top    shift  74.7 mW   0.063%    0.074%    1.0%   ``build/signoff/rsmp_top-shift``
 =====  =====  ========  ========  ========  =====  ===========================================
 
 The top's runs count each lane with the power of the lane's own run in the
@@ -220,10 +214,10 @@ is the first row):
 =======  =============  ========  ========  ========
 Mode     Clock          Slow      Typical   Fast
 =======  =============  ========  ========  ========
-func     ``clk``        3.888 ns  2.410 ns  1.595 ns
-capture  ``clk``        3.888 ns  2.410 ns  1.595 ns
-shift    top group      3.646 ns  2.260 ns  1.496 ns
-func     ``ring_clk``   0.907 ns  0.560 ns  0.355 ns
+func     ``clk``        3.893 ns  2.414 ns  1.598 ns
+capture  ``clk``        3.892 ns  2.413 ns  1.598 ns
+shift    top group      3.652 ns  2.264 ns  1.500 ns
+func     ``ring_clk``   0.888 ns  0.549 ns  0.349 ns
 =======  =============  ========  ========  ========
 
 Measured flat through both levels in func, with the lanes' netlists and
@@ -233,25 +227,25 @@ SPEF under their instances (the project's flat timing check,
 ======  ====================  ========  ====================
 Corner  Register clock pins   Skew      SRAM clock pins
 ======  ====================  ========  ====================
-slow    3.579 to 4.121 ns     0.542 ns  3.592 to 3.717 ns
-fast    1.456 to 1.695 ns     0.238 ns  1.453 to 1.507 ns
+slow    3.582 to 4.158 ns     0.576 ns  3.596 to 3.719 ns
+fast    1.458 to 1.706 ns     0.248 ns  1.455 to 1.509 ns
 ======  ====================  ========  ====================
 
 * The targets are at most 5.1 ns of insertion and 0.6 ns of skew in func.
-  Both are met. Skew keeps 0.058 ns of margin at the slow corner, where the
+  Both are met. Skew keeps 0.024 ns of margin at the slow corner, where the
   earliest pin is lane 2's ``u_coadder.add_weight[12]_reg`` and the latest a
   lockup latch of the top (``g_lane_scan[0].g_chain[4].u_lockup.u_latch``).
 * The flat check does not run at the typical corner and does not report
   insertion in capture or shift, so those figures are not measured flat.
-* The lanes' ``clk`` pins see the clock at 2.344, 2.350, 2.299 and 2.324 ns
-  slow and 0.943, 0.944, 0.917 and 0.932 ns fast, lanes 0 to 3
-  (``build/rsmp_top/final_report.txt``). That report, which adds the routed
-  lane's tree to each lane pin, reads 3.700 to 4.106 ns slow and 1.516 to
-  1.693 ns fast. Sign-off's ``clock_skew_ns``, with the lanes timed by their
-  Liberty views, is 0.406 ns.
-* Clock-pin slew is 144.0 ps at typical (``dist_v[108]_reg``) against
-  150 ps, which passes. The flow's own typical report
-  (``build/rsmp_top/typical_clock_slew.txt``) reads the same figure.
+* The lanes' ``clk`` pins see the clock at 2.351, 2.344, 2.303 and 2.338 ns
+  slow and 0.946, 0.942, 0.920 and 0.936 ns fast, lanes 0 to 3
+  (``build/rsmp_top/final_report.txt``). That report reads the top's
+  registers at 3.696 to 4.129 ns slow and 1.518 to 1.687 ns fast, and the
+  lanes' flops, the routed lane's tree added to each lane pin, at 3.810 to
+  4.087 ns slow and 1.559 to 1.684 ns fast. Sign-off's ``clock_skew_ns``,
+  with the lanes timed by their Liberty views, is 0.432 ns.
+* Clock-pin slew is 147.4 ps at typical (``dist_u[45]_reg``) against
+  150 ps, which passes.
 
 Port skew
 ^^^^^^^^^
@@ -262,10 +256,10 @@ count from (``clocks`` check of ``build/signoff/rsmp_top-func/report.json``):
 =======  ============  ========  ========  ========  ======  ==============
 Mode     Clock         Slow      Typical   Fast      Limit   Port registers
 =======  ============  ========  ========  ========  ======  ==============
-func     ``clk``       0.145 ns  0.088 ns  0.064 ns  0.5 ns  201
+func     ``clk``       0.169 ns  0.108 ns  0.074 ns  0.5 ns  201
 func     ``ring_clk``  0.009 ns  0.008 ns  0.007 ns  1.5 ns  2
-capture  ``clk``       0.145 ns  0.088 ns  0.064 ns  0.5 ns  203
-shift    top group     0.149 ns  0.088 ns  0.064 ns  1.2 ns  203
+capture  ``clk``       0.170 ns  0.109 ns  0.074 ns  0.5 ns  203
+shift    top group     0.170 ns  0.109 ns  0.074 ns  1.2 ns  203
 =======  ============  ========  ========  ========  ======  ==============
 
 Ports
@@ -277,7 +271,7 @@ clock edge at the block's port registers, not from the edge at the ``clk``
 pin. ``constraints/rsmp_top.sdc`` sets each port delay with
 ``at_mean_arrival``, which names as ``-reference_pin`` the register whose
 clock arrival lies nearest the mean (in func at the slow corner, sign-off
-took ``u_frame_ctrl.entry_wx[59]_reg/CLK``). The chip therefore times its side
+took ``u_mapper.step_e1[55]_reg/CLK``). The chip therefore times its side
 of each interface against an edge that reaches the block's registers one
 mean insertion delay after the ``clk`` pin. Each minimum delay is 0 ns, so
 the chip may change an input at that edge itself.
@@ -305,9 +299,9 @@ Ports                                    Dir   Modes           Budget (max)     
 * A lane's ``scan_out`` in shift counts from that lane's group clock at its
   select, because no register of the top is on that clock.
 * Each input is driven by ``sg13g2_buf_2`` and each output loads 20 fF.
-* On the third round's layout sign-off reads output setup +1.650 ns
-  (``pix_ready``, slow) and output hold +0.135 ns (``tile_data[5]``, fast)
-  as the worst port paths.
+* Sign-off reads output setup +1.613 ns (``pix_ready``, slow) and output
+  hold +0.131 ns (``scan_out[11]``, fast, func) as the worst port paths in
+  func and capture.
 
 Resets
 ------
@@ -339,7 +333,7 @@ Reset           Minimum length                   Clears
   together, so ``ring_in`` is idle when it ends.
 * The SDC bounds the release from each reset pin to one core period and cuts
   its hold, since the pins are asynchronous. Sign-off reads recovery
-  +1.839 ns in func and +2.794 ns in capture, where ``rst_n`` reaches the
+  +2.051 ns in func and +3.047 ns in capture, where ``rst_n`` reaches the
   registers directly (slow corner).
 * The bench's core, ring and combined reset runs apply each reset at its
   minimum length and pass on RTL and on both netlists (``bench`` and
@@ -359,7 +353,7 @@ shift      1              1            40 ns (25 MHz)       on ``clk``
 ``test_mode`` is static in each mode. ``scan_en`` changes only while ``clk``
 is held low, with at least 40 ns of low ``clk`` before and after the change,
 because edges still travel through the stagger chain after ``clk`` stops. The
-last one, lane 3's falling edge, reaches its flops 21.62 ns after ``clk``
+last one, lane 3's falling edge, reaches its flops 21.63 ns after ``clk``
 falls at the slow corner (``build/checks/stagger/report.txt``, derated).
 SRAMs are disabled while ``scan_en`` is high, so shifting keeps their
 contents.
@@ -375,31 +369,31 @@ corner, with 5% derates. The stagger separation check links both levels'
 final netlists and reads the top's SPEF and each lane's SPEF under its
 instance, with sign-off's capacitance scale for the corner. It gives these
 rising-edge windows at the flops, in ns from the rising edge at the ``clk``
-pin (``build/checks/stagger/report.txt``, and the run record *Shift
-stagger*, third closure round):
+pin (``build/checks/stagger/report.txt``; the run record *Shift stagger*
+gives the attempts):
 
 =======  ================  ================  ================  ================  ================
 Corner   Top               Lane 0            Lane 1            Lane 2            Lane 3
 =======  ================  ================  ================  ================  ================
-slow     3.278 to 4.091    7.313 to 8.347    11.335 to 12.790  15.380 to 17.262  19.415 to 21.724
-typical  2.037 to 2.531    4.482 to 5.117    6.937 to 7.830    9.401 to 10.553   11.866 to 13.279
-fast     1.344 to 1.677    2.959 to 3.376    4.587 to 5.175    6.215 to 6.975    7.850 to 8.782
+slow     3.283 to 4.115    7.314 to 8.343    11.313 to 12.761  15.371 to 17.247  19.438 to 21.742
+typical  2.039 to 2.549    4.482 to 5.114    6.926 to 7.815    9.397 to 10.546   11.880 to 13.290
+fast     1.348 to 1.688    2.960 to 3.375    4.582 to 5.167    6.214 to 6.972    7.858 to 8.789
 =======  ================  ================  ================  ================  ================
 
 =======  ===============  ============  ===========================  ============================
 Corner   Step, nominal    Least gap     Between                      Lane 3 rise before top fall
 =======  ===============  ============  ===========================  ============================
-slow     4.283 ns         1.466 ns      top fall and lane 3 rise     1.466 ns
-typical  2.612 ns         1.952 ns      top rise and lane 0 rise     8.717 ns
-fast     1.728 ns         1.282 ns      top rise and lane 0 rise     12.530 ns
+slow     4.283 ns         1.404 ns      top fall and lane 3 rise     1.404 ns
+typical  2.612 ns         1.933 ns      top rise and lane 0 rise     8.679 ns
+fast     1.728 ns         1.271 ns      top rise and lane 0 rise     12.507 ns
 =======  ===============  ============  ===========================  ============================
 
 Where two groups share the chain up to the earlier group's tap, the check
 gives back the derate on that shared part, as common path pessimism removal
 does, and the least gaps above are read that way. With the full derate the
-least gap is 1.313 ns typical and 0.876 ns fast, between lanes 2 and 3. The
+least gap is 1.334 ns typical and 0.886 ns fast, between lanes 2 and 3. The
 separation misses 1.5 ns at the fast corner and at the slow corner, where
-lane 3's rising edge ends 1.466 ns before the top group's falling edge
+lane 3's rising edge ends 1.404 ns before the top group's falling edge
 begins.
 
 Scan chains
@@ -435,7 +429,7 @@ Scan windows at the pins
 
 The interface note (Test control) gives scan ports a quarter of the period on
 each side of the clock, 10 ns in shift. As the SDC states it, that clock is
-the top group's mean arrival A (3.646 ns slow, 2.260 ns typical and 1.496 ns
+the top group's mean arrival A (3.652 ns slow, 2.264 ns typical and 1.500 ns
 fast, from the insertion table). Seen at the pins in shift:
 
 * ``scan_in`` may change from A to A + 10 ns after a rising edge of ``clk``
@@ -444,13 +438,13 @@ fast, from the insertion table). Seen at the pins in shift:
   and have settled 10 ns before A after the next edge, so the tester strobes
   them from A + 30 ns to A + 40 ns. Each lane's ``scan_out`` is timed the
   same way against its group's clock. Sign-off's least output setup
-  slack in shift is +24.98 ns at the slow corner (``scan_out[29]``, lane 0).
+  slack in shift is +24.97 ns at the slow corner (``scan_out[23]``, lane 0).
 * In func and capture the same rules hold with 2.174 ns in place of 10 ns
   and a period of 8.695 ns.
 
 A tester that launches ``scan_in`` on the edge at the pin itself breaks the
-first rule. Timed that way, the lockup latches miss hold by 2.727 ns slow and
-1.207 ns fast (the project's scan port check,
+first rule. Timed that way, the lockup latches miss hold by 2.773 ns slow and
+1.232 ns fast (the project's scan port check,
 ``build/checks/scan_ports/report.txt``), and which reference the tester uses
 is one of the open items.
 
@@ -548,8 +542,9 @@ Supply pins         TopMetal2, in the LEF                         TopMetal1
 
 The target reads the final databases in ``build/rsmp_top/`` and
 ``build/rsmp_lane/``. On a clean checkout those come from the flow, and
-``make signoff`` rebuilds both levels from RTL in about four hours (run
-record *make signoff on a clean checkout*). The top and its sign-off used the
+``make signoff`` rebuilds both levels from RTL and signs them off in about
+four hours with six threads (3 h 55 min in the run record *Release 1.0*,
+then 5 min for ``make handoff``). The top and its sign-off used the
 lane's views in ``build/rsmp_lane/views/`` (LEF, Liberty at three corners,
 pin order), which ``make lane-handoff`` writes. The figures in these notes
 come from the flow's and sign-off's reports on the databases, not from the
@@ -558,8 +553,8 @@ hand-off files.
 Open misses
 -----------
 
-Each miss stands in ``signoff/pending`` with its figure. On the fourth
-round's layout:
+Each miss stands in ``signoff/pending`` with its figure. From the release
+run:
 
 =====================  ================================================  ==============  ======================================
 Item                   Figure                                            Target          Report
@@ -571,13 +566,10 @@ scan_port_pin_timing   lockup latch hold -2.773 ns slow and -1.232 ns    0 ns   
                        fast, with ``scan_in`` launched at the pins
 =====================  ================================================  ==============  ======================================
 
-The third round's capacitance miss (343.2 fF on ``wire22498/X`` and
-314.0 fF on ``g_band[0].acc_data[214]_reg/Q``) is closed on the fourth
-round's layout, and the top now has its rows in ``runs/signoff.csv``.
-
 Setup and hold pass in every mode at every corner, both in sign-off and in
 the flat timing check. Every other sign-off check passes in both power
 modes (``build/signoff/rsmp_top-func`` and ``build/signoff/rsmp_top-shift``),
 DRC, LVS, antenna and clock-pin slew among them. The stagger separation has
-missed after five attempts and stays open with its best figure (run record
-*Shift stagger*).
+missed after five attempts and the scan port timing at the pins after three;
+both stay open with their best figures (run records *Shift stagger* and
+*Own checks on the routed design*).

@@ -1,6 +1,23 @@
 Hand-off views
 ==============
 
+Release 1.0
+-----------
+
+The release run (run record *Release 1.0*) ran ``make handoff
+FLOW_THREADS=6`` on its clean checkout of commit d684228 right after
+``make signoff``, on the databases that run had just built from RTL. It
+took 4 min 54 s and wrote 26 files (435,413,143 bytes). Its
+``readback.txt`` is identical to the fourth round's below, line for line.
+Against the fourth round's set, the netlists, LEF, Liberty and SDC files
+have the same checksums; the GDS and SPEF files differ only in time stamps.
+
+``manifest.txt`` reads ``commit d6842289547776247ae900ad6b382e8b7149f5c8
+(dirty, 1 paths differ from the commit)``. The path is an untracked file
+named ``=`` in the checkout's root, the router's congestion report from the
+ECO's incremental route on fanout splits; ``git diff`` on the checkout was
+empty.
+
 Fourth closure round
 --------------------
 
@@ -59,5 +76,4 @@ and in KLayout for the GDS (``readback.txt``)::
     sdc rsmp_top_shift.sdc: mode shift, clocks clk lane0_group_clk lane1_group_clk lane2_group_clk lane3_group_clk top_group_clk; 246 set_input_delay, 182 set_output_delay, 2 set_case_analysis, 3 set_false_path, 0 set_multicycle_path, 2 set_max_delay
     gds rsmp_top.gds: top cell rsmp_top, bounding box (0.000 0.000) to (3999.240 1999.620) um, 3999.240 x 1999.620 um, 234 cells, 39 layers
 
-Not run yet: ``make handoff`` from a clean checkout, where it rebuilds both
-levels first, and the release run that records it.
+The release run above built the set from a clean checkout.

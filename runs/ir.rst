@@ -33,47 +33,47 @@ shift  ``+test=shift +period_ns=40``   217,697 to 265,697 ns     40 ns     1,200
 Layout measured
 ---------------
 
-Both databases had the same time and DEF checksum before the first run and
-after the last.
+The figures below are from the release 1.0 run (run record *Release 1.0*):
+the ``power`` and ``ir`` checks of its four sign-off runs
+(``build/signoff/rsmp_lane-func``, ``rsmp_lane-shift``, ``rsmp_top-func``
+and ``rsmp_top-shift``), on the lane of commit 3e04325's layout and the top
+of the fourth closure round, both rebuilt from RTL in that run.
 
-=====  ===============================  ===================  ====================================
-Level  Database                         Modified (UTC)       ``final.def`` md5
-=====  ===============================  ===================  ====================================
-top    ``build/rsmp_top/final.odb``     2026-12-25 15:03:56  ``c51fbb3beab5e6b39cb0d2964ef7adec``
-lane   ``build/rsmp_lane/final.odb``    2026-12-25 03:18:49  ``353705efddb0af6eb20ddf1de78831a4``
-=====  ===============================  ===================  ====================================
-
-The top database is the one that the second round of the top closure record
-measured (sign-off's input hash ``7ea7cf9e44f9...`` in both).
+=====  ===============================  ====================================
+Level  Database                         ``final.def`` md5
+=====  ===============================  ====================================
+top    ``build/rsmp_top/final.odb``     ``930cde2c192b4abcaa5a0938f7b9cb7f``
+lane   ``build/rsmp_lane/final.odb``    ``353705efddb0af6eb20ddf1de78831a4``
+=====  ===============================  ====================================
 
 Results
 -------
 
-Each level was run with ``signoff run signoff/LEVEL.toml --only power,ir
--D powermode=MODE -j 3``. Every run passed both checks. The lane's
-coordinates are in its own frame, the top's in the top's.
+Each run is a full ``signoff run signoff/LEVEL.toml -D powermode=MODE -j 6
+--record``, and both checks passed in every run. The lane's coordinates are
+in its own frame, the top's in the top's.
 
 ===========================  ========================  ===============================================  ===============================================  =====
 Run                          Power                     VDD, worst drop                                  VSS, worst rise                                  Share
 ===========================  ========================  ===============================================  ===============================================  =====
-``build/h_ir/lane-func``     38.46 mW                  0.136% (1.47 mV),                                0.141% (1.52 mV),                                0.6%
+``rsmp_lane-func``           38.46 mW                  0.136% (1.47 mV),                                0.141% (1.52 mV),                                0.6%
                              (SRAMs 13.63)             ``clkbuf_leaf_34_clk_regs`` (307.2, 513.6)       ``u_hfilter.select_weight[4]_reg``
                                                                                                         (273.9, 510.6)
-``build/h_ir/lane-shift``    10.82 mW                  0.050% (0.538 mV),                               0.053% (0.572 mV),                               0.6%
+``rsmp_lane-shift``          10.82 mW                  0.050% (0.538 mV),                               0.053% (0.572 mV),                               0.6%
                              (SRAMs 0.26)              ``clkbuf_leaf_29_clk_regs`` (280.3, 514.5)       ``place9706`` (222.7, 510.1)
-``build/h_ir/top-func``      196.08 mW                 0.146% (1.58 mV), ``clkload254``                 0.158% (1.70 mV), node of ``u_lane1``            1.0%
-                             (own 42.22,               (2772.9, 143.2), band, between the centre        (1496.2, 1215.3)
+``rsmp_top-func``            196.11 mW                 0.146% (1.57 mV), ``clkload254``                 0.158% (1.70 mV), node of ``u_lane1``            1.0%
+                             (own 42.25,               (2772.9, 143.2), band, between the centre        (1496.2, 1215.3)
                              lanes 4 x 38.46)          and east south taps
-``build/h_ir/top-shift``     74.61 mW                  0.063% (0.681 mV),                               0.074% (0.797 mV),                               1.0%
-                             (own 31.32,               ``clk_gate_pad_23715758`` (337.4, 332.1),        ``clk_leaf_pad_226618234`` (262.0, 328.5),
+``rsmp_top-shift``           74.67 mW                  0.063% (0.682 mV),                               0.074% (0.795 mV),                               1.0%
+                             (own 31.37,               ``clk_leaf_pad_198917957`` (357.1, 332.1),       ``clk_leaf_pad_226518233`` (265.8, 328.5),
                              lanes 4 x 10.82)          band below lane 0                                band below lane 0
 ===========================  ========================  ===============================================  ===============================================  =====
 
 The top's solver reports each lane as one node at the lane's centre. In
 func the lanes carry most of the current, so the top's VSS rise is worst at
-lane 1's node (1.70 mV, lane 2 1.67 mV, lanes 0 and 3 1.45 and 1.44 mV). In
-shift the lanes draw about a quarter of that and the worst points move to
-the west end of the band.
+lane 1's node. In shift the lanes draw about a quarter of that and the worst
+points move to the west end of the band. The top's own power in the
+brackets is the total less the four lanes.
 
 Sum of the levels
 -----------------
@@ -106,8 +106,8 @@ The top counts each lane with the power of the lane report that its
 ``[[macro]]`` names. That path was fixed at the lane's functional report, so
 the top's shift run counted four lanes at their func power. It now follows
 the power mode (``build/signoff/rsmp_lane-$powermode/report.json``), and the
-shift run reads the lane's shift report. Both runs are on the same top
-database. From the new run::
+shift run reads the lane's shift report. Both runs were on the same top
+database, the third closure round's. From the new run::
 
     PASS  power        4 of 4 items passed, 129 s
             note: each rsmp_lane counts with the 10.82 mW of its own run
@@ -135,8 +135,8 @@ the per-pin voltages that the ``ir`` check leaves in the run folder
 outlines from ``build/rsmp_top/final.def`` and the lane's LEF and the taps
 from ``[power]`` in ``signoff/rsmp_top.toml``::
 
-    python3 scripts/ir_map.py build/h_ir/top-func runs/ir_top_func.png
-    python3 scripts/ir_map.py build/h_ir/top-shift runs/ir_top_shift.png
+    python3 scripts/ir_map.py build/signoff/rsmp_top-func runs/ir_top_func.png
+    python3 scripts/ir_map.py build/signoff/rsmp_top-shift runs/ir_top_shift.png
 
 The upper panel is the VDD drop and the lower one the VSS rise, north up, at
 5 um a pixel. Each 10 um square shows the worst pin in it, on one scale from

@@ -22,3 +22,29 @@ Second draw, with the stagger kept out: both bars passed (3 of 3 items), with
 four survivors: 6, 24 (the stagger chain's input to lane 0 inverted, a wire of
 the same chain in ``rsmp_top``), 26 (the co-add set register, as 27) and 98.
 These stay listed here as weaknesses of a zero-delay, functional bench.
+
+Lane draw in the release 1.0 run
+--------------------------------
+
+The lane's sign-off draws its own 30 mutants (all modules) and 20 (control).
+In the release run (run record *Release 1.0*) it caught 28 of 30 with 4
+proved equivalent (93.3%, at least 85) and 18 of 20 in control (90%, at
+least 70). The survivors, from the run's report:
+
+=====  ========  ================================================================  ====================================================================
+No.    Draw      Mutant                                                            Answer
+=====  ========  ================================================================  ====================================================================
+20     all       ``u_gather.delay_valid[2]`` stuck at 1 in the term of             equivalent by the sign-off command's own proof in the working
+                 ``weight_load`` (``rtl/rsmp_gather.sv`` line 88)                  build's run of the same layout (PDR, proved after 9.4 s); in the
+                                                                                   release run the same proof was still running at 10.8 s when the
+                                                                                   command's CPU limit of 12 s stopped it, so it counts as a survivor
+21     all       ``stage_valid[2] & stage_last[2]`` inverted in the coadder's      open: no test of the lane's bench catches it yet; not analysed
+                 ``flush_pending`` (``rtl/rsmp_coadder.sv`` line 132)              further for this release
+96     control   ``frm_done`` never reset (``rtl/rsmp_lane.sv`` line 341)          open, as 21
+107    control   ``u_window.u_bank3.memory_enable`` stuck at 1                     a window bank's contents are rewritten by every frame before they
+                                                                                   are read (as mutant 6 of the top's first draw)
+=====  ========  ================================================================  ====================================================================
+
+Mutants 21, 96 and 107 also survived in the working build's lane runs. No
+test was added for 21 and 96 in this release; both stay listed here as
+misses of the bench.

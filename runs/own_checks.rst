@@ -4,6 +4,18 @@ Own checks on the routed design
 The project's own checks (``flow/checks.mk``) cover what the sign-off command
 does not measure. ``make signoff`` runs all six on the final databases.
 
+Release 1.0
+-----------
+
+The release run's ``make signoff`` (run record *Release 1.0*) ran all six
+checks on the databases it had rebuilt from RTL on a clean checkout of
+commit d684228. Their reports are identical to the fourth round's below but
+for the input checksums of the SPEF files, whose only difference is the
+``*DATE`` line: flat timing, the scan flush (55 chains), the four-state reset
+check and TopMetal2 spacing pass; the shift separation (1.404 / 1.933 /
+1.271 ns) and the scan ports at the pins (-2.773 / -1.232 ns) fail, as
+listed in ``signoff/pending``.
+
 Fourth closure round
 --------------------
 

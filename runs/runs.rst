@@ -262,3 +262,21 @@ clock tree. Area is standard-cell area.
      - 0
      - 0 router markers
      - 1,047,340
+   * - release_1_0, lane (d684228, clean checkout)
+     - lane
+     - rebuilt from RTL, signed off in both power modes (SIGNOFF PASS)
+     - +0.228
+     - 0
+     - +0.165 slow, +0.049 fast
+     - 0
+     - 0 router markers
+     - 538,423
+   * - release_1_0, top (d684228, clean checkout)
+     - top
+     - rebuilt from RTL, signed off in both power modes (SIGNOFF PASS)
+     - +0.081
+     - 0
+     - +0.057 slow, +0.0015 fast
+     - 0
+     - 0 router markers
+     - 1,047,337

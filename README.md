@@ -20,69 +20,64 @@ verification note and the design review table.
 
 ## Targets and results
 
-Figures come from commit 3e04325 for the lane's layout (unchanged since) and
-from the top layout that commit 9219fde's ECO built from the routed top
-(fourth closure round, six threads), with its sign-off in both power modes,
-and the project's own checks, all in the working build. The
-flow at the latest commit builds that layout: its ECO, rerun from the
-same routed top with six threads at commit 4b5441b, gave a final DEF
-byte-identical to the signed-off one (`runs/top_closure.rst`). The last column names the record in `runs/` or the check
-that made each one.
+Figures come from the release 1.0 run (`runs/release_1_0.rst`): `make
+signoff` and `make handoff` on a clean checkout of commit d684228 with six
+threads, which rebuilt both levels from RTL (the lane's layout is commit
+3e04325's, the top's that of the fourth closure round), signed each off in
+both power modes and ran the project's own checks. The last column names the
+record in `runs/` or the check that made each one.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, func and capture | 115 MHz (8.695 ns) at the slow corner | lane sign-off slack +0.228 ns over every mode and corner; top +0.081 ns (sign-off, every mode); flat +0.153 ns | lane_signoff; top_closure; own_checks |
-| Hold, slow and fast corners | no violation | lane +0.049 ns; top +0.0015 ns fast, +0.057 ns slow (sign-off, every mode); flat +0.001 ns fast | lane_signoff; top_closure; own_checks |
+| Clock, func and capture | 115 MHz (8.695 ns) at the slow corner | lane sign-off slack +0.228 ns over every mode and corner; top +0.081 ns (sign-off, every mode); flat +0.153 ns | release_1_0 |
+| Hold, slow and fast corners | no violation | lane +0.049 ns; top +0.0015 ns fast, +0.057 ns slow (sign-off, every mode); flat +0.001 ns fast | release_1_0 |
 | Throughput, four output pixels | at most 7 cycles at TAPS 6 | 7.000 cycles at 22-row and 32-row windows | bench `workload` |
-| Insertion and skew, func, flat | at most 5.1 ns, within 0.6 ns | 3.582 to 4.158 ns, 0.576 ns skew at the slow corner; 0.248 ns fast | own_checks |
-| Shift-group separation | 1.5 ns at the flops, every corner | 1.404 ns slow, 1.933 ns typical, 1.271 ns fast (missed) | stagger; own_checks |
+| Insertion and skew, func, flat | at most 5.1 ns, within 0.6 ns | 3.582 to 4.158 ns, 0.576 ns skew at the slow corner; 0.248 ns fast | release_1_0 |
+| Shift-group separation | 1.5 ns at the flops, every corner | 1.404 ns slow, 1.933 ns typical, 1.271 ns fast (missed) | release_1_0; stagger |
 | Starting utilization, partitions | 52% | 52.0% (lane 969.6 x 1,568.7 um) | lane_placement |
 | Block outline | 2:1, channels at most 40 um | 3,999 x 2,000 um, 39.8 um channels | top_placement |
 | Accumulator update bound | at most 6 cycles | 4 cycles, proved by k-induction on z3 | `make formal` |
-| Static IR drop | 2% at 1.25 x peak, lane 0.6%, top 1.0% | lane 0.141% (func, 38.5 mW), 0.053% (shift, 10.8 mW); top 0.158% at the twelve taps (func, 196.1 mW), 0.074% (shift, 74.7 mW); both levels added at 1.25 x, 0.373% | ir; top_closure |
-| Scan chains | at most 400 flops, none across groups | lane 8 x 340, top 23 x 362 to 363, every chain ending on a core flop; all 55 flushed on the final netlists | top_closure; own_checks |
+| Static IR drop | 2% at 1.25 x peak, lane 0.6%, top 1.0% | lane 0.141% (func, 38.5 mW), 0.053% (shift, 10.8 mW); top 0.158% at the twelve taps (func, 196.1 mW), 0.074% (shift, 74.7 mW); both levels added at 1.25 x, 0.373% | release_1_0; ir |
+| Scan chains | at most 400 flops, none across groups | lane 8 x 340, top 23 x 362 to 363, every chain ending on a core flop; all 55 flushed on the final netlists | release_1_0; top_closure |
 | Lane size | about 18,000 cells (plan: about 36,000) | 35,791 cells at first synthesis, 35,772 by sign-off's count | first_synthesis; plan |
-| Top size | about 13,000 cells (plan: about 36,000) | 35,942 cells at first synthesis, 35,878 by sign-off's count (fourth round) | first_synthesis; plan |
+| Top size | about 13,000 cells (plan: about 36,000) | 35,942 cells at first synthesis, 35,878 by sign-off's count (release 1.0) | first_synthesis; plan |
 
 ## Status
 
-Both levels are signed off in both power modes in the working build: the
-lane on commit 3e04325's layout and the top on the fourth round's layout
-(`signoff run signoff/rsmp_top.toml` and `-D powermode=shift` give SIGNOFF
-PASS, 30 checks each). Not yet done: `make signoff` of that flow on a clean
-checkout (release 1.0), and two own checks, listed in `signoff/pending`.
-Closed: both levels routed to GDS, an uninterrupted `make signoff` on a
-clean checkout of an earlier flow (commit b711e84), the RTL freeze, and the
-hand-off scripts and notes (`make handoff`, `doc/integration.rst`,
-`runs/ir.rst`).
+Release 1.0 is cut at commit d684228, and the block is signed off: one
+uninterrupted `make signoff` on a clean checkout gave SIGNOFF PASS for
+`rsmp_lane` and `rsmp_top` in both power modes (`func`, `shift`), each run
+timing func, capture and shift at three corners. Two of the project's own
+checks still miss and stay open in `signoff/pending` with their figures:
+the shift-group separation and the scan port timing at the pins.
 
-* The lane is signed off at its level in both power modes:
-  `signoff run signoff/rsmp_lane.toml` gives SIGNOFF PASS (28 checks, DRC,
-  LVS, gate-level simulation, equivalence, coverage 99% of lines, mutants,
-  power and IR among them), and so does `-D powermode=shift`
-  (`rsmp_lane-func` and `rsmp_lane-shift` in `runs/signoff.csv`).
+* The lane: 29 checks pass in each power mode (DRC, LVS, gate-level
+  simulation, equivalence, coverage 99.0% of lines, mutants, power and IR
+  among them); setup +0.228 ns, hold +0.049 ns.
 * The top went through four closure rounds (`runs/top_closure.rst`). The
   third made the flow extract as sign-off does, split clock leaves by
-  location and brought the lane clock pins together; its layout missed only
-  capacitance on two nets that the ECO had repaired without their wires.
-  The fourth sizes every driver for its net's pin span at the routed
-  capacitance per um, repairs setup to 0.35 ns ahead of the ECO's full
-  reroute, and splits or reroutes nets that antenna diodes push over the
-  flow's fanout count. On its layout the top's sign-off passes every check
-  in each power mode: setup +0.081 ns and hold +0.0015 ns in every mode at
-  every corner, capacitance 266.9 fF at worst, clock-pin slew 147.4 ps,
-  antenna, DRC, LVS, levels, equivalence, gate-level simulation, coverage,
-  mutants, power (196.1 / 74.7 mW) and IR (`rsmp_top-func` and
-  `rsmp_top-shift` in `runs/signoff.csv`). Hold at +0.0015 ns is the
-  thinnest figure.
-* The project's own checks on the fourth round's layouts (`make
-  signoff-checks`, `runs/own_checks.rst`): flat timing with insertion and
-  skew (0.576 ns against 0.6), the scan flush (55 chains), the four-state
-  reset check and TopMetal2 spacing pass. The scan port script, which
-  launches `scan_in` at the pins, fails by 1.232 ns fast (three ways
-  tried), and the shift-group separation misses at the fast and slow
+  location and brought the lane clock pins together. The fourth sizes every
+  driver for its net's pin span at the routed capacitance per um, repairs
+  setup to 0.35 ns ahead of the ECO's full reroute, and splits or reroutes
+  nets that antenna diodes push over the flow's fanout count. In the
+  release run 30 checks pass in each power mode: setup +0.081 ns and hold
+  +0.0015 ns in every mode at every corner, capacitance 266.9 fF at worst,
+  clock-pin slew 147.4 ps, antenna, DRC, LVS, levels, equivalence,
+  gate-level simulation, coverage, mutants, power (196.1 / 74.7 mW) and IR.
+  Hold at +0.0015 ns is the thinnest figure.
+* Own checks in the release run: flat timing with insertion and skew
+  (0.576 ns against 0.6), the scan flush (55 chains), the four-state reset
+  check and TopMetal2 spacing pass. The scan port script, which launches
+  `scan_in` at the pins, fails by 2.773 ns slow and 1.232 ns fast (three
+  ways tried), and the shift-group separation misses at the fast and slow
   corners (1.271 and 1.404 ns against 1.5) after five attempts
-  (`runs/stagger.rst`).
+  (`runs/stagger.rst`). Sign-off's own port rules, which time each scan
+  port from its group's mean clock arrival, pass.
+* The release run rebuilt the signed-off layouts of the working build
+  exactly: the same DEF, netlists and views; the GDS and SPEF differ only
+  in time stamps. Its one new figure is the lane's mutant score, 93.3%
+  against 96.7%, since one equivalence proof ran into the sign-off
+  command's CPU limit (`runs/mutants.rst`).
 * RTL freeze: commit b13c02e (the stagger step of 40 inverter pairs). The
   closure rounds found no fault in the RTL; every miss they fixed lay in the
   constraints, the stitching, the tree, the repair or the extraction. A later
@@ -93,24 +88,32 @@ hand-off scripts and notes (`make handoff`, `doc/integration.rst`,
 
 ## Release 1.0
 
-Not cut. The top and the lane are signed off in the working build, and the
-flow at the latest commit rebuilds both layouts (a clean checkout of commit
-2692689 built a top routed database byte-identical to the working build's
-before the ECO). The release still needs the recorded `make signoff` and
-`make handoff` on a clean checkout, which take about five hours with six
-threads. A release run started on commit 2692689 was stopped when that
-commit's ECO missed setup and hold.
+Commit d684228. The release run (`runs/release_1_0.rst`) started at 08:34
+UTC on a clean clone with an empty `HOME`, six threads and nothing else on
+the machine; `make signoff` ended after 3 h 55 min and `make handoff` after
+another 5 min.
+
+| Item | Result |
+|---|---|
+| `rsmp_lane`, func / shift | SIGNOFF PASS / SIGNOFF PASS (29 checks each) |
+| `rsmp_top`, func / shift | SIGNOFF PASS / SIGNOFF PASS (30 checks each) |
+| Setup, hold (top, every mode and corner) | +0.081 ns, +0.0015 ns |
+| Setup, hold (lane) | +0.228 ns, +0.049 ns |
+| Power, IR (top, func / shift) | 196.1 / 74.7 mW, 0.158% / 0.074% against 1.0% |
+| Flat timing, skew | pass, 0.576 ns slow, 0.248 ns fast |
+| Scan flush, four-state reset, TopMetal2 spacing | pass |
+| Shift-group separation | pending: 1.404 ns slow, 1.271 ns fast against 1.5 ns; no step of the shared inverter chain passes every corner (pair ratio 2.34 slow to fast, late derate along the chain) |
+| Scan ports at the pins | pending: latch hold -2.773 ns slow, -1.232 ns fast with `scan_in` launched at the pins; the lockup latches take the top group's clock at its full insertion |
 
 The hand-off set is built by `make handoff` under `build/handoff/`: for the
-top and the lane, the GDS, a LEF abstract, Liberty at slow, typical and
-fast (a session each), the final netlist, SPEF at each corner and the SDC of
+top and the lane, the GDS, a LEF abstract, Liberty at slow, typical and fast
+(a session each), the final netlist, SPEF at each corner and the SDC of
 func, capture and shift; the lane's pin order; a manifest with checksums and
-the commit; and a read-back of every view (`readback.txt`). The chip team's
-notes are in `doc/integration.rst`, and the IR reports for each mode in
-`runs/ir.rst`. The set was built and read back on the working build's
-databases of the fourth round's layout (`runs/handoff.rst`), not yet from a
-clean checkout; `runs/ir.rst` and `doc/integration.rst` give the third
-round's figures, with the fourth round's changes listed in the notes.
+the commit; and a read-back of every view (`readback.txt`). The release run
+built all 26 files and read each back (`runs/handoff.rst`). Its manifest
+marks the checkout dirty by one path: an untracked congestion report that
+the ECO's router wrote into the checkout's root. The chip team's notes, with the release's figures, are in
+`doc/integration.rst`, and the IR reports for each mode in `runs/ir.rst`.
 
 ## Sign-off
 
@@ -120,14 +123,10 @@ capture and shift) and the six own checks, and writes a summary
 (`build/signoff_summary.txt`; `RECORD=1` adds `--record`). The lane's two
 runs and the own checks go side by side, then the top's two runs side by
 side with nothing else on the machine (the top's DRC was killed twice while
-the flow and other runs shared it). It last ran without a stop on
-a clean checkout of commit b711e84 with six threads and an empty `HOME` in
-238 minutes, with the runs side by side: the lane passed in both power
-modes, the top (built by the closure pass's flow) failed slack, clocks,
-electrical and record (`runs/signoff_summary.rst`). The second, third and
-fourth closure rounds came after that run and changed only the top's tree,
-ECO and final stages; their layouts were built and signed off in the
-working build, resumed from the tree and ECO stages.
+the flow and other runs shared it). Its last run is the release run above:
+3 h 55 min with six threads on a clean checkout of commit d684228, status 2
+for the two own checks that miss. An earlier uninterrupted run, on commit
+b711e84 before the closure rounds, is in `runs/signoff_summary.rst`.
 
 ## Use
 
