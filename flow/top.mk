@@ -29,7 +29,7 @@ define top_stage
 endef
 
 .PHONY: top top-synth top-views top-scan top-floorplan top-pdn top-place top-chains top-cts top-grt top-route top-eco \
-	top-final top-gds top-image top-correlation top-clock-slew top-early top-clean
+	top-final top-gds top-image top-correlation top-clock-slew top-early top-check top-clean
 
 top: top-place
 top-synth: $(TOP_BUILD)/synth.v
@@ -184,6 +184,10 @@ top-correlation: $(TOP_BUILD)/final.odb
 top-clock-slew: $(TOP_BUILD)/final.odb
 	$(TOP_ENV) LANE_LIB_TYP=$(TOP_LANE_VIEWS)/rsmp_lane_typ.lib openroad -exit -no_init -no_splash \
 		flow/top/typical_clock_slew.tcl > $(TOP_BUILD)/typical_clock_slew.log 2>&1 || (tail -30 $(TOP_BUILD)/typical_clock_slew.log; false)
+
+# FLOORPLAN AND SCAN RULES, on the placed top
+top-check: $(TOP_BUILD)/place.odb
+	openroad -python -no_splash scripts/check_floorplan.py top $(TOP_BUILD)/place.odb
 
 # EARLY SIGN-OFF
 # Constraints of every mode on the synthesized netlist.

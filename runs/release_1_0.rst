@@ -126,6 +126,36 @@ scan ports         fail    lockup latch hold -2.773 ns slow and -1.232 ns fast w
                            launched from ``clk`` at the pins
 =================  ======  ==============================================================================
 
+``make signoff`` does not run the floorplan check (``scripts/check_floorplan.py``),
+which ``make ci`` runs on the placed lane. It was run after the release run
+on that run's placed databases, with the release's script for the lane and
+a corrected one for the top (the commit that added this paragraph); the
+lines below are taken from its output::
+
+    lane, build/rsmp_lane/place.odb:
+      utilization at placement start 52.02% (486539 of 935262 um2), placed 55.28%
+      five SRAMs on the N, W and E edges, pins facing the core
+      signal pins by edge: S 214
+      2716 scan flops in 8 chains, up to 340 a chain
+    PASS lane: 0 rule failures
+    top, build/rsmp_top/place.odb:
+      u_lane0 to u_lane3 (rsmp_lane R0): pins face S, on the N edge
+      signal pins by edge: E 34, S 120, W 66
+      8336 scan flops in 23 chains, up to 363 a chain
+    PASS top: 0 rule failures
+
+At the release's commit the top's part of the check failed before its rules
+ran: it read the top's routing and supply layers from ``flow/top/settings.tcl``,
+a file that the top flow never had (``FAIL flow settings flow/top/settings.tcl
+are missing``, twice). The check now reads the top's signal layer from every
+``set_routing_layers`` in its global-route and ECO scripts, and its supply
+layer from the supply pins in the database. On bad inputs it fails: with the
+global-route script raised to TopMetal2, "the stage scripts route signals up
+to different layers: TopMetal1, TopMetal2"; with both scripts raised, "the
+flow routes signals up to TopMetal2, not TopMetal1"; with the placed lane
+given as the top, "the flow puts supply pins on TopMetal1, not TopMetal2"
+among three failures. ``make top-check`` runs it.
+
 The two misses are the rows of ``signoff/pending``: the separation after five
 attempts (``runs/stagger.rst``) and the scan port timing at the pins after
 three (``runs/own_checks.rst``). Sign-off's own port rules, which time every

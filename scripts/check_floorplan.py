@@ -28,7 +28,10 @@ LEVELS = {
     },
     "top": {
         "database": "build/rsmp_top/place.odb",
-        "settings": "flow/top/settings.tcl",
+        # The top flow has no settings file: its routing layers are set in these stage scripts, and its
+        # supply pins are read from the database.
+        "settings": None,
+        "routing_scripts": ["flow/top/grt.tcl", "flow/top/eco.tcl"],
         "utilization_pct": None,
         "macros": {"rsmp_lane": 4},
         "halo_um": None,
@@ -66,6 +69,38 @@ def settings_value(design, path, name):
         fail("flow settings %s are missing" % path)
         return None
     return design.evalTclString("source %s; set %s" % (path, name))
+
+
+def routing_script_layer(paths):
+    """The top signal layer that every set_routing_layers -signal in the stage scripts names."""
+    found = set()
+    for path in paths:
+        if not os.path.exists(path):
+            fail("stage script %s is missing" % path)
+            continue
+        names = re.findall(r"^\s*set_routing_layers\s.*-signal\s+\S+-(\S+)", open(path).read(), re.M)
+        if not names:
+            fail("stage script %s sets no signal routing layers" % path)
+        found.update(names)
+    if len(found) > 1:
+        fail("the stage scripts route signals up to different layers: %s" % ", ".join(sorted(found)))
+        return None
+    return found.pop() if found else None
+
+
+def database_supply_layer(block):
+    """The one layer that holds the supply pins of the database, or None after a failure."""
+    layers = set()
+    for bterm in block.getBTerms():
+        if bterm.getSigType() not in ("POWER", "GROUND"):
+            continue
+        for bpin in bterm.getBPins():
+            for box in bpin.getBoxes():
+                layers.add(box.getTechLayer().getName())
+    if len(layers) != 1:
+        fail("supply pins lie on %s, not on one layer" % (", ".join(sorted(layers)) or "no layer"))
+        return None
+    return layers.pop()
 
 
 def load(design, path):
@@ -289,8 +324,12 @@ def main():
     block = design.getBlock()
     micron = block.getDbUnitsPerMicron()
 
-    max_layer = settings_value(design, rules["settings"], "max_signal_layer")
-    supply_layer = settings_value(design, rules["settings"], "supply_layer")
+    if rules["settings"] is not None:
+        max_layer = settings_value(design, rules["settings"], "max_signal_layer")
+        supply_layer = settings_value(design, rules["settings"], "supply_layer")
+    else:
+        max_layer = routing_script_layer(rules["routing_scripts"])
+        supply_layer = database_supply_layer(block)
     if max_layer is not None and max_layer != rules["max_signal_layer"]:
         fail("the flow routes signals up to %s, not %s" % (max_layer, rules["max_signal_layer"]))
     if supply_layer is not None and supply_layer != rules["supply_layer"]:

@@ -102,6 +102,7 @@ another 5 min.
 | Power, IR (top, func / shift) | 196.1 / 74.7 mW, 0.158% / 0.074% against 1.0% |
 | Flat timing, skew | pass, 0.576 ns slow, 0.248 ns fast |
 | Scan flush, four-state reset, TopMetal2 spacing | pass |
+| Floorplan check, lane and top (run after the release on its placed databases) | pass; the top's part needed a fix to the check, which at d684228 looked for a settings file that the top flow does not have |
 | Shift-group separation | pending: 1.404 ns slow, 1.271 ns fast against 1.5 ns; no step of the shared inverter chain passes every corner (pair ratio 2.34 slow to fast, late derate along the chain) |
 | Scan ports at the pins | pending: latch hold -2.773 ns slow, -1.232 ns fast with `scan_in` launched at the pins; the lockup latches take the top group's clock at its full insertion |
 
@@ -142,7 +143,8 @@ broken copy that must fail (about 20 minutes on four threads). Other targets:
 through global route), `make top-image` (the top to GDS and its picture),
 `make signoff` (everything, as above), `make handoff` (the hand-off
 views), `make top-correlation` and `make top-clock-slew` (the final top's
-slack and clock-pin slew as sign-off reads them), `make checks` (the own checks, on the
+slack and clock-pin slew as sign-off reads them), `make lane-check` and `make top-check` (the floorplan check on
+the placed level), `make checks` (the own checks, on the
 placed top unless told otherwise), `python3 model/test_model.py` and
 `python3 model/gen_cases.py` (model self-test and case files). The full
 sign-off of a level is `signoff run signoff/rsmp_lane.toml` (add
