@@ -38,13 +38,25 @@ No.    Draw      Mutant                                                         
                  ``weight_load`` (``rtl/rsmp_gather.sv`` line 88)                  build's run of the same layout (PDR, proved after 9.4 s); in the
                                                                                    release run the same proof was still running at 10.8 s when the
                                                                                    command's CPU limit of 12 s stopped it, so it counts as a survivor
-21     all       ``stage_valid[2] & stage_last[2]`` inverted in the coadder's      open: no test of the lane's bench catches it yet; not analysed
-                 ``flush_pending`` (``rtl/rsmp_coadder.sv`` line 132)              further for this release
-96     control   ``frm_done`` never reset (``rtl/rsmp_lane.sv`` line 341)          open, as 21
+21     all       ``stage_valid[2] & stage_last[2]`` inverted in the coadder's      changes only when a pixel issues, never what is written: ``issue``
+                 ``flush_pending`` (``rtl/rsmp_coadder.sv`` line 132)              already waits while stage 2 is valid, so the inverted term counts
+                                                                                   one flush entry too many whenever stage 2 is empty and can only
+                                                                                   add stall cycles. Run on the sign-off command's mutant bench:
+                                                                                   ``workload`` 33,362 cycles with and without it (7.000 cycles a quad
+                                                                                   either way), ``coadd_switch`` seed 3 53,028 against 53,017 cycles,
+                                                                                   same tile beats. No requirement bounds the co-add's total cycles
+                                                                                   beyond the quad rate, so no test catches it; listed as a miss
+96     control   ``frm_done`` never reset (``rtl/rsmp_lane.sv`` line 341)          the flop keeps its value through a reset and takes its proper one
+                                                                                   at the first edge after; it shows only if reset falls in the one
+                                                                                   cycle of a done pulse (or the flop powers up at 1) and the top's
+                                                                                   done pipe samples it. ``reset_core`` with seeds 3, 6, 7 and 8 on
+                                                                                   the mutant bench passed. A test that resets the core on lane 0's
+                                                                                   done pulse is not written; listed as a miss
 107    control   ``u_window.u_bank3.memory_enable`` stuck at 1                     a window bank's contents are rewritten by every frame before they
                                                                                    are read (as mutant 6 of the top's first draw)
 =====  ========  ================================================================  ====================================================================
 
-Mutants 21, 96 and 107 also survived in the working build's lane runs. No
-test was added for 21 and 96 in this release; both stay listed here as
-misses of the bench.
+Mutants 21, 96 and 107 also survived in the working build's lane runs. The
+mutant bench runs above used the binary that the release run's sign-off
+built (``build/signoff/rsmp_lane-func/mutants/bench0``) with
+``+signoff_mutant=N``, after the release run.
