@@ -62,7 +62,7 @@ First round
      - major
      - Generated clock per group in shift; inter-group functional paths false in shift only
      - signoff timing in ``shift``, chain check
-     - lane pass; top: setup and hold met in shift, func and capture at every corner (fourth closure round, sign-off passes)
+     - lane pass; top: setup and hold met in shift, func and capture at every corner (release 1.0 run, sign-off passes)
    * - R8
      - A reset of one domain alone replays the last ring write
      - major
@@ -86,13 +86,13 @@ First round
      - major
      - Lane TopMetal1 straps carry the vertical current, fed at both ends; the lane's run is fed only there
      - signoff ``ir`` at lane (end-fed) and top (twelve taps)
-     - lane pass, 0.141% (func), 0.053% (shift); top pass, 0.158% (func), 0.074% (shift, with the lane's shift report), fourth closure round
+     - lane pass, 0.141% (func), 0.053% (shift); top pass, 0.158% (func), 0.074% (shift, with the lane's shift report), release 1.0 run
    * - R12
      - Stagger sized with the wrong slow/fast ratio puts lane 3 1.1 ns from the top group's falling edge
      - major
      - Shared chain of inverter pairs, 40 a step (placed ratio 2.34); branches balanced within 0.1 ns
      - stagger separation script (``make check-stagger``)
-     - open, 1.271 ns fast and 1.404 ns slow, flat on both levels' SPEF (fourth closure round)
+     - open, 1.271 ns fast and 1.404 ns slow, flat on both levels' SPEF (release 1.0 run)
    * - R13
      - Scan ports timed from one mean arrival over five groups
      - major
@@ -130,13 +130,13 @@ Second round
      - major
      - A lockup latch in the top group, open while ``clk`` is low, ahead of each lane's ``scan_in``, so every ``scan_in`` is taken on the undelayed group's clock
      - scan port script (``make check-scan-ports``), signoff timing in ``shift``, scan flush
-     - flush pass; sign-off's shift timing passes; the scan port script, which launches ``scan_in`` at the pins, fails by 2.773 ns slow and 1.232 ns fast (listed, fourth closure round)
+     - flush pass; sign-off's shift timing passes; the scan port script, which launches ``scan_in`` at the pins, fails by 2.773 ns slow and 1.232 ns fast (listed, release 1.0 run)
    * - S2
      - Separate delay lines cannot keep 1.5 ns between lanes 2 and 3 with 5% derates (1.17 ns before skew)
      - major
      - One shared chain with a tap per group, step 2.0 ns fast
      - stagger separation script (``make check-stagger``)
-     - open, 1.271 ns fast and 1.404 ns slow, flat on both levels' SPEF (fourth closure round)
+     - open, 1.271 ns fast and 1.404 ns slow, flat on both levels' SPEF (release 1.0 run)
    * - S3
      - Tile origins written for the next co-add are used by the last frame of the current one, or not yet by the first frame of the next
      - major
