@@ -547,3 +547,7 @@ reports.
 Not done in this round: the release run on a clean checkout. One was
 started on commit 2692689 and stopped once the first span-sizing run showed
 its setup, hold and fanout misses.
+
+The release run on a clean checkout of commit d684228 (run record *Release
+1.0*) then rebuilt this layout from RTL, with the same DEF and netlist, and
+signed it off in both power modes.
