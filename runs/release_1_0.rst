@@ -199,6 +199,13 @@ commit)``. The one path is an untracked file named ``=`` in the checkout's
 root: the congestion report that the router writes after the ECO's
 incremental route on fanout splits. No tracked file differed from the commit.
 
+After the release the ECO runs that one incremental route with the stage
+folder as its working folder (``cd`` around ``global_route
+-end_incremental`` in ``flow/top/eco.tcl``). A rerun of that ECO from the
+release's routed top (``route.odb`` of the same checksum), six threads, in a
+folder of its own, left the report in that folder, this time under the name
+``ant::set_report_file_name``, and nothing in the checkout.
+
 Not run
 -------
 

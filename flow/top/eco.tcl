@@ -558,8 +558,13 @@ if {[llength $over] > 0} {
   }
   global_connect
   # No congestion report is asked for here. After this incremental route the router still writes one into
-  # the working folder under a garbled name (the same with or without the option); it is not used.
+  # the working folder under a garbled name (the same with or without the option); it is not used. The
+  # route runs with the stage folder as the working folder, so that the file lands there and not in the
+  # checkout (the release 1.0 run found it there as an untracked file named "=").
+  set working_folder [pwd]
+  cd $stage_dir
   global_route -end_incremental
+  cd $working_folder
   detailed_route -output_drc $stage_dir/${eco_name}_drc.rpt -verbose 1
   set split_round 0
   while {[check_antennas] > 0 && $split_round < 2} {

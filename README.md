@@ -44,7 +44,9 @@ record in `runs/` or the check that made each one.
 
 ## Status
 
-Release 1.0 is cut at commit d684228, and the block is signed off: one
+Release 1.0 is cut at commit d684228, and the block is signed off (later
+commits change records, the floorplan check's rules for the top, and the
+working folder of one router call in the top's ECO): one
 uninterrupted `make signoff` on a clean checkout gave SIGNOFF PASS for
 `rsmp_lane` and `rsmp_top` in both power modes (`func`, `shift`), each run
 timing func, capture and shift at three corners. Two of the project's own
@@ -113,7 +115,8 @@ func, capture and shift; the lane's pin order; a manifest with checksums and
 the commit; and a read-back of every view (`readback.txt`). The release run
 built all 26 files and read each back (`runs/handoff.rst`). Its manifest
 marks the checkout dirty by one path: an untracked congestion report that
-the ECO's router wrote into the checkout's root. The chip team's notes, with the release's figures, are in
+the ECO's router wrote into the checkout's root; the ECO now runs that
+route in the stage folder (`runs/release_1_0.rst`). The chip team's notes, with the release's figures, are in
 `doc/integration.rst`, and the IR reports for each mode in `runs/ir.rst`.
 
 ## Sign-off
