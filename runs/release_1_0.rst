@@ -204,7 +204,9 @@ folder as its working folder (``cd`` around ``global_route
 -end_incremental`` in ``flow/top/eco.tcl``). A rerun of that ECO from the
 release's routed top (``route.odb`` of the same checksum), six threads, in a
 folder of its own, left the report in that folder, this time under the name
-``ant::set_report_file_name``, and nothing in the checkout.
+``ant::set_report_file_name``, and nothing in the checkout. Its ``eco.odb``,
+and the final stage's ``final.def``, ``final.v`` and ``final_report.txt`` on
+it, are byte-identical to the release run's.
 
 Not run
 -------

@@ -116,7 +116,9 @@ the commit; and a read-back of every view (`readback.txt`). The release run
 built all 26 files and read each back (`runs/handoff.rst`). Its manifest
 marks the checkout dirty by one path: an untracked congestion report that
 the ECO's router wrote into the checkout's root; the ECO now runs that
-route in the stage folder (`runs/release_1_0.rst`). The chip team's notes, with the release's figures, are in
+route in the stage folder, and a rerun of it from the release's routed top
+gave the same ECO database and final DEF byte for byte
+(`runs/release_1_0.rst`). The chip team's notes, with the release's figures, are in
 `doc/integration.rst`, and the IR reports for each mode in `runs/ir.rst`.
 
 ## Sign-off
