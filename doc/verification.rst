@@ -65,7 +65,8 @@ Drivers and monitors
   ``frame_start`` whenever fewer than two frames are in flight, counting a
   frame as finished in the cycle of its ``frame_done``. It then sends the
   frame's beats, which may start in the next cycle. The beat count in the
-  command must match the header heights.
+  command must match the header heights. In the 'done_reset' part of the core
+  reset run it holds each frame's last beat back for 5,000 cycles.
 * The tile monitor compares every tile beat, in order, with the case's
   expected tile file, and reports the beat, lane, pixel, column and row of a
   mismatch. After the end command it waits 300 cycles and checks that no
@@ -87,9 +88,13 @@ The checks below run in every run, from the end of the first reset.
 * Once ``tile_valid`` is high, it and ``tile_data`` hold until the transfer.
 * ``frame_done`` is never high in two consecutive cycles and never pulses with
   no frame in flight.
+* ``frame_done`` of a frame never comes before the frame's last stream beat
+  has been taken, because a lane's done waits for its last window beat (plan,
+  Lane partition ports).
 * ``pix_ready``, ``tile_valid`` and ``frame_done`` are low during ``rst_n``
   and up to the second rising edge of ``clk`` after it ends. ``ring_out`` is 0
-  during ``ring_rst_n``.
+  during ``ring_rst_n``. In capture mode the synchronizers are bypassed, and
+  the reset ends with ``rst_n``.
 * No output carries an unknown value once its reset has ended (``tile_data``
   whenever ``tile_valid`` is high).
 * On every ring packet the S, W, A and G bits come back unchanged, and D
@@ -111,7 +116,7 @@ Run                                  Checks
 ``+test=saturate +seed=1``           saturated edges at phase 1/2 over the largest co-add (256 frames of six-row windows)
 ``+test=coadd_switch +seed=3``       two co-adds back to back, the second's configuration written while the first is in flight; one extra ``frame_start`` with two frames in flight, then ``STATUS.DROP`` = 1, ``DROP_COUNT`` = 1, ``STATUS.DROP`` cleared by writing 1, and the tiles unchanged; then three one-frame co-adds with different ``MIN_WEIGHT`` and ``OUT_FRAC``, where a 2,500-cycle ``tile_ready`` stall from 20 beats before the end of the first one's tiles makes the third flush wait behind two others
 ``+test=flush_stall +seed=2``        four ``tile_ready`` stalls of 1,000 to 4,000 cycles during the flush and 30% stream gaps
-``+test=reset_core +seed=3``         core reset alone; a core reset in each of two cycles of a flush held back by ``tile_ready``, and one more with ``clk`` stopped, each followed by the 'short' case; then the 'resume' case with a core reset at its checkpoint
+``+test=reset_core +seed=3``         core reset alone; a core reset in each of two cycles of a flush held back by ``tile_ready``, and one more with ``clk`` stopped, each followed by the 'short' case; then the 'resume' case with a core reset at its checkpoint; then the 'done_reset' case in capture mode with a core reset on lane 0's done pulse
 ``+test=reset_ring +seed=4``         ring reset alone; then the 'short' case
 ``+test=reset_both +seed=5``         both resets together; both again during a flush held back by ``tile_ready``, then the 'short' case
 ``+test=shift``                      the 'resume' case with a scan shift burst at its checkpoint, during which a frame of the 'short' case is sent
@@ -154,6 +159,8 @@ interface note (Resets):
    then fall inside the reset. ``pix_ready``, ``tile_valid`` and
    ``frame_done`` must be low before ``rst_n`` rises, and the 'short' case
    must again give exactly its tiles.
+#. Last, the core reset run resets the core on lane 0's ``frm_done`` pulse,
+   as described below.
 
 The shift run stops ``clk`` low, raises ``test_mode`` and then ``scan_en``
 with at least 40 ns of low ``clk`` around each change, and shifts 1,200 cycles
@@ -168,6 +175,43 @@ reads them. The run then lowers ``scan_en`` and
 replaced the ring node's state as well as the core's. The second frame then
 completes the co-add, and its tiles are correct only if the accumulators
 kept their contents through the shift.
+
+Core reset on a done pulse
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A lane output flop that misses its reset keeps its old value only until the
+lane's next clock edge, because its input comes from logic that is in reset.
+It can therefore show at the ports only if the band samples it at that edge.
+In functional mode the band never does, because the reset synchronizer holds
+it in reset until the second edge after ``rst_n`` rises. Capture mode
+bypasses the synchronizer, so with ``clk`` stopped through the reset the
+band's done pipe leaves reset together with the lanes. The core reset run
+therefore ends in capture mode with the 'done_reset' case, which runs on the
+registers' reset values because the ring engine is off in that mode.
+
+* The clocks are parked, ``test_mode`` rises with 45 ns of low ``clk`` on each
+  side, and both domains are reset. The same is done on the way back to
+  functional mode, where ``ID`` and ``FRAME_COUNT`` are then read.
+* Each frame's window for lane 0 has two more rows than the other lanes'
+  windows, and no pixel reads them. They end the stream, and the bench holds
+  the last beat back for 5,000 cycles, so lanes 1 to 3 have finished long
+  before lane 0 takes it. ``frame_done`` then follows lane 0's done by the
+  fixed latency of the band: two done pipe stages (``FRAME_STAGES`` of lane
+  0), the lane count and the ``frame_done`` register, 4 cycles in all.
+* The first frame measures the interval from the edge that takes its last
+  beat to ``frame_done``, 11 cycles, so lane 0's done edge comes 7 cycles
+  after the last beat.
+* The second frame has the same shape. The bench stops ``clk`` low right
+  after the edge 7 cycles past its last beat, which starts lane 0's done
+  pulse, resets the core for 200.5 ns and starts the clock again.
+* The third frame, a co-add of one frame, starts at the first falling edge
+  after the reset. Its ``frame_done`` must not come before its last beat, it
+  must give exactly its 2,048 tile beats, and it must be the only
+  ``frame_done`` after the reset. A lane 0 that kept its done through the
+  reset has already been counted at the first edge, so ``frame_done`` comes
+  as soon as lanes 1 to 3 finish, while the last beat is still held.
+
+This part adds about 17,800 cycles to the core reset run.
 
 Figures
 ^^^^^^^

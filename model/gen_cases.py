@@ -640,7 +640,39 @@ def resume():
     return case
 
 
-CASES = [workload, edges, badpix, saturate, coadd_switch, flush_stall, short, resume]
+def done_reset():
+    rng = random.Random(1009)
+    case = Case("done_reset")
+
+    # The bench runs this case in capture mode with no ring traffic, so the
+    # frames use the registers' reset values.
+    config = Config(tile_origin=[(0, 0)] * m.LANES, dist_u=[0] * 7, dist_v=[0] * 7)
+
+    # Lane 0's window has two bottom rows that no pixel reads, and they end the
+    # stream, so lane 0 finishes last when the bench holds them back.
+    A21 = fixed(0.01, 21)
+    A22 = fixed(0.08, 21)
+    geometry = Geometry(fixed(1.0, 21), fixed(-0.02, 21), A21, A22, (200 << 16) + 0x3A5C, (300 << 16) + 0x91E7)
+    windows = [place(config, geometry, 0, 10, y="top")]
+    windows += [place(config, geometry, lane, 8) for lane in range(1, m.LANES)]
+    _, _, yi_min, yi_max = footprint(config, geometry, 0)
+    assert yi_max - yi_min + m.TAPS <= 8
+
+    # Calibration frame, the frame that the reset hits, then a one-frame co-add
+    flags = [(True, False), (True, False), (True, True)]
+    for number, (first, last) in enumerate(flags):
+        if number == 2:
+            case.checkpoint()
+        header = make_header(geometry, 0x8000 - 0x1000 * number, first, last, windows)
+        case.frame(header, cut_windows(rng, windows))
+        if number == 0:
+            case.wait_frames(1)
+    assert case.skipped == 0
+    case.end()
+    return case
+
+
+CASES = [workload, edges, badpix, saturate, coadd_switch, flush_stall, short, resume, done_reset]
 
 
 def main():

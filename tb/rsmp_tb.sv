@@ -19,6 +19,8 @@ module rsmp_tb;
   localparam int HELD_RESET_PHASE = 0;        // last clk edge leaves lane 2's flushed word due for its retry
   localparam int JOB_STALL_BEATS = 20;        // tile beats before the end of a flush
   localparam int JOB_STALL_CYCLES = 2500;
+  localparam int TAIL_HOLD_CYCLES = 5000;     // last beat held until the other lanes have finished
+  localparam int DONE_PORT_CYCLES = 4;        // lane 0's frm_done to frame_done: two band stages, lane count, output register
   localparam int ERROR_LIMIT = 20;
   localparam real RING_HALF_NS = 25.0;
   localparam real SHIFT_HALF_NS = 20.0;
@@ -188,8 +190,9 @@ module rsmp_tb;
     end
   end
 
+  // test_mode bypasses the synchronizers, so a reset then ends with its pin.
   function automatic bit core_in_reset();
-    return !rst_n || core_edges < 2;
+    return !rst_n || (core_edges < 2 && !test_mode);
   endfunction
 
   function automatic bit ring_in_reset();
@@ -205,6 +208,7 @@ module rsmp_tb;
   longint      frame_start_cycle [MAX_FRAMES];
   real         frame_start_ns [MAX_FRAMES];
   longint      frame_done_cycle [MAX_FRAMES];
+  longint      frame_end_cycle [MAX_FRAMES];  // edge that takes the last beat
   real         frame_done_ns [MAX_FRAMES];
   int          frames_queued;
   int          frames_started;
@@ -220,6 +224,8 @@ module rsmp_tb;
   int          drops_since_reset;
   int          frames_since_reset;
   bit          bogus_starts;                  // pulse frame_start and junk beats during reset
+  bit          hold_tail;                     // hold back every frame's last beat
+  int          tail_left;
   longint      idle_cycles;
 
   function automatic void progress();
@@ -236,6 +242,7 @@ module rsmp_tb;
     done_seen = 1'b0;
     drops_since_reset = 0;
     frames_since_reset = 0;
+    tail_left = TAIL_HOLD_CYCLES;
   endfunction
 
   // Heights and flags come from the frame's own header.
@@ -271,6 +278,7 @@ module rsmp_tb;
     frame_last[index] = word[49];
     frame_start_cycle[index] = 0;
     frame_done_cycle[index] = 0;
+    frame_end_cycle[index] = 0;
     frame_done_ns[index] = 0.0;
     frames_queued = index + 1;
   endfunction
@@ -307,6 +315,7 @@ module rsmp_tb;
       if (frames_in_flight == 0) begin
         fail("frame_done with no frame in flight");
       end else begin
+        if (stream_frame <= frames_finished) fail($sformatf("frame_done of frame %0d before its last stream beat", frames_finished));
         frame_done_cycle[frames_finished] = cycle;
         frame_done_ns[frames_finished] = $realtime;
         frames_finished++;
@@ -325,6 +334,9 @@ module rsmp_tb;
     valid_next = 1'b0;
     if (pix_holding) begin
       valid_next = 1'b1;
+    end else if (waiting && hold_tail && stream_beat + 1 == frame_beats[stream_frame] && tail_left > 0) begin
+      tail_left--;
+      pix_data = {next_random(pixel_random), next_random(pixel_random)};
     end else if (waiting && next_random(pixel_random) % 100 >= gap_percent) begin
       valid_next = 1'b1;
       pix_data = pixel_memory[frame_offset[stream_frame] + stream_beat];
@@ -337,8 +349,10 @@ module rsmp_tb;
       progress();
       stream_beat++;
       if (stream_beat == frame_beats[stream_frame]) begin
+        frame_end_cycle[stream_frame] = cycle + 1;
         stream_frame++;
         stream_beat = 0;
+        tail_left = TAIL_HOLD_CYCLES;
       end
     end
     pix_valid = valid_next;
@@ -363,7 +377,7 @@ module rsmp_tb;
   endtask
 
   always @(negedge clk) begin
-    if (bench_ready && !test_mode) frame_step();
+    if (bench_ready && !scan_en) frame_step();
   end
 
   // TILE PORT
@@ -453,14 +467,14 @@ module rsmp_tb;
   endtask
 
   always @(negedge clk) begin
-    if (bench_ready && !test_mode) tile_step();
+    if (bench_ready && !scan_en) tile_step();
   end
 
   // WATCHDOG
   bit command_waiting;
 
   always @(posedge clk) begin
-    if (bench_ready && !test_mode) begin
+    if (bench_ready && !scan_en) begin
       if (frames_finished == frames_queued && !command_waiting) begin
         idle_cycles = 0;
       end else begin
@@ -730,7 +744,7 @@ module rsmp_tb;
     rst_n = 1'b1;
     #(period_ns / 4.0);
     clk_run = 1'b1;
-    wait (core_edges == 2);
+    wait (test_mode || core_edges == 2);
     core_reset_to_ns = $realtime;
   endtask
 
@@ -845,6 +859,26 @@ module rsmp_tb;
         frames++;
       end
     end
+  endtask
+
+  // Queue one frame of the loaded case, counted from 0.
+  task automatic queue_case_frame(input int number);
+    int offset;
+    int frames;
+
+    offset = 0;
+    frames = 0;
+    for (int index = 0; index < case_end_index; index++) begin
+      if (command_memory[index][79:72] == 8'h03) begin
+        if (frames == number) begin
+          queue_frame(offset, command_memory[index][31:0]);
+          return;
+        end
+        offset += int'(command_memory[index][31:0]);
+        frames++;
+      end
+    end
+    fail($sformatf("case %s has no frame %0d", case_name, number));
   endtask
 
   task automatic wait_frames_finished();
@@ -1200,6 +1234,7 @@ module rsmp_tb;
     if (kind == 0) begin
       checkpoint_mode = 1;
       run_case("resume");
+      done_pulse_reset();
     end
   endtask
 
@@ -1232,6 +1267,103 @@ module rsmp_tb;
     shadow_defaults();
     wait_cycles(300);
     stray_check = 1'b0;
+  endtask
+
+  // CORE RESET ON A DONE PULSE
+  // test_mode moves only with both clocks parked for QUIET_NS on each side.
+  // Both domains are then reset, because the ring domain changes its clock.
+  task automatic switch_test_mode(input bit value);
+    stop_clocks();
+    #(QUIET_NS);
+    test_mode = value;
+    #(QUIET_NS);
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    core_reset_from_ns = $realtime;
+    clk_run = 1'b1;
+    ring_clk_run = 1'b1;
+    fork
+      begin
+        #(CORE_RESET_NS);
+        rst_n = 1'b1;
+        wait (core_edges == 2);
+      end
+      begin
+        #(ring_reset_ns());
+        ring_rst_n = 1'b1;
+        wait (ring_edges == 2);
+      end
+    join
+    core_reset_to_ns = $realtime;
+    shadow_defaults();
+  endtask
+
+  // Capture mode bypasses the reset synchronizer, so the band's done pipe
+  // leaves reset at the first clk edge, together with the lanes. A reset with
+  // clk stopped right after lane 0's done edge then shows at frame_done if the
+  // lane kept its done output through the reset.
+  // The case runs on the registers' reset values, since the ring engine is off
+  // in capture mode.
+  task automatic done_pulse_reset();
+    int          calibration;
+    int          target_frame;
+    longint      latency;
+    longint      target;
+    logic [31:0] read_data;
+
+    load_case("done_reset");
+
+    // Without the synchronizer a frame_start left high by the reset's random
+    // pulses would be taken at the first edge, so those pulses stay off here.
+    bogus_starts = 1'b0;
+    switch_test_mode(1'b1);
+    tile_mode = 0;
+    gap_percent = 0;
+    hold_tail = 1'b1;
+    tail_left = TAIL_HOLD_CYCLES;
+    case_tile_base = tiles_received;
+    compare_on = 1'b1;
+
+    // Every lane but lane 0 has finished before the held last beat goes in,
+    // so lane 0's done edge is DONE_PORT_CYCLES ahead of frame_done.
+    calibration = frames_queued;
+    queue_case_frame(0);
+    wait_frames_finished();
+    latency = frame_done_cycle[calibration] - frame_end_cycle[calibration];
+    $display("done_reset: last beat to frame_done %0d cycles, to lane 0's done edge %0d", latency, latency - DONE_PORT_CYCLES);
+
+    // same frame shape, clk stopped after that edge and the core reset
+    target_frame = frames_queued;
+    queue_case_frame(1);
+    command_waiting = 1'b1;
+    wait (stream_frame > target_frame);
+    command_waiting = 1'b0;
+    target = frame_end_cycle[target_frame] + latency - DONE_PORT_CYCLES;
+    if (target <= cycle) fail($sformatf("done_reset: lane 0's done edge %0d has passed at cycle %0d", target, cycle));
+    wait_cycles(int'(target - cycle));
+    $display("done_reset: core reset at %0.1f ns, clk stopped after the edge %0d cycles past the last beat",
+             $realtime, target - frame_end_cycle[target_frame]);
+    held_clock_core_reset();
+
+    // frame_start at the first falling edge after the reset, then a whole co-add
+    queue_case_frame(2);
+    wait_frames_finished();
+    command_waiting = 1'b1;
+    wait (tiles_received - case_tile_base >= case_tiles);
+    command_waiting = 1'b0;
+    wait_cycles(300);
+    if (tiles_received - case_tile_base != case_tiles) begin
+      fail($sformatf("case done_reset: %0d tile beats received, %0d expected", tiles_received - case_tile_base, case_tiles));
+    end
+    if (frames_since_reset != 1) fail($sformatf("done_reset: %0d frame_done pulses after the reset, 1 expected", frames_since_reset));
+    $display("case done_reset: %0d tile beats compared, %0d frame after the reset", tiles_received - case_tile_base, frames_since_reset);
+    compare_on = 1'b0;
+    hold_tail = 1'b0;
+
+    switch_test_mode(1'b0);
+    ring_read(REG_ID, 4, read_data);
+    if (read_data !== ID_VALUE) fail($sformatf("first read after capture mode: ID reads %h", read_data));
+    ring_check(REG_FRAME_COUNT, 32'h0, 32'hFFFF_FFFF, "after capture mode");
   endtask
 
   // THROUGHPUT
@@ -1342,6 +1474,8 @@ module rsmp_tb;
     drops_since_reset = 0;
     frames_since_reset = 0;
     bogus_starts = 1'b0;
+    hold_tail = 1'b0;
+    tail_left = TAIL_HOLD_CYCLES;
     idle_cycles = 0;
     command_waiting = 1'b0;
     tiles_received = 0;
