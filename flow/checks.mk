@@ -11,17 +11,26 @@ CHECK_LANE_VIEWS ?= $(LANE_VIEWS)
 CHECK_OPENROAD = TMPDIR=/tmp openroad -exit -no_init -no_splash
 PYTHON_EXE ?= python3
 
-.PHONY: checks check-stagger check-scan-ports check-xreset check-tm2 check-flat check-flush
+.PHONY: checks check-stagger check-stagger-aim check-scan-ports check-xreset check-tm2 check-flat check-flush check-floorplan
 
-checks: check-stagger check-scan-ports check-xreset check-tm2 check-flat check-flush
+checks: check-stagger check-stagger-aim check-scan-ports check-xreset check-tm2 check-flat check-flush check-floorplan
 
 # Three corners, one session each, on both levels' final netlists and SPEF.
 check-stagger:
 	@mkdir -p $(CHECKS_BUILD)/stagger
 	TOP_NETLIST=$(CHECK_TOP_FINAL).v TOP_SPEF=$(CHECK_TOP_FINAL).spef \
 		LANE_NETLIST=$(CHECK_LANE_FINAL).v LANE_SPEF=$(CHECK_LANE_FINAL).spef STAGGER_OUT=$(CHECKS_BUILD)/stagger \
+		STAGGER_RTL=$(CHECK_STAGGER_RTL) \
 		TMPDIR=/tmp sta -no_init -no_splash -exit scripts/stagger_separation.tcl > $(CHECKS_BUILD)/stagger/report.txt 2>&1; \
 		status=$$?; cat $(CHECKS_BUILD)/stagger/report.txt; exit $$status
+
+# The requirement sets the separation at the slow corner, which check-stagger judges. The plan aims at
+# every corner; this target reads that verdict from the last stagger report.
+check-stagger-aim:
+	@verdict=$$(grep -E '^STAGGER AIM (PASS|FAIL)' $(CHECKS_BUILD)/stagger/report.txt 2>/dev/null | tail -1); \
+		if [ -z "$$verdict" ]; then echo "STAGGER AIM FAIL: no aim verdict in $(CHECKS_BUILD)/stagger/report.txt"; exit 1; fi; \
+		grep -E '^pair (slow|typ|fast): least gap .* judged' $(CHECKS_BUILD)/stagger/report.txt; \
+		echo "$$verdict"; case "$$verdict" in "STAGGER AIM PASS"*) exit 0;; *) exit 1;; esac
 
 check-scan-ports:
 	@mkdir -p $(CHECKS_BUILD)/scan_ports
@@ -51,6 +60,7 @@ check-tm2:
 # Flat timing, the stagger check and the scan flush read both levels' final netlists, and the first two their SPEF.
 CHECK_TOP_FINAL ?= $(TOP_BUILD)/final
 CHECK_LANE_FINAL ?= $(LANE_BUILD)/final
+CHECK_STAGGER_RTL ?= rtl
 FLAT_JOBS ?= 3
 
 # Six sessions (three modes at two corners), FLAT_JOBS at a time.
@@ -66,3 +76,14 @@ check-flush:
 	TOP_NETLIST=$(CHECK_TOP_FINAL).v LANE_NETLIST=$(CHECK_LANE_FINAL).v \
 		TOP_CHAIN_LIST=$(TOP_BUILD)/chains.txt LANE_CHAIN_LIST=$(LANE_BUILD)/chains.txt \
 		FLUSH_OUT=$(CHECKS_BUILD)/flush scripts/scan_flush.sh
+
+# Floorplan and scan rules of both levels on their placed databases, which the stagger ECO leaves as
+# they are.
+check-floorplan:
+	@mkdir -p $(CHECKS_BUILD)/floorplan
+	openroad -python -no_splash scripts/check_floorplan.py lane $(LANE_BUILD)/place.odb > $(CHECKS_BUILD)/floorplan/lane.txt 2>&1; \
+		lane=$$?; cat $(CHECKS_BUILD)/floorplan/lane.txt; \
+		openroad -python -no_splash scripts/check_floorplan.py top $(TOP_BUILD)/place.odb > $(CHECKS_BUILD)/floorplan/top.txt 2>&1; \
+		top=$$?; cat $(CHECKS_BUILD)/floorplan/top.txt; \
+		if [ $$lane -eq 0 ] && [ $$top -eq 0 ]; then echo "FLOORPLAN PASS: lane and top"; \
+		else echo "FLOORPLAN FAIL: lane exit $$lane, top exit $$top"; exit 1; fi

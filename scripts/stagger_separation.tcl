@@ -38,6 +38,113 @@ proc checksums {files} {
   return [exec md5sum {*}$files]
 }
 
+# TAP SEARCH HELPERS
+# Windows of each group with lane taps at the given nodes, from one corner's node file.
+proc search_windows {data choice} {
+  set found {}
+  foreach transition {rise fall} {
+    set offset [expr {$transition eq "fall" ? [dict get $data half] : 0.0}]
+    dict set found top $transition [lmap side {min max} {expr {$offset + [dict get $data top $transition $side]}}]
+    foreach group {lane0 lane1 lane2 lane3} {
+      set node [dict get $data nodes [dict get $choice $group]]
+      dict set found $group $transition [lmap side {min max} {
+        expr {$offset + [dict get $node $transition $side] + [dict get $data branches $group $transition $side]}}]
+    }
+  }
+  return $found
+}
+
+# Gap of two edge windows, least over the neighbouring cycles; credit is the derate spread of the
+# shared chain, given back where both edges cross it as one transition.
+proc edge_gap {first second period credit} {
+  lassign $first low high
+  lassign $second other_low other_high
+  set full ""
+  foreach shift [list [expr {-$period}] 0.0 $period] {
+    set distance [expr {max($other_low + $shift - $high, $low - $other_high - $shift)}]
+    if {$full eq "" || $distance < $full} {
+      set full $distance
+    }
+  }
+  if {$credit eq ""} {
+    return [list $full $full]
+  }
+  set removed [expr {max($other_low - $high, $low - $other_high) + $credit}]
+  foreach shift [list [expr {-$period}] $period] {
+    set removed [expr {min($removed, max($other_low + $shift - $high, $low - $other_high - $shift))}]
+  }
+  return [list $removed $full]
+}
+
+# Every pair of edges: {first one second other removed full}.
+proc search_pairs {data choice} {
+  set groups {top lane0 lane1 lane2 lane3}
+  set found [search_windows $data $choice]
+  set period [dict get $data period]
+  set pairs {}
+  for {set i 0} {$i < 5} {incr i} {
+    for {set j [expr {$i + 1}]} {$j < 5} {incr j} {
+      set first [lindex $groups $i]
+      set second [lindex $groups $j]
+      foreach one {rise fall} {
+        foreach other {rise fall} {
+          set credit ""
+          if {$one eq $other} {
+            set credit 0.0
+            if {$first ne "top"} {
+              set node [dict get $data nodes [expr {min([dict get $choice $first], [dict get $choice $second])}]]
+              set credit [expr {[dict get $node $one max] - [dict get $node $one min]}]
+            }
+          }
+          lassign [edge_gap [dict get $found $first $one] [dict get $found $second $other] $period $credit] removed full
+          lappend pairs [list $first $one $second $other $removed $full]
+        }
+      }
+    }
+  }
+  return $pairs
+}
+
+# Least gap with pessimism removed, least full-derate gap, the pair, and the least gap of pairs that
+# involve lanes 1 to 3.
+proc search_judge {data choice} {
+  set least ""
+  set full_least ""
+  set lanes ""
+  foreach entry [search_pairs $data $choice] {
+    lassign $entry first one second other removed full
+    if {$least eq "" || $removed < $least} {
+      set least $removed
+      set pair "$first $one / $second $other"
+    }
+    if {$full_least eq "" || $full < $full_least} {
+      set full_least $full
+    }
+    if {$second ni {top lane0} && ($lanes eq "" || $removed < $lanes)} {
+      set lanes $removed
+    }
+  }
+  return [list $least $full_least $pair $lanes]
+}
+
+proc search_edges {data choice} {
+  set lines {}
+  foreach entry [search_pairs $data $choice] {
+    lassign $entry first one second other removed full
+    lappend lines [format "%-5s %-4s / %-5s %-4s %7.3f ns pessimism removed, %7.3f ns full derate" $first $one $second $other $removed $full]
+  }
+  return $lines
+}
+
+proc compare_keys {first second} {
+  foreach one [lindex $first 0] other [lindex $second 0] {
+    if {$one != $other} {
+      return [expr {$one < $other ? -1 : 1}]
+    }
+  }
+  return 0
+}
+
 # DRIVER
 # One session a corner, because a generated clock's latency mixes corners in a shared session. A new
 # layout can replace the final views while the sessions run, so the inputs' checksums must not change.
@@ -57,7 +164,7 @@ if {![info exists ::env(CORNER)]} {
     set text [read [set channel [open $log]]]
     close $channel
     foreach line [split $text "\n"] {
-      if {[regexp {^(STAGGER|group|window|branch|insertion|cppr|pair|step|lead|assume|note|annotation)\M} $line]} {
+      if {[regexp {^(STAGGER|group|window|branch|insertion|cppr|pair|step|lead|assume|note|annotation|taps|edges)\M} $line]} {
         puts $line
       }
     }
@@ -96,12 +203,98 @@ if {![info exists ::env(CORNER)]} {
     puts "pairs passing every corner: [lindex $common 0] to [lindex $common end]"
   }
 
+  # TAP SEARCH
+  # Lane 0's tap stays where it is, so the top-to-lane-0 step is fixed. Lanes 1 to 3 may each take any
+  # node of the second half of their own step. A choice must keep the slow corner SEARCH_MARGIN above
+  # the separation; among those, the least gaps at fast and then typical decide, then the least fast and
+  # typical gaps of pairs with lanes 1 to 3, then the slow gap.
+  # The search moves a tap along the chain with its branch unchanged, so it cannot see the wire from the
+  # new node to the select, which loads the chain and slows the select's input. On the first ECO (lane 3
+  # moved back three pairs) that cost 0.193 ns at slow against the prediction, so the margin is the
+  # 0.2 ns aimed at plus 0.2 ns for it. The ECO that this margin chose (lane 3 moved back five pairs, a
+  # longer wire) lost 0.281 ns, so the tap's figure must always be read on the ECO'd layout.
+  set margin [env_or SEARCH_MARGIN 0.4]
+  set data {}
+  foreach corner $corners {
+    set channel [open $out_dir/$corner.nodes]
+    dict set data $corner [read $channel]
+    close $channel
+  }
+  set step [expr {[dict size [dict get $data [lindex $corners 0] nodes]] / 4}]
+  set current [dict get $data [lindex $corners 0] taps]
+  set choices {}
+  for {set lane1 [expr {$step + $step / 2}]} {$lane1 <= 2 * $step} {incr lane1} {
+    for {set lane2 [expr {2 * $step + $step / 2}]} {$lane2 <= 3 * $step} {incr lane2} {
+      for {set lane3 [expr {3 * $step + $step / 2}]} {$lane3 <= 4 * $step} {incr lane3} {
+        set choice [dict create top 0 lane0 [dict get $current lane0] lane1 $lane1 lane2 $lane2 lane3 $lane3]
+        set figures {}
+        foreach corner $corners {
+          dict set figures $corner [search_judge [dict get $data $corner] $choice]
+        }
+        lappend choices [list $choice $figures]
+      }
+    }
+  }
+  set slow [lindex $corners 0]
+  set typical [lindex $corners 1]
+  set fast [lindex $corners 2]
+  set ranked {}
+  foreach entry $choices {
+    lassign $entry choice figures
+    lassign [dict get $figures $slow] slow_least
+    if {$slow_least < $separation + $margin} {
+      continue
+    }
+    lassign [dict get $figures $fast] fast_least - - fast_lanes
+    lassign [dict get $figures $typical] typical_least - - typical_lanes
+    set key [lmap figure [list $fast_least $typical_least $fast_lanes $typical_lanes $slow_least] {expr {round($figure * 1000)}}]
+    lappend ranked [list $key $choice $figures]
+  }
+  puts [format "search: %d choices of lane 1 to 3 taps, %d with %.2f ns or more at slow" [llength $choices] [llength $ranked] \
+    [expr {$separation + $margin}]]
+  if {[llength $ranked] == 0} {
+    puts "search: no choice keeps the slow corner [format %.2f $margin] ns above the separation"
+  } else {
+    set ranked [lsort -decreasing -command compare_keys $ranked]
+    puts "search: taps in pairs from the chain input; least gap with pessimism removed, then that of pairs with lanes 1 to 3"
+    foreach entry [lrange $ranked 0 7] {
+      lassign $entry key choice figures
+      set line [format "search: lane0 %3d lane1 %3d lane2 %3d lane3 %3d |" {*}[lmap group {lane0 lane1 lane2 lane3} {dict get $choice $group}]]
+      foreach corner $corners {
+        lassign [dict get $figures $corner] least full pair lanes
+        append line [format " %s %.3f (%.3f)" [lindex [split $corner _] 0] $least $lanes]
+      }
+      puts $line
+    }
+    lassign [lindex $ranked 0] key choice figures
+    set steps [lmap group {lane0 lane1 lane2 lane3} index {0 1 2 3} {expr {[dict get $choice $group] - $index * $step}}]
+    puts "search: chosen taps [join $steps {, }] pairs into each lane's step"
+    foreach corner $corners {
+      lassign [dict get $figures $corner] least full pair lanes
+      puts [format "search %s: least gap %.3f ns (%s) with pessimism removed, %.3f ns full derate, %.3f ns for pairs with lanes 1 to 3" \
+        [lindex [split $corner _] 0] $least $pair $full $lanes]
+    }
+    foreach corner $corners {
+      foreach line [search_edges [dict get $data $corner] $choice] {
+        puts "search edges [lindex [split $corner _] 0] $line"
+      }
+    }
+  }
+  puts ""
+
+  # VERDICT
+  # The requirement holds the separation at the slow corner; the plan aims at every corner.
   set failed [dict keys [dict filter $verdicts value FAIL]]
-  if {[llength $failed] > 0} {
-    puts "STAGGER FAIL: separation missed at [join $failed {, }] (gaps with common path pessimism removed)"
+  if {[llength $failed] == 0} {
+    puts "STAGGER AIM PASS: every corner"
+  } else {
+    puts "STAGGER AIM FAIL: separation missed at [join $failed {, }]"
+  }
+  if {[dict get $verdicts $slow] ne "PASS"} {
+    puts "STAGGER FAIL: separation missed at $slow (gaps with common path pessimism removed)"
     exit 1
   }
-  puts "STAGGER PASS: every corner (gaps with common path pessimism removed)"
+  puts "STAGGER PASS: $slow (gaps with common path pessimism removed)"
   exit 0
 }
 
@@ -421,6 +614,81 @@ foreach group [lrange $groups 1 end] {
   dict set measured $group pin rise max $late
 }
 
+set step_pairs ""
+regexp {STAGGER_STEP_PAIRS\s*=\s*(\d+)} [read [set channel [open rtl/rsmp_pkg.sv]]] -> step_pairs
+close $channel
+if {$step_pairs eq ""} {
+  fail "no STAGGER_STEP_PAIRS in rtl/rsmp_pkg.sv"
+}
+
+# CHAIN NODES
+# The chain as placed, from its input inverter to the last inverter of lane 3's step, with the
+# arrival after every pair. With a group's branch (its select, lane pin and tree) taken as fixed, a
+# tap moved to another node shifts the group's window by the difference of the two nodes' arrivals.
+set nodes {}
+set cell [get_cells -of_objects $chain_input]
+set count 0
+while {$cell ne ""} {
+  incr count
+  set output [get_pins -of_objects $cell -filter "direction == output"]
+  if {$count % 2 == 0} {
+    set arrivals {}
+    foreach transition {rise fall} {
+      foreach side {min max} {
+        dict set arrivals $transition $side [latency $output clk $transition $side]
+      }
+    }
+    dict set nodes [expr {$count / 2}] $arrivals
+  }
+  set next ""
+  foreach load [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+    set load_cell [get_cells -of_objects $load]
+    if {[get_property $load_cell ref_name] eq "sg13g2_inv_1" && [string match u_stagger_lane*.u_delay [get_full_name $load_cell]]} {
+      set next $load_cell
+    }
+  }
+  set cell $next
+}
+if {$count != 8 * $step_pairs} {
+  fail "the stagger chain has $count inverters, not 4 x 2 x STAGGER_STEP_PAIRS = [expr {8 * $step_pairs}]"
+}
+
+# Tap positions in pairs from the chain input, against the RTL's taps (in pairs into each step). RTL
+# without STAGGER_TAP_PAIRS takes every tap at the end of its step.
+set rtl_dir [env_or STAGGER_RTL rtl]
+set rtl_text [read [set channel [open $rtl_dir/rsmp_top.sv]]]
+close $channel
+if {![regexp "STAGGER_TAP_PAIRS \\\[4\\\] = '\\{(\\d+), (\\d+), (\\d+), (\\d+)\\}" $rtl_text -> rtl_tap0 rtl_tap1 rtl_tap2 rtl_tap3]} {
+  foreach index {0 1 2 3} {
+    set rtl_tap$index $step_pairs
+  }
+}
+set tap_pairs {}
+set branches {}
+foreach group [lrange $groups 1 end] index {0 1 2 3} {
+  set inverters [expr {[llength [dict get $taps $group]] - 1}]
+  if {$inverters % 2} {
+    fail "the $group tap is after $inverters inverters, an odd count"
+  }
+  set pairs [expr {$inverters / 2}]
+  set expected [expr {$index * $step_pairs + [set rtl_tap$index]}]
+  if {$pairs != $expected} {
+    fail "the $group tap is after $pairs pairs, where $rtl_dir/rsmp_top.sv gives $expected"
+  }
+  dict set tap_pairs $group $pairs
+  foreach transition {rise fall} {
+    foreach side {min max} {
+      dict set branches $group $transition $side \
+        [expr {[dict get $measured $group $transition $side] - [dict get $nodes $pairs $transition $side]}]
+    }
+  }
+}
+puts "taps $kind: [join [lmap group [lrange $groups 1 end] {format "%s %d" $group [dict get $tap_pairs $group]}] {, }] pairs from the chain input, as $rtl_dir/rsmp_top.sv gives"
+
+set channel [open $out_dir/$corner.nodes w]
+puts $channel [list kind $kind half $half period $period top [dict get $measured top] taps $tap_pairs branches $branches nodes $nodes]
+close $channel
+
 # SEPARATION
 # Edge windows in one cycle: rise [early, late] from 0, fall from the half period. The chain's share of
 # each window scales with the pair count for the search below. Gaps are taken modulo the period, since
@@ -542,12 +810,6 @@ foreach group [lrange $groups 1 end] {
   puts [format "insertion %s %s: lane clk pin to flops %.3f ns early, %.3f ns late (rise, derated)" $kind $group $early $late]
 }
 
-set step_pairs ""
-regexp {STAGGER_STEP_PAIRS\s*=\s*(\d+)} [read [set channel [open rtl/rsmp_pkg.sv]]] -> step_pairs
-close $channel
-if {$step_pairs eq ""} {
-  fail "no STAGGER_STEP_PAIRS in rtl/rsmp_pkg.sv"
-}
 set inverters [llength [get_cells -quiet u_stagger_lane0.*u_delay]]
 if {$inverters != 2 * $step_pairs} {
   fail "u_stagger_lane0 has $inverters delay cells, not 2 x STAGGER_STEP_PAIRS = [expr {2 * $step_pairs}]"
@@ -580,6 +842,30 @@ for {set i 0} {$i < [llength $groups] - 1} {incr i} {
 
 lassign [judge $found 1.0 1] worst worst_pair lead
 lassign [judge $found 1.0 0] full_worst full_pair
+
+# Every pair of edges, nearest first in the cycle.
+for {set i 0} {$i < [llength $groups]} {incr i} {
+  for {set j [expr {$i + 1}]} {$j < [llength $groups]} {incr j} {
+    set first [lindex $groups $i]
+    set second [lindex $groups $j]
+    foreach one {rise fall} {
+      foreach other {rise fall} {
+        set full [gap [dict get $found $first $one] [dict get $found $second $other] $period]
+        set removed $full
+        if {$one eq $other} {
+          lassign [dict get $found $first $one] low high
+          lassign [dict get $found $second $other] other_low other_high
+          set removed [expr {max($other_low - $high, $low - $other_high) + [common_spread $first $second $one 1.0]}]
+          foreach shift [list [expr {-$period}] $period] {
+            set removed [expr {min($removed, max($other_low + $shift - $high, $low - $other_high - $shift))}]
+          }
+        }
+        puts [format "edges %s %-5s %-4s / %-5s %-4s %7.3f ns pessimism removed, %7.3f ns full derate" $kind \
+          $first $one $second $other $removed $full]
+      }
+    }
+  }
+}
 puts [format "pair %s: least gap %.3f ns between %s, common path pessimism removed (need %.2f, judged)" $kind $worst $worst_pair $separation]
 puts [format "pair %s: least gap %.3f ns between %s, full derate (reported only)" $kind $full_worst $full_pair]
 puts [format "lead %s: lane3 rise ends %.3f ns before the top fall begins (need %.2f)" $kind $lead $separation]
