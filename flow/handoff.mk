@@ -19,10 +19,13 @@ HANDOFF_TOP_SDC = $(HANDOFF_MODES:%=$(HANDOFF_TOP)/rsmp_top_%.sdc)
 HANDOFF_TOP_FILES = $(HANDOFF_TOP)/rsmp_top.gds $(HANDOFF_TOP)/rsmp_top.v $(HANDOFF_TOP)/rsmp_top.lef \
 	$(HANDOFF_TOP_LIBS) $(HANDOFF_TOP_SPEF) $(HANDOFF_TOP_SDC)
 
+# The top that is handed off is the stagger tap ECO of the base layout.
+HANDOFF_TOP_BUILD = $(TOP_STAGGER_BUILD)
+
 HANDOFF_TCL = flow/top/handoff_views.tcl flow/common/platform.tcl flow/common/openroad.tcl
 HANDOFF_OPENROAD = TMPDIR=/tmp HANDOFF_WORK=$(HANDOFF_WORK) openroad -exit -no_init -no_splash
 HANDOFF_LANE_ENV = DESIGN=rsmp_lane STAGE_DIR=$(LANE_BUILD) SDC_FILE=$(LANE_SDC) HANDOFF_DIR=$(HANDOFF_LANE)
-HANDOFF_TOP_ENV = DESIGN=rsmp_top STAGE_DIR=$(TOP_BUILD) SDC_FILE=$(TOP_SDC) HANDOFF_DIR=$(HANDOFF_TOP) \
+HANDOFF_TOP_ENV = DESIGN=rsmp_top STAGE_DIR=$(HANDOFF_TOP_BUILD) SDC_FILE=$(TOP_SDC) HANDOFF_DIR=$(HANDOFF_TOP) \
 	LANE_LEF=$(HANDOFF_LANE)/rsmp_lane.lef LANE_LIB_SLOW=$(HANDOFF_LANE)/rsmp_lane_slow.lib \
 	LANE_LIB_TYP=$(HANDOFF_LANE)/rsmp_lane_typ.lib LANE_LIB_FAST=$(HANDOFF_LANE)/rsmp_lane_fast.lib
 
@@ -43,7 +46,7 @@ scale_spef = test "$$(grep -c '^\*C_UNIT 1 PF$$' $(1))" = 1 || { echo "$(1): exp
 .PHONY: handoff handoff-lane handoff-top handoff-lane-spef handoff-lane-sdc handoff-top-views handoff-top-spef \
 	handoff-top-sdc handoff-readback handoff-clean
 
-handoff: lane-handoff top-gds $(HANDOFF_BUILD)/manifest.txt
+handoff: lane-handoff top-stagger-gds $(HANDOFF_BUILD)/manifest.txt
 	head -2 $(HANDOFF_BUILD)/manifest.txt
 
 handoff-lane: $(HANDOFF_LANE_FILES)
@@ -81,35 +84,35 @@ $(HANDOFF_LANE_SDC): $(HANDOFF_LANE)/rsmp_lane_%.sdc: $(LANE_BUILD)/final.odb $(
 	$(call handoff_view,rsmp_lane_sdc_$*,$(HANDOFF_LANE_ENV) MODE=$*,sdc)
 
 # TOP
-$(HANDOFF_TOP)/rsmp_top.gds: $(TOP_BUILD)/final.gds
+$(HANDOFF_TOP)/rsmp_top.gds: $(HANDOFF_TOP_BUILD)/final.gds
 	@mkdir -p $(@D)
 	cp -f $< $@
 
-$(HANDOFF_TOP)/rsmp_top.v: $(TOP_BUILD)/final.v
+$(HANDOFF_TOP)/rsmp_top.v: $(HANDOFF_TOP_BUILD)/final.v
 	@mkdir -p $(@D)
 	cp -f $< $@
 
 # The final stage writes final_slow.spef and final_fast.spef already scaled. An older final stage wrote
 # final.spef alone, so without them the corner files are scaled here as the lane's are.
-$(HANDOFF_TOP_SPEF): $(HANDOFF_TOP)/rsmp_top_%.spef: $(TOP_BUILD)/final.odb
+$(HANDOFF_TOP_SPEF): $(HANDOFF_TOP)/rsmp_top_%.spef: $(HANDOFF_TOP_BUILD)/final.odb
 	@mkdir -p $(@D)
-	if [ -e $(TOP_BUILD)/final_$*.spef ]; then \
-	  test ! $(TOP_BUILD)/final_$*.spef -ot $(TOP_BUILD)/final.spef || { echo "final_$*.spef is older than final.spef"; exit 1; }; \
-	  grep -q '^\*C_UNIT $(HANDOFF_CAP_$*) PF$$' $(TOP_BUILD)/final_$*.spef || { echo "final_$*.spef is not scaled by $(HANDOFF_CAP_$*)"; exit 1; }; \
-	  cp -f $(TOP_BUILD)/final_$*.spef $@; \
+	if [ -e $(HANDOFF_TOP_BUILD)/final_$*.spef ]; then \
+	  test ! $(HANDOFF_TOP_BUILD)/final_$*.spef -ot $(HANDOFF_TOP_BUILD)/final.spef || { echo "final_$*.spef is older than final.spef"; exit 1; }; \
+	  grep -q '^\*C_UNIT $(HANDOFF_CAP_$*) PF$$' $(HANDOFF_TOP_BUILD)/final_$*.spef || { echo "final_$*.spef is not scaled by $(HANDOFF_CAP_$*)"; exit 1; }; \
+	  cp -f $(HANDOFF_TOP_BUILD)/final_$*.spef $@; \
 	else \
-	  $(call scale_spef,$(TOP_BUILD)/final.spef,$*); \
+	  $(call scale_spef,$(HANDOFF_TOP_BUILD)/final.spef,$*); \
 	fi
 
-$(HANDOFF_TOP)/rsmp_top.lef: $(TOP_BUILD)/final.odb $(HANDOFF_TCL) flow/top/views.tcl
+$(HANDOFF_TOP)/rsmp_top.lef: $(HANDOFF_TOP_BUILD)/final.odb $(HANDOFF_TCL) flow/top/views.tcl
 	$(call handoff_view,rsmp_top_lef,$(HANDOFF_TOP_ENV),lef)
 
 # One corner a session, each from the functional constraints.
-$(HANDOFF_TOP_LIBS): $(HANDOFF_TOP)/rsmp_top_%.lib: $(TOP_BUILD)/final.odb $(HANDOFF_TOP)/rsmp_top_%.spef \
+$(HANDOFF_TOP_LIBS): $(HANDOFF_TOP)/rsmp_top_%.lib: $(HANDOFF_TOP_BUILD)/final.odb $(HANDOFF_TOP)/rsmp_top_%.spef \
 		$(HANDOFF_LANE)/rsmp_lane_%.lib $(TOP_SDC) $(HANDOFF_TCL) flow/top/views.tcl
 	$(call handoff_view,rsmp_top_timing_$*,$(HANDOFF_TOP_ENV) CORNER=$* MODE=func,timing)
 
-$(HANDOFF_TOP_SDC): $(HANDOFF_TOP)/rsmp_top_%.sdc: $(TOP_BUILD)/final.odb $(HANDOFF_TOP)/rsmp_top_slow.spef \
+$(HANDOFF_TOP_SDC): $(HANDOFF_TOP)/rsmp_top_%.sdc: $(HANDOFF_TOP_BUILD)/final.odb $(HANDOFF_TOP)/rsmp_top_slow.spef \
 		$(HANDOFF_TOP)/rsmp_top_fast.spef $(HANDOFF_LANE)/rsmp_lane_slow.lib $(HANDOFF_LANE)/rsmp_lane_fast.lib \
 		$(TOP_SDC) $(HANDOFF_TCL) flow/top/views.tcl
 	$(call handoff_view,rsmp_top_sdc_$*,$(HANDOFF_TOP_ENV) MODE=$*,sdc)
@@ -154,12 +157,12 @@ HANDOFF_ENTRIES = \
 	$(foreach file,$(HANDOFF_LANE_VIEWS),--entry $(file) lane-views $(LANE_VIEWS)/$(notdir $(file))) \
 	$(call handoff_entries,handoff-lane-spef,$(HANDOFF_LANE_SPEF),$(LANE_BUILD)/final.spef) \
 	$(call handoff_entries,handoff-lane-sdc,$(HANDOFF_LANE_SDC),$(LANE_BUILD)/final.odb) \
-	$(call handoff_entries,top-gds,$(HANDOFF_TOP)/rsmp_top.gds,$(TOP_BUILD)/final.gds) \
-	$(call handoff_entries,top-final,$(HANDOFF_TOP)/rsmp_top.v,$(TOP_BUILD)/final.v) \
-	$(call handoff_entries,handoff-top-views,$(HANDOFF_TOP)/rsmp_top.lef $(HANDOFF_TOP_LIBS),$(TOP_BUILD)/final.odb) \
+	$(call handoff_entries,top-stagger-gds,$(HANDOFF_TOP)/rsmp_top.gds,$(HANDOFF_TOP_BUILD)/final.gds) \
+	$(call handoff_entries,top-stagger,$(HANDOFF_TOP)/rsmp_top.v,$(HANDOFF_TOP_BUILD)/final.v) \
+	$(call handoff_entries,handoff-top-views,$(HANDOFF_TOP)/rsmp_top.lef $(HANDOFF_TOP_LIBS),$(HANDOFF_TOP_BUILD)/final.odb) \
 	$(foreach corner,$(HANDOFF_CORNERS),--entry $(HANDOFF_TOP)/rsmp_top_$(corner).spef handoff-top-spef \
-		$$(ls $(TOP_BUILD)/final_$(corner).spef 2>/dev/null || echo $(TOP_BUILD)/final.spef)) \
-	$(call handoff_entries,handoff-top-sdc,$(HANDOFF_TOP_SDC),$(TOP_BUILD)/final.odb) \
+		$$(ls $(HANDOFF_TOP_BUILD)/final_$(corner).spef 2>/dev/null || echo $(HANDOFF_TOP_BUILD)/final.spef)) \
+	$(call handoff_entries,handoff-top-sdc,$(HANDOFF_TOP_SDC),$(HANDOFF_TOP_BUILD)/final.odb) \
 	$(call handoff_entries,handoff-readback,$(HANDOFF_BUILD)/readback.txt,flow/common/readback.tcl)
 
 $(HANDOFF_BUILD)/manifest.txt: $(HANDOFF_LANE_FILES) $(HANDOFF_TOP_FILES) $(HANDOFF_BUILD)/readback.txt \

@@ -8,14 +8,16 @@ from pathlib import Path
 STEPS = [
     ("lane_func", "rsmp_lane-func"),
     ("lane_shift", "rsmp_lane-shift"),
-    ("top_func", "rsmp_top-func"),
-    ("top_shift", "rsmp_top-shift"),
+    ("top_func", "rsmp_top_eco-func"),
+    ("top_shift", "rsmp_top_eco-shift"),
     ("stagger", None),
+    ("stagger-aim", None),
     ("scan-ports", None),
     ("xreset", None),
     ("tm2", None),
     ("flat", None),
     ("flush", None),
+    ("floorplan", None),
 ]
 
 
