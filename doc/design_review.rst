@@ -90,9 +90,9 @@ First round
    * - R12
      - Stagger sized with the wrong slow/fast ratio puts lane 3 1.1 ns from the top group's falling edge
      - major
-     - Shared chain of inverter pairs, 40 a step (placed ratio 2.34); branches balanced within 0.1 ns
-     - stagger separation script (``make check-stagger``)
-     - open, 1.271 ns fast and 1.404 ns slow, flat on both levels' SPEF (release 1.0 run)
+     - Shared chain of inverter pairs, 40 a step (placed ratio 2.34); branches balanced within 0.1 ns; in release 1.1 lane 2's and lane 3's selects take the chain 38 and 35 pairs into their steps (metal-only ECO)
+     - stagger separation script (``make check-stagger`` for the requirement at slow, ``make check-stagger-aim`` for the plan's aim at every corner)
+     - requirement (slow): pass, 1.728 ns (1.404 ns in release 1.0). Plan's aim at every corner: open, 1.271 ns fast and 1.933 ns typical, top group against lane 0 (release 1.1 working build, flat on both levels' SPEF)
    * - R13
      - Scan ports timed from one mean arrival over five groups
      - major
@@ -135,8 +135,8 @@ Second round
      - Separate delay lines cannot keep 1.5 ns between lanes 2 and 3 with 5% derates (1.17 ns before skew)
      - major
      - One shared chain with a tap per group, step 2.0 ns fast
-     - stagger separation script (``make check-stagger``)
-     - open, 1.271 ns fast and 1.404 ns slow, flat on both levels' SPEF (release 1.0 run)
+     - stagger separation script (``make check-stagger``, ``make check-stagger-aim``)
+     - lanes 2 and 3, pessimism removed: 1.337 ns fast, 3.342 ns slow; least gap of all pairs 1.728 ns slow (pass) and 1.271 ns fast (aim open) (release 1.1 working build)
    * - S3
      - Tile origins written for the next co-add are used by the last frame of the current one, or not yet by the first frame of the next
      - major

@@ -353,8 +353,9 @@ shift      1              1            40 ns (25 MHz)       on ``clk``
 ``test_mode`` is static in each mode. ``scan_en`` changes only while ``clk``
 is held low, with at least 40 ns of low ``clk`` before and after the change,
 because edges still travel through the stagger chain after ``clk`` stops. The
-last one, lane 3's falling edge, reaches its flops 21.63 ns after ``clk``
-falls at the slow corner (``build/checks/stagger/report.txt``, derated).
+last one, lane 3's falling edge, reaches its flops 21.28 ns after ``clk``
+falls at the slow corner (``build/checks/stagger/report.txt``, derated;
+21.63 ns in release 1.0).
 SRAMs are disabled while ``scan_en`` is high, so shifting keeps their
 contents.
 
@@ -362,39 +363,44 @@ Shift stagger
 ^^^^^^^^^^^^^
 
 In shift the five groups are clocked in the order top, lane 0, lane 1, lane 2
-and lane 3, one step apart, from one shared chain of inverter pairs
-(``rsmp_pkg::STAGGER_STEP_PAIRS`` = 40). Rising and falling edges of
-neighbouring groups must be at least 1.5 ns apart at the flops at each
-corner, with 5% derates. The stagger separation check links both levels'
-final netlists and reads the top's SPEF and each lane's SPEF under its
-instance, with sign-off's capacitance scale for the corner. It gives these
-rising-edge windows at the flops, in ns from the rising edge at the ``clk``
-pin (``build/checks/stagger/report.txt``; the run record *Shift stagger*
-gives the attempts):
+and lane 3 from one shared chain of inverter pairs
+(``rsmp_pkg::STAGGER_STEP_PAIRS`` = 40 a step). Each lane group's select
+takes the chain a number of pairs into its own step: 40, 40, 38 and 35 for
+lanes 0 to 3 in release 1.1 (``STAGGER_TAP_PAIRS``, set by the stagger tap
+ECO; in release 1.0 every select took the end of its step). Rising and
+falling edges of neighbouring groups must be at least 1.5 ns apart at the
+flops at the slow corner, which the requirements set; the plan aims at
+every corner, with 5% derates. The stagger separation check links both
+levels' final netlists and reads the top's SPEF and each lane's SPEF under
+its instance, with sign-off's capacitance scale for the corner. It gives
+these rising-edge windows at the flops, in ns from the rising edge at the
+``clk`` pin (``build/checks/stagger/report.txt``; the run record *Shift
+stagger* gives the search and the attempts):
 
 =======  ================  ================  ================  ================  ================
 Corner   Top               Lane 0            Lane 1            Lane 2            Lane 3
 =======  ================  ================  ================  ================  ================
-slow     3.283 to 4.115    7.314 to 8.343    11.313 to 12.761  15.371 to 17.247  19.438 to 21.742
-typical  2.039 to 2.549    4.482 to 5.114    6.926 to 7.815    9.397 to 10.546   11.880 to 13.290
-fast     1.348 to 1.688    2.960 to 3.375    4.582 to 5.167    6.214 to 6.972    7.858 to 8.789
+slow     3.283 to 4.115    7.314 to 8.343    11.313 to 12.761  15.225 to 17.086  19.146 to 21.421
+typical  2.039 to 2.549    4.482 to 5.114    6.926 to 7.815    9.306 to 10.446   11.694 to 13.087
+fast     1.348 to 1.688    2.960 to 3.375    4.582 to 5.167    6.149 to 6.900    7.721 to 8.638
 =======  ================  ================  ================  ================  ================
 
-=======  ===============  ============  ===========================  ============================
-Corner   Step, nominal    Least gap     Between                      Lane 3 rise before top fall
-=======  ===============  ============  ===========================  ============================
-slow     4.283 ns         1.404 ns      top fall and lane 3 rise     1.404 ns
-typical  2.612 ns         1.933 ns      top rise and lane 0 rise     8.679 ns
-fast     1.728 ns         1.271 ns      top rise and lane 0 rise     12.507 ns
-=======  ===============  ============  ===========================  ============================
+=======  ============  ===========================  ============================  ==================
+Corner   Least gap     Between                      Lane 3 rise before top fall   Release 1.0
+=======  ============  ===========================  ============================  ==================
+slow     1.728 ns      top fall and lane 3 rise     1.728 ns                      1.404 ns
+typical  1.933 ns      top rise and lane 0 rise     8.884 ns                      1.933 ns
+fast     1.271 ns      top rise and lane 0 rise     12.659 ns                     1.271 ns
+=======  ============  ===========================  ============================  ==================
 
 Where two groups share the chain up to the earlier group's tap, the check
 gives back the derate on that shared part, as common path pessimism removal
 does, and the least gaps above are read that way. With the full derate the
-least gap is 1.334 ns typical and 0.886 ns fast, between lanes 2 and 3. The
-separation misses 1.5 ns at the fast corner and at the slow corner, where
-lane 3's rising edge ends 1.404 ns before the top group's falling edge
-begins.
+least gap is 1.249 ns typical and 0.821 ns fast, between lanes 2 and 3. The
+requirement is met at the slow corner; the plan's aim misses at the fast
+corner, where the top group's and lane 0's rising edges are 1.271 ns apart,
+and stays open (Open misses). The figures are the working build's of
+release 1.1; lanes 0 and 1 and the top group are as in release 1.0.
 
 Scan chains
 ^^^^^^^^^^^
@@ -554,22 +560,28 @@ Open misses
 -----------
 
 Each miss stands in ``signoff/pending`` with its figure. From the release
-run:
+1.0 run, with the stagger figures of release 1.1's working build:
 
-=====================  ================================================  ==============  ======================================
-Item                   Figure                                            Target          Report
-=====================  ================================================  ==============  ======================================
-stagger_separation     slow 1.404 ns (top group's fall, lane 3's rise),  1.5 ns          ``build/checks/stagger/report.txt``
-                       typical 1.933 ns, fast 1.271 ns (top group's
-                       and lane 0's rises)
-scan_port_pin_timing   lockup latch hold -2.773 ns slow and -1.232 ns    0 ns            ``build/checks/scan_ports/report.txt``
-                       fast, with ``scan_in`` launched at the pins
-=====================  ================================================  ==============  ======================================
+===============================  ================================================  ====================  ======================================
+Item                             Figure                                            Target                Report
+===============================  ================================================  ====================  ======================================
+stagger_separation_every_corner  typical 1.933 ns, fast 1.271 ns (top group's      1.5 ns at every       ``build/checks/stagger/report.txt``
+                                 and lane 0's rises); the requirement's slow       corner (plan's aim)
+                                 corner is met with 1.728 ns (release 1.0:
+                                 1.404 ns, missed)
+scan_port_pin_timing             lockup latch hold -2.773 ns slow and -1.232 ns    0 ns                  ``build/checks/scan_ports/report.txt``
+                                 fast, with ``scan_in`` launched at the pins
+                                 (unchanged by the ECO)
+===============================  ================================================  ====================  ======================================
 
 Setup and hold pass in every mode at every corner, both in sign-off and in
 the flat timing check. Every other sign-off check passes in both power
 modes (``build/signoff/rsmp_top-func`` and ``build/signoff/rsmp_top-shift``),
-DRC, LVS, antenna and clock-pin slew among them. The stagger separation has
-missed after five attempts and the scan port timing at the pins after three;
-both stay open with their best figures (run records *Shift stagger* and
-*Own checks on the routed design*).
+DRC, LVS, antenna and clock-pin slew among them. The stagger separation
+missed after five attempts in release 1.0; release 1.1's tap ECO meets the
+requirement at the slow corner, while the plan's aim at every corner stays
+open. The scan port timing at the pins missed after three attempts. Both
+stay open with their best figures (run records *Shift stagger* and *Own
+checks on the routed design*). The ECO'd top is signed off with its own
+configuration (``build/signoff/rsmp_top_eco-func`` and
+``build/signoff/rsmp_top_eco-shift``).

@@ -267,11 +267,32 @@ shift      1              1            40 ns     on ``clk`` through ``rsmp_clock
   order on staggered edges, each a fixed delay after the last.
 * ``scan_en`` changes only while ``clk`` is held low, with at least 40 ns of
   low ``clk`` before and after the change. Edges are still travelling through
-  the stagger delay lines for up to about 17 ns after ``clk`` stops.
+  the stagger delay lines for up to about 22 ns after ``clk`` stops.
 * Scan ports have a quarter of the period on each side of the clock (10 ns
   in shift). A lane's ``scan_in`` passes a lockup latch in the top group
   that is open while ``clk`` is low, so each lane takes the bit that the
   tester set one cycle earlier, whatever its stagger delay.
 * Each ``scan_out`` comes from the last flop of its chain.
+* In shift each ``scan_out`` changes after its own group's edge, so its
+  window at the pins follows that group's clock. The group's rising edge
+  reaches its flops in these windows, in ns after the rising edge at the
+  ``clk`` pin (stagger separation check, release 1.1 working build; falling
+  edges 20 ns later). The bits are 0 to 22 for the top group and 23 + 8n to
+  30 + 8n for lane n:
+
+  ======  ================  ================  ==================================
+  Group   Slow              Fast              Release 1.0, slow / fast
+  ======  ================  ================  ==================================
+  top     3.283 to 4.115    1.348 to 1.688    unchanged
+  lane 0  7.314 to 8.343    2.960 to 3.375    unchanged
+  lane 1  11.313 to 12.761  4.582 to 5.167    unchanged
+  lane 2  15.225 to 17.086  6.149 to 6.900    15.371 to 17.247 / 6.214 to 6.972
+  lane 3  19.146 to 21.421  7.721 to 8.638    19.438 to 21.742 / 7.858 to 8.789
+  ======  ================  ================  ==================================
+
+  Each group's ``scan_out`` bits change no earlier than that group's mean
+  arrival after a rising edge at ``clk`` and have settled 10 ns before the
+  same arrival after the next edge. Lane 3's window therefore opens about
+  0.3 ns earlier at slow than in release 1.0, and lane 2's about 0.15 ns.
 * SRAMs are disabled while ``scan_en`` is high, so shifting keeps their
   contents.

@@ -444,8 +444,11 @@ Shift stagger
 ^^^^^^^^^^^^^
 
 Both edges of the 50% shift clock draw current, so the groups' rising and
-falling edges must be 1.5 ns apart at the flops, at every corner, with 5%
-derates. With one shared chain, neighbouring groups differ by one step and
+falling edges must be 1.5 ns apart at the flops. The requirements state this
+target, as all their targets, at the slow corner (1.08 V, 125 C). The plan
+aims higher, at 1.5 ns at every corner with 5% derates, and sizes the chain
+for that aim below; the stagger check judges the requirement and reports
+the aim beside it. With one shared chain, neighbouring groups differ by one step and
 the chain up to the earlier tap is common to both, so the separation is one
 step early-derated, less the intra-group skew in shift (about 0.3 ns) and the
 derate on the two branch trees after the taps (about 0.1 ns at the fast
@@ -488,6 +491,20 @@ if the branches after the taps are balanced within 0.1 ns and the groups'
 own skew in shift stays within about 0.15 ns at the fast corner (the lane
 tree measures 0.147 ns there), so the margin at both corners is a few tens of
 picoseconds. The separation is judged after the tree is built.
+
+Measured flat on the routed layout of release 1.0, the slow corner missed
+the requirement by 0.096 ns (top group's fall against lane 3's rise) and the
+fast corner the aim by 0.229 ns (top group's rise against lane 0's). The
+first depends only on lane 3's tap and the second only on the top-to-lane-0
+step, so release 1.1 keeps the chain and takes lane 2's select from 38 pairs
+into its step and lane 3's from 35 (``STAGGER_TAP_PAIRS`` in the stagger tap
+ECO's patch), chosen by the stagger check's search. That meets the
+requirement at slow with 1.728 ns and leaves the aim at 1.933 ns typical and
+1.271 ns fast, where the 40 pairs ahead of lane 0 set the gap; lengthening
+that step would cost about 0.7 ns of the slow lead (run record *Shift
+stagger*). The inverters after lane 3's tap stay in place, unloaded: the
+change adds and removes no cell, and each earlier step's tail still drives
+the next step.
 
 ``scan_en`` may only change with ``clk`` held low for 40 ns before and after,
 which covers the 18 ns that the last edge spends in the chain.

@@ -160,3 +160,112 @@ ratio against a slow lead that the late derate over 17 ns of chain uses up.
 On the second pass's layout (commit 635a570's flow) the same script gives
 1.466 ns slow (top fall / lane 3), 1.952 ns typical and 1.282 ns fast (top
 rise / lane 0), with pessimism removed.
+
+Release 1.1: taps chosen by measurement
+---------------------------------------
+
+The requirements state the 1.5 ns at the slow corner, and release 1.0 missed
+it there by 0.096 ns (top group's fall against lane 3's rise). That gap
+depends only on where lane 3's select takes the chain, and the fast miss
+only on the top-to-lane-0 step, so release 1.1 moves lane selects to
+earlier nodes of the chain as placed: a change of wires only, made by the
+stagger tap ECO on 1.0's final top (``flow/top/stagger_route.py``).
+
+The stagger check now traces the chain node by node, reads the arrival
+after every inverter pair at each corner, and searches a tap for each of
+lanes 1 to 3 in the second half of its own step, with lane 0's tap, and so
+the top-to-lane-0 step, fixed. A moved tap shifts its group's windows by
+the difference of the two nodes' arrivals, with the branch after the select
+taken as it is. A choice must reach the separation plus a margin at slow;
+among those the least gaps at fast and then typical decide, then the least
+fast and typical gaps of pairs with lanes 1 to 3, then the slow gap. The
+check prints every pair of edges at every corner, with pessimism removed
+and fully derated (``runs/stagger_release_1_1.txt`` keeps the search and
+the ECO'd layout's edges).
+
+On 1.0's layout, rebuilt by this build unchanged (``final.odb`` checksum
+equal to the release's), the figures before the ECO are 1.404 ns slow,
+1.933 ns typical and 1.271 ns fast, as released.
+
+First choice, 0.2 ns margin
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Of 9,261 choices, 6,216 were predicted at 1.70 ns or more at slow. The
+search chose 40, 40, 39 and 37 pairs into each lane's step (lane 2 at 119
+pairs from the chain input, lane 3 at 157), predicted at 1.762 ns slow,
+1.933 ns typical and 1.271 ns fast. On the ECO'd layout the check measured
+1.569 ns slow: lane 3's tap arrived 0.220 ns earlier instead of about
+0.32 ns, and its select and branch took 0.056 ns more, because the wire
+from the new node to the select loads the chain and slows the select's
+input. The search cannot see that wire, so this choice kept only 0.069 ns
+of margin.
+
+Second choice, 0.4 ns margin
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The margin became 0.4 ns: the 0.2 ns aimed at plus 0.2 ns for the wire.
+Of 9,261 choices, 4,575 were predicted at 1.90 ns or more. The first eight
+(pairs from the chain input; in brackets the least gap of pairs with lanes
+1 to 3)::
+
+    search: lane0  40 lane1  80 lane2 118 lane3 155 | slow 2.009 (2.009) typ 1.933 (1.939) fast 1.271 (1.287)
+    search: lane0  40 lane1  79 lane2 117 lane3 155 | slow 2.009 (2.009) typ 1.933 (1.939) fast 1.271 (1.284)
+    search: lane0  40 lane1  79 lane2 118 lane3 155 | slow 2.009 (2.009) typ 1.933 (1.939) fast 1.271 (1.284)
+    search: lane0  40 lane1  79 lane2 117 lane3 154 | slow 2.130 (2.130) typ 1.933 (1.935) fast 1.271 (1.284)
+    search: lane0  40 lane1  79 lane2 116 lane3 153 | slow 2.255 (2.255) typ 1.918 (1.918) fast 1.269 (1.269)
+    search: lane0  40 lane1  79 lane2 116 lane3 154 | slow 2.130 (2.130) typ 1.918 (1.918) fast 1.269 (1.269)
+    search: lane0  40 lane1  79 lane2 116 lane3 155 | slow 2.009 (2.009) typ 1.918 (1.918) fast 1.269 (1.269)
+    search: lane0  40 lane1  80 lane2 117 lane3 154 | slow 2.130 (2.130) typ 1.907 (1.907) fast 1.262 (1.262)
+    search: chosen taps 40, 40, 38, 35 pairs into each lane's step
+
+The chosen taps leave lanes 0 and 1 where they were and move lane 2's
+select back two pairs and lane 3's back five. On the ECO'd layout (working
+build; ``make check-stagger`` with the ECO's copy of the RTL):
+
+==========  ======================  ======================================  ======================  ==============
+Corner      Predicted               Measured, pessimism removed             Measured, full derate   1.0
+==========  ======================  ======================================  ======================  ==============
+slow        2.009 ns                1.728 ns (top fall / lane 3 rise)       1.728 ns                1.404 ns
+typical     1.933 ns                1.933 ns (top rise / lane 0 rise)       1.249 ns (lane 2 / 3)   1.933 ns
+fast        1.271 ns                1.271 ns (top rise / lane 0 rise)       0.821 ns (lane 2 / 3)   1.271 ns
+==========  ======================  ======================================  ======================  ==============
+
+* The slow corner passes with 0.228 ns of margin. Lane 3's window ends
+  0.321 ns earlier, where the search predicted 0.605 ns: its tap arrives
+  0.395 ns earlier at the select (late rise) instead of about 0.53 ns, and
+  its select and branch take 0.072 ns more, so the wire to the new tap cost
+  0.281 ns against the prediction.
+* Typical and fast keep 1.0's figures, which the top-to-lane-0 step sets.
+  Of the pairs with lanes 1 to 3 the least at fast is 1.331 ns (lane 0's
+  and lane 1's falls, unchanged) and lane 2 against lane 3 gives 1.337 ns
+  (1.410 ns before; the search predicted 1.287 ns).
+* Lane 3's rising edge now reaches its flops 19.146 to 21.421 ns after
+  ``clk`` rises at the slow corner (19.438 to 21.742 ns before), lane 2's
+  15.225 to 17.086 ns (15.371 to 17.247 ns).
+
+Rising-edge windows at the flops on the ECO'd layout, in ns from the rising
+edge at the ``clk`` pin (falling edges 20 ns later, plus the fall's own
+spread):
+
+=======  ================  ================  ================  ================  ================
+Corner   Top               Lane 0            Lane 1            Lane 2            Lane 3
+=======  ================  ================  ================  ================  ================
+slow     3.283 to 4.115    7.314 to 8.343    11.313 to 12.761  15.225 to 17.086  19.146 to 21.421
+typical  2.039 to 2.549    4.482 to 5.114    6.926 to 7.815    9.306 to 10.446   11.694 to 13.087
+fast     1.348 to 1.688    2.960 to 3.375    4.582 to 5.167    6.149 to 6.900    7.721 to 8.638
+=======  ================  ================  ================  ================  ================
+
+The check's verdict is now the requirement's: 1.5 ns at the slow corner,
+``STAGGER PASS``. The plan's aim at every corner is reported as
+``STAGGER AIM FAIL`` (``make check-stagger-aim``) and stays open in
+``signoff/pending`` with the fast and typical figures. Wires alone cannot
+lengthen the top-to-lane-0 step: the 0.229 ns missing at fast would take
+about six more pairs ahead of lane 0, which would cost about 0.7 ns of the
+slow lead where 0.228 ns is left.
+
+Run with 1.0's RTL (every tap at the end of its step) on the ECO'd layout,
+the check fails in its first corner session on the tap position, as it
+must::
+
+    STAGGER FAIL: the lane2 tap is after 118 pairs, where rtl/rsmp_top.sv gives 120
+    STAGGER FAIL: no verdict from the slow_1p08V_125C session (exit status 1), see .../slow_1p08V_125C.log

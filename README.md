@@ -33,7 +33,7 @@ record in `runs/` or the check that made each one.
 | Hold, slow and fast corners | no violation | lane +0.049 ns; top +0.0015 ns fast, +0.057 ns slow (sign-off, every mode); flat +0.001 ns fast | release_1_0 |
 | Throughput, four output pixels | at most 7 cycles at TAPS 6 | 7.000 cycles at 22-row and 32-row windows | bench `workload` |
 | Insertion and skew, func, flat | at most 5.1 ns, within 0.6 ns | 3.582 to 4.158 ns, 0.576 ns skew at the slow corner; 0.248 ns fast | release_1_0 |
-| Shift-group separation | 1.5 ns at the flops, every corner | 1.404 ns slow, 1.933 ns typical, 1.271 ns fast (missed) | release_1_0; stagger |
+| Shift-group separation | 1.5 ns at the flops at the slow corner (the plan aims at every corner) | release 1.0: 1.404 ns slow (missed), 1.933 ns typical, 1.271 ns fast. Release 1.1's stagger tap ECO, working build: 1.728 ns slow (met); typical and fast unchanged, so the plan's aim stays open | release_1_0; stagger |
 | Starting utilization, partitions | 52% | 52.0% (lane 969.6 x 1,568.7 um) | lane_placement |
 | Block outline | 2:1, channels at most 40 um | 3,999 x 2,000 um, 39.8 um channels | top_placement |
 | Accumulator update bound | at most 6 cycles | 4 cycles, proved by k-induction on z3 | `make formal` |
@@ -121,12 +121,52 @@ gave the same ECO database and final DEF byte for byte
 (`runs/release_1_0.rst`). The chip team's notes, with the release's figures, are in
 `doc/integration.rst`, and the IR reports for each mode in `runs/ir.rst`.
 
+## Release 1.1 (in preparation)
+
+Release 1.1 is a metal-only ECO on release 1.0's layout that moves two
+shift-group clock selects to earlier nodes of the stagger chain, so that the
+groups' edges meet the requirement's 1.5 ns at the slow corner. The lane and
+the top's base layers do not change. Its figures below come from the working
+build of commits 5bdcc10 and 520028d and later (the release run of 1.1, on a
+clean checkout, is not made yet):
+
+* 1.0's base stages are as they were: the rebuilt top's `final.odb` has the
+  release's checksum. `rtl/` and the base flow keep 1.0's taps; the ECO's
+  RTL change is `eco/stagger_taps.patch`, which make applies to a copy
+  (`build/rsmp_top_stagger/rtl`) that describes the 1.1 taps, and from which
+  the ECO takes its taps and sign-off its equivalence reference. A later
+  base-layer change applies the patch to `rtl/`.
+* The stagger check's search on 1.0's layout chose taps of 40, 40, 38 and
+  35 inverter pairs into the lanes' steps (`runs/stagger.rst`). The ECO
+  (`flow/top/stagger_route.py`) moves lane 2's and lane 3's select inputs,
+  routes the four touched nets alone on Metal2 and Metal3 with every other
+  net held as fixed wiring, and copies only their wires into the written
+  database: no cell added, removed, moved or resized, 0 router and antenna
+  violations. The inverters after lane 3's new tap stay, unloaded.
+* Stagger: 1.728 ns slow (pass), 1.933 ns typical and 1.271 ns fast (the
+  top group against lane 0, as in 1.0); the plan's every-corner aim stays
+  open in `signoff/pending`.
+* Flat timing before and after: insertion 3.582 to 4.158 ns and skew
+  0.576 ns slow, 0.248 ns fast, and hold +0.057 ns slow and +0.001 ns fast,
+  unchanged; func setup +0.153 ns before and +0.151 ns after (capture
+  +0.153 ns both), because the new wires' coupling changes the extracted
+  capacitance of 184 neighbouring nets, some on the top's clock tree; no
+  listed path moved by more than 0.002 ns in func.
+* The lane bench has a new case, a core reset on lane 0's done pulse in
+  capture mode, which catches lane mutant 96 (`runs/mutants.rst`).
+
 ## Sign-off
 
-`make signoff` rebuilds both levels from RTL to GDS and views, runs the
-sign-off command on each level in both power modes (each run times func,
-capture and shift) and the six own checks, and writes a summary
-(`build/signoff_summary.txt`; `RECORD=1` adds `--record`). The lane's two
+`make signoff` rebuilds both levels from RTL to GDS and views (the top as
+release 1.0's base layout, then the stagger tap ECO on it), runs the
+sign-off command on the lane and on the ECO'd top (`signoff/rsmp_top_eco.toml`,
+with its `[frozen]` table against the base layout) in both power modes (each
+run times func, capture and shift) and the eight own checks (stagger at the
+slow corner, the stagger aim at every corner, scan ports, four-state reset,
+TopMetal2 spacing, flat timing, scan flush, floorplan), and writes a summary
+(`build/signoff_summary.txt`; `RECORD=1` adds `--record`). At commit d684228
+it signed off the base layout with `signoff/rsmp_top.toml` and ran six own
+checks, as described below. The lane's two
 runs and the own checks go side by side, then the top's two runs side by
 side with nothing else on the machine (the top's DRC was killed twice while
 the flow and other runs shared it). Its last run is the release run above:
@@ -146,8 +186,10 @@ check, the early sign-off of both levels, and the floorplan check against a
 broken copy that must fail (about 20 minutes on four threads). Other targets:
 `make lane-handoff` (the lane to GDS and views), `make top-grt` (the top
 through global route), `make top-image` (the top to GDS and its picture),
+`make top-stagger` and `make top-stagger-gds` (the release 1.1 stagger tap
+ECO on the base top, its database and GDS, under `build/rsmp_top_stagger/`),
 `make signoff` (everything, as above), `make handoff` (the hand-off
-views), `make top-correlation` and `make top-clock-slew` (the final top's
+views, from the ECO'd top), `make top-correlation` and `make top-clock-slew` (the final top's
 slack and clock-pin slew as sign-off reads them), `make lane-check` and `make top-check` (the floorplan check on
 the placed level), `make checks` (the own checks, on the
 placed top unless told otherwise), `python3 model/test_model.py` and
@@ -156,7 +198,7 @@ sign-off of a level is `signoff run signoff/rsmp_lane.toml` (add
 `-D powermode=shift` for the shift power and IR run).
 
 Tools, all installed on the build machine and none copied here: `signoff`
-(the project's sign-off command, configured in `signoff/`), Yosys with its
+(the project's sign-off command, configured in `signoff/`), GNU patch, Yosys with its
 built-in SystemVerilog reader, OpenROAD and OpenSTA, Verilator, Icarus
 Verilog, SymbiYosys with Z3, KLayout, Python 3, GNU make, and the IHP SG13G2
 PDK with OpenROAD-flow-scripts' platform files for it (`$PDK_ROOT`,
