@@ -150,8 +150,18 @@ clean checkout, is not made yet):
   0.576 ns slow, 0.248 ns fast, and hold +0.057 ns slow and +0.001 ns fast,
   unchanged; func setup +0.153 ns before and +0.151 ns after (capture
   +0.153 ns both), because the new wires' coupling changes the extracted
-  capacitance of 184 neighbouring nets, some on the top's clock tree; no
-  listed path moved by more than 0.002 ns in func.
+  capacitance of about 180 nets that cross or pass them, some on the top's
+  clock tree; no listed func path moved by more than 0.002 ns.
+* Sign-off of the working build (`runs/eco_release_1_1_working.txt`): the
+  lane SIGNOFF PASS in both power modes (30 checks each). The ECO'd top
+  passes 31 checks in each power mode, `frozen` (metal only, two select
+  inputs excepted), `equiv` against the patched RTL, DRC, LVS, antenna and
+  IR among them, with setup +0.081 ns and hold +0.0015 ns and 196.1 /
+  74.7 mW as in 1.0; its verdict was SIGNOFF FAIL on `record` alone, since
+  `runs/signoff.csv` had no row for the new configuration. Own checks:
+  stagger, flat timing, scan flush, four-state reset, TopMetal2 spacing and
+  the floorplan of both levels pass; the stagger aim and the scan port
+  timing at the pins fail, both listed in `signoff/pending`.
 * The lane bench has a new case, a core reset on lane 0's done pulse in
   capture mode, which catches lane mutant 96 (`runs/mutants.rst`).
 
