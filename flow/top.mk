@@ -183,7 +183,7 @@ TOP_STAGGER_RTL = $(TOP_RTL:rtl/%=$(TOP_STAGGER_RTL_DIR)/%)
 TOP_STAGGER_PATCH = eco/stagger_taps.patch
 TOP_STAGGER_ENV = $(subst STAGE_DIR=$(TOP_BUILD),STAGE_DIR=$(TOP_STAGGER_BUILD),$(TOP_ENV))
 
-.PHONY: top-stagger-rtl top-stagger-synth top-stagger top-stagger-gds top-stagger-image
+.PHONY: top-stagger-rtl top-stagger-synth top-stagger top-stagger-gds top-stagger-image top-stagger-zoom
 top-stagger-rtl: $(TOP_STAGGER_BUILD)/design.json
 top-stagger-synth: $(TOP_STAGGER_BUILD)/synth.v
 top-stagger: $(TOP_STAGGER_BUILD)/final.odb
@@ -243,6 +243,16 @@ $(TOP_STAGGER_BUILD)/final.gds: $(TOP_STAGGER_BUILD)/final.def $(TOP_LANE_LEF) $
 $(TOP_STAGGER_BUILD)/top.png: $(TOP_STAGGER_BUILD)/final.gds flow/common/layout_image.py
 	klayout -zz -rd gds_file=$< -rd png_file=$@ -rd lyp=$(TOP_KIT)/sg13g2.lyp -rd width=1000 -rd height=500 \
 	  -r flow/common/layout_image.py > $(TOP_STAGGER_BUILD)/image.log 2>&1 || (tail -20 $(TOP_STAGGER_BUILD)/image.log; false)
+
+# The ECO's wires lie between the selects and the chain in the band's clock column. This picture shows
+# that window on the wiring layers that the ECO may change (Metal1 to Metal3 with Via1 and Via2, as the
+# kit's layer map numbers them): the ECO'd layout in grey, what it adds in red, what it removes in blue.
+TOP_STAGGER_ZOOM_BOX ?= 1960 190 2160 270
+TOP_STAGGER_ZOOM_LAYERS ?= 8/0 19/0 10/0 29/0 30/0
+top-stagger-zoom: $(TOP_STAGGER_BUILD)/eco_zoom.png
+$(TOP_STAGGER_BUILD)/eco_zoom.png: $(TOP_STAGGER_BUILD)/final.gds $(TOP_BUILD)/final.gds flow/common/layout_zoom.py
+	klayout -zz -rd base_gds=$(TOP_BUILD)/final.gds -rd gds_file=$(TOP_STAGGER_BUILD)/final.gds -rd png_file=$@ \
+	  -rd box="$(TOP_STAGGER_ZOOM_BOX)" -rd layers="$(TOP_STAGGER_ZOOM_LAYERS)" -r flow/common/layout_zoom.py
 
 # CORRELATION WITH SIGN-OFF
 # Slack at each corner and at the endpoints named, on the final database extracted as sign-off does.

@@ -255,6 +255,14 @@ typical  2.039 to 2.549    4.482 to 5.114    6.926 to 7.815    9.306 to 10.446  
 fast     1.348 to 1.688    2.960 to 3.375    4.582 to 5.167    6.149 to 6.900    7.721 to 8.638
 =======  ================  ================  ================  ================  ================
 
+The ECO's wires (``make top-stagger-zoom``, ``runs/top_stagger_eco.png``:
+the ECO'd Metal1 to Metal3 and their vias in grey over 200 x 80 um at the
+selects, added shapes red, removed blue) show why the prediction missed:
+lane 3's node 35 pairs into its step lies about 130 um east of its select,
+so the new tap brings a long Metal3 run onto the chain.
+
+.. image:: top_stagger_eco.png
+
 The check's verdict is now the requirement's: 1.5 ns at the slow corner,
 ``STAGGER PASS``. The plan's aim at every corner is reported as
 ``STAGGER AIM FAIL`` (``make check-stagger-aim``) and stays open in
