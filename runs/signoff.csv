@@ -75,3 +75,41 @@ rsmp_top-shift,setup_slack_ns,0.081001
 rsmp_top-shift,synth_cells,35878
 rsmp_top-shift,timed_endpoints,76486
 rsmp_top-shift,wire_length_um,3.436e+06
+rsmp_top_eco-func,bench_peak_from_ns,92360
+rsmp_top_eco-func,bench_peak_to_ns,185860
+rsmp_top_eco-func,bench_quad_cycles,7
+rsmp_top_eco-func,bench_shift_from_ns,92047
+rsmp_top_eco-func,bench_shift_to_ns,140047
+rsmp_top_eco-func,bench_taps,6
+rsmp_top_eco-func,cell_area_um2,1.04734e+06
+rsmp_top_eco-func,core_area_um2,7.9641e+06
+rsmp_top_eco-func,die_area_um2,7.99696e+06
+rsmp_top_eco-func,excepted_endpoints,34638
+rsmp_top_eco-func,exceptions,14
+rsmp_top_eco-func,hold_slack_ns,0.001488
+rsmp_top_eco-func,max_delays_ns,127.912
+rsmp_top_eco-func,period_ns,8.695
+rsmp_top_eco-func,power_mw,196.109
+rsmp_top_eco-func,quad_cycles_six_taps,7
+rsmp_top_eco-func,setup_slack_ns,0.080979
+rsmp_top_eco-func,synth_cells,35878
+rsmp_top_eco-func,wire_length_um,3.43617e+06
+rsmp_top_eco-shift,bench_peak_from_ns,92360
+rsmp_top_eco-shift,bench_peak_to_ns,185860
+rsmp_top_eco-shift,bench_quad_cycles,7
+rsmp_top_eco-shift,bench_shift_from_ns,92047
+rsmp_top_eco-shift,bench_shift_to_ns,140047
+rsmp_top_eco-shift,bench_taps,6
+rsmp_top_eco-shift,cell_area_um2,1.04734e+06
+rsmp_top_eco-shift,core_area_um2,7.9641e+06
+rsmp_top_eco-shift,die_area_um2,7.99696e+06
+rsmp_top_eco-shift,excepted_endpoints,34638
+rsmp_top_eco-shift,exceptions,14
+rsmp_top_eco-shift,hold_slack_ns,0.001488
+rsmp_top_eco-shift,max_delays_ns,127.912
+rsmp_top_eco-shift,period_ns,8.695
+rsmp_top_eco-shift,power_mw,74.6701
+rsmp_top_eco-shift,quad_cycles_six_taps,7
+rsmp_top_eco-shift,setup_slack_ns,0.080979
+rsmp_top_eco-shift,synth_cells,35878
+rsmp_top_eco-shift,wire_length_um,3.43617e+06
