@@ -158,7 +158,12 @@ clean checkout, is not made yet):
   inputs excepted), `equiv` against the patched RTL, DRC, LVS, antenna and
   IR among them, with setup +0.081 ns and hold +0.0015 ns and 196.1 /
   74.7 mW as in 1.0; its verdict was SIGNOFF FAIL on `record` alone, since
-  `runs/signoff.csv` had no row for the new configuration. Own checks:
+  `runs/signoff.csv` had no row for the new configuration. `--record` runs
+  of the checks that give the main figures then wrote the rows; a second
+  pair of top runs again passed 31 checks in each mode and failed `record`
+  only on `timed_endpoints`, a figure of the `constrained` check that those
+  runs had left out, whose row a `--record` run of that check adds. A top
+  sign-off with every row in place is left to the release run. Own checks:
   stagger, flat timing, scan flush, four-state reset, TopMetal2 spacing and
   the floorplan of both levels pass; the stagger aim and the scan port
   timing at the pins fail, both listed in `signoff/pending`.
@@ -198,6 +203,8 @@ broken copy that must fail (about 20 minutes on four threads). Other targets:
 through global route), `make top-image` (the top to GDS and its picture),
 `make top-stagger` and `make top-stagger-gds` (the release 1.1 stagger tap
 ECO on the base top, its database and GDS, under `build/rsmp_top_stagger/`),
+`make top-stagger-zoom` (the picture of the ECO's wires,
+`runs/top_stagger_eco.png`),
 `make signoff` (everything, as above), `make handoff` (the hand-off
 views, from the ECO'd top), `make top-correlation` and `make top-clock-slew` (the final top's
 slack and clock-pin slew as sign-off reads them), `make lane-check` and `make top-check` (the floorplan check on
