@@ -93,6 +93,7 @@ rsmp_top_eco-func,power_mw,196.109
 rsmp_top_eco-func,quad_cycles_six_taps,7
 rsmp_top_eco-func,setup_slack_ns,0.080979
 rsmp_top_eco-func,synth_cells,35878
+rsmp_top_eco-func,timed_endpoints,76486
 rsmp_top_eco-func,wire_length_um,3.43617e+06
 rsmp_top_eco-shift,bench_peak_from_ns,92360
 rsmp_top_eco-shift,bench_peak_to_ns,185860
@@ -112,4 +113,5 @@ rsmp_top_eco-shift,power_mw,74.6701
 rsmp_top_eco-shift,quad_cycles_six_taps,7
 rsmp_top_eco-shift,setup_slack_ns,0.080979
 rsmp_top_eco-shift,synth_cells,35878
+rsmp_top_eco-shift,timed_endpoints,76486
 rsmp_top_eco-shift,wire_length_um,3.43617e+06
