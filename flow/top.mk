@@ -183,7 +183,7 @@ TOP_STAGGER_RTL = $(TOP_RTL:rtl/%=$(TOP_STAGGER_RTL_DIR)/%)
 TOP_STAGGER_PATCH = eco/stagger_taps.patch
 TOP_STAGGER_ENV = $(subst STAGE_DIR=$(TOP_BUILD),STAGE_DIR=$(TOP_STAGGER_BUILD),$(TOP_ENV))
 
-.PHONY: top-stagger-rtl top-stagger-synth top-stagger top-stagger-gds top-stagger-image top-stagger-zoom
+.PHONY: top-stagger-rtl top-stagger-synth top-stagger top-stagger-gds top-stagger-image top-stagger-zoom top-stagger-guards
 top-stagger-rtl: $(TOP_STAGGER_BUILD)/design.json
 top-stagger-synth: $(TOP_STAGGER_BUILD)/synth.v
 top-stagger: $(TOP_STAGGER_BUILD)/final.odb
@@ -243,6 +243,20 @@ $(TOP_STAGGER_BUILD)/final.gds: $(TOP_STAGGER_BUILD)/final.def $(TOP_LANE_LEF) $
 $(TOP_STAGGER_BUILD)/top.png: $(TOP_STAGGER_BUILD)/final.gds flow/common/layout_image.py
 	klayout -zz -rd gds_file=$< -rd png_file=$@ -rd lyp=$(TOP_KIT)/sg13g2.lyp -rd width=1000 -rd height=500 \
 	  -r flow/common/layout_image.py > $(TOP_STAGGER_BUILD)/image.log 2>&1 || (tail -20 $(TOP_STAGGER_BUILD)/image.log; false)
+
+# The ECO's own guards on bad input: tests/faults/disturb_eco_copy.py runs the ECO with one fault put
+# into the copy that it writes (an untouched net's wire destroyed, or a cell moved), and passes only if
+# the ECO stops and names it. It reads the base top and the patched RTL as they are and rebuilds nothing.
+top-stagger-guards:
+	@test -r $(TOP_BUILD)/final.odb -a -r $(TOP_STAGGER_RTL_DIR)/rsmp_top.sv \
+		|| { echo "ECO GUARDS FAIL: missing $(TOP_BUILD)/final.odb or $(TOP_STAGGER_RTL_DIR)/rsmp_top.sv"; exit 1; }
+	@for fault in wire cell; do \
+		dir=$(BUILD)/rsmp_top_stagger_guards/$$fault; rm -rf $$dir; mkdir -p $$dir; \
+		TMPDIR=/tmp STAGE_DIR=$$dir ECO_START=$(TOP_BUILD)/final.odb ECO_RTL=$(TOP_STAGGER_RTL_DIR) FAULT=$$fault \
+			FLOW_THREADS=$(FLOW_THREADS) openroad -python -no_splash -exit tests/faults/disturb_eco_copy.py > $$dir/eco.log 2>&1; \
+		status=$$?; grep '^disturb_eco_copy\|^stagger ECO: [0-9]* \(untouched\|cells\)' $$dir/eco.log; \
+		test $$status -eq 0 || { echo "ECO GUARDS FAIL: fault $$fault"; exit 1; }; \
+	done; echo "ECO GUARDS PASS: the ECO stops on a destroyed untouched wire and on a moved cell"
 
 # The ECO's wires lie between the selects and the chain in the band's clock column. This picture shows
 # that window on the wiring layers that the ECO may change (Metal1 to Metal3 with Via1 and Via2, as the

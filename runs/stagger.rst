@@ -263,6 +263,24 @@ so the new tap brings a long Metal3 run onto the chain.
 
 .. image:: top_stagger_eco.png
 
+The ECO's own guards were seen to fail on bad input. ``make
+top-stagger-guards`` runs the ECO on the working build's base top through
+``tests/faults/disturb_eco_copy.py``, which puts one fault into the copy
+that the ECO writes once the start's digests are taken; the ECO then routes
+as usual and must stop and name the fault (four threads, about four minutes
+a fault)::
+
+    disturb_eco_copy: destroyed the wire of _00000_ in the written copy
+    stagger ECO: 1 untouched nets differ from the start, first _00000_
+    disturb_eco_copy: the ECO exited with status 1, naming the fault (untouched nets differ from the start)
+    disturb_eco_copy: moved _34075_ by 10 um in the written copy
+    stagger ECO: 1 cells added, removed, moved or resized, first _34075_
+    disturb_eco_copy: the ECO exited with status 1, naming the fault (cells added, removed, moved or resized)
+    ECO GUARDS PASS: the ECO stops on a destroyed untouched wire and on a moved cell
+
+The guard against router violations on touched nets has not been seen to
+fail: no bad input for it was made.
+
 The check's verdict is now the requirement's: 1.5 ns at the slow corner,
 ``STAGGER PASS``. The plan's aim at every corner is reported as
 ``STAGGER AIM FAIL`` (``make check-stagger-aim``) and stays open in
