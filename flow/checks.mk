@@ -11,9 +11,11 @@ CHECK_LANE_VIEWS ?= $(LANE_VIEWS)
 CHECK_OPENROAD = TMPDIR=/tmp openroad -exit -no_init -no_splash
 PYTHON_EXE ?= python3
 
-.PHONY: checks check-stagger check-stagger-aim check-scan-ports check-xreset check-tm2 check-flat check-flush check-floorplan
+.PHONY: checks check-stagger check-stagger-aim check-scan-ports check-xreset check-tm2 check-flat check-flush check-floorplan \
+	check-antenna-strict
 
-checks: check-stagger check-stagger-aim check-scan-ports check-xreset check-tm2 check-flat check-flush check-floorplan
+checks: check-stagger check-stagger-aim check-scan-ports check-xreset check-tm2 check-flat check-flush check-floorplan \
+	check-antenna-strict
 
 # Three corners, one session each, on both levels' final netlists and SPEF.
 check-stagger:
@@ -37,6 +39,24 @@ check-scan-ports:
 	SCAN_DB=$(CHECK_TOP_ODB) SCAN_SPEF=$(CHECK_TOP_SPEF) LANE_VIEWS=$(CHECK_LANE_VIEWS) SCAN_OUT=$(CHECKS_BUILD)/scan_ports \
 		$(CHECK_OPENROAD) scripts/scan_port_timing.tcl > $(CHECKS_BUILD)/scan_ports/report.txt 2>&1; \
 		status=$$?; cat $(CHECKS_BUILD)/scan_ports/report.txt; exit $$status
+
+# The kit's antenna deck, made stricter (scripts/antenna_strict.py), on the top's GDS with the lanes in it:
+# it reports a gate inside the lane once, in the lane's cell. Sign-off's antenna check does not see
+# what this one adds. About 40 minutes and 4 GB on the top.
+CHECK_ANTENNA_GDS ?= $(CHECK_TM2_GDS)
+CHECK_ANTENNA_TOP ?= rsmp_top
+KIT_ANTENNA_DECK = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+check-antenna-strict:
+	@mkdir -p $(CHECKS_BUILD)/antenna_strict
+	@test -r "$(CHECK_ANTENNA_GDS)" || { echo "ANTENNA STRICT FAIL: no GDS (CHECK_ANTENNA_GDS='$(CHECK_ANTENNA_GDS)')"; exit 1; }
+	@rm -f $(CHECKS_BUILD)/antenna_strict/antenna.lyrdb
+	python3 scripts/antenna_strict.py deck $(KIT_ANTENNA_DECK) $(CHECKS_BUILD)/antenna_strict/strict.drc
+	klayout -b -r $(CHECKS_BUILD)/antenna_strict/strict.drc -rd input=$(abspath $(CHECK_ANTENNA_GDS)) \
+		-rd topcell=$(CHECK_ANTENNA_TOP) -rd report=$(abspath $(CHECKS_BUILD)/antenna_strict/antenna.lyrdb) -rd threads=2 \
+		> $(CHECKS_BUILD)/antenna_strict/klayout.log 2>&1 \
+		|| { tail -5 $(CHECKS_BUILD)/antenna_strict/klayout.log; echo "ANTENNA STRICT FAIL: the deck stopped"; exit 1; }
+	@python3 scripts/antenna_strict.py report $(CHECKS_BUILD)/antenna_strict/antenna.lyrdb > $(CHECKS_BUILD)/antenna_strict/report.txt; \
+		status=$$?; cat $(CHECKS_BUILD)/antenna_strict/report.txt; exit $$status
 
 # XCHECK_NETLIST="top.v lane.v" runs the same bench on netlists with the kit's models.
 check-xreset:

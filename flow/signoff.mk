@@ -18,7 +18,7 @@ endef
 
 FINAL_CHECKS = CHECK_TOP_ODB=$(TOP_STAGGER_BUILD)/final.odb CHECK_TOP_SPEF=$(TOP_STAGGER_BUILD)/final.spef \
 	CHECK_TOP_FINAL=$(TOP_STAGGER_BUILD)/final CHECK_STAGGER_RTL=$(TOP_STAGGER_RTL_DIR) \
-	CHECK_TM2_GDS=$(TOP_STAGGER_BUILD)/final.gds XCHECK_NETLIST=
+	CHECK_TM2_GDS=$(TOP_STAGGER_BUILD)/final.gds CHECK_ANTENNA_GDS=$(TOP_STAGGER_BUILD)/final.gds XCHECK_NETLIST=
 
 .PHONY: signoff signoff-build signoff-lane-runs signoff-checks signoff-summary \
 	signoff-lane-func signoff-lane-shift signoff-top-func signoff-top-shift
@@ -52,7 +52,7 @@ signoff-top-func:
 signoff-top-shift:
 	$(call signoff_step,top_shift,signoff run signoff/rsmp_top_eco.toml -D powermode=shift $(SIGNOFF_FLAGS))
 
-SIGNOFF_CHECKS = stagger stagger-aim scan-ports xreset tm2 flat flush floorplan
+SIGNOFF_CHECKS = stagger stagger-aim scan-ports xreset tm2 flat flush floorplan antenna-strict
 signoff-checks: $(SIGNOFF_CHECKS:%=signoff-check-%)
 
 # The aim reads the stagger check's report.

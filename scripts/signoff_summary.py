@@ -18,6 +18,7 @@ STEPS = [
     ("flat", None),
     ("flush", None),
     ("floorplan", None),
+    ("antenna-strict", None),
 ]
 
 
@@ -33,12 +34,12 @@ def main():
     status_dir = Path(sys.argv[1])
     signoff_dir = Path(sys.argv[2])
     failed = 0
-    print("step        status  result")
+    print("step           status  result")
     for step, report_name in STEPS:
         status_file = status_dir / f"{step}.status"
         log = status_dir / "log" / f"{step}.log"
         if not status_file.exists() or not log.exists():
-            print(f"{step:<11} FAIL    did not run")
+            print(f"{step:<14} FAIL    did not run")
             failed += 1
             continue
         code = int(status_file.read_text().strip() or "1")
@@ -56,7 +57,7 @@ def main():
                 result = f"SIGNOFF {data['verdict']}"
                 if misses:
                     result += ": " + ", ".join(misses)
-        print(f"{step:<11} {'pass' if code == 0 else 'FAIL':<7} {result}")
+        print(f"{step:<14} {'pass' if code == 0 else 'FAIL':<7} {result}")
         failed += code != 0
     print(f"{failed} of {len(STEPS)} steps failed" if failed else "every step passed")
     return 1 if failed else 0
