@@ -45,8 +45,8 @@ databases:
 
 * The eight lane groups lie inside window banks 0, 1 and 2
   (``u_window.u_bankN.u_macro``), a few to 45 um from the banks' data, mask,
-  address and control input pins, so they are the banks' input gates on
-  nets that the lane routes. The report does not name the net; the nearest
+  address and control input pins; they are most likely the banks' input
+  gates on nets that the lane routes. The report does not name the net; the nearest
   pins are, for instance, ``A_DIN[20]`` / ``A_BIST_DIN[20]`` of bank 2 for
   the group at 206.6 and the address pins of bank 2 for the one at 222.2.
 * The top's group is a gate of ``u_loader.g_landing[1].entry[114]_reg``
@@ -61,5 +61,6 @@ Seven of the nine lie within the 220 that the notes let stand; the lane's
 222.2 does not. Mending the lane's nets takes a diode or a reroute inside
 the lane, a base-layer change, and release 1.1 changes only the top's
 metal. The item stays open in ``signoff/pending`` (``antenna_strict``) for
-the next lane layout. The deck was also seen to fail on a file that is no
-report (``ANTENNA STRICT FAIL: cannot read ...``).
+the next lane layout. The report reader was also seen to fail on a file that is no
+report (``ANTENNA STRICT FAIL: cannot read ...``), and to pass the bank's
+empty report.

@@ -20,73 +20,79 @@ verification note and the design review table.
 
 ## Targets and results
 
-Figures come from the release 1.0 run (`runs/release_1_0.rst`): `make
-signoff` and `make handoff` on a clean checkout of commit d684228 with six
-threads, which rebuilt both levels from RTL (the lane's layout is commit
-3e04325's, the top's that of the fourth closure round), signed each off in
-both power modes and ran the project's own checks. The last column names the
-record in `runs/` or the check that made each one.
+Figures come from the release 1.1 run (`runs/release_1_1.rst`): `make
+signoff` and `make handoff` on a clean checkout of commit e567aec with six
+threads, which rebuilt both levels from RTL (release 1.0's layouts, byte for
+byte), made the stagger tap ECO on the top, signed off the lane and the
+ECO'd top in both power modes and ran the project's own checks. The last
+column names the record in `runs/` or the check that made each one.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, func and capture | 115 MHz (8.695 ns) at the slow corner | lane sign-off slack +0.228 ns over every mode and corner; top +0.081 ns (sign-off, every mode); flat +0.153 ns | release_1_0 |
-| Hold, slow and fast corners | no violation | lane +0.049 ns; top +0.0015 ns fast, +0.057 ns slow (sign-off, every mode); flat +0.001 ns fast | release_1_0 |
+| Clock, func and capture | 115 MHz (8.695 ns) at the slow corner | lane sign-off slack +0.228 ns over every mode and corner; top +0.081 ns (sign-off, every mode); flat +0.151 ns (+0.153 ns before the ECO) | release_1_1 |
+| Hold, slow and fast corners | no violation | lane +0.049 ns; top +0.0015 ns fast, +0.057 ns slow (sign-off, every mode); flat +0.001 ns fast | release_1_1 |
 | Throughput, four output pixels | at most 7 cycles at TAPS 6 | 7.000 cycles at 22-row and 32-row windows | bench `workload` |
-| Insertion and skew, func, flat | at most 5.1 ns, within 0.6 ns | 3.582 to 4.158 ns, 0.576 ns skew at the slow corner; 0.248 ns fast | release_1_0 |
-| Shift-group separation | 1.5 ns at the flops at the slow corner (the plan aims at every corner) | release 1.0: 1.404 ns slow (missed), 1.933 ns typical, 1.271 ns fast. Release 1.1's stagger tap ECO, working build: 1.728 ns slow (met); typical and fast unchanged, so the plan's aim stays open | release_1_0; stagger |
+| Insertion and skew, func, flat | at most 5.1 ns, within 0.6 ns | 3.582 to 4.158 ns, 0.576 ns skew at the slow corner; 0.248 ns fast | release_1_1 |
+| Shift-group separation | 1.5 ns at the flops at the slow corner (the plan aims at every corner) | 1.728 ns slow (met; release 1.0: 1.404 ns); typical 1.933 ns and fast 1.271 ns, as in 1.0, so the plan's aim stays open | release_1_1; stagger |
 | Starting utilization, partitions | 52% | 52.0% (lane 969.6 x 1,568.7 um) | lane_placement |
 | Block outline | 2:1, channels at most 40 um | 3,999 x 2,000 um, 39.8 um channels | top_placement |
 | Accumulator update bound | at most 6 cycles | 4 cycles, proved by k-induction on z3 | `make formal` |
-| Static IR drop | 2% at 1.25 x peak, lane 0.6%, top 1.0% | lane 0.141% (func, 38.5 mW), 0.053% (shift, 10.8 mW); top 0.158% at the twelve taps (func, 196.1 mW), 0.074% (shift, 74.7 mW); both levels added at 1.25 x, 0.373% | release_1_0; ir |
-| Scan chains | at most 400 flops, none across groups | lane 8 x 340, top 23 x 362 to 363, every chain ending on a core flop; all 55 flushed on the final netlists | release_1_0; top_closure |
+| Static IR drop | 2% at 1.25 x peak, lane 0.6%, top 1.0% | lane 0.141% (func, 38.5 mW), 0.053% (shift, 10.8 mW); top 0.158% at the twelve taps (func, 196.1 mW), 0.074% (shift, 74.7 mW); both levels added at 1.25 x, 0.373% | release_1_1; ir |
+| Scan chains | at most 400 flops, none across groups | lane 8 x 340, top 23 x 362 to 363, every chain ending on a core flop; all 55 flushed on the final netlists | release_1_1; top_closure |
 | Lane size | about 18,000 cells (plan: about 36,000) | 35,791 cells at first synthesis, 35,772 by sign-off's count | first_synthesis; plan |
-| Top size | about 13,000 cells (plan: about 36,000) | 35,942 cells at first synthesis, 35,878 by sign-off's count (release 1.0) | first_synthesis; plan |
+| Top size | about 13,000 cells (plan: about 36,000) | 35,942 cells at first synthesis, 35,878 by sign-off's count | first_synthesis; plan |
 
 ## Status
 
-Release 1.0 is cut at commit d684228, and the block is signed off (later
-commits change records, the floorplan check's rules for the top, and the
-working folder of one router call in the top's ECO): one
-uninterrupted `make signoff` on a clean checkout gave SIGNOFF PASS for
-`rsmp_lane` and `rsmp_top` in both power modes (`func`, `shift`), each run
-timing func, capture and shift at three corners. Two of the project's own
-checks still miss and stay open in `signoff/pending` with their figures:
-the shift-group separation and the scan port timing at the pins.
+Release 1.1 is cut at commit e567aec, and the block is signed off at its
+targets but one: one uninterrupted `make signoff` on a clean checkout gave
+SIGNOFF PASS for `rsmp_lane` and for the ECO'd `rsmp_top` in both power
+modes (`func`, `shift`), each run timing func, capture and shift at three
+corners, and the shift-group separation now meets the requirement's 1.5 ns
+at the slow corner. Later commits add records, documents and a test of the
+ECO's guards (`make top-stagger-guards`), and change no build input. Two
+items stay open in `signoff/pending` with their figures: the plan's aim of
+1.5 ns separation at every corner (fast 1.271 ns) and the scan port timing
+at the pins.
 
-* The lane: 29 checks pass in each power mode (DRC, LVS, gate-level
-  simulation, equivalence, coverage 99.0% of lines, mutants, power and IR
-  among them); setup +0.228 ns, hold +0.049 ns.
-* The top went through four closure rounds (`runs/top_closure.rst`). The
+* The lane is release 1.0's, byte for byte: 30 checks pass in each power
+  mode (DRC, LVS, gate-level simulation, equivalence, coverage 99.0% of
+  lines, mutants, power and IR among them); setup +0.228 ns, hold
+  +0.049 ns.
+* The top is release 1.0's layout with the stagger tap ECO: lane 2's and
+  lane 3's clock selects take the shared chain two and five inverter pairs
+  earlier, by wires only (`runs/stagger.rst`). Sign-off's `frozen` check
+  against 1.0's routed top passes: ports, netlist, placement, base layers,
+  pins, pin order, outline and every layer above Metal3 are kept, and the
+  two select inputs are the only excepted changes. 31 checks pass in each
+  power mode: setup +0.081 ns and hold +0.0015 ns in every mode at every
+  corner, equivalence against the RTL with the ECO's taps, antenna, DRC,
+  LVS, levels, gate-level simulation, coverage, mutants, power (196.1 /
+  74.7 mW) and IR. Hold at +0.0015 ns is the thinnest figure, as in 1.0.
+* Own checks in the release run: the stagger separation at the slow corner
+  (1.728 ns), flat timing with insertion and skew (0.576 ns against 0.6),
+  the scan flush (55 chains), the four-state reset check, TopMetal2 spacing
+  and the floorplan of both levels pass. The stagger aim at every corner
+  fails at fast (1.271 ns, the top group against lane 0, a step the ECO
+  keeps), and the scan port script, which launches `scan_in` at the pins,
+  fails by 2.773 ns slow and 1.232 ns fast (three ways tried). Sign-off's
+  own port rules, which time each scan port from its group's mean clock
+  arrival, pass.
+* The top's closure went through four rounds (`runs/top_closure.rst`); the
   third made the flow extract as sign-off does, split clock leaves by
-  location and brought the lane clock pins together. The fourth sizes every
-  driver for its net's pin span at the routed capacitance per um, repairs
-  setup to 0.35 ns ahead of the ECO's full reroute, and splits or reroutes
-  nets that antenna diodes push over the flow's fanout count. In the
-  release run 30 checks pass in each power mode: setup +0.081 ns and hold
-  +0.0015 ns in every mode at every corner, capacitance 266.9 fF at worst,
-  clock-pin slew 147.4 ps, antenna, DRC, LVS, levels, equivalence,
-  gate-level simulation, coverage, mutants, power (196.1 / 74.7 mW) and IR.
-  Hold at +0.0015 ns is the thinnest figure.
-* Own checks in the release run: flat timing with insertion and skew
-  (0.576 ns against 0.6), the scan flush (55 chains), the four-state reset
-  check and TopMetal2 spacing pass. The scan port script, which launches
-  `scan_in` at the pins, fails by 2.773 ns slow and 1.232 ns fast (three
-  ways tried), and the shift-group separation misses at the fast and slow
-  corners (1.271 and 1.404 ns against 1.5) after five attempts
-  (`runs/stagger.rst`). Sign-off's own port rules, which time each scan
-  port from its group's mean clock arrival, pass.
-* The release run rebuilt the signed-off layouts of the working build
-  exactly: the same DEF, netlists and views; the GDS and SPEF differ only
-  in time stamps. Its one new figure is the lane's mutant score, 93.3%
-  against 96.7%, since one equivalence proof ran into the sign-off
-  command's CPU limit (`runs/mutants.rst`).
-* RTL freeze: commit b13c02e (the stagger step of 40 inverter pairs). The
-  closure rounds found no fault in the RTL; every miss they fixed lay in the
-  constraints, the stitching, the tree, the repair or the extraction. A later
-  RTL change needs a reason from a report, a review finding or a failing
-  test.
+  location and brought the lane clock pins together, the fourth sized each
+  driver for its net's pin span, repaired setup to 0.35 ns ahead of the
+  ECO's full reroute, and split or rerouted nets that antenna diodes push
+  over the flow's fanout count.
+* RTL freeze: commit b13c02e (the stagger step of 40 inverter pairs).
+  `rtl/` keeps 1.0's taps; release 1.1's tap change is the patch
+  `eco/stagger_taps.patch`, which make applies to a copy for the ECO and
+  its equivalence check. A later RTL change needs a reason from a report,
+  a review finding or a failing test, and a base-layer change applies the
+  patch to `rtl/`.
 * Mutant survivors that a zero-delay bench cannot reach are in
-  `runs/mutants.rst`.
+  `runs/mutants.rst`; the lane bench's reset-on-done case catches lane
+  mutant 96, which survived in 1.0.
 
 ## Release 1.0
 
