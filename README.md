@@ -175,6 +175,18 @@ clean checkout, is not made yet):
   timing at the pins fail, both listed in `signoff/pending`.
 * The lane bench has a new case, a core reset on lane 0's done pulse in
   capture mode, which catches lane mutant 96 (`runs/mutants.rst`).
+* The release run of 1.1 on a clean checkout of commit e567aec
+  (`make signoff FLOW_THREADS=6 RECORD=1`, then `make handoff`) is under
+  way. So far it rebuilt 1.0's base layout byte for byte (lane `final.def`
+  and top `final.odb` checksums equal to 1.0's), made the same ECO'd
+  databases as the working build, gave SIGNOFF PASS for the lane in both
+  power modes, and the own checks as listed above; the top's sign-off runs
+  and the hand-off set are still running.
+* A stricter copy of the kit's antenna deck (`make check-antenna-strict`,
+  `runs/antenna_strict.rst`), run on the working build's ECO'd GDS, finds
+  nine nets over the ratio of 200 that sign-off's antenna check passes:
+  eight at the lane's window bank inputs (200.5 to 222.2) and one top flop
+  input (200.1). It is listed in `signoff/pending` as `antenna_strict`.
 
 ## Sign-off
 
