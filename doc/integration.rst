@@ -13,12 +13,16 @@ leave on the east edge. Clock, resets, register ring, frame sideband and test
 ports enter on the south edge, and supply comes in at twelve taps on
 TopMetal2 along the north and south edges.
 
-The figures below come from the release 1.0 run (run record *Release 1.0*),
-which rebuilt both levels from RTL on a clean checkout of commit d684228 and
-signed them off: the lane's layout is commit 3e04325's and the top's that of
-the fourth closure round. Each figure names the report or run that produced
-it, with ``build/`` the release run's build folder. The misses that are
-still open are listed at the end of these notes.
+The figures below come from the release 1.1 run (run record *Release 1.1*),
+which rebuilt both levels from RTL on a clean checkout of commit e567aec,
+made the stagger tap ECO on the top and signed off the lane and the ECO'd
+top. The lane's layout is commit 3e04325's and the top's base layout that of
+the fourth closure round, both as in release 1.0, byte for byte; the ECO
+moves lane 2's and lane 3's shift clock selects by wires only. Each figure
+names the report or run that produced it, with ``build/`` the release run's
+build folder: ``build/rsmp_top/`` holds the base layout and
+``build/rsmp_top_stagger/`` the ECO'd one, which is the released top. The
+misses that are still open are listed at the end of these notes.
 
 Outline
 -------
@@ -84,7 +88,7 @@ The top routes signals on Metal2 to TopMetal1 and puts only supply on
 TopMetal2, as the specification's limits require (signals up to TopMetal1,
 supply up to TopMetal2). Sign-off's routing check finds 0 nets above
 TopMetal1 on the routed top, with this signal wire on each layer
-(``build/signoff/rsmp_top-func/report.json``):
+(``build/signoff/rsmp_top_eco-func/report.json``):
 
 =========  ==============
 Layer      Signal wire
@@ -168,8 +172,8 @@ Level  Mode   Power     VDD       VSS       Limit  Run
 =====  =====  ========  ========  ========  =====  ===========================================
 lane   func   38.46 mW  0.136%    0.141%    0.6%   ``build/signoff/rsmp_lane-func``
 lane   shift  10.82 mW  0.050%    0.053%    0.6%   ``build/signoff/rsmp_lane-shift``
-top    func   196.1 mW  0.146%    0.158%    1.0%   ``build/signoff/rsmp_top-func``
-top    shift  74.7 mW   0.063%    0.074%    1.0%   ``build/signoff/rsmp_top-shift``
+top    func   196.1 mW  0.146%    0.158%    1.0%   ``build/signoff/rsmp_top_eco-func``
+top    shift  74.7 mW   0.063%    0.074%    1.0%   ``build/signoff/rsmp_top_eco-shift``
 =====  =====  ========  ========  ========  =====  ===========================================
 
 The top's runs count each lane with the power of the lane's own run in the
@@ -208,7 +212,7 @@ Insertion delay
 The chip balances its registers on the block's interfaces against the mean
 clock arrival at the block's registers, because the port budgets count from
 it (Ports). Sign-off reads it on the routed top (``clock_arrival`` figures
-in ``build/signoff/rsmp_top-func/report.json``, where ``clock_latency_ns``
+in ``build/signoff/rsmp_top_eco-func/report.json``, where ``clock_latency_ns``
 is the first row):
 
 =======  =============  ========  ========  ========
@@ -251,7 +255,7 @@ Port skew
 ^^^^^^^^^
 
 The port registers' clock arrival stays close to the mean that the budgets
-count from (``clocks`` check of ``build/signoff/rsmp_top-func/report.json``):
+count from (``clocks`` check of ``build/signoff/rsmp_top_eco-func/report.json``):
 
 =======  ============  ========  ========  ========  ======  ==============
 Mode     Clock         Slow      Typical   Fast      Limit   Port registers
@@ -337,7 +341,7 @@ Reset           Minimum length                   Clears
   registers directly (slow corner).
 * The bench's core, ring and combined reset runs apply each reset at its
   minimum length and pass on RTL and on both netlists (``bench`` and
-  ``gatesim`` checks of ``build/signoff/rsmp_top-func/report.json``).
+  ``gatesim`` checks of ``build/signoff/rsmp_top_eco-func/report.json``).
 
 Test
 ----
@@ -399,8 +403,8 @@ does, and the least gaps above are read that way. With the full derate the
 least gap is 1.249 ns typical and 0.821 ns fast, between lanes 2 and 3. The
 requirement is met at the slow corner; the plan's aim misses at the fast
 corner, where the top group's and lane 0's rising edges are 1.271 ns apart,
-and stays open (Open misses). The figures are the working build's of
-release 1.1; lanes 0 and 1 and the top group are as in release 1.0.
+and stays open (Open misses). The figures are the release 1.1 run's; lanes
+0 and 1 and the top group are as in release 1.0.
 
 Scan chains
 ^^^^^^^^^^^
@@ -546,11 +550,11 @@ Pin order           in the LEF                                    order of ``flo
 Supply pins         TopMetal2, in the LEF                         TopMetal1
 ==================  ============================================  ===================================
 
-The target reads the final databases in ``build/rsmp_top/`` and
-``build/rsmp_lane/``. On a clean checkout those come from the flow, and
-``make signoff`` rebuilds both levels from RTL and signs them off in about
-four hours with six threads (3 h 55 min in the run record *Release 1.0*,
-then 5 min for ``make handoff``). The top and its sign-off used the
+The target reads the final databases in ``build/rsmp_top_stagger/`` (the
+ECO'd top) and ``build/rsmp_lane/``. On a clean checkout those come from the
+flow, and ``make signoff`` rebuilds both levels from RTL, makes the ECO and
+signs them off (6 h 10 min with six threads in the run record
+*Release 1.1*, then 6 min for ``make handoff``). The top and its sign-off used the
 lane's views in ``build/rsmp_lane/views/`` (LEF, Liberty at three corners,
 pin order), which ``make lane-handoff`` writes. The figures in these notes
 come from the flow's and sign-off's reports on the databases, not from the
@@ -560,7 +564,8 @@ Open misses
 -----------
 
 Each miss stands in ``signoff/pending`` with its figure. From the release
-1.0 run, with the stagger figures of release 1.1's working build:
+1.1 run, but for the strict antenna deck, which ran after it on the working
+build's ECO'd GDS (run record *Strict antenna deck*):
 
 ===============================  ================================================  ====================  ======================================
 Item                             Figure                                            Target                Report
@@ -572,16 +577,21 @@ stagger_separation_every_corner  typical 1.933 ns, fast 1.271 ns (top group's   
 scan_port_pin_timing             lockup latch hold -2.773 ns slow and -1.232 ns    0 ns                  ``build/checks/scan_ports/report.txt``
                                  fast, with ``scan_in`` launched at the pins
                                  (unchanged by the ECO)
+antenna_strict                   nine nets over the cumulative metal ratio: eight  200 (the notes let    ``build/checks/antenna_strict/report.txt``
+                                 in the lane at window bank inputs, 200.5 to       up to 220 stand)
+                                 222.2, one in the top at a flop, 200.1;
+                                 sign-off's antenna check passes them
 ===============================  ================================================  ====================  ======================================
 
 Setup and hold pass in every mode at every corner, both in sign-off and in
 the flat timing check. Every other sign-off check passes in both power
-modes (``build/signoff/rsmp_top-func`` and ``build/signoff/rsmp_top-shift``),
+modes (``build/signoff/rsmp_top_eco-func`` and ``build/signoff/rsmp_top_eco-shift``),
 DRC, LVS, antenna and clock-pin slew among them. The stagger separation
 missed after five attempts in release 1.0; release 1.1's tap ECO meets the
 requirement at the slow corner, while the plan's aim at every corner stays
-open. The scan port timing at the pins missed after three attempts. Both
-stay open with their best figures (run records *Shift stagger* and *Own
-checks on the routed design*). The ECO'd top is signed off with its own
+open. The scan port timing at the pins missed after three attempts. The
+strict antenna deck's lane nets need a lane layout change. All three stay
+open with their best figures (run records *Shift stagger*, *Own
+checks on the routed design* and *Strict antenna deck*). The ECO'd top is signed off with its own
 configuration (``build/signoff/rsmp_top_eco-func`` and
 ``build/signoff/rsmp_top_eco-shift``).

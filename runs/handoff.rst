@@ -1,6 +1,19 @@
 Hand-off views
 ==============
 
+Release 1.1
+-----------
+
+The release run (run record *Release 1.1*) ran ``make handoff
+FLOW_THREADS=6`` on its clean checkout of commit e567aec right after
+``make signoff``; the top's views come from the ECO'd top
+(``build/rsmp_top_stagger/``). It took 5 min 51 s and wrote 26 files
+(435,417,374 bytes). ``manifest.txt`` reads ``commit
+e567aecee77d2f31cdcc8c54e4791611fd0d1435 (clean)``. Its ``readback.txt``
+equals the fourth round's below but for the top's SPEF lines, which read
+54,190 nets and 8,187 drivers without a load (54,191 and 8,186 before),
+since the ECO leaves lane 3's old tap unloaded.
+
 Release 1.0
 -----------
 

@@ -2,7 +2,23 @@ Own checks on the routed design
 ===============================
 
 The project's own checks (``flow/checks.mk``) cover what the sign-off command
-does not measure. ``make signoff`` runs all six on the final databases.
+does not measure. ``make signoff`` runs them on the final databases: six at
+release 1.0; eight at release 1.1, which added the stagger aim at every
+corner and the floorplan check; nine from commit 9879839 on, with the strict
+antenna deck (run record *Strict antenna deck*).
+
+Release 1.1
+-----------
+
+The release run's ``make signoff`` (run record *Release 1.1*) ran eight
+checks on the ECO'd top and the lane it had rebuilt from RTL on a clean
+checkout of commit e567aec. The stagger check passes at the slow corner
+(1.728 ns) and its aim at every corner fails at fast (1.271 ns); flat timing
+(func setup +0.151 ns, skew 0.576 / 0.248 ns), the scan flush (55 chains),
+the four-state reset check, TopMetal2 spacing and the floorplan check of
+both levels pass; the scan ports at the pins fail (-2.773 / -1.232 ns), as
+listed in ``signoff/pending``. The stagger, scan port and flat reports equal
+the working build's but for the SPEF files' input checksums.
 
 Release 1.0
 -----------

@@ -44,16 +44,18 @@ column names the record in `runs/` or the check that made each one.
 
 ## Status
 
-Release 1.1 is cut at commit e567aec, and the block is signed off at its
-targets but one: one uninterrupted `make signoff` on a clean checkout gave
+Release 1.1 is cut at commit e567aec, and the block is signed off: one
+uninterrupted `make signoff` on a clean checkout gave
 SIGNOFF PASS for `rsmp_lane` and for the ECO'd `rsmp_top` in both power
 modes (`func`, `shift`), each run timing func, capture and shift at three
 corners, and the shift-group separation now meets the requirement's 1.5 ns
-at the slow corner. Later commits add records, documents and a test of the
-ECO's guards (`make top-stagger-guards`), and change no build input. Two
-items stay open in `signoff/pending` with their figures: the plan's aim of
-1.5 ns separation at every corner (fast 1.271 ns) and the scan port timing
-at the pins.
+at the slow corner. Later commits add records and documents, a test of
+the ECO's guards (`make top-stagger-guards`) and the strict antenna deck as
+an own check; none changes a build input. Three items stay open in
+`signoff/pending` with their figures: the plan's aim of 1.5 ns separation
+at every corner (fast 1.271 ns), the scan port timing at the pins, and the
+strict antenna deck's nine nets over 200 (up to 222.2, eight of them in
+the lane, which sign-off's antenna check passes).
 
 * The lane is release 1.0's, byte for byte: 30 checks pass in each power
   mode (DRC, LVS, gate-level simulation, equivalence, coverage 99.0% of
@@ -127,66 +129,57 @@ gave the same ECO database and final DEF byte for byte
 (`runs/release_1_0.rst`). The chip team's notes, with the release's figures, are in
 `doc/integration.rst`, and the IR reports for each mode in `runs/ir.rst`.
 
-## Release 1.1 (in preparation)
+## Release 1.1
 
+Commit e567aec. The release run (`runs/release_1_1.rst`) started at 04:27
+UTC on a clean clone with an empty `HOME` and six threads; `make signoff`
+ended after 6 h 10 min and `make handoff` after another 6 min (lighter
+jobs shared the machine during the base build).
 Release 1.1 is a metal-only ECO on release 1.0's layout that moves two
 shift-group clock selects to earlier nodes of the stagger chain, so that the
-groups' edges meet the requirement's 1.5 ns at the slow corner. The lane and
-the top's base layers do not change. Its figures below come from the working
-build of commits 5bdcc10 and 520028d and later (the release run of 1.1, on a
-clean checkout, is not made yet):
+groups' edges meet the requirement's 1.5 ns at the slow corner.
 
-* 1.0's base stages are as they were: the rebuilt top's `final.odb` has the
-  release's checksum. `rtl/` and the base flow keep 1.0's taps; the ECO's
-  RTL change is `eco/stagger_taps.patch`, which make applies to a copy
-  (`build/rsmp_top_stagger/rtl`) that describes the 1.1 taps, and from which
-  the ECO takes its taps and sign-off its equivalence reference. A later
-  base-layer change applies the patch to `rtl/`.
+| Item | Result |
+|---|---|
+| `rsmp_lane`, func / shift | SIGNOFF PASS / SIGNOFF PASS (28 checks each; `lock` not applicable in the clone, passed in the working checkout) |
+| `rsmp_top` with the stagger tap ECO (`signoff/rsmp_top_eco.toml`), func / shift | SIGNOFF PASS / SIGNOFF PASS (30 checks each) |
+| `frozen` against 1.0's routed top | pass: ports, netlist, placement, base layers, pins, pin order, outline and every layer from Via3 up kept; the two moved select inputs excepted |
+| Setup, hold (top, every mode and corner) | +0.081 ns, +0.0015 ns (1.0: the same) |
+| Setup, hold (lane) | +0.228 ns, +0.049 ns (1.0: the same) |
+| Power, IR (top, func / shift) | 196.1 / 74.7 mW, 0.158% / 0.074% against 1.0% |
+| Flat timing, skew | pass; func setup +0.151 ns (1.0: +0.153), skew 0.576 ns slow, 0.248 ns fast, hold unchanged |
+| Shift-group separation, slow corner | pass: 1.728 ns (1.0: 1.404 ns) |
+| Shift-group separation, every corner (plan's aim) | pending: fast 1.271 ns, typical 1.933 ns, as in 1.0 (the top-to-lane-0 step, which the ECO keeps) |
+| Scan flush, four-state reset, TopMetal2 spacing, floorplan | pass |
+| Scan ports at the pins | pending: latch hold -2.773 ns slow, -1.232 ns fast, as in 1.0 |
+| Strict antenna deck (after the release, on the working build) | pending: nine nets over 200, up to 222.2 at a lane window bank input (`runs/antenna_strict.rst`) |
+
+* 1.0's base stages are as they were: the lane's layout and the top's
+  base layout are byte-identical to 1.0's (lane `final.def` MD5 353705ef, top `final.odb` MD5 d576b211, as recorded for 1.0). `rtl/` and the
+  base flow keep 1.0's taps; the ECO's RTL change is
+  `eco/stagger_taps.patch`, which make applies to a copy
+  (`build/rsmp_top_stagger/rtl`) that describes the 1.1 taps, and from
+  which the ECO takes its taps and sign-off its equivalence reference. A
+  later base-layer change applies the patch to `rtl/`.
 * The stagger check's search on 1.0's layout chose taps of 40, 40, 38 and
   35 inverter pairs into the lanes' steps (`runs/stagger.rst`). The ECO
   (`flow/top/stagger_route.py`) moves lane 2's and lane 3's select inputs,
   routes the four touched nets alone on Metal2 and Metal3 with every other
   net held as fixed wiring, and copies only their wires into the written
   database: no cell added, removed, moved or resized, 0 router and antenna
-  violations. The inverters after lane 3's new tap stay, unloaded.
-* Stagger: 1.728 ns slow (pass), 1.933 ns typical and 1.271 ns fast (the
-  top group against lane 0, as in 1.0); the plan's every-corner aim stays
-  open in `signoff/pending`.
-* Flat timing before and after: insertion 3.582 to 4.158 ns and skew
-  0.576 ns slow, 0.248 ns fast, and hold +0.057 ns slow and +0.001 ns fast,
-  unchanged; func setup +0.153 ns before and +0.151 ns after (capture
-  +0.153 ns both), because the new wires' coupling changes the extracted
-  capacitance of about 180 nets that cross or pass them, some on the top's
-  clock tree; no listed func path moved by more than 0.002 ns.
-* Sign-off of the working build (`runs/eco_release_1_1_working.txt`): the
-  lane SIGNOFF PASS in both power modes (30 checks each). The ECO'd top
-  passes 31 checks in each power mode, `frozen` (metal only, two select
-  inputs excepted), `equiv` against the patched RTL, DRC, LVS, antenna and
-  IR among them, with setup +0.081 ns and hold +0.0015 ns and 196.1 /
-  74.7 mW as in 1.0; its verdict was SIGNOFF FAIL on `record` alone, since
-  `runs/signoff.csv` had no row for the new configuration. `--record` runs
-  of the checks that give the main figures then wrote the rows; a second
-  pair of top runs again passed 31 checks in each mode and failed `record`
-  only on `timed_endpoints`, a figure of the `constrained` check that those
-  runs had left out, whose row a `--record` run of that check adds. A top
-  sign-off with every row in place is left to the release run. Own checks:
-  stagger, flat timing, scan flush, four-state reset, TopMetal2 spacing and
-  the floorplan of both levels pass; the stagger aim and the scan port
-  timing at the pins fail, both listed in `signoff/pending`.
+  violations. The inverters after lane 3's new tap stay, unloaded. The
+  ECO's guards were seen to stop it on a destroyed untouched wire and on a
+  moved cell (`make top-stagger-guards`).
+* Functional timing is not bit for bit unchanged: insertion, skew and hold
+  are, but flat func setup reads +0.151 ns against +0.153 ns, because the
+  new wires change the extracted coupling of about 180 nets that cross or
+  pass them; no listed func path moved by more than 0.002 ns
+  (`runs/eco_release_1_1_working.txt`).
+* The hand-off set is built from the ECO'd top: 26 files, each read back;
+  the manifest reads `commit e567aec... (clean)`, and the checkout was
+  clean after the run, `runs/signoff.csv` unchanged.
 * The lane bench has a new case, a core reset on lane 0's done pulse in
   capture mode, which catches lane mutant 96 (`runs/mutants.rst`).
-* The release run of 1.1 on a clean checkout of commit e567aec
-  (`make signoff FLOW_THREADS=6 RECORD=1`, then `make handoff`) is under
-  way. So far it rebuilt 1.0's base layout byte for byte (lane `final.def`
-  and top `final.odb` checksums equal to 1.0's), made the same ECO'd
-  databases as the working build, gave SIGNOFF PASS for the lane in both
-  power modes, and the own checks as listed above; the top's sign-off runs
-  and the hand-off set are still running.
-* A stricter copy of the kit's antenna deck (`make check-antenna-strict`,
-  `runs/antenna_strict.rst`), run on the working build's ECO'd GDS, finds
-  nine nets over the ratio of 200 that sign-off's antenna check passes:
-  eight at the lane's window bank inputs (200.5 to 222.2) and one top flop
-  input (200.1). It is listed in `signoff/pending` as `antenna_strict`.
 
 ## Sign-off
 
@@ -194,18 +187,21 @@ clean checkout, is not made yet):
 release 1.0's base layout, then the stagger tap ECO on it), runs the
 sign-off command on the lane and on the ECO'd top (`signoff/rsmp_top_eco.toml`,
 with its `[frozen]` table against the base layout) in both power modes (each
-run times func, capture and shift) and the eight own checks (stagger at the
-slow corner, the stagger aim at every corner, scan ports, four-state reset,
-TopMetal2 spacing, flat timing, scan flush, floorplan), and writes a summary
+run times func, capture and shift) and the own checks (stagger at the slow
+corner, the stagger aim at every corner, scan ports, four-state reset,
+TopMetal2 spacing, flat timing, scan flush, floorplan and, from commit
+9879839 on, the strict antenna deck), and writes a summary
 (`build/signoff_summary.txt`; `RECORD=1` adds `--record`). At commit d684228
 it signed off the base layout with `signoff/rsmp_top.toml` and ran six own
-checks, as described below. The lane's two
-runs and the own checks go side by side, then the top's two runs side by
-side with nothing else on the machine (the top's DRC was killed twice while
-the flow and other runs shared it). Its last run is the release run above:
-3 h 55 min with six threads on a clean checkout of commit d684228, status 2
-for the two own checks that miss. An earlier uninterrupted run, on commit
-b711e84 before the closure rounds, is in `runs/signoff_summary.rst`.
+checks; at commit e567aec, the release 1.1 run, eight. The lane's two runs
+and the own checks go side by side, then the top's two runs side by side
+with nothing else on the machine (the top's DRC was killed twice while the
+flow and other runs shared it). Its last run is the release 1.1 run above:
+6 h 10 min with six threads on a clean checkout of commit e567aec,
+status 2 for the own checks that miss. The strict antenna deck adds about
+47 minutes beside the lane's runs. Earlier runs: release 1.0
+(`runs/release_1_0.rst`, 3 h 55 min) and, before the closure rounds, commit
+b711e84 (`runs/signoff_summary.rst`).
 
 ## Use
 
@@ -222,7 +218,9 @@ through global route), `make top-image` (the top to GDS and its picture),
 `make top-stagger` and `make top-stagger-gds` (the release 1.1 stagger tap
 ECO on the base top, its database and GDS, under `build/rsmp_top_stagger/`),
 `make top-stagger-zoom` (the picture of the ECO's wires,
-`runs/top_stagger_eco.png`),
+`runs/top_stagger_eco.png`), `make top-stagger-guards` (the ECO run with a
+fault put into its written copy, which must stop it),
+`make check-antenna-strict` (the strict antenna deck on the ECO'd top's GDS),
 `make signoff` (everything, as above), `make handoff` (the hand-off
 views, from the ECO'd top), `make top-correlation` and `make top-clock-slew` (the final top's
 slack and clock-pin slew as sign-off reads them), `make lane-check` and `make top-check` (the floorplan check on
