@@ -128,6 +128,16 @@ for {set lane 0} {$lane < 4} {incr lane} {
   set_output_delay {*}$lane_outside -min 0.0 [lindex $lane_scan_outputs $lane]
 }
 
+# SCAN INPUTS OUTSIDE SHIFT
+# Each scan_in carries hold delay ahead of its lockup latch, sized for a tester that launches on the edge
+# at the pins, so outside shift its bit reaches the latch while the latch is open and the half cycle to
+# the lane runs short. With scan_en held low every chain head takes D, and the structural scan input check
+# shows that a lane's scan_in reaches nothing but chain heads' scan data pins, so the latch-to-lane setup
+# check is false in func and capture. Its hold check stays.
+if {$MODE ne "shift"} {
+  set_false_path -setup -through [get_pins {g_lane_scan*.u_lockup.u_latch/Q}]  ;# scan data unused while scan_en is low
+}
+
 # RING PORT
 if {$MODE eq "func"} {
   set ring_outside [at_mean_arrival ring_clk]

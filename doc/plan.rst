@@ -497,14 +497,13 @@ the requirement by 0.096 ns (top group's fall against lane 3's rise) and the
 fast corner the aim by 0.229 ns (top group's rise against lane 0's). The
 first depends only on lane 3's tap and the second only on the top-to-lane-0
 step, so release 1.1 keeps the chain and takes lane 2's select from 38 pairs
-into its step and lane 3's from 35 (``STAGGER_TAP_PAIRS`` in the stagger tap
-ECO's patch), chosen by the stagger check's search. That meets the
-requirement at slow with 1.728 ns and leaves the aim at 1.933 ns typical and
-1.271 ns fast, where the 40 pairs ahead of lane 0 set the gap; lengthening
-that step would cost about 0.7 ns of the slow lead (run record *Shift
-stagger*). The inverters after lane 3's tap stay in place, unloaded: the
-change adds and removes no cell, and each earlier step's tail still drives
-the next step.
+into its step and lane 3's from 35, chosen by the stagger check's search.
+That meets the requirement at slow with 1.728 ns and leaves the aim at
+1.933 ns typical and 1.271 ns fast, where the 40 pairs ahead of lane 0 set
+the gap; lengthening that step would cost about 0.7 ns of the slow lead (run
+record *Shift stagger*). From release 1.2 the taps are part of the RTL
+(``STAGGER_TAP_PAIRS`` in ``rsmp_top``). Each earlier step's tail still
+drives the next step, and lane 3's step ends at its tap.
 
 ``scan_en`` may only change with ``clk`` held low for 40 ns before and after,
 which covers the 18 ns that the last edge spends in the chain.

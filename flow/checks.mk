@@ -12,10 +12,10 @@ CHECK_OPENROAD = TMPDIR=/tmp openroad -exit -no_init -no_splash
 PYTHON_EXE ?= python3
 
 .PHONY: checks check-stagger check-stagger-aim check-scan-ports check-xreset check-tm2 check-flat check-flush check-floorplan \
-	check-antenna-strict
+	check-antenna-strict check-scan-inputs
 
 checks: check-stagger check-stagger-aim check-scan-ports check-xreset check-tm2 check-flat check-flush check-floorplan \
-	check-antenna-strict
+	check-antenna-strict check-scan-inputs
 
 # Three corners, one session each, on both levels' final netlists and SPEF.
 check-stagger:
@@ -39,6 +39,21 @@ check-scan-ports:
 	SCAN_DB=$(CHECK_TOP_ODB) SCAN_SPEF=$(CHECK_TOP_SPEF) LANE_VIEWS=$(CHECK_LANE_VIEWS) SCAN_OUT=$(CHECKS_BUILD)/scan_ports \
 		$(CHECK_OPENROAD) scripts/scan_port_timing.tcl > $(CHECKS_BUILD)/scan_ports/report.txt 2>&1; \
 		status=$$?; cat $(CHECKS_BUILD)/scan_ports/report.txt; exit $$status
+
+# Proof of the SDC's setup exception through the lockup latches outside shift. The check must also reject
+# a copy of the lane in which scan_in[0] reaches a flop's D pin.
+check-scan-inputs:
+	@mkdir -p $(CHECKS_BUILD)/scan_inputs
+	openroad -python -no_splash -exit scripts/scan_input_cone.py $(CHECK_LANE_FINAL).odb $(CHECK_TOP_ODB) \
+		> $(CHECKS_BUILD)/scan_inputs/report.txt 2>&1; status=$$?; cat $(CHECKS_BUILD)/scan_inputs/report.txt; \
+		test $$status -eq 0 || exit 1
+	openroad -python -no_splash -exit tests/faults/break_scan_input.py $(CHECK_LANE_FINAL).odb \
+		$(CHECKS_BUILD)/scan_inputs/broken.odb > $(CHECKS_BUILD)/scan_inputs/broken.log 2>&1
+	@if openroad -python -no_splash -exit scripts/scan_input_cone.py $(CHECKS_BUILD)/scan_inputs/broken.odb $(CHECK_TOP_ODB) \
+		>> $(CHECKS_BUILD)/scan_inputs/broken.log 2>&1; then echo "SCAN INPUTS FAIL: the check passed a lane whose scan_in reaches a D pin"; exit 1; fi
+	@grep -q "reaches .*/D (sg13g2_sdfrbp_1)" $(CHECKS_BUILD)/scan_inputs/broken.log \
+		|| { echo "SCAN INPUTS FAIL: the broken copy failed for another reason, see $(CHECKS_BUILD)/scan_inputs/broken.log"; exit 1; }
+	@echo "SCAN INPUTS PASS: the check also rejects the broken copy"
 
 # The kit's antenna deck, made stricter (scripts/antenna_strict.py), on the top's GDS with the lanes in it:
 # it reports a gate inside the lane once, in the lane's cell. Sign-off's antenna check does not see
@@ -97,8 +112,7 @@ check-flush:
 		TOP_CHAIN_LIST=$(TOP_BUILD)/chains.txt LANE_CHAIN_LIST=$(LANE_BUILD)/chains.txt \
 		FLUSH_OUT=$(CHECKS_BUILD)/flush scripts/scan_flush.sh
 
-# Floorplan and scan rules of both levels on their placed databases, which the stagger ECO leaves as
-# they are.
+# Floorplan and scan rules of both levels on their placed databases.
 check-floorplan:
 	@mkdir -p $(CHECKS_BUILD)/floorplan
 	openroad -python -no_splash scripts/check_floorplan.py lane $(LANE_BUILD)/place.odb > $(CHECKS_BUILD)/floorplan/lane.txt 2>&1; \

@@ -129,7 +129,7 @@ $(LANE_BUILD)/grt.odb: $(LANE_BUILD)/grt.stamp
 	cat $(LANE_BUILD)/grt_report.txt
 
 # DETAILED ROUTE
-$(LANE_BUILD)/route.stamp: $(LANE_BUILD)/grt.odb flow/lane/route.tcl $(LANE_TCL) FORCE
+$(LANE_BUILD)/route.stamp: $(LANE_BUILD)/grt.odb flow/lane/route.tcl flow/common/antenna_margin.tcl $(LANE_TCL) FORCE
 	$(call content_stamp,$(FLOW_THREADS))
 
 $(LANE_BUILD)/route.odb: $(LANE_BUILD)/route.stamp

@@ -16,9 +16,9 @@ define signoff_step
 	@$(2) > $(SIGNOFF_LOG)/$(1).log 2>&1; echo $$? > $(SIGNOFF_STATUS)/$(1).status; tail -3 $(SIGNOFF_LOG)/$(1).log
 endef
 
-FINAL_CHECKS = CHECK_TOP_ODB=$(TOP_STAGGER_BUILD)/final.odb CHECK_TOP_SPEF=$(TOP_STAGGER_BUILD)/final.spef \
-	CHECK_TOP_FINAL=$(TOP_STAGGER_BUILD)/final CHECK_STAGGER_RTL=$(TOP_STAGGER_RTL_DIR) \
-	CHECK_TM2_GDS=$(TOP_STAGGER_BUILD)/final.gds CHECK_ANTENNA_GDS=$(TOP_STAGGER_BUILD)/final.gds XCHECK_NETLIST=
+FINAL_CHECKS = CHECK_TOP_ODB=$(TOP_BUILD)/final.odb CHECK_TOP_SPEF=$(TOP_BUILD)/final.spef \
+	CHECK_TOP_FINAL=$(TOP_BUILD)/final CHECK_TM2_GDS=$(TOP_BUILD)/final.gds CHECK_ANTENNA_GDS=$(TOP_BUILD)/final.gds \
+	XCHECK_NETLIST=
 
 .PHONY: signoff signoff-build signoff-lane-runs signoff-checks signoff-summary \
 	signoff-lane-func signoff-lane-shift signoff-top-func signoff-top-shift
@@ -34,7 +34,7 @@ signoff:
 	$(MAKE) -j 2 signoff-top-func signoff-top-shift
 	$(MAKE) signoff-summary
 
-signoff-build: lane-handoff top-final top-stagger-rtl top-stagger-synth top-stagger-gds top-stagger-image
+signoff-build: lane-handoff top-gds top-image
 
 signoff-lane-runs: signoff-lane-func signoff-lane-shift
 
@@ -44,15 +44,14 @@ signoff-lane-func:
 signoff-lane-shift:
 	$(call signoff_step,lane_shift,signoff run signoff/rsmp_lane.toml -D powermode=shift $(SIGNOFF_FLAGS))
 
-# Each top run reads the lane's report of the same power mode. The top that is signed off is the stagger
-# tap ECO of the base layout, with its own configuration.
+# Each top run reads the lane's report of the same power mode.
 signoff-top-func:
-	$(call signoff_step,top_func,signoff run signoff/rsmp_top_eco.toml $(SIGNOFF_FLAGS))
+	$(call signoff_step,top_func,signoff run signoff/rsmp_top.toml $(SIGNOFF_FLAGS))
 
 signoff-top-shift:
-	$(call signoff_step,top_shift,signoff run signoff/rsmp_top_eco.toml -D powermode=shift $(SIGNOFF_FLAGS))
+	$(call signoff_step,top_shift,signoff run signoff/rsmp_top.toml -D powermode=shift $(SIGNOFF_FLAGS))
 
-SIGNOFF_CHECKS = stagger stagger-aim scan-ports xreset tm2 flat flush floorplan antenna-strict
+SIGNOFF_CHECKS = stagger stagger-aim scan-ports xreset tm2 flat flush floorplan antenna-strict scan-inputs
 signoff-checks: $(SIGNOFF_CHECKS:%=signoff-check-%)
 
 # The aim reads the stagger check's report.

@@ -137,7 +137,7 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/route.stamp
 	cat $(TOP_BUILD)/route_report.txt
 
 # ECO ON THE ROUTED WIRES
-$(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/route.odb $(TOP_SDC) flow/top/eco.tcl flow/top/parasitics.tcl flow/top/clocks.tcl flow/common/clock_report.tcl $(TOP_TCL) FORCE
+$(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/route.odb $(TOP_SDC) flow/top/eco.tcl flow/common/antenna_margin.tcl flow/top/parasitics.tcl flow/top/clocks.tcl flow/common/clock_report.tcl $(TOP_TCL) FORCE
 	$(call content_stamp,$(FLOW_THREADS))
 
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/eco.stamp
@@ -171,102 +171,6 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.def $(TOP_LANE_LEF) $(LANE_BUILD)/fin
 $(TOP_BUILD)/top.png: $(TOP_BUILD)/final.gds flow/common/layout_image.py
 	klayout -zz -rd gds_file=$< -rd png_file=$@ -rd lyp=$(TOP_KIT)/sg13g2.lyp -rd width=1000 -rd height=500 \
 	  -r flow/common/layout_image.py > $(TOP_BUILD)/image.log 2>&1 || (tail -20 $(TOP_BUILD)/image.log; false)
-
-# STAGGER TAP ECO
-# The layout above is release 1.0's and stays as it is. Release 1.1 is a metal-only ECO on its final
-# database that moves lane group selects to earlier taps of the stagger chain. The RTL change is a
-# patch in eco/, applied to a copy of the RTL, from which the ECO takes its taps and the netlist that
-# its layout is proved against is synthesized.
-TOP_STAGGER_BUILD ?= $(BUILD)/rsmp_top_stagger
-TOP_STAGGER_RTL_DIR = $(TOP_STAGGER_BUILD)/rtl
-TOP_STAGGER_RTL = $(TOP_RTL:rtl/%=$(TOP_STAGGER_RTL_DIR)/%)
-TOP_STAGGER_PATCH = eco/stagger_taps.patch
-TOP_STAGGER_ENV = $(subst STAGE_DIR=$(TOP_BUILD),STAGE_DIR=$(TOP_STAGGER_BUILD),$(TOP_ENV))
-
-.PHONY: top-stagger-rtl top-stagger-synth top-stagger top-stagger-gds top-stagger-image top-stagger-zoom top-stagger-guards
-top-stagger-rtl: $(TOP_STAGGER_BUILD)/design.json
-top-stagger-synth: $(TOP_STAGGER_BUILD)/synth.v
-top-stagger: $(TOP_STAGGER_BUILD)/final.odb
-top-stagger-gds: $(TOP_STAGGER_BUILD)/final.gds
-top-stagger-image: $(TOP_STAGGER_BUILD)/top.png
-
-$(TOP_STAGGER_BUILD)/rtl.stamp: $(TOP_RTL) design.json $(TOP_STAGGER_PATCH) FORCE
-	$(call content_stamp,)
-
-# The sign-off configuration of the ECO reads this copy of the design description.
-$(TOP_STAGGER_RTL) $(TOP_STAGGER_BUILD)/design.json &: $(TOP_STAGGER_BUILD)/rtl.stamp
-	rm -rf $(TOP_STAGGER_RTL_DIR)
-	mkdir -p $(TOP_STAGGER_RTL_DIR)
-	cp $(TOP_RTL) $(TOP_STAGGER_RTL_DIR)/
-	patch -p1 -d $(TOP_STAGGER_BUILD) --no-backup-if-mismatch < $(TOP_STAGGER_PATCH)
-	python3 -c 'import json, sys; design = json.load(open("design.json")); \
-		design["files"] = [name.replace("rtl/", sys.argv[1] + "/", 1) for name in design["files"]]; \
-		json.dump(design, open(sys.argv[2], "w"), indent=2)' $(TOP_STAGGER_RTL_DIR) $(TOP_STAGGER_BUILD)/design.json
-
-$(TOP_STAGGER_BUILD)/synth.stamp: $(TOP_STAGGER_RTL) flow/top/synth.tcl flow/top/abc.script flow/common/platform.tcl FORCE
-	$(call content_stamp,)
-
-$(TOP_STAGGER_BUILD)/synth.v: $(TOP_STAGGER_BUILD)/synth.stamp
-	$(TOP_STAGGER_ENV) TOP_RTL="$(TOP_STAGGER_RTL)" yosys -q -l $(TOP_STAGGER_BUILD)/synth.log -c flow/top/synth.tcl \
-		> /dev/null || (tail -30 $(TOP_STAGGER_BUILD)/synth.log; false)
-	cat $(TOP_STAGGER_BUILD)/synth_count.txt
-
-# The route runs on a scratch copy of the database, and a second copy takes over only the touched nets'
-# wires.
-$(TOP_STAGGER_BUILD)/eco.stamp: $(TOP_BUILD)/final.odb $(TOP_STAGGER_RTL) rtl/rsmp_pkg.sv flow/top/stagger_route.py FORCE
-	$(call content_stamp,$(FLOW_THREADS))
-
-$(TOP_STAGGER_BUILD)/eco.odb: $(TOP_STAGGER_BUILD)/eco.stamp
-	TMPDIR=/tmp STAGE_DIR=$(TOP_STAGGER_BUILD) ECO_START=$(TOP_BUILD)/final.odb ECO_RTL=$(TOP_STAGGER_RTL_DIR) \
-		openroad -python -no_splash -exit flow/top/stagger_route.py > $(TOP_STAGGER_BUILD)/eco.log 2>&1 \
-		|| (tail -30 $(TOP_STAGGER_BUILD)/eco.log; false)
-	cat $(TOP_STAGGER_BUILD)/eco_report.txt
-
-$(TOP_STAGGER_BUILD)/final.stamp: $(TOP_STAGGER_BUILD)/eco.odb $(TOP_SDC) flow/top/stagger_final.tcl flow/top/parasitics.tcl \
-		flow/top/clocks.tcl flow/common/clock_report.tcl $(TOP_TCL) FORCE
-	$(call content_stamp,$(FLOW_THREADS))
-
-$(TOP_STAGGER_BUILD)/final.odb $(TOP_STAGGER_BUILD)/final.def $(TOP_STAGGER_BUILD)/final.v &: $(TOP_STAGGER_BUILD)/final.stamp
-	$(TOP_STAGGER_ENV) openroad -exit -no_init -no_splash flow/top/stagger_final.tcl \
-		> $(TOP_STAGGER_BUILD)/final.log 2>&1 || (tail -30 $(TOP_STAGGER_BUILD)/final.log; false)
-	cat $(TOP_STAGGER_BUILD)/final_report.txt
-
-$(TOP_STAGGER_BUILD)/final.gds: $(TOP_STAGGER_BUILD)/final.def $(TOP_LANE_LEF) $(LANE_BUILD)/final.gds flow/common/stream_gds.py
-	klayout -zz -rd design=rsmp_top -rd def_file=$< -rd out_file=$(TOP_STAGGER_BUILD)/final.tmp.gds \
-	  -rd lyt=$(TOP_KIT)/sg13g2.lyt -rd map_file=$(TOP_KIT)/sg13g2.map \
-	  -rd lef_files="$(TOP_KIT)/lef/sg13g2_tech.lef $(TOP_KIT)/lef/sg13g2_stdcell.lef $(TOP_MACROS:%=$(TOP_SRAM)/lef/%.lef) $(TOP_LANE_LEF)" \
-	  -rd gds_files="$(TOP_KIT)/gds/sg13g2_stdcell.gds $(TOP_MACROS:%=$(TOP_SRAM)/gds/%.gds) $(LANE_BUILD)/final.gds" \
-	  -r flow/common/stream_gds.py > $(TOP_STAGGER_BUILD)/gds.log 2>&1 || (tail -20 $(TOP_STAGGER_BUILD)/gds.log; false)
-	mv -f $(TOP_STAGGER_BUILD)/final.tmp.gds $@
-	tail -1 $(TOP_STAGGER_BUILD)/gds.log
-
-$(TOP_STAGGER_BUILD)/top.png: $(TOP_STAGGER_BUILD)/final.gds flow/common/layout_image.py
-	klayout -zz -rd gds_file=$< -rd png_file=$@ -rd lyp=$(TOP_KIT)/sg13g2.lyp -rd width=1000 -rd height=500 \
-	  -r flow/common/layout_image.py > $(TOP_STAGGER_BUILD)/image.log 2>&1 || (tail -20 $(TOP_STAGGER_BUILD)/image.log; false)
-
-# The ECO's own guards on bad input: tests/faults/disturb_eco_copy.py runs the ECO with one fault put
-# into the copy that it writes (an untouched net's wire destroyed, or a cell moved), and passes only if
-# the ECO stops and names it. It reads the base top and the patched RTL as they are and rebuilds nothing.
-top-stagger-guards:
-	@test -r $(TOP_BUILD)/final.odb -a -r $(TOP_STAGGER_RTL_DIR)/rsmp_top.sv \
-		|| { echo "ECO GUARDS FAIL: missing $(TOP_BUILD)/final.odb or $(TOP_STAGGER_RTL_DIR)/rsmp_top.sv"; exit 1; }
-	@for fault in wire cell; do \
-		dir=$(BUILD)/rsmp_top_stagger_guards/$$fault; rm -rf $$dir; mkdir -p $$dir; \
-		TMPDIR=/tmp STAGE_DIR=$$dir ECO_START=$(TOP_BUILD)/final.odb ECO_RTL=$(TOP_STAGGER_RTL_DIR) FAULT=$$fault \
-			FLOW_THREADS=$(FLOW_THREADS) openroad -python -no_splash -exit tests/faults/disturb_eco_copy.py > $$dir/eco.log 2>&1; \
-		status=$$?; grep '^disturb_eco_copy\|^stagger ECO: [0-9]* \(untouched\|cells\)' $$dir/eco.log; \
-		test $$status -eq 0 || { echo "ECO GUARDS FAIL: fault $$fault"; exit 1; }; \
-	done; echo "ECO GUARDS PASS: the ECO stops on a destroyed untouched wire and on a moved cell"
-
-# The ECO's wires lie between the selects and the chain in the band's clock column. This picture shows
-# that window on the wiring layers that the ECO may change (Metal1 to Metal3 with Via1 and Via2, as the
-# kit's layer map numbers them): the ECO'd layout in grey, what it adds in red, what it removes in blue.
-TOP_STAGGER_ZOOM_BOX ?= 1960 190 2160 270
-TOP_STAGGER_ZOOM_LAYERS ?= 8/0 19/0 10/0 29/0 30/0
-top-stagger-zoom: $(TOP_STAGGER_BUILD)/eco_zoom.png
-$(TOP_STAGGER_BUILD)/eco_zoom.png: $(TOP_STAGGER_BUILD)/final.gds $(TOP_BUILD)/final.gds flow/common/layout_zoom.py
-	klayout -zz -rd base_gds=$(TOP_BUILD)/final.gds -rd gds_file=$(TOP_STAGGER_BUILD)/final.gds -rd png_file=$@ \
-	  -rd box="$(TOP_STAGGER_ZOOM_BOX)" -rd layers="$(TOP_STAGGER_ZOOM_LAYERS)" -r flow/common/layout_zoom.py
 
 # CORRELATION WITH SIGN-OFF
 # Slack at each corner and at the endpoints named, on the final database extracted as sign-off does.

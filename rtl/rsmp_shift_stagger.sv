@@ -1,6 +1,7 @@
 // One step of the shift-clock stagger chain and the group's clock select.
 module rsmp_shift_stagger #(
-  parameter int STEP_PAIRS = 40         // inverter pairs in this step, 0 for the top group
+  parameter int STEP_PAIRS = 40,        // inverter pairs in this step, 0 for the top group
+  parameter int TAP_PAIRS  = STEP_PAIRS // pairs ahead of the group's select, at most STEP_PAIRS
 ) (
   input  logic clk,                     // undelayed core clock
   input  logic delay_in,                // previous group's tap
@@ -26,7 +27,7 @@ module rsmp_shift_stagger #(
 
   rsmp_clock_mux u_select (
     .clk_a    (clk),
-    .clk_b    (delay_out),
+    .clk_b    (chain[2*TAP_PAIRS]),
     .select_b (shift),
     .clk_out  (group_clk)
   );

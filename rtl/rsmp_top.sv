@@ -57,6 +57,9 @@ module rsmp_top
 
   assign shift = test_mode & scan_en;
 
+  // Tap of each lane group's select, in inverter pairs into its own step.
+  localparam int STAGGER_TAP_PAIRS [4] = '{40, 40, 38, 35};
+
   rsmp_shift_stagger #(
     .STEP_PAIRS (0)
   ) u_stagger_top (
@@ -68,7 +71,8 @@ module rsmp_top
   );
 
   rsmp_shift_stagger #(
-    .STEP_PAIRS (STAGGER_STEP_PAIRS)
+    .STEP_PAIRS (STAGGER_STEP_PAIRS),
+    .TAP_PAIRS  (STAGGER_TAP_PAIRS[0])
   ) u_stagger_lane0 (
     .clk       (clk),
     .delay_in  (stagger_delay[0]),
@@ -78,7 +82,8 @@ module rsmp_top
   );
 
   rsmp_shift_stagger #(
-    .STEP_PAIRS (STAGGER_STEP_PAIRS)
+    .STEP_PAIRS (STAGGER_STEP_PAIRS),
+    .TAP_PAIRS  (STAGGER_TAP_PAIRS[1])
   ) u_stagger_lane1 (
     .clk       (clk),
     .delay_in  (stagger_delay[1]),
@@ -88,7 +93,8 @@ module rsmp_top
   );
 
   rsmp_shift_stagger #(
-    .STEP_PAIRS (STAGGER_STEP_PAIRS)
+    .STEP_PAIRS (STAGGER_STEP_PAIRS),
+    .TAP_PAIRS  (STAGGER_TAP_PAIRS[2])
   ) u_stagger_lane2 (
     .clk       (clk),
     .delay_in  (stagger_delay[2]),
@@ -97,8 +103,9 @@ module rsmp_top
     .group_clk (lane_clk[2])
   );
 
+  // The last step ends at its tap.
   rsmp_shift_stagger #(
-    .STEP_PAIRS (STAGGER_STEP_PAIRS)
+    .STEP_PAIRS (STAGGER_TAP_PAIRS[3])
   ) u_stagger_lane3 (
     .clk       (clk),
     .delay_in  (stagger_delay[3]),

@@ -64,3 +64,53 @@ metal. The item stays open in ``signoff/pending`` (``antenna_strict``) for
 the next lane layout. The report reader was also seen to fail on a file that is no
 report (``ANTENNA STRICT FAIL: cannot read ...``), and to pass the bank's
 empty report.
+
+Diagnosis
+---------
+
+The lane's flow repairs antennas after global routing and again after
+detailed routing, each round only on nets that OpenROAD's own check
+(``check_antennas``) reports over the limit. We ran that check with
+``-verbose`` on release 1.1's routed lane and read the largest unprotected
+cumulative ratio of each gate pin (a ratio whose required value is the plain
+200, so no diffusion joins the gate's piece of the net at that layer):
+
+==============================================  =============  ==============
+Gate pin (lane, release 1.1)                    OpenROAD       Strict deck
+==============================================  =============  ==============
+``u_window.u_bank2.u_macro/A_BIST_DIN[20]``     196.87         206.6
+``u_window.u_bank1.u_macro/A_DIN[20]``          193.60         203.8
+``u_window.u_bank0.u_macro/A_BIST_DIN[12]``     193.32         203.0
+``u_window.u_bank0.u_macro/A_BIST_BM[27]``      195.08         200.5
+``u_coadder.scale_select[13]_reg/D``            196.88         not reported
+``u_loader.g_landing[1].entry[114]_reg/D``      199.15 (top)   200.1 (top)
+==============================================  =============  ==============
+
+So OpenROAD sees the same nets close to the limit but under it, and its
+repair has nothing to do. On standard-cell gates the two agree within about
+1%. At the banks' inputs the deck reads 3 to 6% more on the nets that can be
+matched by place, and more on the groups 41 to 45 um inside the banks, whose
+nets the report does not name (the nearest lane nets read at most 182.45 in
+OpenROAD, the bank 2 read enable). The banks' abstract gives each input one
+gate area (0.20085 um2, which equals the two gate shapes the deck reports)
+and the partial metal of its pin only, so the wiring inside the bank between
+pin and gate is not fully counted.
+
+The flow's margin did not help either. ``repair_antennas -ratio_margin``
+with margins of 0, 20 and 40 on release 1.1's routed lane, after an
+incremental global route, found 0 violations and added no diode: the margin
+does not make a routed net below the limit a violation.
+
+Fix
+---
+
+The flow now has its own margin step after detailed routing
+(``flow/common/antenna_margin.tcl``): it reads the verbose check, and every
+gate whose unprotected cumulative ratio exceeds a threshold gets an
+``sg13g2_antennanp`` beside it, placed with every other cell locked (beside
+an SRAM pin, just outside the macro's halo), after which the diodes' nets are
+routed again. Two rounds at most. The thresholds are 180 for standard-cell
+gates, 10% under the limit, and 100 for SRAM inputs, half the limit, for the
+bank wiring that the abstract leaves out. The lane's route stage and the
+top's ECO stage run it (the top has no SRAM, and the lanes' abstract gives
+their inputs no gate area).

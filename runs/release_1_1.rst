@@ -227,3 +227,39 @@ Not run
   run on the working build's ECO'd GDS and is listed in
   ``signoff/pending`` (``runs/antenna_strict.rst``).
 * Any silicon or tester run.
+
+The ECO's RTL and wires
+-----------------------
+
+RTL freeze is commit b13c02e, with a stagger step of 40 inverter pairs.
+``rtl/`` and the base flow keep 1.0's taps. The ECO's RTL change is
+``eco/stagger_taps.patch``, which make applies to a copy
+(``build/rsmp_top_stagger/rtl``) that describes the 1.1 taps. The ECO takes
+its taps from that copy, and sign-off its equivalence reference. A later RTL
+change needs a reason from a report, a review finding or a failing test, and
+a base-layer change applies the patch to ``rtl/``.
+
+The ECO (``flow/top/stagger_route.py``) moves lane 2's and lane 3's select
+inputs and routes the four touched nets alone on Metal2 and Metal3, with
+every other net held as fixed wiring. Only their wires are copied into the
+written database, so no cell is added, removed, moved or resized. The
+inverters after lane 3's new tap stay, unloaded.
+
+Functional timing is not bit for bit unchanged. Insertion, skew and hold
+are, but flat func setup reads +0.151 ns against +0.153 ns, because the new
+wires change the extracted coupling of about 180 nets that cross or pass
+them. No listed func path moved by more than 0.002 ns
+(``runs/eco_release_1_1_working.txt``).
+
+After the release
+-----------------
+
+Later commits add records and documents, a test of the ECO's guards
+(``make top-stagger-guards``) and the strict antenna deck as an own check
+(``make check-antenna-strict``, part of ``make signoff`` from commit 9879839
+on). None of them changes a build input. The strict antenna deck adds about
+47 minutes beside the lane's runs.
+
+``make signoff`` runs the lane's two sign-off runs beside the own checks,
+then the top's two side by side with nothing else on the machine, because
+the top's DRC was killed twice while the flow and other runs shared it.

@@ -2,7 +2,7 @@
 #
 #   openroad -exit -no_init -no_splash scripts/scan_port_timing.tcl
 #
-# Without CORNER the script runs itself at the slow and the fast corner. Settings come from the
+# Without CORNER the script runs itself at the slow, typical and fast corners. Settings come from the
 # environment: SCAN_DB (placed or routed top), SCAN_SPEF (parasitics of a routed top), LANE_VIEWS,
 # SCAN_OUT and BYPASS_LANE (the lane whose latches the scratch bypass takes out, 3 by default).
 
@@ -18,7 +18,7 @@ proc fail {message} {
   exit 1
 }
 
-set corners {slow_1p08V_125C fast_1p32V_m40C}
+set corners {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C}
 set db_path [env_or SCAN_DB build/rsmp_top/place.odb]
 set out_dir [env_or SCAN_OUT build/checks/scan_ports]
 set bypass_lane [env_or BYPASS_LANE 3]
@@ -65,7 +65,14 @@ set kind [lindex [split $corner _] 0]
 source flow/common/platform.tcl
 set lane_views [env_or LANE_VIEWS build/rsmp_lane/views]
 set lane_lib $lane_views/rsmp_lane_$kind.lib
-set libraries [corner_libs $kind]
+if {$kind eq "typ"} {
+  set libraries [list $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
+  foreach name $macro_names {
+    lappend libraries $sram_dir/lib/${name}_typ_1p20V_25C.lib
+  }
+} else {
+  set libraries [corner_libs $kind]
+}
 set lane_timing [file readable $lane_lib]
 if {$lane_timing} {
   lappend libraries $lane_lib

@@ -8,8 +8,8 @@ from pathlib import Path
 STEPS = [
     ("lane_func", "rsmp_lane-func"),
     ("lane_shift", "rsmp_lane-shift"),
-    ("top_func", "rsmp_top_eco-func"),
-    ("top_shift", "rsmp_top_eco-shift"),
+    ("top_func", "rsmp_top-func"),
+    ("top_shift", "rsmp_top-shift"),
     ("stagger", None),
     ("stagger-aim", None),
     ("scan-ports", None),
@@ -19,6 +19,7 @@ STEPS = [
     ("flush", None),
     ("floorplan", None),
     ("antenna-strict", None),
+    ("scan-inputs", None),
 ]
 
 

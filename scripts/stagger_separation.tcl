@@ -204,15 +204,16 @@ if {![info exists ::env(CORNER)]} {
   }
 
   # TAP SEARCH
-  # Lane 0's tap stays where it is, so the top-to-lane-0 step is fixed. Lanes 1 to 3 may each take any
-  # node of the second half of their own step. A choice must keep the slow corner SEARCH_MARGIN above
-  # the separation; among those, the least gaps at fast and then typical decide, then the least fast and
-  # typical gaps of pairs with lanes 1 to 3, then the slow gap.
+  # Every lane may take any node of the second half of its own step, lane 0 included, and lane 3 none
+  # past the chain's end. A choice must keep the slow corner SEARCH_MARGIN above the separation; among
+  # those, the least gaps at fast and then typical decide, then the least fast and typical gaps of pairs
+  # with lanes 1 to 3, then the slow gap.
   # The search moves a tap along the chain with its branch unchanged, so it cannot see the wire from the
-  # new node to the select, which loads the chain and slows the select's input. On the first ECO (lane 3
-  # moved back three pairs) that cost 0.193 ns at slow against the prediction, so the margin is the
-  # 0.2 ns aimed at plus 0.2 ns for it. The ECO that this margin chose (lane 3 moved back five pairs, a
-  # longer wire) lost 0.281 ns, so the tap's figure must always be read on the ECO'd layout.
+  # new node to the select, which loads the chain and slows the select's input. On release 1.1's first
+  # tap change (lane 3 moved back three pairs) that cost 0.193 ns at slow against the prediction, so the
+  # margin is the 0.2 ns aimed at plus 0.2 ns for it. The change that this margin chose (lane 3 moved
+  # back five pairs, a longer wire) lost 0.281 ns, so a tap's figure must always be read on a layout
+  # built with it.
   set margin [env_or SEARCH_MARGIN 0.4]
   set data {}
   foreach corner $corners {
@@ -220,18 +221,23 @@ if {![info exists ::env(CORNER)]} {
     dict set data $corner [read $channel]
     close $channel
   }
-  set step [expr {[dict size [dict get $data [lindex $corners 0] nodes]] / 4}]
-  set current [dict get $data [lindex $corners 0] taps]
+  if {![regexp {STAGGER_STEP_PAIRS\s*=\s*(\d+)} [read [set channel [open rtl/rsmp_pkg.sv]]] -> step]} {
+    fail "no STAGGER_STEP_PAIRS in rtl/rsmp_pkg.sv"
+  }
+  close $channel
+  set last [expr {[dict size [dict get $data [lindex $corners 0] nodes]]}]
   set choices {}
-  for {set lane1 [expr {$step + $step / 2}]} {$lane1 <= 2 * $step} {incr lane1} {
-    for {set lane2 [expr {2 * $step + $step / 2}]} {$lane2 <= 3 * $step} {incr lane2} {
-      for {set lane3 [expr {3 * $step + $step / 2}]} {$lane3 <= 4 * $step} {incr lane3} {
-        set choice [dict create top 0 lane0 [dict get $current lane0] lane1 $lane1 lane2 $lane2 lane3 $lane3]
-        set figures {}
-        foreach corner $corners {
-          dict set figures $corner [search_judge [dict get $data $corner] $choice]
+  for {set lane0 [expr {$step / 2}]} {$lane0 <= $step} {incr lane0} {
+    for {set lane1 [expr {$step + $step / 2}]} {$lane1 <= 2 * $step} {incr lane1} {
+      for {set lane2 [expr {2 * $step + $step / 2}]} {$lane2 <= 3 * $step} {incr lane2} {
+        for {set lane3 [expr {3 * $step + $step / 2}]} {$lane3 <= min(4 * $step, $last)} {incr lane3} {
+          set choice [dict create top 0 lane0 $lane0 lane1 $lane1 lane2 $lane2 lane3 $lane3]
+          set figures {}
+          foreach corner $corners {
+            dict set figures $corner [search_judge [dict get $data $corner] $choice]
+          }
+          lappend choices [list $choice $figures]
         }
-        lappend choices [list $choice $figures]
       }
     }
   }
@@ -250,7 +256,7 @@ if {![info exists ::env(CORNER)]} {
     set key [lmap figure [list $fast_least $typical_least $fast_lanes $typical_lanes $slow_least] {expr {round($figure * 1000)}}]
     lappend ranked [list $key $choice $figures]
   }
-  puts [format "search: %d choices of lane 1 to 3 taps, %d with %.2f ns or more at slow" [llength $choices] [llength $ranked] \
+  puts [format "search: %d choices of lane 0 to 3 taps, %d with %.2f ns or more at slow" [llength $choices] [llength $ranked] \
     [expr {$separation + $margin}]]
   if {[llength $ranked] == 0} {
     puts "search: no choice keeps the slow corner [format %.2f $margin] ns above the separation"
@@ -621,6 +627,17 @@ if {$step_pairs eq ""} {
   fail "no STAGGER_STEP_PAIRS in rtl/rsmp_pkg.sv"
 }
 
+# RTL TAPS
+# Taps in pairs into each step. RTL without STAGGER_TAP_PAIRS takes every tap at the end of its step.
+# Lane 3's step ends at its tap.
+set rtl_dir [env_or STAGGER_RTL rtl]
+set rtl_text [read [set channel [open $rtl_dir/rsmp_top.sv]]]
+close $channel
+if {![regexp "STAGGER_TAP_PAIRS \\\[4\\\] = '\\{(\\d+), (\\d+), (\\d+), (\\d+)\\}" $rtl_text -> rtl_tap0 rtl_tap1 rtl_tap2 rtl_tap3]} {
+  foreach index {0 1 2 3} {
+    set rtl_tap$index $step_pairs
+  }
+}
 # CHAIN NODES
 # The chain as placed, from its input inverter to the last inverter of lane 3's step, with the
 # arrival after every pair. With a group's branch (its select, lane pin and tree) taken as fixed, a
@@ -649,20 +666,11 @@ while {$cell ne ""} {
   }
   set cell $next
 }
-if {$count != 8 * $step_pairs} {
-  fail "the stagger chain has $count inverters, not 4 x 2 x STAGGER_STEP_PAIRS = [expr {8 * $step_pairs}]"
+set expected [expr {2 * (3 * $step_pairs + $rtl_tap3)}]
+if {$count != $expected} {
+  fail "the stagger chain has $count inverters, not 2 x (3 x STAGGER_STEP_PAIRS + lane 3's tap) = $expected"
 }
 
-# Tap positions in pairs from the chain input, against the RTL's taps (in pairs into each step). RTL
-# without STAGGER_TAP_PAIRS takes every tap at the end of its step.
-set rtl_dir [env_or STAGGER_RTL rtl]
-set rtl_text [read [set channel [open $rtl_dir/rsmp_top.sv]]]
-close $channel
-if {![regexp "STAGGER_TAP_PAIRS \\\[4\\\] = '\\{(\\d+), (\\d+), (\\d+), (\\d+)\\}" $rtl_text -> rtl_tap0 rtl_tap1 rtl_tap2 rtl_tap3]} {
-  foreach index {0 1 2 3} {
-    set rtl_tap$index $step_pairs
-  }
-}
 set tap_pairs {}
 set branches {}
 foreach group [lrange $groups 1 end] index {0 1 2 3} {

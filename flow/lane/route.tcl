@@ -1,5 +1,6 @@
 source flow/common/openroad.tcl
 source flow/lane/settings.tcl
+source flow/common/antenna_margin.tcl
 
 load_checkpoint $stage_dir/grt.odb
 set ::clock_tree_built 1
@@ -62,6 +63,14 @@ while {[check_antennas] > 0 && $round < 3} {
   detailed_route -output_drc $stage_dir/route_drc.rpt -verbose 1
   incr round
 }
+set margin_diodes 0
+for {set margin_round 0} {$margin_round < 2} {incr margin_round} {
+  set added [repair_antenna_margin $stage_dir route $antenna_macro_ratio $antenna_cell_ratio $macro_halo]
+  incr margin_diodes $added
+  if {$added == 0} {
+    break
+  }
+}
 set antenna_nets [check_antennas -report_file $stage_dir/route_antennas.txt]
 global_connect
 
@@ -70,6 +79,7 @@ set report [open $stage_dir/route_report.txt w]
 puts $report "router_violations $violations"
 puts $report "antenna_rounds $round"
 puts $report "antenna_nets $antenna_nets"
+puts $report "antenna_margin_diodes $margin_diodes"
 close $report
 puts "router_violations $violations, antenna nets $antenna_nets after $round rounds"
 

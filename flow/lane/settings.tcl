@@ -32,5 +32,7 @@ set hold_margin 0.05
 
 # ROUTING REPAIR
 set antenna_ratio_margin 20
+set antenna_cell_ratio 180.0              ;# diode beside a gate over this after routing
+set antenna_macro_ratio 100.0             ;# the same at SRAM inputs, whose abstract shows less metal
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set decap_cells {sg13g2_decap_8 sg13g2_decap_4}

@@ -72,7 +72,7 @@ for {set lane 0} {$lane < 4} {incr lane} {
   lappend steps $delays
   lappend stagger_cells {*}[dict values $delays]
 }
-set pair_count [expr {[dict size [lindex $steps 0]] / 2}]
+set pair_count [expr {([dict size [lindex $steps 1]] + [dict size [lindex $steps 2]]) / 2}]
 
 proc place_stagger {pitch} {
   global steps centre_x centre_y row_height
@@ -90,13 +90,14 @@ proc place_stagger {pitch} {
   }
 }
 
-# Fast-corner delay of one inverter pair, over the three middle steps.
+# Fast-corner delay of one inverter pair, over the two full steps of lanes 1 and 2. Taps inside a step
+# and the last step's length leave these two steps whole.
 proc pair_delay {} {
   global pair_count
   estimate_parasitics -placement
-  set first [rise_arrival u_stagger_lane0.u_select.u_mux/A1 fast]
-  set last [rise_arrival u_stagger_lane3.u_select.u_mux/A1 fast]
-  return [expr {($last - $first) / (3.0 * $pair_count)}]
+  set first [rise_arrival {u_stagger_lane1.g_step\[0\].u_delay/A} fast]
+  set last [rise_arrival {u_stagger_lane3.g_step\[0\].u_delay/A} fast]
+  return [expr {($last - $first) / double($pair_count)}]
 }
 
 set_propagated_clock [all_clocks]
@@ -626,42 +627,51 @@ repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
 unset_case_analysis [get_ports {test_mode scan_en}]
 set_case_analysis 0 [get_ports test_mode]
 
-# LOCKUP LATCH HOLD
-# Timing repair leaves the lockup latches' data inputs alone, so each latch gets delay cells in front of
-# it until its hold is met with the same margin at both corners.
-proc hold_slack {pin corner} {
-  set path [find_timing_paths -to $pin -path_delay min -corner $corner -group_path_count 1]
+# SCAN INPUT HOLD
+# Timing repair leaves the lockup latches' data inputs alone, and its margin at the chain heads counts from
+# the top group's mean arrival. A tester that launches scan_in on the edge at the block's pins sees the
+# tree's whole insertion (3.6 to 4.2 ns at slow) as a hold requirement. So each scan_in gets delay cells
+# in front of its first latch or flop until hold is met from the pins at both corners, and the SDC is
+# read again after.
+proc hold_slack {port pin corner} {
+  set path [find_timing_paths -from $port -to $pin -path_delay min -corner $corner -group_path_count 1]
   return [expr {[llength $path] ? [get_property [lindex $path 0] slack] : 1.0}]
 }
 set delay_cell sg13g2_dlygate4sd3_1
 set cell_delay {fast 0.25 slow 0.6}
-set latch_delays 0
+set scan_hold_target 0.10
+set scan_delays 0
+set_input_delay -clock clk -min 0.0 [get_ports {scan_in[*]}]
 foreach pass {1 2 3} {
   set added 0
-  foreach latch [get_cells -filter "ref_name == sg13g2_dllrq_1" *] {
-    set data [get_pins [get_full_name $latch]/D]
-    set count 0
-    foreach corner {fast slow} {
-      set missing [expr {0.05 + 0.02 - [hold_slack $data $corner]}]
-      set count [expr {max($count, int(ceil($missing / [dict get $cell_delay $corner])))}]
-    }
-    set loads $data
-    lassign [location_um [$block findInst [string map {[ \\[ ] \\]} [get_full_name $latch]]]] x y
-    for {set index 0} {$index < $count} {incr index} {
-      set name scan_hold_$latch_delays
-      set delay [get_full_name [insert_buffer -load_pins $loads -buffer_cell $delay_cell \
-        -location [list $x [expr {$y + 4.0}]] -buffer_name $name -net_name $name]]
-      set loads [get_pins $delay/A]
-      incr latch_delays
-      incr added
+  foreach port [get_ports {scan_in[*]}] {
+    foreach data [all_fanout -from $port -endpoints_only -flat] {
+      set count 0
+      foreach corner {fast slow} {
+        set missing [expr {$scan_hold_target - [hold_slack $port $data $corner]}]
+        set count [expr {max($count, int(ceil($missing / [dict get $cell_delay $corner])))}]
+      }
+      set loads $data
+      set cell [get_full_name [get_cells -of_objects $data]]
+      lassign [location_um [$block findInst [string map {[ \\[ ] \\]} $cell]]] x y
+      for {set index 0} {$index < $count} {incr index} {
+        set name scan_hold_$scan_delays
+        set delay [get_full_name [insert_buffer -load_pins $loads -buffer_cell $delay_cell \
+          -location [list $x [expr {$y + 4.0}]] -buffer_name $name -net_name $name]]
+        set loads [get_pins $delay/A]
+        incr scan_delays
+        incr added
+      }
     }
   }
   estimate_parasitics -placement
-  puts "lockup latch hold pass $pass: $added delay cells, $latch_delays in all"
+  puts "scan input hold pass $pass: $added delay cells, $scan_delays in all"
   if {$added == 0} {
     break
   }
 }
+read_constraints
+estimate_parasitics -placement
 detailed_placement
 optimize_mirroring
 check_placement -verbose
@@ -694,7 +704,7 @@ puts $channel "cells [llength [get_cells *]]"
 puts $channel "tree_buffers [llength [get_cells -quiet clkbuf*]]"
 puts $channel "trunk_branch_pad_buffers [llength $clock_cells]"
 puts $channel "hold_buffers [llength [get_cells -quiet hold*]]"
-puts $channel "lockup_latch_delay_cells $latch_delays"
+puts $channel "scan_input_delay_cells $scan_delays"
 close $channel
 puts [read [open $report_path]]
 report_checks -path_delay max -corner slow -group_path_count 5 -format end -digits 3 > $stage_dir/cts_timing.txt

@@ -2,6 +2,7 @@ source flow/top/views.tcl
 source flow/common/clock_report.tcl
 source flow/top/clocks.tcl
 source flow/top/parasitics.tcl
+source flow/common/antenna_margin.tcl
 
 # ECO ROUNDS
 # The stage is one round from the routed block, with the clock edits. ECO_ROUND=2 runs a second round
@@ -318,9 +319,11 @@ lassign [size_for_span $signal_nets_all] span_resized_before span_short_before
 # were tried: their reroutes took 23 and 22 nets of antenna repair, up to 38 diodes on one reset-tree net,
 # and the run at 0.08 ns stopped inside the detailed router (vector<bool>::_M_fill_insert). The same 902
 # buffers went in with the registers' removal checks set aside, so they are data-hold buffers, not the
-# reset tree's. So hold stays at 0.05 ns. ECO_SETUP_MARGIN and ECO_HOLD_MARGIN override them for a trial.
+# reset tree's. At 0.05 ns, releases 1.0 and 1.1 kept +0.0015 ns at sign-off's fast corner (a Q to SCD
+# path in the frame controller), so hold is repaired to 0.06 ns. ECO_SETUP_MARGIN and ECO_HOLD_MARGIN
+# override them for a trial.
 set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : [dict get {1 0.35 2 0.05} $eco_round]}]
-set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.05}]
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.06}]
 puts "eco margins: setup $setup_margin ns, hold $hold_margin ns"
 
 # Hold in both modes: scan_en free (shift paths), then capture.
@@ -577,6 +580,17 @@ if {[llength $over] > 0} {
 set fanout_over [llength [nets_over_fanout]]
 puts "fanout: $fanout_splits nets split, $fanout_unsplit rerouted or left, $fanout_over over the limit now"
 
+# ANTENNA MARGIN
+# The top has no SRAM, and the lanes' abstract gives their inputs no gate area, so one threshold serves.
+set margin_diodes 0
+for {set margin_round 0} {$margin_round < 2} {incr margin_round} {
+  set added [repair_antenna_margin $stage_dir $eco_name 180.0 180.0 0.0]
+  incr margin_diodes $added
+  if {$added == 0} {
+    break
+  }
+}
+
 set antenna_nets [check_antennas -report_file $stage_dir/${eco_name}_antennas.txt]
 global_connect
 check_supplies
@@ -594,6 +608,7 @@ puts $channel "eco_routed_nets $signal_nets"
 puts $channel "router_violations [detailed_route_num_drvs]"
 puts $channel "antenna_rounds $round"
 puts $channel "antenna_nets $antenna_nets"
+puts $channel "antenna_margin_diodes $margin_diodes"
 close $channel
 
 write_checkpoint $eco_name
