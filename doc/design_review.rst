@@ -149,3 +149,27 @@ Second round
      - A lane leaves the interleave after its last beat; no padding
      - bench ``edges`` (heights 22, 22, 22, 24 and 0)
      - pass
+
+Release 1.2
+-----------
+
+Before the base-layer respin of release 1.2, a change to the scan inputs'
+clocking was worked through by a reviewer who had only the requirements and
+the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 28 8 28 20 11
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Result
+   * - T1
+     - ``scan_in`` launched on the edge at the block's pins reaches the lockup latches before they close at the tree's full insertion (hold -2.773 ns slow, -1.232 ns fast in release 1.1)
+     - major
+     - Reviewed first: a capture latch open while ``clk`` is high ahead of each lockup latch. Hold at the pins then passes by about 17 ns, but each load's first bit would have to be on ``scan_in`` at the last falling edge before the load, which the interface does not ask and the scan flush does not do, so it was not taken. Adopted: the plan's clocking stays, each ``scan_in`` gets delay cells ahead of its first latch or flop until hold is met from the pins at both corners, and the latch-to-lane setup check, which that delay shortens outside shift, is false in func and capture (every chain head takes D there, shown by ``make check-scan-inputs``)
+     - ``make check-scan-ports`` (pins, three corners), ``make check-scan-inputs``, scan flush, signoff timing in every mode
+     - pending the release 1.2 run

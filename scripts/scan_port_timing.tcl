@@ -1,4 +1,5 @@
-# Shift-mode timing of each lane scan_in port through its lockup latch to the lane's scan_in pin.
+# Shift-mode timing of each scan_in port: through its lockup latch to the lane's scan_in pin, or to the
+# top chain's first flop.
 #
 #   openroad -exit -no_init -no_splash scripts/scan_port_timing.tcl
 #
@@ -35,7 +36,7 @@ if {![info exists ::env(CORNER)]} {
     set text [read [set channel [open $log]]]
     close $channel
     foreach line [split $text "\n"] {
-      if {[regexp {^(SCAN PORTS|lane|worst|bypass|assume|note)\M} $line]} {
+      if {[regexp {^(SCAN PORTS|lane|top|worst|bypass|assume|note)\M} $line]} {
         puts $line
       }
     }
@@ -272,6 +273,68 @@ for {set lane 0} {$lane < 4} {incr lane} {
       if {$slack < 0.0} {
         incr negative
       }
+    }
+  }
+}
+
+# First latch or flop pins that a scan_in port reaches through buffers, inverters and delay cells.
+proc scan_input_ends {port} {
+  set ends {}
+  set pending [get_pins -quiet -of_objects [get_nets [get_full_name $port]] -filter "direction == input"]
+  while {[llength $pending] > 0} {
+    set pin [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    if {[regexp {^sg13g2_(buf|inv|dlygate4sd[123])_\d+$} [get_property $cell ref_name]]} {
+      set output [get_pins -of_objects $cell -filter "direction == output"]
+      lappend pending {*}[get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+    } elseif {[get_property $cell ref_name] ne "sg13g2_antennanp"} {
+      lappend ends $pin
+    }
+  }
+  return $ends
+}
+
+# TOP CHAINS
+# The top's own scan_in ports go straight to their chains' first flops. They are stitched after placement,
+# and before the tree this session takes the flops off the clock, so only a database with a tree has them.
+set stitched 0
+for {set chain 0} {$chain < $top_chains} {incr chain} {
+  if {[llength [scan_input_ends [get_ports scan_in\[$chain\]]]] > 0} {
+    incr stitched
+  }
+}
+if {$stitched == 0 || $flops_on_root > 0} {
+  puts "note: the top group has no tree or no stitched chain yet, so the top's scan_in ports are not timed"
+  set top_timed 0
+} else {
+  puts [format "top  %-6s %-5s %10s %10s" corner chain in_setup in_hold]
+  set top_timed $top_chains
+}
+for {set chain 0} {$chain < $top_timed} {incr chain} {
+  set port [get_ports scan_in\[$chain\]]
+  set heads [scan_input_ends $port]
+  if {[llength $heads] == 0} {
+    fail "scan_in\[$chain\] reaches no register"
+  }
+  set in_setup ""
+  set in_hold ""
+  foreach head $heads {
+    set setup [worst $port $head max]
+    set hold [worst $port $head min]
+    set in_setup [expr {$in_setup eq "" ? $setup : min($in_setup, $setup)}]
+    set in_hold [expr {$in_hold eq "" ? $hold : min($in_hold, $hold)}]
+  }
+  puts [format "top  %-6s %-5d %10.3f %10.3f" $kind $chain $in_setup $in_hold]
+  foreach {label slack} [list "scan_in to chain head setup" $in_setup "scan_in to chain head hold" $in_hold] {
+    if {$slack < [lindex $worst_all 0]} {
+      set worst_all [list $slack "top chain $chain $label"]
+    }
+    if {$slack < 0.0} {
+      incr negative
     }
   }
 }

@@ -55,14 +55,10 @@ global_connect
 detailed_route -output_drc $stage_dir/route_drc.rpt -verbose 1
 
 # ANTENNAS
-# The routed wires differ from the global route's, so antennas are checked again. Each round of
-# diodes is followed by a detailed route, which routes only the changed nets.
-set round 0
-while {[check_antennas] > 0 && $round < 3} {
-  repair_antennas -ratio_margin $antenna_ratio_margin
-  detailed_route -output_drc $stage_dir/route_drc.rpt -verbose 1
-  incr round
-}
+# The routed wires differ from the global route's, so antennas are checked again, first with the flow's
+# own margin and then at the limit. Each round of diodes is followed by a detailed route, which routes
+# only the changed nets. A margin diode can join its net above the layer that needs it, so the rounds at
+# the limit come last.
 set margin_diodes 0
 for {set margin_round 0} {$margin_round < 2} {incr margin_round} {
   set added [repair_antenna_margin $stage_dir route $antenna_macro_ratio $antenna_cell_ratio $macro_halo]
@@ -70,6 +66,12 @@ for {set margin_round 0} {$margin_round < 2} {incr margin_round} {
   if {$added == 0} {
     break
   }
+}
+set round 0
+while {[check_antennas] > 0 && $round < 3} {
+  repair_antennas -ratio_margin $antenna_ratio_margin
+  detailed_route -output_drc $stage_dir/route_drc.rpt -verbose 1
+  incr round
 }
 set antenna_nets [check_antennas -report_file $stage_dir/route_antennas.txt]
 global_connect

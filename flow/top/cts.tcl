@@ -637,6 +637,26 @@ proc hold_slack {port pin corner} {
   set path [find_timing_paths -from $port -to $pin -path_delay min -corner $corner -group_path_count 1]
   return [expr {[llength $path] ? [get_property [lindex $path 0] slack] : 1.0}]
 }
+# First latch or flop pins that a scan_in port reaches through buffers, inverters and delay cells.
+proc scan_input_ends {port} {
+  set ends {}
+  set pending [get_pins -quiet -of_objects [get_nets [get_full_name $port]] -filter "direction == input"]
+  while {[llength $pending] > 0} {
+    set pin [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    if {[regexp {^sg13g2_(buf|inv|dlygate4sd[123])_\d+$} [get_property $cell ref_name]]} {
+      set output [get_pins -of_objects $cell -filter "direction == output"]
+      lappend pending {*}[get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+    } elseif {[get_property $cell ref_name] ne "sg13g2_antennanp"} {
+      lappend ends $pin
+    }
+  }
+  return $ends
+}
 set delay_cell sg13g2_dlygate4sd3_1
 set cell_delay {fast 0.25 slow 0.6}
 set scan_hold_target 0.10
@@ -645,7 +665,7 @@ set_input_delay -clock clk -min 0.0 [get_ports {scan_in[*]}]
 foreach pass {1 2 3} {
   set added 0
   foreach port [get_ports {scan_in[*]}] {
-    foreach data [all_fanout -from $port -endpoints_only -flat] {
+    foreach data [scan_input_ends $port] {
       set count 0
       foreach corner {fast slow} {
         set missing [expr {$scan_hold_target - [hold_slack $port $data $corner]}]

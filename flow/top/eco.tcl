@@ -582,6 +582,7 @@ puts "fanout: $fanout_splits nets split, $fanout_unsplit rerouted or left, $fano
 
 # ANTENNA MARGIN
 # The top has no SRAM, and the lanes' abstract gives their inputs no gate area, so one threshold serves.
+# A margin diode can join its net above the layer that needs it, so the repair at the limit runs again.
 set margin_diodes 0
 for {set margin_round 0} {$margin_round < 2} {incr margin_round} {
   set added [repair_antenna_margin $stage_dir $eco_name 180.0 180.0 0.0]
@@ -589,6 +590,13 @@ for {set margin_round 0} {$margin_round < 2} {incr margin_round} {
   if {$added == 0} {
     break
   }
+}
+set margin_round 0
+while {[check_antennas] > 0 && $margin_round < 2} {
+  repair_antennas -ratio_margin 20
+  detailed_route -output_drc $stage_dir/${eco_name}_drc.rpt -verbose 1
+  incr margin_round
+  incr round
 }
 
 set antenna_nets [check_antennas -report_file $stage_dir/${eco_name}_antennas.txt]
