@@ -461,7 +461,8 @@ proc nets_over_fanout {} {
   set text [read $channel]
   close $channel
   set over {}
-  foreach {line pin} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)\s*$} $text] {
+  # The slack column can be empty, and a pattern with \s would then run into the line above.
+  foreach {line pin} [regexp -all -inline -line {^(\S+)[ \t]+\S+[ \t]+\S+[ \t]+(?:\S+[ \t]+)?\(VIOLATED\)[ \t]*$} $text] {
     set net [get_nets -of_objects [get_pins $pin]]
     set db_net [$block findNet [string map {[ \\[ ] \\]} [get_full_name $net]]]
     if {$db_net eq "NULL"} {
