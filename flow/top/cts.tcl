@@ -698,6 +698,14 @@ check_placement -verbose
 global_connect
 check_supplies
 
+# Outside shift a lockup latch's data arrives while the latch is open. Setup repair does not credit the
+# time that a latch lends, so in the respin's first ECO it took the delay cells ahead of the latches for
+# slow paths and swapped them for buffers, and hold from the pins failed again. They are marked
+# do-not-touch only now, since global connection skips such cells.
+if {$scan_delays > 0} {
+  set_dont_touch [get_cells scan_hold_*]
+}
+
 # REPORT
 estimate_parasitics -placement
 set channel [open $report_path a]

@@ -33,37 +33,28 @@ checkout (`runs/release_1_1.rst`). The last column names the record in
 
 ## Status
 
-Release 1.1 is release 1.0's layout (commit d684228) with a metal-only ECO
-that moves lane 2's and lane 3's shift clock selects to earlier nodes of the
-stagger chain (`runs/stagger.rst`). In its run `signoff` gave SIGNOFF PASS
-for `rsmp_lane` and the ECO'd `rsmp_top` in both power modes. This closes
-timing, equivalence, DRC, LVS, antenna, coverage, mutants, power and IR on
-both levels, and the top's `frozen` check against 1.0's routed top. The own
-checks for slow-corner stagger, flat timing, scan flush, four-state reset,
-TopMetal2 spacing and floorplan pass. The release records are
-`runs/release_1_0.rst` and `runs/release_1_1.rst`.
-
-From commit e567aec on, main holds the changes of a base-layer respin of
-both levels (release 1.2, not yet run from a clean checkout): the stagger
-taps are part of the RTL and the ECO stage is retired, the flow adds antenna
-diodes by its own margin after routing, and every `scan_in` gets hold delay
-sized from the block's pins, with the setup check through the lockup
-latches false outside shift (proved by `make check-scan-inputs`).
-
-Release 1.1 is not signed off as a block, because three items stay open in
-`signoff/pending`:
+Release 1.1 (release 1.0's layout with a metal-only stagger tap ECO) gave
+SIGNOFF PASS for both levels in both power modes, and every own check but
+two passed (`runs/release_1_0.rst`, `runs/release_1_1.rst`). The block is
+not signed off, because three items stay open in `signoff/pending`:
 
 * `stagger_separation_every_corner`: the slow corner meets 1.5 ns, but fast
-  gives 1.271 ns between the top group's and lane 0's rises. The ECO keeps
-  that step, and wires alone cannot lengthen it.
+  gives 1.271 ns between the top group's and lane 0's rises.
 * `scan_port_pin_timing`: with `scan_in` launched at the pins, the lockup
-  latches miss hold by 2.773 ns slow and 1.232 ns fast after three ways were
-  tried. Sign-off's port rules, timed from each group's mean clock arrival,
-  pass.
+  latches miss hold by 2.773 ns slow and 1.232 ns fast.
 * `antenna_strict`: the strict antenna deck finds nine nets over a ratio of
-  200, up to 222.2 at a lane window bank input (`runs/antenna_strict.rst`).
-  Sign-off's antenna check passes them, and mending the lane's nets needs a
-  new lane layout.
+  200, up to 222.2 at a lane window bank input.
+
+Main holds release 1.2, a base-layer respin built once in the working build
+and not yet from a clean checkout (`runs/respin_1_2.rst`): taps in the RTL,
+antenna diodes by the flow's own margin, and hold delay on every `scan_in`
+sized from the pins. In that
+build the lane signs off in both modes and passes the strict antenna deck
+alone, and the top passes the stagger check at slow with 2.155 ns (fast
+1.272 ns, still under the plan's aim). The scan port check from the pins
+passed on the routed top but failed after its ECO, whose setup repair
+swapped the lockup latches' delay cells for buffers; the flow now keeps
+them, unconfirmed until the next top build.
 
 ## Build and test
 
