@@ -459,8 +459,8 @@ first rule. Timed that way, the lockup latches miss hold by 2.773 ns slow and
 is one of the open items.
 
 The release 1.2 respin, built once in the working build and not yet
-released (run record *Release 1.2 respin, working build*), removes that
-limit. Each ``scan_in`` passes delay cells ahead of its first latch or flop,
+released (run record *Release 1.2 respin, working build*), is meant to
+remove that limit. Each ``scan_in`` passes delay cells ahead of its first latch or flop,
 sized so that hold is met with ``scan_in`` launched on the rising edge at
 the pin. The contract at the pins then reads:
 
@@ -469,11 +469,15 @@ the pin. The contract at the pins then reads:
 * The sign-off view (from the top group's mean arrival, as above) is met
   as well.
 
-In the working build the scan port check passes at the slow, typical and
-fast corners with at least 1.493, 0.890 and 0.569 ns of hold into the lockup
-latches and 0.507, 0.292 and 0.190 ns into the top's chain heads, and the
-latches reach every lane's chain head with 4.770 ns of hold or more (lane 3
-at slow). Outside shift the setup check from the lockup latches to the lanes
+In the working build the scan port check passed on the routed top before
+its ECO, at the slow, typical and fast corners with at least 1.493, 0.890
+and 0.569 ns of hold into the lockup latches and 0.507, 0.292 and 0.190 ns
+into the top's chain heads, and the latches reached every lane's chain head
+with 4.770 ns of hold or more (lane 3 at slow). The ECO's setup repair then
+swapped the latches' delay cells for buffers, and the final top misses by
+2.034 ns slow and 0.923 ns fast; the flow now keeps those cells, which the
+next top build must confirm. Until then the contract of release 1.1 above
+stands. Outside shift the setup check from the lockup latches to the lanes
 is false in the SDC, because every chain head takes D there
 (``make check-scan-inputs``).
 

@@ -114,3 +114,29 @@ gates, 10% under the limit, and 100 for SRAM inputs, half the limit, for the
 bank wiring that the abstract leaves out. The lane's route stage and the
 top's ECO stage run it (the top has no SRAM, and the lanes' abstract gives
 their inputs no gate area).
+
+After the fix
+-------------
+
+In the release 1.2 respin's working build (run record *Release 1.2 respin,
+working build*):
+
+* The lane's route stage put 165 margin diodes (163 and 2 in its two
+  rounds). The strict deck on the lane's GDS alone reads ``items 0 ...
+  ANTENNA STRICT PASS`` against eight groups up to 222.2 before. A first
+  build that ran the margin rounds after the repair at the limit left bank
+  2's write enable at 476.6 in the deck (460.94 in OpenROAD), where the
+  router had joined the margin diode above Metal2; the rounds at the limit
+  now come last.
+* The top's ECO stage put 16 margin diodes on 14 nets. On the top's GDS
+  with the lanes the deck reports one group, at 211.7, in the top's cell
+  8.4 um inside lane 3's outline by its ``acc_valid`` pin: gates inside the
+  lane on a net that the top's wiring completes, which the lane's abstract
+  does not show to the top's checks. The top's flop input of release 1.1
+  (200.1) is gone.
+* Sign-off's antenna check passes both levels.
+
+So the cause at the window banks is mended in the flow, and the item stays
+open for the lane's own pins at the top: the lane's abstract would need the
+gate area and metal of each pin's inner net, so that the top's margin step
+sees them.

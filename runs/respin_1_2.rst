@@ -194,16 +194,71 @@ Check              Result  Figures
 =================  ======  ====================================================================
 stagger            pass    2.155 ns at slow (release 1.1: 1.728 ns)
 stagger aim        fail    1.272 ns fast, 1.940 ns typical (1.1: 1.271 and 1.933 ns)
+strict antenna     fail    one group at 211.7 in the top's cell, by lane 3's acc_valid pin
+                           (1.1: nine groups up to 222.2)
 scan ports         fail    lockup latch hold from the pins -2.034 ns slow, -1.322 ns typical,
                            -0.923 ns fast, after the ECO resized their delay cells (above)
 scan inputs        pass    8 lane scan_in ports reach only 8 chain heads' SCD; 32 lockup latches
                            each drive one lane pin; the broken copy is rejected
+flat timing        pass    func slow: insertion 3.145 to 3.685 ns, skew 0.540 ns, setup +0.114 ns
+                           (the lane's co-adder path), hold +0.121 ns; func fast: skew 0.238 ns,
+                           hold +0.045 ns (1.1: 3.582 to 4.158 ns, 0.576 / 0.248 ns, +0.151 ns)
 scan flush         pass    55 chains on the final netlists
 four-state reset   pass    RTL
 TopMetal2 spacing  pass    no line wider than 5 um within 5 um of another over 50 um
 floorplan          pass    lane and top
 =================  ======  ====================================================================
 
-Not run yet on this build: flat timing and the strict antenna deck on the
-top's GDS, which wait for the top's two sign-off runs to leave the memory
-free, and the top's sign-off itself, which is running.
+The strict antenna deck on the top's GDS with the lanes (``make
+check-antenna-strict``, run beside the top's sign-off)::
+
+    items 8, gate shapes 2, groups of shapes with equal ratios 1
+    cell rsmp_top: 2 gate shapes, largest cumulative ratio 211.7 (limit 200), rules Ant.b_Metal4 ... Ant.b_TopMetal2
+    ANTENNA STRICT FAIL: 1 groups of gates over the limit, largest cumulative ratio 211.7
+
+Nothing is reported inside the lane's cell any more, and the top's flop
+input of release 1.1 is gone. The one group is new: its gates lie 8.4 um
+inside lane 3's outline, next to the lane's ``acc_valid`` pin, and are
+reported in the top's cell because the top's wiring on that net makes the
+lane's copy unique. They are gates inside the lane that the lane's abstract
+does not show, so neither the top's margin step nor its repair can see
+them. 211.7 is within the 220 that the sign-off command's notes let stand,
+but over the deck's limit of 200.
+
+Top sign-off
+------------
+
+``signoff run signoff/rsmp_top.toml`` in both power modes, in the working
+checkout, whose ``runs/signoff.csv`` holds release 1.1's figures::
+
+    SIGNOFF FAIL rsmp_top-func (not signed off): 30 passed; failed: record; not applicable: frozen, rebuilt, faults
+    SIGNOFF FAIL rsmp_top-shift (not signed off): 30 passed; failed: record; not applicable: frozen, rebuilt, faults
+
+``record`` compares the figures with the recorded ones, and a respin changes
+them (cell area, power, wire length, and one exception more, the setup
+exception through the lockup latches); the release run writes them with
+``RECORD=1``, where ``record`` does not apply. Every other check passes in
+both runs, DRC, LVS, antenna, equivalence, timing, IR and the electrical
+limits included.
+
+==================================  =======================  =======================
+Figure (``report.json``)            Release 1.1 (ECO'd top)  Respin
+==================================  =======================  =======================
+setup slack, worst                  +0.081 ns                +0.248 ns
+hold slack, worst (fast)            +0.0015 ns               +0.045 ns
+hold slack, slow corner             +0.057 ns                +0.121 ns
+clock-pin slew, typical             147.4 ps                 128.8 ps
+clock latency / skew (sign-off)     --                       3.472 / 0.450 ns
+power, func / shift                 196.1 / 74.7 mW          190.5 / 71.2 mW
+IR drop, func / shift               0.158% / 0.074%          0.157% / 0.065%
+placed cells                        54,536                   50,410
+logic cells                         35,876                   35,866
+cell area                           1,047,340 um2            986,803 um2
+wire length                         3.436 m                  3.352 m
+exceptions                          14                       15
+mutants, all / control draws        90% / 95%                90% / 95%
+DRC violations                      0                        0
+==================================  =======================  =======================
+
+The top's hold at fast, +0.045 ns, meets the aim of +0.02 ns. The lane's
+worst setup fell from +0.228 to +0.114 ns.

@@ -48,13 +48,13 @@ not signed off, because three items stay open in `signoff/pending`:
 Main holds release 1.2, a base-layer respin built once in the working build
 and not yet from a clean checkout (`runs/respin_1_2.rst`): taps in the RTL,
 antenna diodes by the flow's own margin, and hold delay on every `scan_in`
-sized from the pins. In that
-build the lane signs off in both modes and passes the strict antenna deck
-alone, and the top passes the stagger check at slow with 2.155 ns (fast
-1.272 ns, still under the plan's aim). The scan port check from the pins
-passed on the routed top but failed after its ECO, whose setup repair
-swapped the lockup latches' delay cells for buffers; the flow now keeps
-them, unconfirmed until the next top build.
+sized from the pins. In that build the lane signs off in both modes, and the top passes every sign-off
+check but `record` (its figures differ from 1.1's), with setup +0.248 ns
+and hold +0.045 ns. Stagger reads 2.155 ns at slow and 1.272 ns fast. The
+strict antenna deck finds one group at 211.7, by lane 3's `acc_valid` pin.
+The scan port check from the pins passed on the routed top but failed after
+its ECO, whose setup repair swapped the lockup latches' delay cells for
+buffers; the flow now keeps them, unconfirmed until the next top build.
 
 ## Build and test
 
