@@ -280,3 +280,30 @@ clock tree. Area is standard-cell area.
      - 0
      - 0 router markers
      - 1,047,337
+   * - respin_1_2, lane (working build, twelve threads)
+     - lane
+     - routed with 165 margin diodes, signed off in both power modes (SIGNOFF PASS)
+     - +0.114
+     - 0
+     - +0.139 slow, +0.044 fast
+     - 0
+     - 0 router markers
+     - 539,321
+   * - respin_1_2, top, first ECO (working build)
+     - top
+     - ECO stopped after its full reroute (fanout report reader)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - n/a
+   * - respin_1_2, top (working build, twelve threads)
+     - top
+     - routed, ECO'd; every sign-off check passes but record (figures differ from 1.1's)
+     - +0.248
+     - 0
+     - +0.121 slow, +0.045 fast
+     - 0
+     - 0 router markers
+     - 986,803
