@@ -48,9 +48,9 @@ not signed off, because three items stay open in `signoff/pending`:
 Main holds release 1.2, a base-layer respin built once in the working build
 and not yet from a clean checkout (`runs/respin_1_2.rst`): taps in the RTL,
 antenna diodes by the flow's own margin, and hold delay on every `scan_in`
-sized from the pins. In that build the lane signs off in both modes, and the top passes every sign-off
-check but `record` (its figures differ from 1.1's), with setup +0.248 ns
-and hold +0.045 ns. Stagger reads 2.155 ns at slow and 1.272 ns fast. The
+sized from the pins. In that build the lane signs off in both modes, and
+the top passes every sign-off check but `record` (its figures differ from
+1.1's), with setup +0.248 ns and hold +0.045 ns. Stagger reads 2.155 ns at slow and 1.272 ns fast. The
 strict antenna deck finds one group at 211.7, by lane 3's `acc_valid` pin.
 The scan port check from the pins passed on the routed top but failed after
 its ECO, whose setup repair swapped the lockup latches' delay cells for
@@ -78,7 +78,7 @@ is a metal-only ECO of release 1.0's layout, builds from its own commit:
 ## Tools
 
 The project needs these installed tools, none copied here: `signoff` (the
-sign-off command, configured in `signoff/`), GNU patch, Yosys with its
+sign-off command, configured in `signoff/`), Yosys with its
 built-in SystemVerilog reader, OpenROAD and OpenSTA, Verilator, Icarus
 Verilog, SymbiYosys with Z3, KLayout, Python 3, GNU make, and the IHP SG13G2
 PDK with OpenROAD-flow-scripts' platform files for it (`$PDK_ROOT`,
