@@ -15,7 +15,10 @@ set micron [$block getDbUnitsPerMicron]
 # LANE ANTENNA CELLS
 # The lane abstract states no antenna areas, so a long top wire into a lane input, or from a lane
 # output to a gate of the top, can break the rule in the GDS while the checker passes. A diode is put
-# beside each lane input pin and beside each gate that a lane drives.
+# beside each lane pin and beside each gate that a lane drives. An output pin gets one as well, since
+# a lane output can also feed gates inside the lane: in the release 1.2 respin's working build the
+# strict antenna deck read 211.7 at gates 8.4 um inside lane 3 on its acc_valid net, whose top wiring
+# the abstract hides from the top's checks and whose only diodes stood beside the top's loads.
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set diodes 0
 proc add_diode {net x y} {
@@ -34,10 +37,9 @@ for {set lane 0} {$lane < 4} {incr lane} {
     if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
       continue
     }
-    if {[$iterm isInputSignal]} {
-      set box [$iterm getBBox]
-      add_diode $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {$lane_bottom - round(6.0 * $micron)}]
-    } elseif {[$iterm isOutputSignal]} {
+    set box [$iterm getBBox]
+    add_diode $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {$lane_bottom - round(6.0 * $micron)}]
+    if {[$iterm isOutputSignal]} {
       foreach load [$net getITerms] {
         if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} {
           lassign [[$load getInst] getLocation] x y
