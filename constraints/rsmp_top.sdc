@@ -132,10 +132,14 @@ for {set lane 0} {$lane < 4} {incr lane} {
 # Each scan_in carries hold delay ahead of its lockup latch, sized for a tester that launches on the edge
 # at the pins, so outside shift its bit reaches the latch while the latch is open and the half cycle to
 # the lane runs short. With scan_en held low every chain head takes D, and the structural scan input check
-# shows that a lane's scan_in reaches nothing but chain heads' scan data pins, so the latch-to-lane setup
-# check is false in func and capture. Its hold check stays.
+# shows that a lane's scan_in reaches nothing but chain heads' scan data pins and that each lockup latch
+# drives only a lane's scan_in, so the latch-to-lane setup check is false in func and capture, and so is
+# the setup check at the latch's D: in release 1.2's first run the delay took up to 4.271 ns of the
+# latch's open phase in func at slow, so sign-off read 0 ns of setup there at every corner and the
+# flow's setup repair stopped at those latches. Both hold checks stay.
 if {$MODE ne "shift"} {
   set_false_path -setup -through [get_pins {g_lane_scan*.u_lockup.u_latch/Q}]  ;# scan data unused while scan_en is low
+  set_false_path -setup -to [get_pins {g_lane_scan*.u_lockup.u_latch/D}]       ;# scan data unused while scan_en is low
 }
 
 # RING PORT

@@ -136,7 +136,35 @@ working build*):
   (200.1) is gone.
 * Sign-off's antenna check passes both levels.
 
-So the cause at the window banks is mended in the flow, and the item stays
-open for the lane's own pins at the top: the lane's abstract would need the
-gate area and metal of each pin's inner net, so that the top's margin step
-sees them.
+So the cause at the window banks was mended in the flow, and the working
+build left the lane's own pins at the top.
+
+The lane's output pins
+----------------------
+
+``acc_valid`` is a lane output that the lane also reads (its offer
+register and its flush logic, ``rtl/rsmp_lane.sv``). Its net runs from the lane's flop
+through gates inside the lane to the pin on Metal4 and on through the top's
+wiring. The top's global route stage put diodes beside each lane input pin
+and beside each top gate that a lane drives, but none beside an output pin,
+so the net's gates inside the lane had a diode only where the top's wiring
+reaches its loads. Since commit e522092 that stage puts a diode beside every
+lane pin, outputs included, 6 um below the pin (1,464 lane antenna cells
+against 856), so that such a net has a diode next to the pin and not only
+at the far end of the top's wiring. The layers that join each diode were
+not inspected; the deck's verdict below is the evidence.
+
+Release 1.2 run
+---------------
+
+In the release 1.2 run (run record *Release 1.2*, commit e522092), the
+strict deck on the top's GDS with the lanes, ``make check-antenna-strict``
+inside ``make signoff`` (28 minutes beside the lane's sign-off runs)::
+
+    items 0, gate shapes 0, groups of shapes with equal ratios 0
+    ANTENNA STRICT PASS: no gate over its limit
+
+The lane's route stage put the same 165 margin diodes as in the working
+build (its ``final.def`` has the same MD5), the top's ECO stage put 18 on
+its nets, and sign-off's antenna check passes both levels in both power
+modes. The item is closed.

@@ -342,8 +342,12 @@ proc repair_hold {} {
   repair_hold_modes $hold_margin
 }
 
+# Slew is repaired to 40% under the limit, because the round's reroute draws long nets again: in release
+# 1.2's first run, nets that the repair had left under its threshold of 20% reached up to 1.40 times their
+# slew after the reroute (u_mapper.u_multiplier.product_next[21], an xor2_1 over 625 um, 1.861 to 2.610 ns
+# against the limit of 2.507 ns, with its wire capacitance from 0.14 to 0.20 pF), and sign-off failed it.
 free_scan_enable
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 40 -cap_margin 20
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_hold
 
