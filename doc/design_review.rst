@@ -172,4 +172,4 @@ the plan.
      - major
      - Reviewed first: a capture latch open while ``clk`` is high ahead of each lockup latch. Hold at the pins then passes by about 17 ns, but each load's first bit would have to be on ``scan_in`` at the last falling edge before the load, which the interface does not ask and the scan flush does not do, so it was not taken. Adopted: the plan's clocking stays, each ``scan_in`` gets delay cells ahead of its first latch or flop until hold is met from the pins at both corners, and the latch-to-lane setup check, which that delay shortens outside shift, is false in func and capture (every chain head takes D there, shown by ``make check-scan-inputs``)
      - ``make check-scan-ports`` (pins, three corners), ``make check-scan-inputs``, scan flush, signoff timing in every mode
-     - respin working build: scan ports pass at every corner on the routed top before the ECO and fail after it (-2.034 ns slow), whose setup repair swapped the latches' delay cells for buffers; the tree stage now marks them do-not-touch, unconfirmed until the next top build; ``check-scan-inputs`` and the flush pass (run record *Release 1.2 respin, working build*)
+     - release 1.2 first run (commit e522092): scan ports pass at every corner on the final databases (hold into the latches at least 1.426 ns slow, 0.849 ns typical, 0.545 ns fast; latch to lane 3's heads 4.774 ns slow), all 355 delay cells kept through the ECO, ``check-scan-inputs`` and the flush pass; signoff timing passes in every mode, but its setup read 0 ns at the latches' D in func and capture (borrowing), so commit 8abf496 makes that check false outside shift too (run record *Release 1.2*). Before it, the working build had failed after its ECO (-2.034 ns slow), whose setup repair swapped the delay cells for buffers (run record *Release 1.2 respin, working build*)

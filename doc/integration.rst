@@ -24,6 +24,13 @@ build folder: ``build/rsmp_top/`` holds the base layout and
 ``build/rsmp_top_stagger/`` the ECO'd one, which is the released top. The
 misses that are still open are listed at the end of these notes.
 
+Release 1.2, the base-layer respin on this commit, is not cut: its first
+release run (commit e522092, run record *Release 1.2*) failed the top's
+sign-off on one net's slew. Where that run changes a figure that a chip
+team relies on (the stagger windows, the scan input contract at the pins,
+insertion and skew), the sections below say so; the other tables keep
+release 1.1's figures until 1.2 is cut.
+
 Outline
 -------
 
@@ -241,6 +248,10 @@ fast    1.458 to 1.706 ns     0.248 ns  1.455 to 1.509 ns
   lockup latch of the top (``g_lane_scan[0].g_chain[4].u_lockup.u_latch``).
 * The flat check does not run at the typical corner and does not report
   insertion in capture or shift, so those figures are not measured flat.
+* In release 1.2's first run the flat check reads 3.184 to 3.730 ns and
+  0.547 ns of skew at slow, and 0.236 ns of skew at fast; sign-off's mean
+  arrival of ``clk`` in func is 3.472, 2.155 and 1.425 ns at slow, typical
+  and fast, and 3.227, 2.003 and 1.325 ns for the top group in shift.
 * The lanes' ``clk`` pins see the clock at 2.351, 2.344, 2.303 and 2.338 ns
   slow and 0.946, 0.942, 0.920 and 0.936 ns fast, lanes 0 to 3
   (``build/rsmp_top/final_report.txt``). That report reads the top's
@@ -406,6 +417,23 @@ corner, where the top group's and lane 0's rising edges are 1.271 ns apart,
 and stays open (Open misses). The figures are the release 1.1 run's; lanes
 0 and 1 and the top group are as in release 1.0.
 
+In release 1.2's first run, with the same taps in the RTL and lane 3's step
+ending at its tap, the rising-edge windows at the flops read (ns from the
+rising edge at the ``clk`` pin, pessimism removed as above):
+
+=======  ================  ================  ================  ================  ================
+Corner   Top               Lane 0            Lane 1            Lane 2            Lane 3
+=======  ================  ================  ================  ================  ================
+slow     2.847 to 3.661    6.891 to 7.883    10.915 to 12.329  14.807 to 16.631  18.500 to 20.714
+typical  1.766 to 2.265    4.227 to 4.837    6.684 to 7.551    9.065 to 10.183   11.313 to 12.668
+fast     1.165 to 1.501    2.794 to 3.194    4.421 to 4.993    6.001 to 6.739    7.480 to 8.374
+=======  ================  ================  ================  ================  ================
+
+The least gaps are 2.071 ns at slow (top group's fall, lane 3's rise),
+1.906 ns typical and 1.255 ns fast (lane 2's and lane 3's rises). Lane 3's
+last falling edge reaches its flops 40.646 ns after a rising edge at the
+pin, 20.646 ns after the falling edge, at slow.
+
 Scan chains
 ^^^^^^^^^^^
 
@@ -458,28 +486,56 @@ first rule. Timed that way, the lockup latches miss hold by 2.773 ns slow and
 ``build/checks/scan_ports/report.txt``), and which reference the tester uses
 is one of the open items.
 
-The release 1.2 respin, built once in the working build and not yet
-released (run record *Release 1.2 respin, working build*), is meant to
-remove that limit. Each ``scan_in`` passes delay cells ahead of its first latch or flop,
-sized so that hold is met with ``scan_in`` launched on the rising edge at
-the pin. The contract at the pins then reads:
+The release 1.2 respin removes that limit. Each ``scan_in`` passes delay
+cells (``sg13g2_dlygate4sd3_1``, 355 in all) ahead of its first latch or
+flop, sized in the top's tree stage so that hold is met with ``scan_in``
+launched on the rising edge at the pin, and kept do-not-touch through
+later repairs. With them the contract at the pins reads:
 
 * ``scan_in`` may change from 0 to 10 ns after each rising edge of ``clk``
   at the pin, and is taken at the next one.
 * The sign-off view (from the top group's mean arrival, as above) is met
   as well.
 
-In the working build the scan port check passed on the routed top before
-its ECO, at the slow, typical and fast corners with at least 1.493, 0.890
-and 0.569 ns of hold into the lockup latches and 0.507, 0.292 and 0.190 ns
-into the top's chain heads, and the latches reached every lane's chain head
-with 4.770 ns of hold or more (lane 3 at slow). The ECO's setup repair then
-swapped the latches' delay cells for buffers, and the final top misses by
-2.034 ns slow and 0.923 ns fast; the flow now keeps those cells, which the
-next top build must confirm. Until then the contract of release 1.1 above
-stands. Outside shift the setup check from the lockup latches to the lanes
-is false in the SDC, because every chain head takes D there
-(``make check-scan-inputs``).
+In release 1.2's first run (commit e522092) the scan port check passed at
+every corner on the final databases, with ``scan_in`` launched from ``clk``
+at the pins in shift. Least slack over each lane's eight chains, in ns
+(``build/checks/scan_ports/report.txt``):
+
+======  ====  ========  =======  =========  ========  =========
+Corner  Lane  In setup  In hold  Out setup  Out hold  Lane clk
+======  ====  ========  =======  =========  ========  =========
+slow    0     6.755     1.610    20.915     17.393    6.081
+slow    1     6.677     1.426    24.974     12.954    10.406
+slow    2     6.898     1.626    28.912     8.738     14.583
+slow    3     6.631     1.746    32.436     4.774     18.509
+typ     0     7.930     0.979    20.437     18.366    3.838
+typ     1     7.893     0.849    22.977     15.590    6.553
+typ     2     8.026     0.981    25.462     12.936    9.185
+typ     3     7.850     1.073    27.709     10.414    11.668
+fast    0     8.541     0.657    20.235     18.856    2.603
+fast    1     8.527     0.545    21.938     16.988    4.442
+fast    2     8.615     0.650    23.626     15.184    6.229
+fast    3     8.482     0.717    25.172     13.452    7.918
+======  ====  ========  =======  =========  ========  =========
+
+"In" is ``scan_in`` to the lockup latch, "out" the latch to the lane's
+``scan_in`` pin against that lane's staggered edge, and "lane clk" the lane's
+clock pin arrival in shift. The top's own chain heads keep at least 0.514,
+0.338 and 0.261 ns of hold at slow, typical and fast, with 26.978 ns of
+setup or more. Lane 3's latch-to-head hold, the path that a latch clocked
+earlier would break, keeps 4.774 ns at slow.
+
+Outside shift the setup checks at the lockup latches' D and from their Q to
+the lanes are false in the SDC, because every chain head takes D there; each
+latch drives only a lane's ``scan_in``, which reaches only chain heads' scan
+data pins (``make check-scan-inputs``). In the first run only the check
+through Q was false, and the delay left the latches borrowing up to
+4.271 ns of their open phase in func at slow; commit 8abf496 adds the check
+at D.
+
+Until release 1.2 is cut, release 1.1's contract above stands for the
+released layout.
 
 Lane partition
 --------------
@@ -586,9 +642,15 @@ hand-off files.
 Open misses
 -----------
 
-Each miss stands in ``signoff/pending`` with its figure. From the release
-1.1 run, but for the strict antenna deck, which ran after it on the working
-build's ECO'd GDS (run record *Strict antenna deck*):
+On this commit ``signoff/pending`` lists one item,
+``stagger_separation_every_corner``, with release 1.2's first run's figures
+(slow 2.071 ns, typical 1.906 ns, fast 1.255 ns between lane 2's and lane 3's
+rises). That run passed the scan port check from the pins and the strict
+antenna deck, so those rows are closed for the respin, and it failed the
+top's sign-off on one net's slew (run record *Release 1.2*). For the
+released layout, release 1.1, the misses stand as below, from its run, but
+for the strict antenna deck, which ran after it on the working build's
+ECO'd GDS (run record *Strict antenna deck*):
 
 ===============================  ================================================  ====================  ======================================
 Item                             Figure                                            Target                Report

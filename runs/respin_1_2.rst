@@ -8,7 +8,8 @@ hold delay sized from the block's pins. This record is the first build of
 it, in the working build from commits e5bf6ab to the commit that adds this
 record, with twelve threads (``FLOW_THREADS=12``) for every stage. It is not
 a release run: release 1.2 is cut only from a clean checkout's ``make
-signoff``, which has not been run yet, and release 1.1 stays the release.
+signoff``; the release runs from clean checkouts are in the run record
+*Release 1.2*, and release 1.1 stays the release until one of them signs off.
 
 Changes
 -------

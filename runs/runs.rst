@@ -307,3 +307,21 @@ clock tree. Area is standard-cell area.
      - 0
      - 0 router markers
      - 986,803
+   * - release_1_2, lane, first run (e522092, clean checkout, twelve threads)
+     - lane
+     - signed off in both power modes (SIGNOFF PASS); same final.def as the working build
+     - +0.114
+     - 0
+     - +0.139 slow, +0.044 fast
+     - 0
+     - 0 router markers
+     - 539,321
+   * - release_1_2, top, first run (e522092, clean checkout, twelve threads)
+     - top
+     - signed off in neither power mode (SIGNOFF FAIL: electrical, one net's slew 2.613 ns against 2.507 ns at slow)
+     - 0 (a lockup latch's D); +0.186 on register paths
+     - 0
+     - +0.107 slow, +0.041 fast
+     - 0
+     - 0 router markers
+     - 992,321

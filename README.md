@@ -12,49 +12,45 @@ partition (`rsmp_lane`, five SRAMs) placed four times under the top
 
 ## Targets and results
 
-The figures come from the release 1.1 run of commit e567aec on a clean
-checkout (`runs/release_1_1.rst`). The last column names the record in
-`runs/` or the check.
+The figures come from the first release 1.2 run, commit e522092 on a clean
+checkout with twelve threads (`runs/release_1_2.rst`); the last column names
+the record in `runs/` or the check.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, func and capture | 115 MHz (8.695 ns), slow corner | lane +0.228 ns, top +0.081 ns (sign-off, every mode and corner), flat +0.151 ns (+0.153 ns before the ECO) | release_1_1 |
-| Hold, slow and fast | no violation | lane +0.049 ns, top +0.0015 ns fast and +0.057 ns slow, flat +0.001 ns fast | release_1_1 |
+| Clock, func and capture | 115 MHz (8.695 ns), slow corner | lane +0.114 ns; top 0 ns at a lockup latch's D (time borrowed), +0.186 ns on register paths, +0.021 ns at a clock gate (flow's view) | release_1_2 |
+| Hold, slow and fast | no violation | lane +0.044 ns, top +0.041 ns fast and +0.107 ns slow, flat +0.016 ns (capture, fast) | release_1_2 |
 | Throughput, four output pixels | at most 7 cycles at TAPS 6 | 7.000 cycles at 22-row and 32-row windows | bench `workload` |
-| Insertion and skew, func, flat | at most 5.1 ns, skew within 0.6 ns | 3.582 to 4.158 ns and 0.576 ns skew slow, 0.248 ns skew fast | release_1_1 |
-| Shift-group separation | 1.5 ns at the flops, slow corner (plan: every corner) | 1.728 ns slow (release 1.0: 1.404 ns), typical 1.933 ns and fast 1.271 ns as in 1.0 | release_1_1, stagger |
+| Insertion and skew, func, flat | at most 5.1 ns, skew within 0.6 ns | 3.184 to 3.730 ns, skew 0.547 ns slow and 0.236 ns fast | release_1_2 |
+| Shift-group separation | 1.5 ns at the flops, slow corner (plan: every corner) | 2.071 ns slow; typical 1.906 ns and fast 1.255 ns | release_1_2, stagger |
 | Starting utilization | 52% | 52.0% (lane 969.6 x 1,568.7 um) | lane_placement |
 | Block outline | 2:1, channels at most 40 um | 3,999 x 2,000 um, 39.8 um channels | top_placement |
 | Accumulator update | at most 6 cycles | 4 cycles, proved by k-induction on z3 | `make formal` |
-| Static IR drop | 2% at 1.25 x peak (lane 0.6%, top 1.0%) | lane 0.141% (func, 38.5 mW) and 0.053% (shift, 10.8 mW), top 0.158% at the twelve taps (func, 196.1 mW) and 0.074% (shift, 74.7 mW), both levels added at 1.25 x 0.373% | release_1_1, ir |
-| Scan chains | at most 400 flops, none across groups | lane 8 x 340, top 23 x 362 to 363, every chain ending on a core flop, all 55 flushed on the final netlists | release_1_1, top_closure |
-| Lane size | about 18,000 cells (plan: about 36,000) | 35,791 at first synthesis, 35,772 by sign-off's count | first_synthesis |
-| Top size | about 13,000 cells (plan: about 36,000) | 35,942 at first synthesis, 35,878 by sign-off's count | first_synthesis |
+| Static IR drop | 2% at 1.25 x peak (lane 0.6%, top 1.0%) | lane 0.141% (func, 38.5 mW) and 0.053% (shift, 10.8 mW); top 0.157% (func, 190.5 mW) and 0.065% (shift, 71.2 mW) | release_1_2, ir |
+| Scan chains | at most 400 flops, none across groups | lane 8 x 339 to 340, top 23 x 362 to 363, all 55 flushed on the final netlists | release_1_2 |
+| Lane size | about 18,000 cells (plan: about 36,000) | 35,772 logic cells, 41,122 placed | release_1_2 |
+| Top size | about 13,000 cells (plan: about 36,000) | 35,866 logic cells, 51,103 placed | release_1_2 |
 
 ## Status
 
-Release 1.1 (release 1.0's layout with a metal-only stagger tap ECO) gave
-SIGNOFF PASS for both levels in both power modes, and every own check but
-two passed (`runs/release_1_0.rst`, `runs/release_1_1.rst`). The block is
-not signed off, because three items stay open in `signoff/pending`:
+Release 1.1 (commit e567aec, `runs/release_1_1.rst`) stays the release:
+SIGNOFF PASS for both levels in both power modes. Release 1.2, the
+base-layer respin, is not cut:
 
-* `stagger_separation_every_corner`: the slow corner meets 1.5 ns, but fast
-  gives 1.271 ns between the top group's and lane 0's rises.
-* `scan_port_pin_timing`: with `scan_in` launched at the pins, the lockup
-  latches miss hold by 2.773 ns slow and 1.232 ns fast.
-* `antenna_strict`: the strict antenna deck finds nine nets over a ratio of
-  200, up to 222.2 at a lane window bank input.
+* Its first release run (e522092) signed off the lane in both modes and
+  passed every own check but the plan's stagger aim, the strict antenna
+  deck and the scan inputs timed from the pins included. The top failed
+  sign-off's `electrical` check in both modes: one net, an `xor2_1` over
+  625 um in the mapper, at 2.61 ns of slew against 2.507 ns, after the
+  ECO's reroute. Its worst setup also read 0 ns at a lockup latch's D.
+* Commit 8abf496 repairs slew with more margin in the ECO and makes the
+  latches' D setup false outside shift. Its clean-checkout run had not
+  finished when these figures were written (`runs/release_1_2.rst`).
 
-Main holds release 1.2, a base-layer respin built once in the working build
-and not yet from a clean checkout (`runs/respin_1_2.rst`): taps in the RTL,
-antenna diodes by the flow's own margin, and hold delay on every `scan_in`
-sized from the pins. In that build the lane signs off in both modes, and
-the top passes every sign-off check but `record` (its figures differ from
-1.1's), with setup +0.248 ns and hold +0.045 ns. Stagger reads 2.155 ns at slow and 1.272 ns fast. The
-strict antenna deck finds one group at 211.7, by lane 3's `acc_valid` pin.
-The scan port check from the pins passed on the routed top but failed after
-its ECO, whose setup repair swapped the lockup latches' delay cells for
-buffers; the flow now keeps them, unconfirmed until the next top build.
+Open in `signoff/pending`: `stagger_separation_every_corner`, the plan's
+aim of 1.5 ns at every corner (fast 1.255 ns). The scan inputs at the pins
+and the strict antenna deck passed in the first 1.2 run and are closed
+there; in release 1.1 they stay open.
 
 ## Build and test
 
@@ -73,7 +69,8 @@ placement and the early sign-off of both levels (about 20 minutes).
 
 `FLOW_THREADS` pins the thread count (default 4). Release 1.1, whose top
 is a metal-only ECO of release 1.0's layout, builds from its own commit:
-`git checkout e567aec`, then `make signoff`.
+`git checkout e567aec`, then `make signoff`. Release histories:
+`runs/release_1_0.rst`, `runs/release_1_1.rst`, `runs/release_1_2.rst`.
 
 ## Tools
 
