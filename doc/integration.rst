@@ -13,23 +13,16 @@ leave on the east edge. Clock, resets, register ring, frame sideband and test
 ports enter on the south edge, and supply comes in at twelve taps on
 TopMetal2 along the north and south edges.
 
-The figures below come from the release 1.1 run (run record *Release 1.1*),
-which rebuilt both levels from RTL on a clean checkout of commit e567aec,
-made the stagger tap ECO on the top and signed off the lane and the ECO'd
-top. The lane's layout is commit 3e04325's and the top's base layout that of
-the fourth closure round, both as in release 1.0, byte for byte; the ECO
-moves lane 2's and lane 3's shift clock selects by wires only. Each figure
-names the report or run that produced it, with ``build/`` the release run's
-build folder: ``build/rsmp_top/`` holds the base layout and
-``build/rsmp_top_stagger/`` the ECO'd one, which is the released top. The
-misses that are still open are listed at the end of these notes.
-
-Release 1.2, the base-layer respin on this commit, is not cut: its first
-release run (commit e522092, run record *Release 1.2*) failed the top's
-sign-off on one net's slew. Where that run changes a figure that a chip
-team relies on (the stagger windows, the scan input contract at the pins,
-insertion and skew), the sections below say so; the other tables keep
-release 1.1's figures until 1.2 is cut.
+The figures below come from the release 1.2 run (run record *Release 1.2*),
+which rebuilt both levels from RTL on a clean checkout of commit 8abf496
+with twelve threads and signed off the lane and the top in both power
+modes; commit e470b56 holds the figures that it recorded. Release 1.2 is a
+base-layer respin of release 1.1: the stagger taps are in the RTL, the flow
+adds antenna diodes to a stricter margin, and every ``scan_in`` carries hold
+delay sized from the block's pins. Each figure names the report or run that
+produced it, with ``build/`` the release run's build folder:
+``build/rsmp_top/`` holds the released top and ``build/rsmp_lane/`` the
+lane. The misses that are still open are listed at the end of these notes.
 
 Outline
 -------
@@ -95,17 +88,17 @@ The top routes signals on Metal2 to TopMetal1 and puts only supply on
 TopMetal2, as the specification's limits require (signals up to TopMetal1,
 supply up to TopMetal2). Sign-off's routing check finds 0 nets above
 TopMetal1 on the routed top, with this signal wire on each layer
-(``build/signoff/rsmp_top_eco-func/report.json``):
+(``build/signoff/rsmp_top-func/report.json``):
 
 =========  ==============
 Layer      Signal wire
 =========  ==============
 Metal1     0 um
-Metal2     612,568 um
-Metal3     1,232,061 um
-Metal4     458,926 um
-Metal5     1,132,181 um
-TopMetal1  268 um
+Metal2     604,851 um
+Metal3     1,232,917 um
+Metal4     422,521 um
+Metal5     1,100,300 um
+TopMetal1  520 um
 TopMetal2  0 um
 =========  ==============
 
@@ -163,8 +156,8 @@ Metal1     followpins                 0.44 um  3.78 um   each row
   strap across the VDD strap on a lower layer. The IR runs take the taps as
   ideal points, and the drop of such a feed is not measured.
 * No TopMetal2 line wider than 5 um comes within 5 um of another over more
-  than 50 um on the routed top (the project's TopMetal2 spacing check, in the
-  run record *Own checks on the routed design*).
+  than 50 um on the routed top (the project's TopMetal2 spacing check,
+  ``build/checks/tm2``, in the run record *Release 1.2*).
 
 IR drop
 ^^^^^^^
@@ -177,24 +170,24 @@ of the two levels add. Static drops at the slow corner:
 =====  =====  ========  ========  ========  =====  ===========================================
 Level  Mode   Power     VDD       VSS       Limit  Run
 =====  =====  ========  ========  ========  =====  ===========================================
-lane   func   38.46 mW  0.136%    0.141%    0.6%   ``build/signoff/rsmp_lane-func``
-lane   shift  10.82 mW  0.050%    0.053%    0.6%   ``build/signoff/rsmp_lane-shift``
-top    func   196.1 mW  0.146%    0.158%    1.0%   ``build/signoff/rsmp_top_eco-func``
-top    shift  74.7 mW   0.063%    0.074%    1.0%   ``build/signoff/rsmp_top_eco-shift``
+lane   func   38.47 mW  0.136%    0.141%    0.6%   ``build/signoff/rsmp_lane-func``
+lane   shift  10.83 mW  0.050%    0.053%    0.6%   ``build/signoff/rsmp_lane-shift``
+top    func   190.5 mW  0.146%    0.157%    1.0%   ``build/signoff/rsmp_top-func``
+top    shift  71.2 mW   0.055%    0.065%    1.0%   ``build/signoff/rsmp_top-shift``
 =====  =====  ========  ========  ========  =====  ===========================================
 
 The top's runs count each lane with the power of the lane's own run in the
-same mode (38.46 mW in func, 10.82 mW in shift), so the top's figures are
+same mode (38.47 mW in func, 10.83 mW in shift), so the top's figures are
 estimates that rest on the lane's reports. The IR reports of each mode
 against the taps are in the ``ir`` folder of each run.
 
 The plan's split gives the whole limit to the block's two levels and leaves
 no share of it to the chip's grid ahead of the taps. Measured, the block
-takes 0.298% in func and 0.127% in shift at the workload's power (worst rail
-of each level added, VSS in both modes), which is 0.373% and 0.158% at 1.25
+takes 0.298% in func and 0.118% in shift at the workload's power (worst rail
+of each level added, VSS in both modes), which is 0.373% and 0.148% at 1.25
 times that power. If the chip counts its drop up to the taps against the
 same 2%, it may therefore take 1.627% (17.6 mV at 1.08 V) in func and
-1.842% (19.9 mV) in shift. These two figures are arithmetic on the runs
+1.852% (20.0 mV) in shift. These two figures are arithmetic on the runs
 above, not a separate run.
 
 Clocks
@@ -219,16 +212,16 @@ Insertion delay
 The chip balances its registers on the block's interfaces against the mean
 clock arrival at the block's registers, because the port budgets count from
 it (Ports). Sign-off reads it on the routed top (``clock_arrival`` figures
-in ``build/signoff/rsmp_top_eco-func/report.json``, where ``clock_latency_ns``
+in ``build/signoff/rsmp_top-func/report.json``, where ``clock_latency_ns``
 is the first row):
 
 =======  =============  ========  ========  ========
 Mode     Clock          Slow      Typical   Fast
 =======  =============  ========  ========  ========
-func     ``clk``        3.893 ns  2.414 ns  1.598 ns
-capture  ``clk``        3.892 ns  2.413 ns  1.598 ns
-shift    top group      3.652 ns  2.264 ns  1.500 ns
-func     ``ring_clk``   0.888 ns  0.549 ns  0.349 ns
+func     ``clk``        3.463 ns  2.149 ns  1.422 ns
+capture  ``clk``        3.462 ns  2.148 ns  1.421 ns
+shift    top group      3.216 ns  1.996 ns  1.322 ns
+func     ``ring_clk``   0.917 ns  0.565 ns  0.359 ns
 =======  =============  ========  ========  ========
 
 Measured flat through both levels in func, with the lanes' netlists and
@@ -238,43 +231,42 @@ SPEF under their instances (the project's flat timing check,
 ======  ====================  ========  ====================
 Corner  Register clock pins   Skew      SRAM clock pins
 ======  ====================  ========  ====================
-slow    3.582 to 4.158 ns     0.576 ns  3.596 to 3.719 ns
-fast    1.458 to 1.706 ns     0.248 ns  1.455 to 1.509 ns
+slow    3.181 to 3.730 ns     0.549 ns  3.212 to 3.331 ns
+fast    1.290 to 1.543 ns     0.252 ns  1.295 to 1.355 ns
 ======  ====================  ========  ====================
 
 * The targets are at most 5.1 ns of insertion and 0.6 ns of skew in func.
-  Both are met. Skew keeps 0.024 ns of margin at the slow corner, where the
-  earliest pin is lane 2's ``u_coadder.add_weight[12]_reg`` and the latest a
-  lockup latch of the top (``g_lane_scan[0].g_chain[4].u_lockup.u_latch``).
+  Both are met. Skew keeps 0.051 ns of margin at the slow corner, where the
+  earliest pin is lane 3's ``u_coadder.add_weight[12]_reg`` and the latest
+  ``g_band[3].g_map_stage[1].u_stage.out_data[5]_reg`` in the top. Release
+  1.1 read 3.582 to 4.158 ns and 0.576 ns.
 * The flat check does not run at the typical corner and does not report
   insertion in capture or shift, so those figures are not measured flat.
-* In release 1.2's first run the flat check reads 3.184 to 3.730 ns and
-  0.547 ns of skew at slow, and 0.236 ns of skew at fast; sign-off's mean
-  arrival of ``clk`` in func is 3.472, 2.155 and 1.425 ns at slow, typical
-  and fast, and 3.227, 2.003 and 1.325 ns for the top group in shift.
-* The lanes' ``clk`` pins see the clock at 2.351, 2.344, 2.303 and 2.338 ns
-  slow and 0.946, 0.942, 0.920 and 0.936 ns fast, lanes 0 to 3
+* The lanes' ``clk`` pins see the clock at 1.960, 1.938, 1.953 and 1.905 ns
+  slow and 0.785, 0.776, 0.790 and 0.756 ns fast, lanes 0 to 3
   (``build/rsmp_top/final_report.txt``). That report reads the top's
-  registers at 3.696 to 4.129 ns slow and 1.518 to 1.687 ns fast, and the
-  lanes' flops, the routed lane's tree added to each lane pin, at 3.810 to
-  4.087 ns slow and 1.559 to 1.684 ns fast. Sign-off's ``clock_skew_ns``,
-  with the lanes timed by their Liberty views, is 0.432 ns.
-* Clock-pin slew is 147.4 ps at typical (``dist_u[45]_reg``) against
-  150 ps, which passes.
+  registers at 3.236 to 3.730 ns slow and 1.324 to 1.543 ns fast, and the
+  lanes' flops, the routed lane's tree added to each lane pin, at 3.411 to
+  3.699 ns slow and 1.394 to 1.529 ns fast. Sign-off's ``clock_skew_ns``,
+  with the lanes timed by their Liberty views, is 0.494 ns.
+* Clock-pin slew is 143.8 ps at typical
+  (``g_band[3].u_done_pipe.stage[1]_reg``) against 150 ps, which passes. The
+  flow's final report reads 342 ps at slow, at the entry gate of
+  ``u_loader.g_landing[1].g_entry[2]`` (442 ps in release 1.1).
 
 Port skew
 ^^^^^^^^^
 
 The port registers' clock arrival stays close to the mean that the budgets
-count from (``clocks`` check of ``build/signoff/rsmp_top_eco-func/report.json``):
+count from (``clocks`` check of ``build/signoff/rsmp_top-func/report.json``):
 
 =======  ============  ========  ========  ========  ======  ==============
 Mode     Clock         Slow      Typical   Fast      Limit   Port registers
 =======  ============  ========  ========  ========  ======  ==============
-func     ``clk``       0.169 ns  0.108 ns  0.074 ns  0.5 ns  201
-func     ``ring_clk``  0.009 ns  0.008 ns  0.007 ns  1.5 ns  2
-capture  ``clk``       0.170 ns  0.109 ns  0.074 ns  0.5 ns  203
-shift    top group     0.170 ns  0.109 ns  0.074 ns  1.2 ns  203
+func     ``clk``       0.210 ns  0.134 ns  0.096 ns  0.5 ns  170
+func     ``ring_clk``  0.001 ns  0.002 ns  0.003 ns  1.5 ns  2
+capture  ``clk``       0.209 ns  0.133 ns  0.095 ns  0.5 ns  172
+shift    top group     0.209 ns  0.133 ns  0.095 ns  1.2 ns  204
 =======  ============  ========  ========  ========  ======  ==============
 
 Ports
@@ -286,7 +278,7 @@ clock edge at the block's port registers, not from the edge at the ``clk``
 pin. ``constraints/rsmp_top.sdc`` sets each port delay with
 ``at_mean_arrival``, which names as ``-reference_pin`` the register whose
 clock arrival lies nearest the mean (in func at the slow corner, sign-off
-took ``u_mapper.step_e1[55]_reg/CLK``). The chip therefore times its side
+took ``u_frame_ctrl.g_set[1].coefficient_v[89]_reg/CLK``). The chip therefore times its side
 of each interface against an edge that reaches the block's registers one
 mean insertion delay after the ``clk`` pin. Each minimum delay is 0 ns, so
 the chip may change an input at that edge itself.
@@ -314,8 +306,8 @@ Ports                                    Dir   Modes           Budget (max)     
 * A lane's ``scan_out`` in shift counts from that lane's group clock at its
   select, because no register of the top is on that clock.
 * Each input is driven by ``sg13g2_buf_2`` and each output loads 20 fF.
-* Sign-off reads output setup +1.613 ns (``pix_ready``, slow) and output
-  hold +0.131 ns (``scan_out[11]``, fast, func) as the worst port paths in
+* Sign-off reads output setup +1.729 ns (``pix_ready``, slow) and output
+  hold +0.118 ns (``tile_data[31]``, fast, func) as the worst port paths in
   func and capture.
 
 Resets
@@ -348,11 +340,11 @@ Reset           Minimum length                   Clears
   together, so ``ring_in`` is idle when it ends.
 * The SDC bounds the release from each reset pin to one core period and cuts
   its hold, since the pins are asynchronous. Sign-off reads recovery
-  +2.051 ns in func and +3.047 ns in capture, where ``rst_n`` reaches the
+  +3.055 ns in func and +3.822 ns in capture, where ``rst_n`` reaches the
   registers directly (slow corner).
 * The bench's core, ring and combined reset runs apply each reset at its
   minimum length and pass on RTL and on both netlists (``bench`` and
-  ``gatesim`` checks of ``build/signoff/rsmp_top_eco-func/report.json``).
+  ``gatesim`` checks of ``build/signoff/rsmp_top-func/report.json``).
 
 Test
 ----
@@ -368,9 +360,10 @@ shift      1              1            40 ns (25 MHz)       on ``clk``
 ``test_mode`` is static in each mode. ``scan_en`` changes only while ``clk``
 is held low, with at least 40 ns of low ``clk`` before and after the change,
 because edges still travel through the stagger chain after ``clk`` stops. The
-last one, lane 3's falling edge, reaches its flops 21.28 ns after ``clk``
-falls at the slow corner (``build/checks/stagger/report.txt``, derated;
-21.63 ns in release 1.0).
+last one, lane 3's falling edge, reaches its flops up to 20.640 ns after
+``clk`` falls at the slow corner (the group windows of
+``build/checks/stagger/report.txt``; 21.28 ns in release 1.1, 21.63 ns in
+release 1.0).
 SRAMs are disabled while ``scan_en`` is high, so shifting keeps their
 contents.
 
@@ -381,8 +374,9 @@ In shift the five groups are clocked in the order top, lane 0, lane 1, lane 2
 and lane 3 from one shared chain of inverter pairs
 (``rsmp_pkg::STAGGER_STEP_PAIRS`` = 40 a step). Each lane group's select
 takes the chain a number of pairs into its own step: 40, 40, 38 and 35 for
-lanes 0 to 3 in release 1.1 (``STAGGER_TAP_PAIRS``, set by the stagger tap
-ECO; in release 1.0 every select took the end of its step). Rising and
+lanes 0 to 3 (``STAGGER_TAP_PAIRS`` in ``rtl/rsmp_top.sv``, release 1.1's
+taps, in the RTL since release 1.2, with lane 3's step ending at its tap;
+in release 1.0 every select took the end of its step). Rising and
 falling edges of neighbouring groups must be at least 1.5 ns apart at the
 flops at the slow corner, which the requirements set; the plan aims at
 every corner, with 5% derates. The stagger separation check links both
@@ -395,44 +389,28 @@ stagger* gives the search and the attempts):
 =======  ================  ================  ================  ================  ================
 Corner   Top               Lane 0            Lane 1            Lane 2            Lane 3
 =======  ================  ================  ================  ================  ================
-slow     3.283 to 4.115    7.314 to 8.343    11.313 to 12.761  15.225 to 17.086  19.146 to 21.421
-typical  2.039 to 2.549    4.482 to 5.114    6.926 to 7.815    9.306 to 10.446   11.694 to 13.087
-fast     1.348 to 1.688    2.960 to 3.375    4.582 to 5.167    6.149 to 6.900    7.721 to 8.638
+slow     2.840 to 3.659    6.904 to 7.896    10.924 to 12.339  14.795 to 16.618  18.497 to 20.709
+typical  1.762 to 2.270    4.234 to 4.844    6.688 to 7.556    9.059 to 10.176   11.310 to 12.664
+fast     1.163 to 1.516    2.797 to 3.198    4.424 to 4.995    5.998 to 6.735    7.478 to 8.371
 =======  ================  ================  ================  ================  ================
 
 =======  ============  ===========================  ============================  ==================
-Corner   Least gap     Between                      Lane 3 rise before top fall   Release 1.0
+Corner   Least gap     Between                      Lane 3 rise before top fall   Release 1.1
 =======  ============  ===========================  ============================  ==================
-slow     1.728 ns      top fall and lane 3 rise     1.728 ns                      1.404 ns
-typical  1.933 ns      top rise and lane 0 rise     8.884 ns                      1.933 ns
-fast     1.271 ns      top rise and lane 0 rise     12.659 ns                     1.271 ns
+slow     2.060 ns      top fall and lane 3 rise     2.060 ns                      1.728 ns
+typical  1.910 ns      lane 2 rise and lane 3 rise  9.084 ns                      1.933 ns
+fast     1.256 ns      lane 2 rise and lane 3 rise  12.795 ns                     1.271 ns
 =======  ============  ===========================  ============================  ==================
 
 Where two groups share the chain up to the earlier group's tap, the check
 gives back the derate on that shared part, as common path pessimism removal
 does, and the least gaps above are read that way. With the full derate the
-least gap is 1.249 ns typical and 0.821 ns fast, between lanes 2 and 3. The
-requirement is met at the slow corner; the plan's aim misses at the fast
-corner, where the top group's and lane 0's rising edges are 1.271 ns apart,
-and stays open (Open misses). The figures are the release 1.1 run's; lanes
-0 and 1 and the top group are as in release 1.0.
-
-In release 1.2's first run, with the same taps in the RTL and lane 3's step
-ending at its tap, the rising-edge windows at the flops read (ns from the
-rising edge at the ``clk`` pin, pessimism removed as above):
-
-=======  ================  ================  ================  ================  ================
-Corner   Top               Lane 0            Lane 1            Lane 2            Lane 3
-=======  ================  ================  ================  ================  ================
-slow     2.847 to 3.661    6.891 to 7.883    10.915 to 12.329  14.807 to 16.631  18.500 to 20.714
-typical  1.766 to 2.265    4.227 to 4.837    6.684 to 7.551    9.065 to 10.183   11.313 to 12.668
-fast     1.165 to 1.501    2.794 to 3.194    4.421 to 4.993    6.001 to 6.739    7.480 to 8.374
-=======  ================  ================  ================  ================  ================
-
-The least gaps are 2.071 ns at slow (top group's fall, lane 3's rise),
-1.906 ns typical and 1.255 ns fast (lane 2's and lane 3's rises). Lane 3's
-last falling edge reaches its flops 40.646 ns after a rising edge at the
-pin, 20.646 ns after the falling edge, at slow.
+least gap is 1.134 ns typical and 0.743 ns fast, between lanes 2 and 3. The
+requirement is met at the slow corner with 0.56 ns to spare; the plan's aim
+misses at the fast corner and stays open (Open misses). The check's search
+over 148,176 choices of the four taps on this layout ranks 40, 39, 37 and 35
+pairs first (fast 1.281 ns), 0.025 ns more than the RTL's taps, inside the
+search's own error on new wires, and no choice reaches 1.5 ns at fast.
 
 Scan chains
 ^^^^^^^^^^^
@@ -467,7 +445,7 @@ Scan windows at the pins
 
 The interface note (Test control) gives scan ports a quarter of the period on
 each side of the clock, 10 ns in shift. As the SDC states it, that clock is
-the top group's mean arrival A (3.652 ns slow, 2.264 ns typical and 1.500 ns
+the top group's mean arrival A (3.216 ns slow, 1.996 ns typical and 1.322 ns
 fast, from the insertion table). Seen at the pins in shift:
 
 * ``scan_in`` may change from A to A + 10 ns after a rising edge of ``clk``
@@ -476,66 +454,57 @@ fast, from the insertion table). Seen at the pins in shift:
   and have settled 10 ns before A after the next edge, so the tester strobes
   them from A + 30 ns to A + 40 ns. Each lane's ``scan_out`` is timed the
   same way against its group's clock. Sign-off's least output setup
-  slack in shift is +24.97 ns at the slow corner (``scan_out[23]``, lane 0).
+  slack in shift is +25.39 ns at the slow corner (``scan_out[48]``, lane 3).
 * In func and capture the same rules hold with 2.174 ns in place of 10 ns
   and a period of 8.695 ns.
 
-A tester that launches ``scan_in`` on the edge at the pin itself breaks the
-first rule. Timed that way, the lockup latches miss hold by 2.773 ns slow and
-1.232 ns fast (the project's scan port check,
-``build/checks/scan_ports/report.txt``), and which reference the tester uses
-is one of the open items.
-
-The release 1.2 respin removes that limit. Each ``scan_in`` passes delay
-cells (``sg13g2_dlygate4sd3_1``, 355 in all) ahead of its first latch or
-flop, sized in the top's tree stage so that hold is met with ``scan_in``
-launched on the rising edge at the pin, and kept do-not-touch through
-later repairs. With them the contract at the pins reads:
+A tester may also launch ``scan_in`` on the rising edge at the pin itself.
+Each ``scan_in`` passes delay cells (``sg13g2_dlygate4sd3_1``, 355 in all)
+ahead of its first latch or flop, sized in the top's tree stage so that hold
+is met that way, and kept do-not-touch through later repairs; all 355 are in
+the final netlist. Timed from the pins the contract reads:
 
 * ``scan_in`` may change from 0 to 10 ns after each rising edge of ``clk``
   at the pin, and is taken at the next one.
-* The sign-off view (from the top group's mean arrival, as above) is met
-  as well.
 
-In release 1.2's first run (commit e522092) the scan port check passed at
-every corner on the final databases, with ``scan_in`` launched from ``clk``
-at the pins in shift. Least slack over each lane's eight chains, in ns
-(``build/checks/scan_ports/report.txt``):
+In release 1.1, without the delay cells, the lockup latches missed hold by
+2.773 ns slow and 1.232 ns fast when timed that way. In release 1.2 the
+project's scan port check passes at every corner with ``scan_in`` launched
+from ``clk`` at the pins in shift. Least slack over each lane's eight
+chains, in ns (``build/checks/scan_ports/report.txt``):
 
 ======  ====  ========  =======  =========  ========  =========
 Corner  Lane  In setup  In hold  Out setup  Out hold  Lane clk
 ======  ====  ========  =======  =========  ========  =========
-slow    0     6.755     1.610    20.915     17.393    6.081
-slow    1     6.677     1.426    24.974     12.954    10.406
-slow    2     6.898     1.626    28.912     8.738     14.583
-slow    3     6.631     1.746    32.436     4.774     18.509
-typ     0     7.930     0.979    20.437     18.366    3.838
-typ     1     7.893     0.849    22.977     15.590    6.553
-typ     2     8.026     0.981    25.462     12.936    9.185
-typ     3     7.850     1.073    27.709     10.414    11.668
-fast    0     8.541     0.657    20.235     18.856    2.603
-fast    1     8.527     0.545    21.938     16.988    4.442
-fast    2     8.615     0.650    23.626     15.184    6.229
-fast    3     8.482     0.717    25.172     13.452    7.918
+slow    0     6.758     1.626    20.944     17.369    6.093
+slow    1     6.643     1.759    24.912     12.915    10.414
+slow    2     6.876     1.648    28.875     8.719     14.571
+slow    3     6.622     1.742    32.485     4.817     18.504
+typ     0     7.933     0.989    20.455     18.353    3.845
+typ     1     7.871     1.062    22.937     15.566    6.557
+typ     2     8.013     0.995    25.439     12.921    9.177
+typ     3     7.845     1.071    27.739     10.441    11.665
+fast    0     8.543     0.663    20.245     18.848    2.607
+fast    1     8.511     0.697    21.913     16.972    4.444
+fast    2     8.603     0.662    23.616     15.170    6.225
+fast    3     8.479     0.715    25.191     13.470    7.915
 ======  ====  ========  =======  =========  ========  =========
 
 "In" is ``scan_in`` to the lockup latch, "out" the latch to the lane's
 ``scan_in`` pin against that lane's staggered edge, and "lane clk" the lane's
-clock pin arrival in shift. The top's own chain heads keep at least 0.514,
-0.338 and 0.261 ns of hold at slow, typical and fast, with 26.978 ns of
-setup or more. Lane 3's latch-to-head hold, the path that a latch clocked
-earlier would break, keeps 4.774 ns at slow.
+clock pin arrival in shift. The top's own chain heads keep at least 0.509,
+0.335 and 0.259 ns of hold at slow, typical and fast (chain 22), with
+26.971 ns of setup or more. Lane 3's latch-to-head hold, the path that a
+latch clocked earlier would break, keeps 4.817 ns at slow. The latches'
+clocking is the plan's, unchanged.
 
 Outside shift the setup checks at the lockup latches' D and from their Q to
 the lanes are false in the SDC, because every chain head takes D there; each
 latch drives only a lane's ``scan_in``, which reaches only chain heads' scan
-data pins (``make check-scan-inputs``). In the first run only the check
-through Q was false, and the delay left the latches borrowing up to
-4.271 ns of their open phase in func at slow; commit 8abf496 adds the check
-at D.
-
-Until release 1.2 is cut, release 1.1's contract above stands for the
-released layout.
+data pins (``make check-scan-inputs``, which passes and rejects a broken
+copy). Without the check at D, the delay left the latches borrowing up to
+4.271 ns of their open phase in func at slow in release 1.2's first run.
+Both hold checks stay.
 
 Lane partition
 --------------
@@ -599,10 +568,10 @@ Lane timing
   60% of the period on each side, 5.217 ns in func and capture and 24 ns in
   shift, counted from the lane's mean clock arrival
   (``constraints/rsmp_lane.sdc``).
-* Pin-to-register insertion averages 1.735 ns slow, 1.065 ns typical and
-  0.690 ns fast, with 0.241 ns of skew and 0.162 ns of port skew
-  (``build/signoff/rsmp_lane-func/report.json``). The flow reads 1.507 to
-  1.736 ns slow and 0.639 to 0.738 ns fast
+* Pin-to-register insertion averages 1.737 ns slow, 1.066 ns typical and
+  0.691 ns fast, with 0.246 ns of skew and 0.165 ns of port skew
+  (``build/signoff/rsmp_lane-func/report.json``). The flow reads 1.506 to
+  1.739 ns slow and 0.638 to 0.739 ns fast
   (``build/rsmp_lane/final_report.txt``).
 * ``rst_n`` asserts asynchronously and is released synchronously by the top.
   The lane takes the release at 60% of the period after its clock, and the
@@ -629,54 +598,38 @@ Pin order           in the LEF                                    order of ``flo
 Supply pins         TopMetal2, in the LEF                         TopMetal1
 ==================  ============================================  ===================================
 
-The target reads the final databases in ``build/rsmp_top_stagger/`` (the
-ECO'd top) and ``build/rsmp_lane/``. On a clean checkout those come from the
-flow, and ``make signoff`` rebuilds both levels from RTL, makes the ECO and
-signs them off (6 h 10 min with six threads in the run record
-*Release 1.1*, then 6 min for ``make handoff``). The top and its sign-off used the
-lane's views in ``build/rsmp_lane/views/`` (LEF, Liberty at three corners,
-pin order), which ``make lane-handoff`` writes. The figures in these notes
+The target reads the final databases in ``build/rsmp_top/`` and
+``build/rsmp_lane/``. On a clean checkout those come from the flow, and
+``make signoff`` rebuilds both levels from RTL and signs them off (4 h
+23 min with twelve threads in the run record *Release 1.2*, then 6 min for
+``make handoff``, whose manifest names commit e470b56, clean). The top and
+its sign-off used the lane's views in ``build/rsmp_lane/views/`` (LEF,
+Liberty at three corners, each written in a session of its own, and pin
+order), which ``make lane-handoff`` writes. The figures in these notes
 come from the flow's and sign-off's reports on the databases, not from the
 hand-off files.
 
 Open misses
 -----------
 
-On this commit ``signoff/pending`` lists one item,
-``stagger_separation_every_corner``, with release 1.2's first run's figures
-(slow 2.071 ns, typical 1.906 ns, fast 1.255 ns between lane 2's and lane 3's
-rises). That run passed the scan port check from the pins and the strict
-antenna deck, so those rows are closed for the respin, and it failed the
-top's sign-off on one net's slew (run record *Release 1.2*). For the
-released layout, release 1.1, the misses stand as below, from its run, but
-for the strict antenna deck, which ran after it on the working build's
-ECO'd GDS (run record *Strict antenna deck*):
+``signoff/pending`` lists one item, from the release 1.2 run:
 
 ===============================  ================================================  ====================  ======================================
 Item                             Figure                                            Target                Report
 ===============================  ================================================  ====================  ======================================
-stagger_separation_every_corner  typical 1.933 ns, fast 1.271 ns (top group's      1.5 ns at every       ``build/checks/stagger/report.txt``
-                                 and lane 0's rises); the requirement's slow       corner (plan's aim)
-                                 corner is met with 1.728 ns (release 1.0:
-                                 1.404 ns, missed)
-scan_port_pin_timing             lockup latch hold -2.773 ns slow and -1.232 ns    0 ns                  ``build/checks/scan_ports/report.txt``
-                                 fast, with ``scan_in`` launched at the pins
-                                 (unchanged by the ECO)
-antenna_strict                   nine nets over the cumulative metal ratio: eight  200 (the notes let    ``build/checks/antenna_strict/report.txt``
-                                 in the lane at window bank inputs, 200.5 to       up to 220 stand)
-                                 222.2, one in the top at a flop, 200.1;
-                                 sign-off's antenna check passes them
+stagger_separation_every_corner  typical 1.910 ns, fast 1.256 ns (lane 2's and     1.5 ns at every       ``build/checks/stagger/report.txt``
+                                 lane 3's rises); the requirement's slow corner    corner (plan's aim)
+                                 is met with 2.060 ns (release 1.1: 1.728 ns)
 ===============================  ================================================  ====================  ======================================
 
 Setup and hold pass in every mode at every corner, both in sign-off and in
 the flat timing check. Every other sign-off check passes in both power
-modes (``build/signoff/rsmp_top_eco-func`` and ``build/signoff/rsmp_top_eco-shift``),
-DRC, LVS, antenna and clock-pin slew among them. The stagger separation
-missed after five attempts in release 1.0; release 1.1's tap ECO meets the
-requirement at the slow corner, while the plan's aim at every corner stays
-open. The scan port timing at the pins missed after three attempts. The
-strict antenna deck's lane nets need a lane layout change. All three stay
-open with their best figures (run records *Shift stagger*, *Own
-checks on the routed design* and *Strict antenna deck*). The ECO'd top is signed off with its own
-configuration (``build/signoff/rsmp_top_eco-func`` and
-``build/signoff/rsmp_top_eco-shift``).
+modes (``build/signoff/rsmp_top-func`` and ``build/signoff/rsmp_top-shift``,
+SIGNOFF PASS), DRC, LVS, antenna and clock-pin slew among them. The scan
+port timing from the pins and the strict antenna deck, open in release 1.1,
+pass in release 1.2 (``make check-scan-ports``, ``make
+check-antenna-strict``: no gate over a ratio of 200 on the top's GDS with
+the lanes). The plan's stagger aim stays open: at fast, where a step of 40
+pairs gives 1.673 ns nominal, the groups' spreads of rising edges at their
+flops take the rest, and no tap choice reaches 1.5 ns (run records *Shift
+stagger* and *Release 1.2*).

@@ -9,7 +9,7 @@ it, in the working build from commits e5bf6ab to the commit that adds this
 record, with twelve threads (``FLOW_THREADS=12``) for every stage. It is not
 a release run: release 1.2 is cut only from a clean checkout's ``make
 signoff``; the release runs from clean checkouts are in the run record
-*Release 1.2*, and release 1.1 stays the release until one of them signs off.
+*Release 1.2*; the second of them signed off and was cut as commit e470b56.
 
 Changes
 -------

@@ -325,3 +325,21 @@ clock tree. Area is standard-cell area.
      - 0
      - 0 router markers
      - 992,321
+   * - release_1_2, lane (8abf496, clean checkout, twelve threads; released as e470b56)
+     - lane
+     - signed off in both power modes (SIGNOFF PASS); same final.def as the first run
+     - +0.114
+     - 0
+     - +0.139 slow, +0.044 fast
+     - 0
+     - 0 router markers
+     - 539,321
+   * - release_1_2, top (8abf496, clean checkout, twelve threads; released as e470b56)
+     - top
+     - signed off in both power modes (SIGNOFF PASS), ECO slew repair to 40% under the limit
+     - +0.289
+     - 0
+     - +0.119 slow, +0.042 fast
+     - 0
+     - 0 router markers
+     - 993,032
