@@ -157,7 +157,7 @@ not inspected; the deck's verdict below is the evidence.
 Release 1.2 run
 ---------------
 
-In the release 1.2 run (run record *Release 1.2*, commit e522092), the
+In the first release 1.2 run (run record *Release 1.2*, commit e522092), the
 strict deck on the top's GDS with the lanes, ``make check-antenna-strict``
 inside ``make signoff`` (28 minutes beside the lane's sign-off runs)::
 
@@ -168,3 +168,8 @@ The lane's route stage put the same 165 margin diodes as in the working
 build (its ``final.def`` has the same MD5), the top's ECO stage put 18 on
 its nets, and sign-off's antenna check passes both levels in both power
 modes. The item is closed.
+
+The second release 1.2 run (commit 8abf496, released as e470b56) gave the
+same two lines, with the same lane layout, 18 margin diodes from the top's
+ECO stage again, and sign-off's antenna check passing both levels in both
+power modes.
