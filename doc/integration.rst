@@ -327,8 +327,8 @@ Reset           Minimum length                   Clears
 ``rst_n``       4 ``ring_clk`` cycles (200 ns)   the core (frames in flight, lanes,
                                                  registers, co-add sets). SRAM contents
                                                  are kept.
-``ring_rst_n``  3 ``ring_clk`` and 4 ``clk``     the ring node and the core's end of the
-                cycles                           handshake. Core registers are kept.
+``ring_rst_n``  at least 3 ``ring_clk`` cycles   the ring node and the core's end of the
+                and at least 4 ``clk`` cycles    handshake. Core registers are kept.
 ==============  ===============================  ==========================================
 
 * While ``rst_n`` is low, ``pix_ready``, ``tile_valid`` and ``frame_done``

@@ -44,7 +44,9 @@ chains in order of n.
 A transfer on ``pix_`` and ``tile_`` takes place in a cycle where valid and
 ready are both high. Valid never waits for ready. Once ``tile_valid`` is high,
 ``tile_data`` and ``tile_valid`` hold until the transfer. ``pix_ready`` may
-change in any cycle, whether ``pix_valid`` is high or not.
+change in any cycle, whether ``pix_valid`` is high or not. The source may lower
+``pix_valid`` or change ``pix_data`` before a transfer. Only the beat of a
+transfer cycle is taken.
 
 Frames
 ------
@@ -53,6 +55,7 @@ A frame is announced by ``frame_start`` and then carried on the pixel stream
 as a header of 7 beats followed by the four lanes' windows. A frame is in
 flight from its accepted ``frame_start`` to its ``frame_done``. At most two
 frames are in flight, so that one frame resamples while the next one loads.
+Each cycle with ``frame_start`` high is one announcement.
 
 * ``frame_start`` is accepted when fewer than two frames are in flight. A frame
   whose ``frame_done`` pulses in the same cycle counts as finished.
@@ -110,8 +113,8 @@ two beats (8 samples).
   beats.
 * A frame's stream therefore has 7 + 16 x (h0 + h1 + h2 + h3) beats.
 
-Example with heights 22, 22, 22 and 24: 352 units of four lanes, then the last
-two rows of lane 3 as 16 units of lane 3 alone.
+Example with heights 22, 22, 22 and 24: 176 units of each of the four lanes in
+turn, then the last two rows of lane 3 as 16 units of lane 3 alone.
 
 Sample code 0xFFFF marks a bad pixel. Every other code is a valid unsigned
 sample.
@@ -156,11 +159,13 @@ whose address has A[7:6] = 0. Other packets pass unchanged.
 
 * Write: after the last data bit the node passes the write to the core, if the
   core is out of reset and no earlier transfer is still crossing. It then sends
-  K = 1, else K as received. The register takes the value within 4 clk cycles
-  plus 3 ``ring_clk`` cycles of the last data bit.
+  K = 1, else K as received. The register takes the value at most 3
+  ``ring_clk`` cycles plus 4 ``clk`` cycles after the last data bit.
 * Read: after the last address bit the node requests the register from the
   core. When the value has arrived by the first data bit, the node replaces D
-  with it and sends K = 1. Otherwise D and K pass unchanged.
+  with it and sends K = 1. Otherwise D and K pass unchanged. The value returned
+  is the register's value in one ``clk`` cycle between the last address bit
+  and the first data bit.
 * A write to a read-only or unused address is acknowledged and has no effect.
   A read of an unused address returns 0.
 
@@ -196,14 +201,14 @@ while no set is valid (after a core reset). Every later frame of the co-add
 uses that set, for mapping and for normalization, whatever is written to the
 registers meanwhile. Two sets are kept, so a frame of the next co-add can load
 while the last frame of the current one resamples and flushes. Software may
-therefore write the next co-add's configuration at any time after the first
-header of the current co-add has been accepted. A set stays valid until a
-core reset.
+therefore write the next co-add's configuration once ``FRAME_COUNT`` has
+counted the current co-add's first frame, since that frame's header was
+accepted before it finished. A set stays valid until a core reset.
 
-A write reaches the register up to 4 clk and 3 ``ring_clk`` cycles after its
-K bit, so the last configuration write must be acknowledged at least that
-long before the last header beat of the frame that is to copy it. A read of
-the register after the writes guarantees this.
+A write takes effect within the bound given under Register ring. The last data
+bit of the last configuration write must therefore come at least that long
+before the last header beat of the frame that is to copy it. A read of the
+register after the writes guarantees this.
 
 Shared resources
 ----------------
@@ -217,7 +222,7 @@ pixel whose rows have not all arrived                  the lane waits for them
 flush back-pressure (``tile_ready`` low)               a lane issues an accumulator read only when its flush path has room; nothing in flight is lost or stalled
 ``frame_start`` with two frames in flight              dropped and reported, as above
 ``frame_start`` in the cycle of a ``frame_done``       accepted if the finishing frame leaves fewer than two in flight
-ring write and core access to the same register        the core does not write ring registers, so the order is free
+ring write and core update of one register             a drop in the cycle in which a write of 1 to ``STATUS.DROP`` takes effect leaves ``DROP`` set. The other fields that the core updates are read-only
 ring access while the core is in reset                 not performed, K = 0
 ring write and configuration copy in one cycle         the copy takes the value from before the write
 =====================================================  ==============================================================
@@ -228,12 +233,12 @@ Resets
 Each reset asserts asynchronously and is released through a two-flop
 synchronizer in its own domain. ``test_mode`` bypasses the synchronizers.
 
-=================  ================================  ===========================================================================
-Reset              Minimum length                    Effect
-=================  ================================  ===========================================================================
-``rst_n``          4 ``ring_clk`` cycles (200 ns)     clears the core: frames in flight, lanes, loader, mapper, normalizer, registers and co-add sets. SRAM contents are kept. The ring node refuses transfers and clears its end of the handshake. Ring packets pass unchanged.
-``ring_rst_n``     3 ``ring_clk`` and 4 clk cycles    clears the ring node and the core's end of the handshake. Core registers keep their values. A write crossing at that moment is done once or not at all.
-=================  ================================  ===========================================================================
+=================  ============================================================  ===========================================================================
+Reset              Minimum length                                                Effect
+=================  ============================================================  ===========================================================================
+``rst_n``          4 ``ring_clk`` cycles (200 ns)                                clears the core: frames in flight, lanes, loader, mapper, normalizer, registers and co-add sets. SRAM contents are kept. The ring node refuses transfers and clears its end of the handshake. Ring packets pass unchanged.
+``ring_rst_n``     at least 3 ``ring_clk`` cycles and at least 4 ``clk`` cycles  clears the ring node and the core's end of the handshake. Core registers keep their values. A write crossing at that moment is done once or not at all.
+=================  ============================================================  ===========================================================================
 
 * During ``rst_n`` and until it ends, ``pix_ready``, ``tile_valid`` and
   ``frame_done`` are low and ``frame_start`` is ignored (not counted as a drop).
@@ -250,7 +255,9 @@ Reset              Minimum length                    Effect
 * A core reset discards all frames in flight. A co-add can be continued after
   a reset by rewriting the configuration and sending frames without ``FIRST``:
   the first header after the reset makes a new co-add set, and the
-  accumulators still hold the earlier frames' sums.
+  accumulators still hold the earlier frames' sums. A frame cut by the reset
+  keeps its updates, flux and weight together, in the pixels that it has
+  already written.
 
 Test control
 ------------
@@ -263,6 +270,9 @@ capture    1              0            8.695 ns  on ``clk`` through ``rsmp_clock
 shift      1              1            40 ns     on ``clk`` through ``rsmp_clock_mux``
 =========  =============  ===========  ========  ============================================
 
+* In capture the ring runs on ``clk``. Writes are performed and acknowledged,
+  and reads pass unanswered (K = 0), because a read's value cannot arrive by
+  the first data bit there.
 * In shift mode the five shift groups (top, lanes 0 to 3) are clocked in that
   order on staggered edges, each a fixed delay after the last.
 * ``scan_en`` changes only while ``clk`` is held low, with at least 40 ns of

@@ -104,16 +104,31 @@ and likewise YI and YP from the y axis. The pixel is skipped when XI < 0,
 XI > 58, YI < 0 or YI > HEIGHT - 6, so that every tap lies inside the window.
 A skipped pixel still does its accumulator update, adding zero.
 
-The stepping itself adds no error. The node values carry the rounding of Y2,
-Y3 and the Horner steps: a few units of 2^-16 pixel from the affine part, and
-about 2^-15 pixel for each pixel of distortion coefficient, through Y2 and Y3.
-Lagrange extrapolation from nodes 0, 8, 16 and 24 to pixel 31 amplifies node
-errors by at most 12.3 (the sum of the basis magnitudes at 31/8), where nodes
-four pixels apart would amplify them by 34,000. With distortion coefficients
-up to 16 pixels the model measures at most 0.0013 pixel against the exact
-cubic, and 0.004 pixel at 64 pixels, so every distortion coefficient is limited
-to 64 pixels (0x004000), which keeps the error under 1/8 of the 1/32 phase
-step.
+The stepping itself adds no error, so a pixel's error against the exact map
+(A11 X + A12 Y + TU plus the distortion terms, for the x axis) comes from the
+floors above. The floors of Y2 and Y3 (below one and two units of 2^-15) and
+the six floors of the coefficient products change only P0, P1 and P2, and the
+stepping carries that change to every pixel unaltered. Through Y2 and Y3 the
+change is below 2^-15 pixel for each pixel of the y² and xy² coefficients and
+twice that for y³, and the six floors add less than 6 units of 2^-16 pixel.
+The three Horner floors move a node within a range of 3 units that includes 0.
+The stepping weighs the four nodes' errors with Lagrange weights whose
+magnitudes sum to at most 12.3 (at pixel 31, against about 34,000 for nodes
+one pixel apart) and whose positive part is at most 6.66. With every
+distortion coefficient at most C pixels the error is therefore below 26 + 8C
+units of 2^-16 pixel. That is 0.00235 pixel for C = 16 and 0.00821 pixel for
+C = 64, about a quarter of the 1/32 phase step.
+
+The largest error found by a search over legal inputs is 0.00213 pixel for
+C = 16 and 0.00796 pixel for C = 64 (``model/mapping_error.py``, two minutes).
+For each C the search sweeps the 256 sky rows, of all 65,536, with the largest
+Y2 and Y3 floors, each with the tile at either end of the x range and 64
+random draws of A11, A12 and the other coefficients, while the y², xy² and y³
+coefficients are at C in magnitude with the signs that add their errors. It
+also takes 2,000 tiles with A11, A12, the coefficients and the tile origin
+random. Together that is 64,768 tile rows and about 1.2 million pixels that a
+window can reach. Every distortion coefficient is limited to 64 pixels
+(0x004000), the range for which these figures hold.
 
 Mapper load: a lane row needs 14 multiplies for its coefficients (Y2, Y3 and
 six an axis) and 24 for its nodes, 38 in all. A frame has 64 lane rows, so
