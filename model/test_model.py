@@ -132,7 +132,8 @@ def test_stepping_against_float_map():
                 for i in range(32):
                     true_u, true_v = m.true_map(coadd_set, header, lane, i, j)
                     worst = max(worst, abs(u[i] / 2 ** 26 - true_u), abs(v[i] / 2 ** 26 - true_v))
-    assert worst < 0.002, worst
+    # bound of the plan (Mapping) for distortion coefficients up to 16 pixels
+    assert worst < (26 + 8 * 16) / 2 ** 16, worst
     return worst
 
 
