@@ -319,6 +319,24 @@ Read request to write-back is therefore 4 cycles against the bound of 6, and a
 pixel's write lands before the lane's next read 7 cycles later, so no bypass is
 needed. An assertion in ``rsmp_coadder`` and a formal proof hold the bound.
 
+The SRAM needs its inputs held for up to about 1 ns after the edge at the slow
+corner, so the co-adder changes them only at rising edges of ``clk``:
+
+* The address and write-data registers have no reset.
+* The co-adder takes the core reset from two plain flops, two edges after
+  ``rst_n`` asserts, and clears enable and write at the edge after that. A
+  write-back under way when ``rst_n`` asserts therefore completes at its own
+  word with its own data, and later ones do not take place. In test mode the
+  co-adder takes ``rst_n`` directly.
+* Each pixel carries its frame's first and last flags through the co-adder,
+  so a write-back never reads the frame table, which the reset clears at any
+  moment.
+* The enable and the two reset flops stay out of the scan chains and clear
+  while ``scan_en`` is high, so that shifted data cannot write the SRAM when
+  ``clk`` restarts after a shift.
+* An assertion in ``rsmp_coadder`` checks at every rising edge that each SRAM
+  input still holds the value that the previous edge loaded.
+
 Size
 ----
 

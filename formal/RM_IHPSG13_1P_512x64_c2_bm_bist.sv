@@ -41,8 +41,16 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
   logic [BOUND-1:1] read_history = '0;
   logic [BOUND-1:1] write_history = '0;
 
-  assign read_watched = A_MEN & A_REN & ~A_WEN & (A_ADDR == watched);
-  assign write_watched = A_MEN & A_WEN & (A_ADDR == watched);
+  // The port registers have no reset, so the first edge, in the reset cycle, takes their power-up
+  // values. Accesses are counted from the second edge.
+  logic started = 1'b0;
+
+  always_ff @(posedge A_CLK) begin
+    started <= 1'b1;
+  end
+
+  assign read_watched = started & A_MEN & A_REN & ~A_WEN & (A_ADDR == watched);
+  assign write_watched = started & A_MEN & A_WEN & (A_ADDR == watched);
 
   always_ff @(posedge A_CLK) begin
     read_history <= {read_history[BOUND-2:1], read_watched};

@@ -5,7 +5,7 @@ module rsmp_coadder
   parameter int QUEUE_DEPTH = 4
 ) (
   input  logic                                 clk,
-  input  logic                                 rst_n,
+  input  logic                                 rst_n,        // asserted at a clk edge outside test mode
   input  logic                                 scan_en,
 
   // Pixel result
@@ -36,9 +36,11 @@ module rsmp_coadder
 
   // SCALE PRODUCTS
   // The frame weight is selected a cycle early. The tag of a pixel is already set by its earlier rows, so it does not change in that cycle.
+  // The first and last flags travel with the pixel, because the core reset clears the frame table at any moment.
   logic                           scale_valid;
-  logic                           scale_tag;
   logic                           scale_zero;
+  logic                           scale_first;
+  logic                           scale_last;
   logic [FRAME_WEIGHT_WIDTH-1:0]  scale_select;
   logic [27:0]                    scale_flux_low;     // c x V[11:0]
   logic [27:0]                    scale_flux_middle;  // c x V[23:12]
@@ -50,8 +52,9 @@ module rsmp_coadder
     if (!rst_n) begin
       scale_select <= '0;
       scale_valid <= 1'b0;
-      scale_tag <= 1'b0;
       scale_zero <= 1'b0;
+      scale_first <= 1'b0;
+      scale_last <= 1'b0;
       scale_flux_low <= '0;
       scale_flux_middle <= '0;
       scale_flux_high <= '0;
@@ -61,8 +64,9 @@ module rsmp_coadder
       scale_select <= frame_weight[pixel_tag];
       scale_valid <= pixel_valid;
       if (pixel_valid) begin
-        scale_tag <= pixel_tag;
         scale_zero <= pixel_zero;
+        scale_first <= frame_first[pixel_tag];
+        scale_last <= frame_last[pixel_tag];
         scale_flux_low <= scale_select * pixel_flux[11:0];
         scale_flux_middle <= scale_select * pixel_flux[23:12];
         scale_flux_high <= $signed({1'b0, scale_select}) * $signed(pixel_flux[35:24]);
@@ -88,7 +92,8 @@ module rsmp_coadder
   // INCREMENT QUEUE
   logic [QUEUE_DEPTH-1:0][INCREMENT_WIDTH-1:0]        queue_flux;
   logic [QUEUE_DEPTH-1:0][WEIGHT_INCREMENT_WIDTH-1:0] queue_weight;
-  logic [QUEUE_DEPTH-1:0]                             queue_tag;
+  logic [QUEUE_DEPTH-1:0]                             queue_first;
+  logic [QUEUE_DEPTH-1:0]                             queue_last;
   logic [1:0]                                         queue_write;
   logic [1:0]                                         queue_issue;
   logic [2:0]                                         queue_waiting;  // entries not yet read
@@ -98,7 +103,8 @@ module rsmp_coadder
     if (!rst_n) begin
       queue_flux <= '0;
       queue_weight <= '0;
-      queue_tag <= '0;
+      queue_first <= '0;
+      queue_last <= '0;
       queue_write <= '0;
       queue_issue <= '0;
       queue_waiting <= '0;
@@ -106,7 +112,8 @@ module rsmp_coadder
       if (scale_valid) begin
         queue_flux[queue_write] <= flux_increment;
         queue_weight[queue_write] <= weight_increment;
-        queue_tag[queue_write] <= scale_tag;
+        queue_first[queue_write] <= scale_first;
+        queue_last[queue_write] <= scale_last;
         queue_write <= queue_write + 2'd1;
       end
       if (issue) begin
@@ -128,7 +135,7 @@ module rsmp_coadder
   logic            flush_room;
   logic            head_last;
 
-  assign head_last = frame_last[queue_tag[queue_issue]];
+  assign head_last = queue_last[queue_issue];
   assign flush_pending = {2'd0, stage_valid[0] & stage_last[0]}
                        + {2'd0, stage_valid[1] & stage_last[1]}
                        + {2'd0, stage_valid[2] & stage_last[2]}
@@ -185,10 +192,6 @@ module rsmp_coadder
       pixel_count <= '0;
       add_flux <= '0;
       add_weight <= '0;
-      acc_enable <= 1'b0;
-      acc_write <= 1'b0;
-      acc_address <= '0;
-      acc_write_data <= '0;
     end else begin
       stage_valid <= {stage_valid[2:0], issue};
       stage_last <= {stage_last[2:0], head_last};
@@ -202,18 +205,40 @@ module rsmp_coadder
       if (stage_valid[1]) begin
         add_flux <= $signed(queue_flux[stage_entry[1]]);
         add_weight <= $signed(queue_weight[stage_entry[1]]);
-        add_first <= frame_first[queue_tag[stage_entry[1]]];
-      end
-
-      acc_enable <= stage_valid[2] | issue;
-      acc_write <= stage_valid[2];
-      acc_write_data <= {new_flux, new_weight};
-      if (stage_valid[2]) begin
-        acc_address <= stage_address[2];
-      end else if (issue) begin
-        acc_address <= pixel_count;
+        add_first <= queue_first[stage_entry[1]];
       end
     end
+  end
+
+  // The macro needs its pins held well after the edge, so they change only at edges. A reset
+  // clears enable and write at the next edge, and address and data have no reset.
+  // acc_enable is kept out of the scan chains and cleared while shifting, so that shifted
+  // data cannot write the accumulator when clk restarts after a shift.
+  logic        acc_enable_next;
+  logic        acc_write_next;
+  logic [8:0]  acc_address_next;
+  logic [63:0] acc_write_data_next;
+
+  assign acc_enable_next = rst_n & ~scan_en & (stage_valid[2] | issue);
+  assign acc_write_next = rst_n & stage_valid[2];
+  assign acc_address_next = stage_valid[2] ? stage_address[2] : issue ? pixel_count : acc_address;
+  assign acc_write_data_next = {new_flux, new_weight};
+
+  always_ff @(posedge clk) begin
+    acc_enable <= acc_enable_next;
+    acc_write <= acc_write_next;
+    acc_address <= acc_address_next;
+    acc_write_data <= acc_write_data_next;
+  end
+
+  // ACCUMULATOR PIN CHECK
+  // Each macro input must keep the value that the last rising edge of clk loaded.
+  logic        acc_pins_known = 1'b0;
+  logic [74:0] acc_pins_loaded;
+
+  always_ff @(posedge clk) begin
+    acc_pins_known <= 1'b1;
+    acc_pins_loaded <= {acc_enable_next, acc_write_next, acc_address_next, acc_write_data_next};
   end
 
   assign token_free = stage_valid[1];
@@ -265,6 +290,12 @@ module rsmp_coadder
   assign flush_weight = flush_data[flush_read][23:0];
 
   /* verilator lint_off SYNCASYNCNET */
+  always @(posedge clk) begin
+    if (acc_pins_known) begin
+      acc_pins_held: assert ({acc_enable, acc_write, acc_address, acc_write_data} == acc_pins_loaded);
+    end
+  end
+
   // The frame weight selected a cycle early belongs to the pixel
   always @(posedge clk) begin
     if (rst_n && $past(rst_n) && pixel_valid) begin

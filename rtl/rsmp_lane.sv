@@ -34,8 +34,8 @@ module rsmp_lane
   output logic [WEIGHT_WIDTH-1:0]         acc_weight,
 
   // TEST
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic                            test_mode,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic                            scan_en,
   input  logic [LANE_CHAINS-1:0]          scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -44,8 +44,25 @@ module rsmp_lane
 
   localparam int QUEUE_DEPTH = 4;
 
-  // Scan chains are stitched after synthesis, and test_mode needs no logic in the lane.
+  // Scan chains are stitched after synthesis.
   assign scan_out = '0;
+
+  // CO-ADDER RESET
+  // rst_n asserts at any moment, and the accumulator macro needs its pins held after an edge. The co-adder
+  // therefore takes the reset at a clk edge, two edges late, so that a write-back under way finishes at
+  // its own word. In test mode it takes rst_n directly, as scan needs.
+  // Both flops stay out of the scan chains and clear while shifting, so the co-adder is held in reset
+  // as soon as test_mode falls after a shift.
+  logic coadder_clear_first;
+  logic coadder_clear_second;
+  logic coadder_rst_n;
+
+  always_ff @(posedge clk) begin
+    coadder_clear_first <= rst_n & ~scan_en;
+    coadder_clear_second <= coadder_clear_first;
+  end
+
+  assign coadder_rst_n = test_mode ? rst_n : coadder_clear_second;
 
   // INPUT REGISTERS
   logic                          win_valid_q;
@@ -312,7 +329,7 @@ module rsmp_lane
     .QUEUE_DEPTH (QUEUE_DEPTH)
   ) u_coadder (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (coadder_rst_n),
     .scan_en      (scan_en),
     .pixel_valid  (pixel_valid),
     .pixel_tag    (pixel_tag),

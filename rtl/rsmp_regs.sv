@@ -41,13 +41,17 @@ module rsmp_regs (
   localparam logic [31:0] ID_VALUE = 32'h5253_4D50;
 
   // CLOCK CROSSINGS
+  // ring_ready falls together with the ring reset and rises through the synchronizer.
+  logic ring_ready_rst_n;
   logic ring_ready;
   logic request_sync;
 
+  assign ring_ready_rst_n = rst_n & ring_rst_n;
+
   rsmp_sync u_ring_ready (
     .clk      (clk),
-    .rst_n    (rst_n),
-    .data_in  (ring_rst_n),
+    .rst_n    (ring_ready_rst_n),
+    .data_in  (1'b1),
     .data_out (ring_ready)
   );
 

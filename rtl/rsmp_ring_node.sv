@@ -22,18 +22,23 @@ module rsmp_ring_node (
   localparam logic [5:0] LAST_DATA_BIT = 6'd49;
   localparam logic [5:0] ACK_BIT = 6'd50;
 
-  // Read data loaded later than this position could have been cleared by a core
-  // reset that the core-ready synchronizer has not shown yet at the decision.
+  // Read data is loaded early, so that a core reset during the load is recorded in core_lost
+  // before the answer starts.
   localparam logic [5:0] LAST_LOAD_BIT = 6'd14;
 
   // CLOCK CROSSINGS
+  // core_ready falls together with the core reset and rises through the synchronizer, so no
+  // write is passed on or acknowledged once the core reset has asserted.
+  logic core_ready_rst_n;
   logic core_ready;
   logic acknowledge_sync;
 
+  assign core_ready_rst_n = ring_rst_n & core_rst_n;
+
   rsmp_sync u_core_ready (
     .clk      (ring_clk),
-    .rst_n    (ring_rst_n),
-    .data_in  (core_rst_n),
+    .rst_n    (core_ready_rst_n),
+    .data_in  (1'b1),
     .data_out (core_ready)
   );
 

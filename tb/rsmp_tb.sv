@@ -13,6 +13,8 @@ module rsmp_tb;
   localparam int RING_RETRIES = 64;
   localparam int STALL_LIMIT = 40000;
   localparam int SWEEP_OFFSETS = 28;          // clk cycles after the last data bit, about five ring cycles
+  localparam int ACK_SWEEP_POINTS = 22;       // core reset points over the two ring cycles before the last data bit
+  localparam int WRITEBACK_RESETS = 16;       // core resets spread over a clk cycle while the lanes resample
   localparam int SHIFT_CYCLES = 1200;         // the longest chain and a frame's stream
   localparam int BURST_WORDS = 1024;
   localparam int FLUSH_RESET_CYCLES = 200;    // tile_valid to a core reset with the lanes retrying
@@ -509,6 +511,7 @@ module rsmp_tb;
   int                   ring_packets;
   bit                   ring_last_data_armed;
   event                 ring_last_data;
+  event                 ring_late_data;               // bit 47 driven, 125 ns before the edge that takes bit 49
 
   always @(negedge ring_clk) begin
     logic answer;
@@ -535,6 +538,7 @@ module rsmp_tb;
         end else begin
           ring_in = ring_transmit[ring_position];
           if (ring_position == LAST_DATA_BIT) ring_last_data_armed = 1'b1;
+          if (ring_position == LAST_DATA_BIT - 2) -> ring_late_data;
           ring_position++;
         end
       end else begin
@@ -1091,6 +1095,9 @@ module rsmp_tb;
     end else begin
       after_reset = last_data_ns > core_reset_to_ns;
       before_reset = last_data_ns < core_reset_from_ns;
+      if (acknowledge && !before_reset && !after_reset) begin
+        fail($sformatf("%s: write to %h acknowledged, its last data bit came %0.1f ns after rst_n fell", what, rw_address[index], last_data_ns - core_reset_from_ns));
+      end
       if (after_reset && acknowledge) begin
         if ((read_data & mask) !== (written & mask)) begin
           fail($sformatf("%s: acknowledged write after the reset, register %h reads %h, written %h", what, rw_address[index], read_data, written & mask));
@@ -1104,6 +1111,66 @@ module rsmp_tb;
       end
       rw_shadow[index] = read_data & mask;
     end
+  endtask
+
+  // RING WRITE AGAINST A CORE RESET
+  // rst_n falls at points spread over the two ring_clk cycles before the edge
+  // that takes a write's last data bit. Every such write must come back with
+  // K = 0 and leave the register at its default.
+  task automatic ring_ack_reset_sweep();
+    bit          acknowledge;
+    bit          aborted;
+    logic [31:0] read_data;
+    logic [31:0] value;
+    real         lead_ns;
+    int          refused;
+
+    refused = 0;
+    for (int point = 0; point < ACK_SWEEP_POINTS; point++) begin
+      lead_ns = 2.0 * 2.0 * RING_HALF_NS * (real'(point) + 0.5) / real'(ACK_SWEEP_POINTS);
+      value = fresh_value(1);
+      fork
+        ring_transfer(1'b1, REG_MIN_WEIGHT, value, acknowledge, read_data, aborted);
+        begin
+          @(ring_late_data);
+          #(5.0 * RING_HALF_NS - lead_ns);
+          core_reset(CORE_RESET_NS);
+        end
+      join
+      shadow_defaults();
+      if (ring_last_data_ns <= core_reset_from_ns || ring_last_data_ns - core_reset_from_ns > lead_ns + 0.01) begin
+        fail($sformatf("ring write sweep point %0d: rst_n fell %0.2f ns before the last data bit, %0.2f ns intended",
+                       point, ring_last_data_ns - core_reset_from_ns, lead_ns));
+      end
+      if (acknowledge) begin
+        fail($sformatf("ring write with rst_n falling %0.2f ns before its last data bit came back with K = 1", lead_ns));
+      end else begin
+        refused++;
+      end
+      ring_check(REG_MIN_WEIGHT, rw_default[1], 32'hFFFF_FFFF, $sformatf("write refused with rst_n falling %0.2f ns before its last data bit", lead_ns));
+    end
+    $display("ring write sweep: %0d of %0d writes met by a core reset came back with K = 0", refused, ACK_SWEEP_POINTS);
+  endtask
+
+  // CORE RESET AGAINST WRITE-BACKS
+  // rst_n falls at points spread over one clk cycle while the lanes resample,
+  // each lane taking a write-back in about one cycle of seven. The co-adder's
+  // pin assertion fails the run if an accumulator input then changes between
+  // rising clk edges.
+  task automatic writeback_reset_sweep();
+    real fraction;
+
+    for (int point = 0; point < WRITEBACK_RESETS; point++) begin
+      load_case("short");
+      queue_case_frames(MAX_FRAMES);
+      wait_cycles(400 + next_random(main_random) % 800);
+      @(posedge clk);
+      fraction = period_ns * (real'(point) + 0.5) / real'(WRITEBACK_RESETS);
+      #(fraction);
+      core_reset(CORE_RESET_NS);
+      shadow_defaults();
+    end
+    $display("write-back reset sweep: %0d core resets while resampling, %0.3f ns apart in the clk cycle", WRITEBACK_RESETS, period_ns / real'(WRITEBACK_RESETS));
   endtask
 
   task automatic reset_run(input int kind);
@@ -1235,6 +1302,8 @@ module rsmp_tb;
       checkpoint_mode = 1;
       run_case("resume");
       done_pulse_reset();
+      ring_ack_reset_sweep();
+      writeback_reset_sweep();
     end
   endtask
 

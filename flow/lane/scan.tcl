@@ -1,4 +1,5 @@
 source flow/common/openroad.tcl
+source flow/lane/settings.tcl
 
 read_physical_libraries
 read_timing_libraries
@@ -18,11 +19,16 @@ set block [ord::get_db_block]
 set scan_master [[ord::get_db] findMaster $scan_flop_cell]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set swapped 0
+set excluded {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $flop_cell} {
     continue
   }
   set name [$inst getName]
+  if {$name in $scan_excluded} {
+    lappend excluded $name
+    continue
+  }
   set nets {}
   foreach pin {D CLK RESET_B Q Q_N} {
     dict set nets $pin [[$inst findITerm $pin] getNet]
@@ -46,8 +52,8 @@ foreach inst [$block getInsts] {
 }
 
 set plain [llength [get_cells -quiet -filter "ref_name == $flop_cell" *]]
-if {$plain > 0} {
-  utl::error FLW 10 "$plain $flop_cell flops are left after the scan swap"
+if {$plain != [llength $scan_excluded] || [llength $excluded] != [llength $scan_excluded]} {
+  utl::error FLW 10 "$plain $flop_cell flops are left after the scan swap, [llength $scan_excluded] are to stay: found $excluded"
 }
 check_constraints
 
@@ -64,6 +70,7 @@ foreach inst [$block getInsts] {
 }
 set report [open $stage_dir/scan_stat.txt w]
 puts $report "scan_flops $swapped"
+puts $report "plain_flops [llength $excluded]"
 puts $report "cells $cells"
 puts $report [format "cell_area_um2 %.1f" $area]
 close $report
