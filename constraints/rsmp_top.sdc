@@ -16,12 +16,27 @@ if {$MODE ni {func capture shift}} {
 }
 
 # CORE CLOCK
+# The shift clock is high for 19.75 to 20.25 ns of its 40 ns at the clk pin. Shift timing takes the least
+# high time by default, which gives the lockup latches the least hold. SHIFT_HIGH=greatest selects the
+# other end, and the stagger and scan port checks time both.
+set ::shift_high_range {19.75 20.25}
 if {$MODE eq "shift"} {
   set clk_period 40.0
+  set shift_end least
+  if {[info exists ::SHIFT_HIGH]} {
+    set shift_end $::SHIFT_HIGH
+  } elseif {[info exists ::env(SHIFT_HIGH)] && $::env(SHIFT_HIGH) ne ""} {
+    set shift_end $::env(SHIFT_HIGH)
+  }
+  if {$shift_end ni {least greatest}} {
+    error "rsmp_top.sdc: SHIFT_HIGH is $shift_end, not least or greatest"
+  }
+  set clk_high [lindex $::shift_high_range [expr {$shift_end eq "least" ? 0 : 1}]]
+  create_clock -name clk -period $clk_period -waveform [list 0.0 $clk_high] [get_ports clk]
 } else {
   set clk_period 8.695
+  create_clock -name clk -period $clk_period [get_ports clk]
 }
-create_clock -name clk -period $clk_period [get_ports clk]
 
 # RING CLOCK
 # In capture and shift the ring domain runs on clk through the ring clock mux, so ring_clk exists in func alone.

@@ -315,9 +315,12 @@ Resets
 
 ``rst_n`` (core) and ``ring_rst_n`` (ring) are active low. Each asserts
 asynchronously and is released through a two-flop synchronizer
-(``rsmp_reset_sync``) in its own domain, and each domain also sees the other
-domain's reset through its handshake synchronizer. The lanes share the core
-reset, released by the top. In capture and shift ``test_mode`` bypasses the
+(``rsmp_reset_sync``) in its own domain. Each domain's view of the other
+domain's reset asserts together with that reset and is released through a
+two-flop synchronizer, so the ring node refuses a write from the moment
+``rst_n`` asserts. The lanes share the core reset, released by the top. Each
+lane's co-adder takes it at a ``clk`` edge instead, two edges late, so that the
+accumulator's inputs change only at rising edges (plan, Accumulator timing). In capture and shift ``test_mode`` bypasses the
 synchronizers, so each reset pin reaches the registers of its domain
 directly. Minimum lengths are those of the interface note (Resets):
 
@@ -356,6 +359,11 @@ func       0              0            8.695 ns (115 MHz)   ``ring_clk``, 50 ns
 capture    1              0            8.695 ns (115 MHz)   on ``clk``
 shift      1              1            40 ns (25 MHz)       on ``clk``
 =========  =============  ===========  ===================  ======================
+
+In shift ``clk`` is high for 19.75 to 20.25 ns of each period at the pin. The
+SDC creates the shift clock with the least high time, which leaves the lockup
+latches the least hold, and ``SHIFT_HIGH=greatest`` gives the other end. The
+stagger separation and scan port checks time both ends.
 
 ``test_mode`` is static in each mode. ``scan_en`` changes only while ``clk``
 is held low, with at least 40 ns of low ``clk`` before and after the change,

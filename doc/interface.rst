@@ -273,6 +273,9 @@ shift      1              1            40 ns     on ``clk`` through ``rsmp_clock
 * In capture the ring runs on ``clk``. Writes are performed and acknowledged,
   and reads pass unanswered (K = 0), because a read's value cannot arrive by
   the first data bit there.
+* In shift ``clk`` is high for at least 19.75 ns and at most 20.25 ns of each
+  40 ns period at the pin. Shift timing and the stagger separation hold at
+  both ends of that range.
 * In shift mode the five shift groups (top, lanes 0 to 3) are clocked in that
   order on staggered edges, each a fixed delay after the last.
 * ``scan_en`` changes only while ``clk`` is held low, with at least 40 ns of

@@ -3,8 +3,8 @@
 #
 #   openroad -exit -no_init -no_splash scripts/scan_port_timing.tcl
 #
-# Without CORNER the script runs itself at the slow, typical and fast corners. Settings come from the
-# environment: SCAN_DB (placed or routed top), SCAN_SPEF (parasitics of a routed top), LANE_VIEWS,
+# Without CORNER the script runs itself at the slow, typical and fast corners, each at both ends of the
+# shift clock's stated high time (SHIFT_HIGH least and greatest). Settings come from the environment: SCAN_DB (placed or routed top), SCAN_SPEF (parasitics of a routed top), LANE_VIEWS,
 # SCAN_OUT and BYPASS_LANE (the lane whose latches the scratch bypass takes out, 3 by default).
 
 proc env_or {name default} {
@@ -29,24 +29,31 @@ if {![info exists ::env(CORNER)]} {
   file mkdir $out_dir
   set failed {}
   foreach corner $corners {
-    set log $out_dir/$corner.log
-    set ::env(CORNER) $corner
-    set status [catch {exec openroad -exit -no_init -no_splash [info script] > $log 2>@1} message]
-    unset ::env(CORNER)
-    set text [read [set channel [open $log]]]
-    close $channel
-    foreach line [split $text "\n"] {
-      if {[regexp {^(SCAN PORTS|lane|top|worst|bypass|assume|note)\M} $line]} {
-        puts $line
+    foreach end {least greatest} {
+      set log $out_dir/${corner}_$end.log
+      set ::env(CORNER) $corner
+      set ::env(SHIFT_HIGH) $end
+      set status [catch {exec openroad -exit -no_init -no_splash [info script] > $log 2>@1} message]
+      unset ::env(CORNER)
+      unset ::env(SHIFT_HIGH)
+      set text [read [set channel [open $log]]]
+      close $channel
+      foreach line [split $text "\n"] {
+        if {[regexp {^(SCAN PORTS|lane|top|worst|bypass|assume|note|high)\M} $line]} {
+          puts $line
+        }
       }
+      if {![regexp -line {^SCAN PORTS (PASS|FAIL) corner ([^\s:]+)} $text -> verdict seen] || $seen ne $corner} {
+        fail "no verdict from the $corner session at the $end high time (exit status $status), see $log"
+      }
+      if {![regexp -line "^high $corner $end: " $text]} {
+        fail "the $corner session did not report the $end high time, see $log"
+      }
+      if {$verdict eq "FAIL"} {
+        lappend failed "$corner ($end high time)"
+      }
+      puts ""
     }
-    if {![regexp -line {^SCAN PORTS (PASS|FAIL) corner ([^\s:]+)} $text -> verdict seen] || $seen ne $corner} {
-      fail "no verdict from the $corner session (exit status $status), see $log"
-    }
-    if {$verdict eq "FAIL"} {
-      lappend failed $corner
-    }
-    puts ""
   }
   if {[llength $failed] > 0} {
     puts "SCAN PORTS FAIL: negative slack at [join $failed {, }]"
@@ -162,6 +169,12 @@ if {$flops_on_root > 0} {
 set ::MODE shift
 read_sdc [env_or SCAN_SDC constraints/rsmp_top.sdc]
 set_propagated_clock [all_clocks]
+set shift_end [env_or SHIFT_HIGH least]
+set clk_high [expr {[[sta::find_clock clk] time fall] * 1e9}]
+if {abs($clk_high - [lindex $::shift_high_range [expr {$shift_end eq "least" ? 0 : 1}]]) > 1e-6} {
+  fail "clk falls at $clk_high ns in the SDC, not at the $shift_end high time"
+}
+puts [format "high %s %s: clk high for %.2f ns of %.1f ns at the pin" $corner $shift_end $clk_high [get_property [get_clocks clk] period]]
 if {[info exists ::env(SCAN_SPEF)] && $::env(SCAN_SPEF) ne ""} {
   read_spef $::env(SCAN_SPEF)
 } else {

@@ -39,11 +39,12 @@ proc checksums {files} {
 }
 
 # TAP SEARCH HELPERS
-# Windows of each group with lane taps at the given nodes, from one corner's node file.
-proc search_windows {data choice} {
+# Windows of each group with lane taps at the given nodes, from one corner's node file, for a falling
+# edge at the clk pin high_time after the rising one.
+proc search_windows {data choice high_time} {
   set found {}
   foreach transition {rise fall} {
-    set offset [expr {$transition eq "fall" ? [dict get $data half] : 0.0}]
+    set offset [expr {$transition eq "fall" ? $high_time : 0.0}]
     dict set found top $transition [lmap side {min max} {expr {$offset + [dict get $data top $transition $side]}}]
     foreach group {lane0 lane1 lane2 lane3} {
       set node [dict get $data nodes [dict get $choice $group]]
@@ -76,12 +77,13 @@ proc edge_gap {first second period credit} {
   return [list $removed $full]
 }
 
-# Every pair of edges: {first one second other removed full}.
+# Every pair of edges at each stated high time: {first one second other removed full high_time}.
 proc search_pairs {data choice} {
   set groups {top lane0 lane1 lane2 lane3}
-  set found [search_windows $data $choice]
   set period [dict get $data period]
   set pairs {}
+  foreach high_time [dict get $data highs] {
+  set found [search_windows $data $choice $high_time]
   for {set i 0} {$i < 5} {incr i} {
     for {set j [expr {$i + 1}]} {$j < 5} {incr j} {
       set first [lindex $groups $i]
@@ -97,10 +99,11 @@ proc search_pairs {data choice} {
             }
           }
           lassign [edge_gap [dict get $found $first $one] [dict get $found $second $other] $period $credit] removed full
-          lappend pairs [list $first $one $second $other $removed $full]
+          lappend pairs [list $first $one $second $other $removed $full $high_time]
         }
       }
     }
+  }
   }
   return $pairs
 }
@@ -112,10 +115,10 @@ proc search_judge {data choice} {
   set full_least ""
   set lanes ""
   foreach entry [search_pairs $data $choice] {
-    lassign $entry first one second other removed full
+    lassign $entry first one second other removed full high_time
     if {$least eq "" || $removed < $least} {
       set least $removed
-      set pair "$first $one / $second $other"
+      set pair [format "%s %s / %s %s, %.2f ns high" $first $one $second $other $high_time]
     }
     if {$full_least eq "" || $full < $full_least} {
       set full_least $full
@@ -130,8 +133,8 @@ proc search_judge {data choice} {
 proc search_edges {data choice} {
   set lines {}
   foreach entry [search_pairs $data $choice] {
-    lassign $entry first one second other removed full
-    lappend lines [format "%-5s %-4s / %-5s %-4s %7.3f ns pessimism removed, %7.3f ns full derate" $first $one $second $other $removed $full]
+    lassign $entry first one second other removed full high_time
+    lappend lines [format "%.2f high %-5s %-4s / %-5s %-4s %7.3f ns pessimism removed, %7.3f ns full derate" $high_time $first $one $second $other $removed $full]
   }
   return $lines
 }
@@ -164,7 +167,7 @@ if {![info exists ::env(CORNER)]} {
     set text [read [set channel [open $log]]]
     close $channel
     foreach line [split $text "\n"] {
-      if {[regexp {^(STAGGER|group|window|branch|insertion|cppr|pair|step|lead|assume|note|annotation|taps|edges)\M} $line]} {
+      if {[regexp {^(STAGGER|falls|group|window|branch|insertion|cppr|pair|step|lead|assume|note|annotation|taps|edges)\M} $line]} {
         puts $line
       }
     }
@@ -409,9 +412,19 @@ set_timing_derate -late $derate_late -cell_delay
 set_timing_derate -early $derate_early -net_delay
 set_timing_derate -late $derate_late -net_delay
 set period [get_property [get_clocks clk] period]
-set half [expr {$period / 2.0}]
 if {abs($period - 40.0) > 1e-6} {
   fail "clk period in shift is $period ns, not 40"
+}
+
+# The falling edge comes from the SDC, which takes the least stated high time. The fall windows are
+# measured from that edge, so at the greatest high time they move later by the difference.
+set sdc_high [expr {[[sta::find_clock clk] time fall] * 1e9}]
+if {![info exists ::shift_high_range] || [llength $::shift_high_range] != 2} {
+  fail "$sdc states no shift high time range (shift_high_range)"
+}
+set highs $::shift_high_range
+if {abs($sdc_high - [lindex $highs 0]) > 1e-6} {
+  fail "clk falls at $sdc_high ns in the SDC, not at the least high time [lindex $highs 0] ns"
 }
 sta::worst_slack_cmd max
 
@@ -694,19 +707,19 @@ foreach group [lrange $groups 1 end] index {0 1 2 3} {
 puts "taps $kind: [join [lmap group [lrange $groups 1 end] {format "%s %d" $group [dict get $tap_pairs $group]}] {, }] pairs from the chain input, as $rtl_dir/rsmp_top.sv gives"
 
 set channel [open $out_dir/$corner.nodes w]
-puts $channel [list kind $kind half $half period $period top [dict get $measured top] taps $tap_pairs branches $branches nodes $nodes]
+puts $channel [list kind $kind highs $highs period $period top [dict get $measured top] taps $tap_pairs branches $branches nodes $nodes]
 close $channel
 
 # SEPARATION
-# Edge windows in one cycle: rise [early, late] from 0, fall from the half period. The chain's share of
+# Edge windows in one cycle: rise [early, late] from 0, fall from the high time. The chain's share of
 # each window scales with the pair count for the search below. Gaps are taken modulo the period, since
 # lane 3's fall can end past the next rise of the top group.
-proc windows {scale} {
-  global groups measured chain half
+proc windows {scale high_time} {
+  global groups measured chain
   set found {}
   foreach group $groups {
     foreach transition {rise fall} {
-      set offset [expr {$transition eq "fall" ? $half : 0.0}]
+      set offset [expr {$transition eq "fall" ? $high_time : 0.0}]
       set times {}
       foreach side {min max} {
         set part [dict get $chain $group $transition $side]
@@ -783,7 +796,7 @@ proc judge {found scale cppr} {
 }
 
 # REPORT
-puts "assume: shift mode from $sdc, clk period [format %.1f $period] ns, derates early $derate_early and late $derate_late on cells and nets, propagated clocks"
+puts "assume: shift mode from $sdc, clk period [format %.1f $period] ns, high [join $highs { to }] ns at the pin, derates early $derate_early and late $derate_late on cells and nets, propagated clocks"
 puts "assume: $top_netlist with $top_spef, $lane_netlist with $lane_spef under each lane instance"
 dict for {group count} $counts {
   lassign $count pins outside macros
@@ -791,8 +804,9 @@ dict for {group count} $counts {
   puts "note: $group group: $pins register clock pins$place, $macros SRAM clock pins left out"
 }
 
-set found [windows 1.0]
+set found [windows 1.0 [lindex $highs 0]]
 puts ""
+puts [format "falls %s: falling edges at the pin %s ns after the rising edge, windows below at %.2f ns" $kind [join $highs { and }] [lindex $highs 0]]
 puts [format "group %-6s %-9s %9s %9s %9s %9s %9s" corner "" "rise_min" "rise_max" "fall_min" "fall_max" "chain_r"]
 foreach group $groups {
   lassign [dict get $found $group rise] rise_low rise_high
@@ -848,42 +862,70 @@ for {set i 0} {$i < [llength $groups] - 1} {incr i} {
     $name $inverters $full]
 }
 
-lassign [judge $found 1.0 1] worst worst_pair lead
-lassign [judge $found 1.0 0] full_worst full_pair
+# JUDGEMENT AT EACH END OF THE HIGH TIME
+# The judged gap and lead are the least over both ends of the stated high time.
+set worst ""
+set lead ""
+set full_worst ""
+foreach high_time $highs {
+  set found [windows 1.0 $high_time]
+  lassign [judge $found 1.0 1] high_worst high_pair high_lead
+  lassign [judge $found 1.0 0] high_full high_full_pair
 
-# Every pair of edges, nearest first in the cycle.
-for {set i 0} {$i < [llength $groups]} {incr i} {
-  for {set j [expr {$i + 1}]} {$j < [llength $groups]} {incr j} {
-    set first [lindex $groups $i]
-    set second [lindex $groups $j]
-    foreach one {rise fall} {
-      foreach other {rise fall} {
-        set full [gap [dict get $found $first $one] [dict get $found $second $other] $period]
-        set removed $full
-        if {$one eq $other} {
-          lassign [dict get $found $first $one] low high
-          lassign [dict get $found $second $other] other_low other_high
-          set removed [expr {max($other_low - $high, $low - $other_high) + [common_spread $first $second $one 1.0]}]
-          foreach shift [list [expr {-$period}] $period] {
-            set removed [expr {min($removed, max($other_low + $shift - $high, $low - $other_high - $shift))}]
+  # Every pair of edges, nearest first in the cycle.
+  for {set i 0} {$i < [llength $groups]} {incr i} {
+    for {set j [expr {$i + 1}]} {$j < [llength $groups]} {incr j} {
+      set first [lindex $groups $i]
+      set second [lindex $groups $j]
+      foreach one {rise fall} {
+        foreach other {rise fall} {
+          set full [gap [dict get $found $first $one] [dict get $found $second $other] $period]
+          set removed $full
+          if {$one eq $other} {
+            lassign [dict get $found $first $one] low high
+            lassign [dict get $found $second $other] other_low other_high
+            set removed [expr {max($other_low - $high, $low - $other_high) + [common_spread $first $second $one 1.0]}]
+            foreach shift [list [expr {-$period}] $period] {
+              set removed [expr {min($removed, max($other_low + $shift - $high, $low - $other_high - $shift))}]
+            }
           }
+          puts [format "edges %s %.2f high %-5s %-4s / %-5s %-4s %7.3f ns pessimism removed, %7.3f ns full derate" $kind \
+            $high_time $first $one $second $other $removed $full]
         }
-        puts [format "edges %s %-5s %-4s / %-5s %-4s %7.3f ns pessimism removed, %7.3f ns full derate" $kind \
-          $first $one $second $other $removed $full]
       }
     }
+  }
+  puts [format "pair %s %.2f high: least gap %.3f ns between %s, common path pessimism removed" $kind $high_time $high_worst $high_pair]
+  puts [format "lead %s %.2f high: lane3 rise ends %.3f ns before the top fall begins" $kind $high_time $high_lead]
+  if {$worst eq "" || $high_worst < $worst} {
+    set worst $high_worst
+    set worst_pair [format "%s at %.2f ns high" $high_pair $high_time]
+  }
+  if {$full_worst eq "" || $high_full < $full_worst} {
+    set full_worst $high_full
+    set full_pair [format "%s at %.2f ns high" $high_full_pair $high_time]
+  }
+  if {$lead eq "" || $high_lead < $lead} {
+    set lead $high_lead
   }
 }
 puts [format "pair %s: least gap %.3f ns between %s, common path pessimism removed (need %.2f, judged)" $kind $worst $worst_pair $separation]
 puts [format "pair %s: least gap %.3f ns between %s, full derate (reported only)" $kind $full_worst $full_pair]
-puts [format "lead %s: lane3 rise ends %.3f ns before the top fall begins (need %.2f)" $kind $lead $separation]
+puts [format "lead %s: lane3 rise ends %.3f ns before the top fall begins at the least high time (need %.2f)" $kind $lead $separation]
 
 # PAIR COUNT
+# A step length passes when it passes at both ends of the high time.
 set passing {}
 for {set count 1} {$count <= 200} {incr count} {
   set scale [expr {double($count) / $step_pairs}]
-  lassign [judge [windows $scale] $scale 1] trial_worst trial_pair trial_lead
-  if {$trial_worst >= $separation && $trial_lead >= $separation} {
+  set fits 1
+  foreach high_time $highs {
+    lassign [judge [windows $scale $high_time] $scale 1] trial_worst trial_pair trial_lead
+    if {$trial_worst < $separation || $trial_lead < $separation} {
+      set fits 0
+    }
+  }
+  if {$fits} {
     lappend passing $count
   }
 }
