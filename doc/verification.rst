@@ -116,7 +116,7 @@ Run                                  Checks
 ``+test=saturate +seed=1``           saturated edges at phase 1/2 over the largest co-add (256 frames of six-row windows)
 ``+test=coadd_switch +seed=3``       two co-adds back to back, the second's configuration written while the first is in flight; one extra ``frame_start`` with two frames in flight, then ``STATUS.DROP`` = 1, ``DROP_COUNT`` = 1, ``STATUS.DROP`` cleared by writing 1, and the tiles unchanged; then three one-frame co-adds with different ``MIN_WEIGHT`` and ``OUT_FRAC``, where a 2,500-cycle ``tile_ready`` stall from 20 beats before the end of the first one's tiles makes the third flush wait behind two others
 ``+test=flush_stall +seed=2``        four ``tile_ready`` stalls of 1,000 to 4,000 cycles during the flush and 30% stream gaps
-``+test=reset_core +seed=3``         core reset alone; a core reset in each of two cycles of a flush held back by ``tile_ready``, and one more with ``clk`` stopped, each followed by the 'short' case; then the 'resume' case with a core reset at its checkpoint; then the 'done_reset' case in capture mode with a core reset on lane 0's done pulse
+``+test=reset_core +seed=3``         core reset alone; a core reset in each of two cycles of a flush held back by ``tile_ready``, and one more with ``clk`` stopped, each followed by the 'short' case; then the 'resume' case with a core reset at its checkpoint; then the 'done_reset' case in capture mode with a core reset on lane 0's done pulse; then ring writes against a core reset before their last data bit, and core resets spread over a clk cycle during resampling
 ``+test=reset_ring +seed=4``         ring reset alone; then the 'short' case
 ``+test=reset_both +seed=5``         both resets together; both again during a flush held back by ``tile_ready``, then the 'short' case
 ``+test=shift``                      the 'resume' case with a scan shift burst at its checkpoint, during which a frame of the 'short' case is sent
@@ -159,8 +159,19 @@ interface note (Resets):
    then fall inside the reset. ``pix_ready``, ``tile_valid`` and
    ``frame_done`` must be low before ``rst_n`` rises, and the 'short' case
    must again give exactly its tiles.
-#. Last, the core reset run resets the core on lane 0's ``frm_done`` pulse,
+#. The core reset run then resets the core on lane 0's ``frm_done`` pulse,
    as described below.
+#. 22 ring writes to ``MIN_WEIGHT`` follow, each with ``rst_n`` falling at a
+   point of the two ``ring_clk`` cycles before the edge that takes its last
+   data bit, spread evenly. Every one must come back with K = 0 and leave
+   the register at its default. In every reset run, a write whose last data
+   bit comes after ``rst_n`` falls and before the reset ends fails the run if
+   it gets K = 1.
+#. Last, 16 core resets fall at points spread evenly over one ``clk`` cycle
+   while the lanes resample the 'short' case, each lane writing an
+   accumulator word about one cycle in seven. The assertion
+   ``acc_pins_held`` in ``rsmp_coadder`` fails the run if an accumulator
+   input then changes between rising edges.
 
 The shift run stops ``clk`` low, raises ``test_mode`` and then ``scan_en``
 with at least 40 ns of low ``clk`` around each change, and shifts 1,200 cycles
@@ -174,7 +185,9 @@ reads them. The run then lowers ``scan_en`` and
 ``test_mode`` the same way and resets both domains, because the shift has
 replaced the ring node's state as well as the core's. The second frame then
 completes the co-add, and its tiles are correct only if the accumulators
-kept their contents through the shift.
+kept their contents through the shift and the reset after it. In RTL the
+co-adder's enable holds a write-back of the shifted frame at that point, so
+the run fails unless the enable clears while ``scan_en`` is high.
 
 Core reset on a done pulse
 ^^^^^^^^^^^^^^^^^^^^^^^^^^
