@@ -83,27 +83,27 @@ proc search_pairs {data choice} {
   set period [dict get $data period]
   set pairs {}
   foreach high_time [dict get $data highs] {
-  set found [search_windows $data $choice $high_time]
-  for {set i 0} {$i < 5} {incr i} {
-    for {set j [expr {$i + 1}]} {$j < 5} {incr j} {
-      set first [lindex $groups $i]
-      set second [lindex $groups $j]
-      foreach one {rise fall} {
-        foreach other {rise fall} {
-          set credit ""
-          if {$one eq $other} {
-            set credit 0.0
-            if {$first ne "top"} {
-              set node [dict get $data nodes [expr {min([dict get $choice $first], [dict get $choice $second])}]]
-              set credit [expr {[dict get $node $one max] - [dict get $node $one min]}]
+    set found [search_windows $data $choice $high_time]
+    for {set i 0} {$i < 5} {incr i} {
+      for {set j [expr {$i + 1}]} {$j < 5} {incr j} {
+        set first [lindex $groups $i]
+        set second [lindex $groups $j]
+        foreach one {rise fall} {
+          foreach other {rise fall} {
+            set credit ""
+            if {$one eq $other} {
+              set credit 0.0
+              if {$first ne "top"} {
+                set node [dict get $data nodes [expr {min([dict get $choice $first], [dict get $choice $second])}]]
+                set credit [expr {[dict get $node $one max] - [dict get $node $one min]}]
+              }
             }
+            lassign [edge_gap [dict get $found $first $one] [dict get $found $second $other] $period $credit] removed full
+            lappend pairs [list $first $one $second $other $removed $full $high_time]
           }
-          lassign [edge_gap [dict get $found $first $one] [dict get $found $second $other] $period $credit] removed full
-          lappend pairs [list $first $one $second $other $removed $full $high_time]
         }
       }
     }
-  }
   }
   return $pairs
 }
