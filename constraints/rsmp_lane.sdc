@@ -37,8 +37,8 @@ set_timing_derate -late 1.05 -net_delay
 switch $mode {
   flow {
     # Functional clocking for the flow. scan_en stays free on purpose, so that the scan paths
-    # are placed with the rest and get their hold repair.
-    set_case_analysis 0 [get_ports test_mode]
+    # are placed with the rest and get their hold repair. test_mode stays free as well, since it
+    # selects the co-adder's reset, and capture takes rst_n through that select.
   }
   func {
     # Functional mode holds both test controls low.
