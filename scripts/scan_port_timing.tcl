@@ -170,7 +170,7 @@ set ::MODE shift
 read_sdc [env_or SCAN_SDC constraints/rsmp_top.sdc]
 set_propagated_clock [all_clocks]
 set shift_end [env_or SHIFT_HIGH least]
-set clk_high [expr {[[sta::find_clock clk] time fall] * 1e9}]
+set clk_high [expr {round([[sta::find_clock clk] time fall] * 1e12) / 1000.0}]  ;# to the ps, since edge times are single precision
 if {abs($clk_high - [lindex $::shift_high_range [expr {$shift_end eq "least" ? 0 : 1}]]) > 1e-6} {
   fail "clk falls at $clk_high ns in the SDC, not at the $shift_end high time"
 }

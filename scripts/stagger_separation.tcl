@@ -418,7 +418,7 @@ if {abs($period - 40.0) > 1e-6} {
 
 # The falling edge comes from the SDC, which takes the least stated high time. The fall windows are
 # measured from that edge, so at the greatest high time they move later by the difference.
-set sdc_high [expr {[[sta::find_clock clk] time fall] * 1e9}]
+set sdc_high [expr {round([[sta::find_clock clk] time fall] * 1e12) / 1000.0}]  ;# to the ps, since edge times are single precision
 if {![info exists ::shift_high_range] || [llength $::shift_high_range] != 2} {
   fail "$sdc states no shift high time range (shift_high_range)"
 }
