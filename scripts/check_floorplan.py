@@ -285,11 +285,14 @@ def traces_to(iterm, port):
     return False
 
 
-def check_scan(block, rules):
+def check_scan(block, rules, excluded):
     scan = 0
+    plain = []
     for inst in block.getInsts():
         master = inst.getMaster().getName()
-        if master in PLAIN_FLOPS:
+        if master in PLAIN_FLOPS and inst.getName() in excluded:
+            plain.append(inst.getName())
+        elif master in PLAIN_FLOPS:
             fail("%s is a %s, not a scan flop" % (inst.getName(), master))
         elif master in LATCHES and not rules["latches_allowed"]:
             fail("%s is a latch (%s)" % (inst.getName(), master))
@@ -297,6 +300,10 @@ def check_scan(block, rules):
             scan += 1
             if not traces_to(inst.findITerm("SCE"), "scan_en"):
                 fail("%s takes SCE from elsewhere than scan_en" % inst.getName())
+    for name in sorted(set(excluded) - set(plain)):
+        fail("%s is kept out of the scan chains by the flow settings but is no plain flop here" % name)
+    if plain:
+        note("%d plain flops that the flow settings keep out of the chains: %s" % (len(plain), ", ".join(sorted(plain))))
     chains = package_value(rules["chains"])
     if chains:
         per_chain = -(-scan // chains)
@@ -338,7 +345,10 @@ def main():
     check_utilization(block, rules, micron)
     check_macros(block, rules, micron, rules["halo_um"])
     check_pins(block, rules, rules["max_signal_layer"], rules["supply_layer"])
-    check_scan(block, rules)
+    excluded = []
+    if rules["settings"] is not None:
+        excluded = (settings_value(design, rules["settings"], "scan_excluded") or "").split()
+    check_scan(block, rules, excluded)
 
     for line in notes:
         print("  " + line)
