@@ -9,6 +9,7 @@
     "rtl/rsmp_gather.sv",
     "rtl/rsmp_hfilter.sv",
     "rtl/rsmp_vfilter.sv",
+    "rtl/rsmp_sync_reset.sv",
     "rtl/rsmp_coadder.sv",
     "rtl/rsmp_lane_ctrl.sv",
     "rtl/rsmp_lane.sv"

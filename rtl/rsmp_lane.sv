@@ -53,16 +53,15 @@ module rsmp_lane
   // its own word. In test mode it takes rst_n directly, as scan needs.
   // Both flops stay out of the scan chains and clear while shifting, so the co-adder is held in reset
   // as soon as test_mode falls after a shift.
-  logic coadder_clear_first;
-  logic coadder_clear_second;
   logic coadder_rst_n;
 
-  always_ff @(posedge clk) begin
-    coadder_clear_first <= rst_n & ~scan_en;
-    coadder_clear_second <= coadder_clear_first;
-  end
-
-  assign coadder_rst_n = test_mode ? rst_n : coadder_clear_second;
+  rsmp_sync_reset u_coadder_reset (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .clear_n   (~scan_en),
+    .test_mode (test_mode),
+    .rst_n_out (coadder_rst_n)
+  );
 
   // INPUT REGISTERS
   logic                          win_valid_q;

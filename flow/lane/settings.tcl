@@ -19,7 +19,7 @@ set timing_driven_placement 1
 # SCAN
 set scan_chain_limit 400
 # The co-adder's reset flops and the accumulator enable clear while shifting, so they stay plain flops.
-set scan_excluded {coadder_clear_first_reg coadder_clear_second_reg u_coadder.acc_enable_reg}
+set scan_excluded {u_coadder_reset.first_stage_reg u_coadder_reset.second_stage_reg u_coadder.acc_enable_reg}
 set scan_band_height 15.0                 ;# serpentine band of a chain leg, four rows
 set port_buffer_cell sg13g2_buf_2
 
