@@ -664,13 +664,30 @@ set scan_delays 0
 set_input_delay -clock clk -min 0.0 [get_ports {scan_in[*]}]
 foreach pass {1 2 3} {
   set added 0
+  # A chain head in the ring domain runs on ring_clk in func, unrelated to scan_in's clock, and on clk
+  # through the ring mux's padded test input in shift: its hold is judged with test_mode high too.
+  set counts {}
+  foreach test_mode_value {0 1} {
+    unset_case_analysis [get_ports test_mode]
+    set_case_analysis $test_mode_value [get_ports test_mode]
+    estimate_parasitics -placement
+    foreach port [get_ports {scan_in[*]}] {
+      foreach data [scan_input_ends $port] {
+        set key [list [get_full_name $port] [get_full_name $data]]
+        set count [expr {[dict exists $counts $key] ? [dict get $counts $key] : 0}]
+        foreach corner {fast slow} {
+          set missing [expr {$scan_hold_target - [hold_slack $port $data $corner]}]
+          set count [expr {max($count, int(ceil($missing / [dict get $cell_delay $corner])))}]
+        }
+        dict set counts $key $count
+      }
+    }
+  }
+  unset_case_analysis [get_ports test_mode]
+  set_case_analysis 0 [get_ports test_mode]
   foreach port [get_ports {scan_in[*]}] {
     foreach data [scan_input_ends $port] {
-      set count 0
-      foreach corner {fast slow} {
-        set missing [expr {$scan_hold_target - [hold_slack $port $data $corner]}]
-        set count [expr {max($count, int(ceil($missing / [dict get $cell_delay $corner])))}]
-      }
+      set count [dict get $counts [list [get_full_name $port] [get_full_name $data]]]
       set loads $data
       set cell [get_full_name [get_cells -of_objects $data]]
       lassign [location_um [$block findInst [string map {[ \\[ ] \\]} $cell]]] x y
