@@ -290,8 +290,8 @@ shift      1              1            40 ns     on ``clk`` through ``rsmp_clock
   window at the pins follows that group's clock. The group's rising edge
   reaches its flops in these windows, in ns after the rising edge at the
   ``clk`` pin (stagger separation check, release 1.1 working build; falling
-  edges 20 ns later). The bits are 0 to 22 for the top group and 23 + 8n to
-  30 + 8n for lane n:
+  edges one high time later). The bits are 0 to 22 for the top group and
+  23 + 8n to 30 + 8n for lane n:
 
   ======  ================  ================  ==================================
   Group   Slow              Fast              Release 1.0, slow / fast

@@ -476,7 +476,7 @@ balance of the top tree to the lanes 0.2 ns and the trunk branches 0.1 ns.
 Shift stagger
 ^^^^^^^^^^^^^
 
-Both edges of the 50% shift clock draw current, so the groups' rising and
+Both edges of the shift clock draw current, so the groups' rising and
 falling edges must be 1.5 ns apart at the flops. The requirements state this
 target, as all their targets, at the slow corner (1.08 V, 125 C). The plan
 aims higher, at 1.5 ns at every corner with 5% derates, and sizes the chain
@@ -493,11 +493,13 @@ Separate delay lines per group would not close: the derate then acts on the
 whole of each line, and lane 3's line against lane 2's at the fast corner
 leaves 7.2 x 0.95 - 5.4 x 1.05 = 1.17 ns before skew.
 
-The last group's rising edge must lead the top group's falling edge at 20 ns
-by 1.5 ns at the slow corner as well. The spread of four steps, late-derated,
-is therefore at most 20 - 1.5 - 0.3 = 18.2 ns, that is 4.55 ns a step. The
-ratio of slow to fast delay sets the choice of cell (delays of a chain of
-eight, read from the kit's Liberty with OpenSTA, 0.1 ns input slew):
+The last group's rising edge must lead the top group's falling edge by
+1.5 ns at the slow corner as well. That edge comes earliest at the least high
+time of the shift clock, 19.75 ns (interface note, Test control). The spread
+of four steps, late-derated, is therefore at most 19.75 - 1.5 - 0.3 =
+17.95 ns, that is 4.49 ns a step. The ratio of slow to fast delay sets the
+choice of cell (delays of a chain of eight, read from the kit's Liberty with
+OpenSTA, 0.1 ns input slew):
 
 =========================  ===========  ===========  =======
 Cell                       Slow, each   Fast, each   Ratio
@@ -509,7 +511,7 @@ Cell                       Slow, each   Fast, each   Ratio
 =========================  ===========  ===========  =======
 
 A step of delay gates at 2.0 ns fast becomes 2.0 x 2.35 x 1.05 = 4.94 ns slow,
-over the 4.55 ns allowed. Buffers give 2.0 x 2.24 x 1.05 = 4.70 ns, also
+over the 4.49 ns allowed. Buffers give 2.0 x 2.24 x 1.05 = 4.70 ns, also
 over. Inverters give 2.0 x 2.12 x 1.05 = 4.45 ns in the table above, so
 each step is built from pairs of ``sg13g2_inv_1``
 (``rsmp_pkg::STAGGER_STEP_PAIRS``).
@@ -517,9 +519,10 @@ each step is built from pairs of ``sg13g2_inv_1``
 Placed, with wires, a pair measures 0.1055 ns slow and 0.0451 ns fast, a
 ratio of 2.34 (stagger separation script on the placed top, runs, stagger).
 At 48 pairs the slow spread was 21.3 ns late-derated, so lane 3's rising edge
-fell after the top group's falling edge; at most 41 pairs fit the slow
-corner. The design uses 40 pairs: 1.80 ns fast (1.71 ns early-derated) and 4.43 ns
-slow late-derated, a spread of 17.7 ns. The fast corner then keeps 1.5 ns only
+fell after the top group's falling edge; at most 40 pairs fit the slow
+corner. The design uses 40 pairs: 1.80 ns fast (1.71 ns early-derated) and
+4.43 ns slow late-derated, a spread of 17.7 ns against the 17.95 ns
+allowed. The fast corner then keeps 1.5 ns only
 if the branches after the taps are balanced within 0.1 ns and the groups'
 own skew in shift stays within about 0.15 ns at the fast corner (the lane
 tree measures 0.147 ns there), so the margin at both corners is a few tens of
