@@ -36,8 +36,8 @@ Unit                   Job
 
 SRAMs, clock gates, synchronizers, clock muxes and the shift stagger sit behind
 the wrappers ``rsmp_sram_512x32``, ``rsmp_sram_512x64``, ``rsmp_clock_gate``,
-``rsmp_sync``, ``rsmp_reset_sync``, ``rsmp_clock_mux``, ``rsmp_shift_stagger``
-and ``rsmp_lockup``.
+``rsmp_sync``, ``rsmp_reset_sync``, ``rsmp_sync_reset``, ``rsmp_clock_mux``,
+``rsmp_shift_stagger`` and ``rsmp_lockup``.
 
 Processing
 ----------
@@ -323,10 +323,11 @@ The SRAM needs its inputs held for up to about 1 ns after the edge at the slow
 corner, so the co-adder changes them only at rising edges of ``clk``:
 
 * The address and write-data registers have no reset.
-* The co-adder takes the core reset from two plain flops, two edges after
-  ``rst_n`` asserts, and clears enable and write at the edge after that. A
-  write-back under way when ``rst_n`` asserts therefore completes at its own
-  word with its own data, and later ones do not take place. In test mode the
+* The co-adder takes the core reset from ``rsmp_sync_reset``, two plain
+  flops that pass its assertion two edges after ``rst_n`` asserts, and
+  clears enable and write at the edge after that. A write-back under way
+  when ``rst_n`` asserts therefore completes at its own word with its own
+  data, and later ones do not take place. In test mode the
   co-adder takes ``rst_n`` directly.
 * Each pixel carries its frame's first and last flags through the co-adder,
   so a write-back never reads the frame table, which the reset clears at any
