@@ -151,10 +151,13 @@ for {set lane 0} {$lane < 4} {incr lane} {
 # drives only a lane's scan_in, so the latch-to-lane setup check is false in func and capture, and so is
 # the setup check at the latch's D: in release 1.2's first run the delay took up to 4.271 ns of the
 # latch's open phase in func at slow, so sign-off read 0 ns of setup there at every corner and the
-# flow's setup repair stopped at those latches. Both hold checks stay.
+# flow's setup repair stopped at those latches. The same holds for every path from a scan_in, which
+# the check shows to reach nothing but lockup latches' data pins and the top chains' heads' scan data
+# pins. Every hold check stays.
 if {$MODE ne "shift"} {
   set_false_path -setup -through [get_pins {g_lane_scan*.u_lockup.u_latch/Q}]  ;# scan data unused while scan_en is low
   set_false_path -setup -to [get_pins {g_lane_scan*.u_lockup.u_latch/D}]       ;# scan data unused while scan_en is low
+  set_false_path -setup -from $scan_inputs                                     ;# scan data unused while scan_en is low
 }
 
 # RING PORT

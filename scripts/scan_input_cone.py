@@ -1,4 +1,4 @@
-"""Fan-out of every scan input, the proof behind the setup exception through the lockup latches."""
+"""Fan-out of every scan input, the proof behind the setup exceptions on scan data outside shift."""
 
 import re
 import sys
@@ -44,7 +44,16 @@ def check_lane(block):
     ports = [bterm for bterm in block.getBTerms() if bterm.getName().startswith("scan_in")]
     if not ports:
         fail("lane: no scan_in port")
+    heads, latches = scan_input_loads(ports, "lane", False)
+    print("lane: %d scan_in ports reach %d chain heads" % (len(ports), heads))
+    return len(ports)
+
+
+def scan_input_loads(ports, level, latches_allowed):
+    """Follows each port through buffers, inverters and delay cells; every load must be a chain head's
+    SCD pin whose SCE comes from scan_en, or, where latches_allowed, a lockup latch's D pin."""
     heads = 0
+    latches = 0
     for bterm in ports:
         pending = [bterm.getNet()]
         seen = set()
@@ -68,12 +77,14 @@ def check_lane(block):
                 if master in SCAN_FLOPS and pin == "SCD":
                     heads += 1
                     if not traces_to(inst.findITerm("SCE"), "scan_en"):
-                        fail("lane: %s reaches %s, whose SCE does not come from scan_en"
-                             % (bterm.getName(), inst.getName()))
+                        fail("%s: %s reaches %s, whose SCE does not come from scan_en"
+                             % (level, bterm.getName(), inst.getName()))
                     continue
-                fail("lane: %s reaches %s/%s (%s)" % (bterm.getName(), inst.getName(), pin, master))
-    print("lane: %d scan_in ports reach %d chain heads" % (len(ports), heads))
-    return len(ports)
+                if latches_allowed and pin == "D" and LATCH.match(inst.getName().replace("\\", "")):
+                    latches += 1
+                    continue
+                fail("%s: %s reaches %s/%s (%s)" % (level, bterm.getName(), inst.getName(), pin, master))
+    return heads, latches
 
 
 def check_top(block, lane_ports):
@@ -96,6 +107,11 @@ def check_top(block, lane_ports):
     if latches != 4 * lane_ports:
         fail("top: %d lockup latches, expected %d" % (latches, 4 * lane_ports))
     print("top: %d lockup latches" % latches)
+    ports = [bterm for bterm in block.getBTerms() if bterm.getName().startswith("scan_in")]
+    heads, reached = scan_input_loads(ports, "top", True)
+    if reached != latches:
+        fail("top: scan_in ports reach %d lockup latches' D pins, expected %d" % (reached, latches))
+    print("top: %d scan_in ports reach %d chain heads and %d lockup latches" % (len(ports), heads, reached))
 
 
 def main():
@@ -107,7 +123,7 @@ def main():
     if failures:
         print("SCAN INPUTS FAIL: %d faults" % len(failures))
         return 1
-    print("SCAN INPUTS PASS: every lane scan_in reaches only chain heads' SCD, every lockup latch only a lane's scan_in")
+    print("SCAN INPUTS PASS: every scan_in reaches only chain heads' SCD and lockup latches' D, every lockup latch only a lane's scan_in")
     return 0
 
 
