@@ -151,13 +151,28 @@ for {set lane 0} {$lane < 4} {incr lane} {
 # drives only a lane's scan_in, so the latch-to-lane setup check is false in func and capture, and so is
 # the setup check at the latch's D: in release 1.2's first run the delay took up to 4.271 ns of the
 # latch's open phase in func at slow, so sign-off read 0 ns of setup there at every corner and the
-# flow's setup repair stopped at those latches. The same holds for every path from a scan_in, which
-# the check shows to reach nothing but lockup latches' data pins and the top chains' heads' scan data
-# pins. Every hold check stays.
+# flow's setup repair stopped at those latches. Every hold check stays.
 if {$MODE ne "shift"} {
   set_false_path -setup -through [get_pins {g_lane_scan*.u_lockup.u_latch/Q}]  ;# scan data unused while scan_en is low
   set_false_path -setup -to [get_pins {g_lane_scan*.u_lockup.u_latch/D}]       ;# scan data unused while scan_en is low
-  set_false_path -setup -from $scan_inputs                                     ;# scan data unused while scan_en is low
+}
+
+# The same check shows that each other scan_in reaches only a top chain head's scan data pin (SCD), whose
+# SCE comes from scan_en. The heads of the top chains in the ring domain take their delay for shift, where
+# that domain runs on clk, so in capture, where it does too, the scan data's setup check there is false as
+# well. In func the ring domain runs on ring_clk and these paths stay timed, so that every scan_in keeps a
+# clock. The exception names the heads' pins, not the ports, which stay synchronous inputs. A netlist
+# without chains has no such pin and gets no exception.
+if {$MODE eq "capture"} {
+  set scan_heads {}
+  foreach pin [get_fanout -from $scan_inputs -endpoints_only -flat] {
+    if {[regexp {/SCD$} [get_full_name $pin]]} {
+      lappend scan_heads $pin
+    }
+  }
+  if {[llength $scan_heads] > 0} {
+    set_false_path -setup -to $scan_heads  ;# scan data unused while scan_en is low
+  }
 }
 
 # RING PORT
