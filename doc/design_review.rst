@@ -62,7 +62,7 @@ First round
      - major
      - Generated clock per group in shift; inter-group functional paths false in shift only
      - signoff timing in ``shift``, chain check
-     - lane pass; top: setup and hold met in shift, func and capture at every corner (release 1.2 run, commit e470b56, sign-off passes)
+     - lane pass; top: setup and hold met in shift, func and capture at every corner (release 1.3 run, commit a09cabc, sign-off passes)
    * - R8
      - A reset of one domain alone replays the last ring write
      - major
@@ -86,13 +86,13 @@ First round
      - major
      - Lane TopMetal1 straps carry the vertical current, fed at both ends; the lane's run is fed only there
      - signoff ``ir`` at lane (end-fed) and top (twelve taps)
-     - lane pass, 0.141% (func), 0.053% (shift); top pass, 0.157% (func), 0.065% (shift, with the lane's shift report), release 1.2 run
+     - lane pass, 0.148% (func), 0.052% (shift); top pass, 0.155% (func), 0.066% (shift, with the lane's shift report), release 1.3 run
    * - R12
      - Stagger sized with the wrong slow/fast ratio puts lane 3 1.1 ns from the top group's falling edge
      - major
      - Shared chain of inverter pairs, 40 a step (placed ratio 2.34); branches balanced within 0.1 ns; lane 2's and lane 3's selects take the chain 38 and 35 pairs into their steps (a metal-only ECO in release 1.1, in the RTL since release 1.2)
      - stagger separation script (``make check-stagger`` for the requirement at slow, ``make check-stagger-aim`` for the plan's aim at every corner)
-     - requirement (slow): pass, 2.060 ns (1.728 ns in release 1.1, 1.404 ns in release 1.0). Plan's aim at every corner: open, 1.256 ns fast and 1.910 ns typical, lane 2 against lane 3 (release 1.2 run, flat on both levels' SPEF)
+     - requirement (slow): pass, 1.650 ns at 19.75 ns high and 1.822 ns at 20.25 ns (2.060 ns at 20 ns in release 1.2, 1.728 ns in release 1.1, 1.404 ns in release 1.0). Plan's aim at every corner: open, 1.257 ns fast and 1.923 ns typical, the top group against lane 0 (release 1.3 run, flat on both levels' SPEF)
    * - R13
      - Scan ports timed from one mean arrival over five groups
      - major
@@ -130,13 +130,13 @@ Second round
      - major
      - A lockup latch in the top group, open while ``clk`` is low, ahead of each lane's ``scan_in``, so every ``scan_in`` is taken on the undelayed group's clock
      - scan port script (``make check-scan-ports``), signoff timing in ``shift``, scan flush
-     - flush pass; sign-off's shift timing passes; the scan port script, which launches ``scan_in`` at the pins, failed by 2.773 ns slow and 1.232 ns fast in releases 1.0 and 1.1 and passes at every corner in the release 1.2 run (see T1)
+     - flush pass; sign-off's shift timing passes; the scan port script, which launches ``scan_in`` at the pins, failed by 2.773 ns slow and 1.232 ns fast in releases 1.0 and 1.1 and passes at every corner in the release 1.2 and 1.3 runs, in 1.3 at both ends of the shift clock's high time (see T1)
    * - S2
      - Separate delay lines cannot keep 1.5 ns between lanes 2 and 3 with 5% derates (1.17 ns before skew)
      - major
      - One shared chain with a tap per group, step 2.0 ns fast
      - stagger separation script (``make check-stagger``, ``make check-stagger-aim``)
-     - lanes 2 and 3, pessimism removed: 1.256 ns fast, 3.150 ns slow; least gap of all pairs 2.060 ns slow (pass) and 1.256 ns fast (aim open) (release 1.2 run)
+     - lanes 2 and 3, pessimism removed: 1.285 ns fast, 3.222 ns slow; least gap of all pairs 1.650 ns slow (pass) and 1.257 ns fast (aim open) (release 1.3 run, 19.75 ns high)
    * - S3
      - Tile origins written for the next co-add are used by the last frame of the current one, or not yet by the first frame of the next
      - major
@@ -172,4 +172,4 @@ the plan.
      - major
      - Reviewed first: a capture latch open while ``clk`` is high ahead of each lockup latch. Hold at the pins then passes by about 17 ns, but each load's first bit would have to be on ``scan_in`` at the last falling edge before the load, which the interface does not ask and the scan flush does not do, so it was not taken. Adopted: the plan's clocking stays, each ``scan_in`` gets delay cells ahead of its first latch or flop until hold is met from the pins at both corners, and the latch-to-lane setup check, which that delay shortens outside shift, is false in func and capture (every chain head takes D there, shown by ``make check-scan-inputs``)
      - ``make check-scan-ports`` (pins, three corners), ``make check-scan-inputs``, scan flush, signoff timing in every mode
-     - release 1.2 run (commit e470b56, clean checkout of 8abf496): scan ports pass at every corner on the final databases (hold into the latches at least 1.626 ns slow, 0.989 ns typical, 0.662 ns fast; latch to lane 3's heads 4.817 ns slow), all 355 delay cells in the final netlist, ``check-scan-inputs`` and the flush pass, and signoff timing passes in every mode (setup at the latches' D in shift +3.639 ns slow) (run record *Release 1.2*). The first 1.2 run (e522092) passed the same checks, but sign-off read 0 ns of setup at the latches' D in func and capture (borrowing), which commit 8abf496 makes false outside shift; before it, the working build had failed after its ECO (-2.034 ns slow), whose setup repair swapped the delay cells for buffers (run record *Release 1.2 respin, working build*)
+     - release 1.2 run (commit e470b56, clean checkout of 8abf496): scan ports pass at every corner on the final databases (hold into the latches at least 1.626 ns slow, 0.989 ns typical, 0.662 ns fast; latch to lane 3's heads 4.817 ns slow), all 355 delay cells in the final netlist, ``check-scan-inputs`` and the flush pass, and signoff timing passes in every mode (setup at the latches' D in shift +3.639 ns slow) (run record *Release 1.2*). The first 1.2 run (e522092) passed the same checks, but sign-off read 0 ns of setup at the latches' D in func and capture (borrowing), which commit 8abf496 makes false outside shift; before it, the working build had failed after its ECO (-2.034 ns slow), whose setup repair swapped the delay cells for buffers (run record *Release 1.2 respin, working build*). In release 1.3 two top chains begin in the ring domain, which the tree stage had sized with ``test_mode`` low only (first 1.3 run: hold -2.031 ns slow at chains 12 and 13); the stage now sizes with ``test_mode`` high too, and the release 1.3 run passes at every corner at both high times with 400 delay cells (hold into the latches at least 1.309 ns slow, 0.528 ns fast) (run record *Release 1.3*)

@@ -13,14 +13,15 @@ leave on the east edge. Clock, resets, register ring, frame sideband and test
 ports enter on the south edge, and supply comes in at twelve taps on
 TopMetal2 along the north and south edges.
 
-The figures below come from the release 1.2 run (run record *Release 1.2*),
-which rebuilt both levels from RTL on a clean checkout of commit 8abf496
+The figures below come from the release 1.3 run (run record *Release 1.3*),
+which rebuilt both levels from RTL on a clean checkout of commit 70aed7b
 with twelve threads and signed off the lane and the top in both power
-modes; commit e470b56 holds the figures that it recorded. Release 1.2 is a
-base-layer respin of release 1.1: the stagger taps are in the RTL, the flow
-adds antenna diodes to a stricter margin, and every ``scan_in`` carries hold
-delay sized from the block's pins. Each figure names the report or run that
-produced it, with ``build/`` the release run's build folder:
+modes, the top with the SDC of commit e0d36a3; commit a09cabc holds the
+figures that it recorded. Release 1.3 is a new layout of both levels: the
+ring node refuses a write from the moment the core reset asserts, the
+accumulator's inputs change only at clock edges when the core reset
+asserts, and the shift clock's high time is stated and timed at both ends.
+Each figure names the report or run that produced it, with ``build/`` the release run's build folder:
 ``build/rsmp_top/`` holds the released top and ``build/rsmp_lane/`` the
 lane. The misses that are still open are listed at the end of these notes.
 
@@ -29,17 +30,17 @@ Outline
 
 The block is a 2:1 rectangle of 3,999.24 x 1,999.62 um (7.997 mm2). Its core
 lies one site (0.48 um) and one row (3.78 um) inside the outline. The four
-lanes, 969.6 x 1,568.7 um each and upright (R0), fill the north edge with
-39.84 um channels, and the band below them is 430.92 um high
+lanes, 969.6 x 1,546.02 um each and upright (R0), fill the north edge with
+39.84 um channels, and the band below them is 453.60 um high
 (``build/rsmp_top/outline.txt``).
 
 ========  ======================  ======================
 Instance  x (um)                  y (um)
 ========  ======================  ======================
-u_lane0   0.48 to 970.08          430.92 to 1,999.62
-u_lane1   1,009.92 to 1,979.52    430.92 to 1,999.62
-u_lane2   2,019.36 to 2,988.96    430.92 to 1,999.62
-u_lane3   3,028.80 to 3,998.40    430.92 to 1,999.62
+u_lane0   0.48 to 970.08          453.60 to 1,999.62
+u_lane1   1,009.92 to 1,979.52    453.60 to 1,999.62
+u_lane2   2,019.36 to 2,988.96    453.60 to 1,999.62
+u_lane3   3,028.80 to 3,998.40    453.60 to 1,999.62
 ========  ======================  ======================
 
 Pins
@@ -53,8 +54,8 @@ are those of the routed top (``build/rsmp_top/final.def``).
 =====================================================  =====  ====================================
 Ports                                                  Edge   Position (um)
 =====================================================  =====  ====================================
-``pix_data[63:0]``, ``pix_valid``, ``pix_ready``       west   y 283.08 to 419.58
-``tile_data[31:0]``, ``tile_valid``, ``tile_ready``    east   y 350.28 to 419.58
+``pix_data[63:0]``, ``pix_valid``, ``pix_ready``       west   y 306.18 to 442.68
+``tile_data[31:0]``, ``tile_valid``, ``tile_ready``    east   y 373.38 to 442.68
 ``clk``                                                south  x 1,999.68
 ``rst_n``, ``ring_rst_n``                              south  x 1,993.92 and 1,998.72
 ``ring_clk``, ``ring_in``, ``ring_out``                south  x 1,996.32 to 2,005.92
@@ -74,8 +75,8 @@ The pin placer chooses each position inside a region that the floorplan
 script (``flow/top/floorplan.tcl``) sets, so a rebuild can move a pin within
 its region. The LEF abstract of the hand-off is the reference for the chip.
 
-* West and east pins lie between 10 um and 420 um above the south edge, at
-  band height.
+* West and east pins lie between 10 um above the south edge and 10 um
+  below the band's top (443 um in this layout), at band height.
 * ``clk`` is fixed at the centre of the south edge. The resets, ring, frame
   sideband and test controls lie within 120 um of the centre.
 * The top's scan pins lie within 400 um of the centre, and each lane's within
@@ -94,11 +95,11 @@ TopMetal1 on the routed top, with this signal wire on each layer
 Layer      Signal wire
 =========  ==============
 Metal1     0 um
-Metal2     604,851 um
-Metal3     1,232,917 um
-Metal4     422,521 um
-Metal5     1,100,300 um
-TopMetal1  520 um
+Metal2     611,129 um
+Metal3     1,230,495 um
+Metal4     455,511 um
+Metal5     1,086,350 um
+TopMetal1  408 um
 TopMetal2  0 um
 =========  ==============
 
@@ -157,7 +158,7 @@ Metal1     followpins                 0.44 um  3.78 um   each row
   ideal points, and the drop of such a feed is not measured.
 * No TopMetal2 line wider than 5 um comes within 5 um of another over more
   than 50 um on the routed top (the project's TopMetal2 spacing check,
-  ``build/checks/tm2``, in the run record *Release 1.2*).
+  ``build/checks/tm2``, in the run record *Release 1.3*).
 
 IR drop
 ^^^^^^^
@@ -170,24 +171,24 @@ of the two levels add. Static drops at the slow corner:
 =====  =====  ========  ========  ========  =====  ===========================================
 Level  Mode   Power     VDD       VSS       Limit  Run
 =====  =====  ========  ========  ========  =====  ===========================================
-lane   func   38.47 mW  0.136%    0.141%    0.6%   ``build/signoff/rsmp_lane-func``
-lane   shift  10.83 mW  0.050%    0.053%    0.6%   ``build/signoff/rsmp_lane-shift``
-top    func   190.5 mW  0.146%    0.157%    1.0%   ``build/signoff/rsmp_top-func``
-top    shift  71.2 mW   0.055%    0.065%    1.0%   ``build/signoff/rsmp_top-shift``
+lane   func   38.18 mW  0.148%    0.137%    0.6%   ``build/signoff/rsmp_lane-func``
+lane   shift  10.72 mW  0.052%    0.051%    0.6%   ``build/signoff/rsmp_lane-shift``
+top    func   190.0 mW  0.150%    0.155%    1.0%   ``build/signoff/rsmp_top-func``
+top    shift  71.75 mW  0.066%    0.066%    1.0%   ``build/signoff/rsmp_top-shift``
 =====  =====  ========  ========  ========  =====  ===========================================
 
 The top's runs count each lane with the power of the lane's own run in the
-same mode (38.47 mW in func, 10.83 mW in shift), so the top's figures are
+same mode (38.18 mW in func, 10.72 mW in shift), so the top's figures are
 estimates that rest on the lane's reports. The IR reports of each mode
 against the taps are in the ``ir`` folder of each run.
 
 The plan's split gives the whole limit to the block's two levels and leaves
 no share of it to the chip's grid ahead of the taps. Measured, the block
-takes 0.298% in func and 0.118% in shift at the workload's power (worst rail
-of each level added, VSS in both modes), which is 0.373% and 0.148% at 1.25
-times that power. If the chip counts its drop up to the taps against the
-same 2%, it may therefore take 1.627% (17.6 mV at 1.08 V) in func and
-1.852% (20.0 mV) in shift. These two figures are arithmetic on the runs
+takes 0.303% in func and 0.118% in shift at the workload's power (worst rail
+of each level added: the lane's VDD and the top's VSS), which is 0.379% and
+0.148% at 1.25 times that power. If the chip counts its drop up to the taps
+against the same 2%, it may therefore take 1.621% (17.5 mV at 1.08 V) in
+func and 1.852% (20.0 mV) in shift. These two figures are arithmetic on the runs
 above, not a separate run.
 
 Clocks
@@ -218,10 +219,10 @@ is the first row):
 =======  =============  ========  ========  ========
 Mode     Clock          Slow      Typical   Fast
 =======  =============  ========  ========  ========
-func     ``clk``        3.463 ns  2.149 ns  1.422 ns
-capture  ``clk``        3.462 ns  2.148 ns  1.421 ns
-shift    top group      3.216 ns  1.996 ns  1.322 ns
-func     ``ring_clk``   0.917 ns  0.565 ns  0.359 ns
+func     ``clk``        3.834 ns  2.373 ns  1.566 ns
+capture  ``clk``        3.835 ns  2.373 ns  1.566 ns
+shift    top group      3.589 ns  2.221 ns  1.466 ns
+func     ``ring_clk``   0.843 ns  0.520 ns  0.329 ns
 =======  =============  ========  ========  ========
 
 Measured flat through both levels in func, with the lanes' netlists and
@@ -231,28 +232,29 @@ SPEF under their instances (the project's flat timing check,
 ======  ====================  ========  ====================
 Corner  Register clock pins   Skew      SRAM clock pins
 ======  ====================  ========  ====================
-slow    3.181 to 3.730 ns     0.549 ns  3.212 to 3.331 ns
-fast    1.290 to 1.543 ns     0.252 ns  1.295 to 1.355 ns
+slow    3.519 to 4.117 ns     0.598 ns  3.561 to 3.700 ns
+fast    1.428 to 1.682 ns     0.254 ns  1.438 to 1.487 ns
 ======  ====================  ========  ====================
 
 * The targets are at most 5.1 ns of insertion and 0.6 ns of skew in func.
-  Both are met. Skew keeps 0.051 ns of margin at the slow corner, where the
-  earliest pin is lane 3's ``u_coadder.add_weight[12]_reg`` and the latest
-  ``g_band[3].g_map_stage[1].u_stage.out_data[5]_reg`` in the top. Release
-  1.1 read 3.582 to 4.158 ns and 0.576 ns.
+  Both are met. Skew keeps only 0.002 ns of margin at the slow corner,
+  where the earliest pin is lane 2's ``u_coadder.queue_first[1]_reg`` and
+  the latest the gate of the lockup latch
+  ``g_lane_scan[1].g_chain[4].u_lockup.u_latch`` in the top. Release 1.2
+  read 3.181 to 3.730 ns and 0.549 ns.
 * The flat check does not run at the typical corner and does not report
   insertion in capture or shift, so those figures are not measured flat.
-* The lanes' ``clk`` pins see the clock at 1.960, 1.938, 1.953 and 1.905 ns
-  slow and 0.785, 0.776, 0.790 and 0.756 ns fast, lanes 0 to 3
+* The lanes' ``clk`` pins see the clock at 2.325, 2.285, 2.272 and 2.284 ns
+  slow and 0.926, 0.914, 0.910 and 0.914 ns fast, lanes 0 to 3
   (``build/rsmp_top/final_report.txt``). That report reads the top's
-  registers at 3.236 to 3.730 ns slow and 1.324 to 1.543 ns fast, and the
-  lanes' flops, the routed lane's tree added to each lane pin, at 3.411 to
-  3.699 ns slow and 1.394 to 1.529 ns fast. Sign-off's ``clock_skew_ns``,
-  with the lanes timed by their Liberty views, is 0.494 ns.
-* Clock-pin slew is 143.8 ps at typical
-  (``g_band[3].u_done_pipe.stage[1]_reg``) against 150 ps, which passes. The
-  flow's final report reads 342 ps at slow, at the entry gate of
-  ``u_loader.g_landing[1].g_entry[2]`` (442 ps in release 1.1).
+  registers at 3.544 to 4.103 ns slow and 1.429 to 1.662 ns fast, and the
+  lanes' flops, the routed lane's tree added to each lane pin, at 3.747 to
+  4.042 ns slow and 1.531 to 1.661 ns fast. Sign-off's ``clock_skew_ns``,
+  with the lanes timed by their Liberty views, is 0.559 ns.
+* Clock-pin slew is 146.6 ps at typical
+  (``u_loader.band_beat[218]_reg``) against 150 ps, which passes. The
+  flow's final report reads 400 ps at slow, at the clock gate of
+  ``u_regs.g_dist[4]``.
 
 Port skew
 ^^^^^^^^^
@@ -263,10 +265,10 @@ count from (``clocks`` check of ``build/signoff/rsmp_top-func/report.json``):
 =======  ============  ========  ========  ========  ======  ==============
 Mode     Clock         Slow      Typical   Fast      Limit   Port registers
 =======  ============  ========  ========  ========  ======  ==============
-func     ``clk``       0.210 ns  0.134 ns  0.096 ns  0.5 ns  170
-func     ``ring_clk``  0.001 ns  0.002 ns  0.003 ns  1.5 ns  2
-capture  ``clk``       0.209 ns  0.133 ns  0.095 ns  0.5 ns  172
-shift    top group     0.209 ns  0.133 ns  0.095 ns  1.2 ns  204
+func     ``clk``       0.288 ns  0.182 ns  0.135 ns  0.5 ns  168
+func     ``ring_clk``  0.003 ns  0.003 ns  0.003 ns  1.5 ns  2
+capture  ``clk``       0.183 ns  0.119 ns  0.093 ns  0.5 ns  149
+shift    top group     0.289 ns  0.183 ns  0.135 ns  1.2 ns  204
 =======  ============  ========  ========  ========  ======  ==============
 
 Ports
@@ -278,7 +280,7 @@ clock edge at the block's port registers, not from the edge at the ``clk``
 pin. ``constraints/rsmp_top.sdc`` sets each port delay with
 ``at_mean_arrival``, which names as ``-reference_pin`` the register whose
 clock arrival lies nearest the mean (in func at the slow corner, sign-off
-took ``u_frame_ctrl.g_set[1].coefficient_v[89]_reg/CLK``). The chip therefore times its side
+took ``u_mapper.buffer_e2[89]_reg/CLK``). The chip therefore times its side
 of each interface against an edge that reaches the block's registers one
 mean insertion delay after the ``clk`` pin. Each minimum delay is 0 ns, so
 the chip may change an input at that edge itself.
@@ -306,8 +308,8 @@ Ports                                    Dir   Modes           Budget (max)     
 * A lane's ``scan_out`` in shift counts from that lane's group clock at its
   select, because no register of the top is on that clock.
 * Each input is driven by ``sg13g2_buf_2`` and each output loads 20 fF.
-* Sign-off reads output setup +1.729 ns (``pix_ready``, slow) and output
-  hold +0.118 ns (``tile_data[31]``, fast, func) as the worst port paths in
+* Sign-off reads output setup +1.773 ns (``pix_ready``, slow) and output
+  hold +0.135 ns (``scan_out[11]``, fast) as the worst port paths in
   func and capture.
 
 Resets
@@ -343,8 +345,8 @@ Reset           Minimum length                   Clears
   together, so ``ring_in`` is idle when it ends.
 * The SDC bounds the release from each reset pin to one core period and cuts
   its hold, since the pins are asynchronous. Sign-off reads recovery
-  +3.055 ns in func and +3.822 ns in capture, where ``rst_n`` reaches the
-  registers directly (slow corner).
+  +2.615 ns in func (from the core reset synchronizer) and +3.595 ns in
+  capture, where ``rst_n`` reaches the registers directly (slow corner).
 * The bench's core, ring and combined reset runs apply each reset at its
   minimum length and pass on RTL and on both netlists (``bench`` and
   ``gatesim`` checks of ``build/signoff/rsmp_top-func/report.json``).
@@ -368,10 +370,9 @@ stagger separation and scan port checks time both ends.
 ``test_mode`` is static in each mode. ``scan_en`` changes only while ``clk``
 is held low, with at least 40 ns of low ``clk`` before and after the change,
 because edges still travel through the stagger chain after ``clk`` stops. The
-last one, lane 3's falling edge, reaches its flops up to 20.640 ns after
+last one, lane 3's falling edge, reaches its flops up to 21.060 ns after
 ``clk`` falls at the slow corner (the group windows of
-``build/checks/stagger/report.txt``; 21.28 ns in release 1.1, 21.63 ns in
-release 1.0).
+``build/checks/stagger/report.txt``; 20.640 ns in release 1.2).
 SRAMs are disabled while ``scan_en`` is high, so shifting keeps their
 contents.
 
@@ -397,45 +398,53 @@ stagger* gives the search and the attempts):
 =======  ================  ================  ================  ================  ================
 Corner   Top               Lane 0            Lane 1            Lane 2            Lane 3
 =======  ================  ================  ================  ================  ================
-slow     2.840 to 3.659    6.904 to 7.896    10.924 to 12.339  14.795 to 16.618  18.497 to 20.709
-typical  1.762 to 2.270    4.234 to 4.844    6.688 to 7.556    9.059 to 10.176   11.310 to 12.664
-fast     1.163 to 1.516    2.797 to 3.198    4.424 to 4.995    5.998 to 6.735    7.478 to 8.371
+slow     3.132 to 4.066    7.243 to 8.286    11.178 to 12.633  15.079 to 16.947  18.892 to 21.162
+typical  1.934 to 2.509    4.432 to 5.078    6.845 to 7.745    9.222 to 10.372   11.541 to 12.936
+fast     1.262 to 1.662    2.919 to 3.345    4.528 to 5.123    6.097 to 6.858    7.627 to 8.549
 =======  ================  ================  ================  ================  ================
 
-=======  ============  ===========================  ============================  ==================
-Corner   Least gap     Between                      Lane 3 rise before top fall   Release 1.1
-=======  ============  ===========================  ============================  ==================
-slow     2.060 ns      top fall and lane 3 rise     2.060 ns                      1.728 ns
-typical  1.910 ns      lane 2 rise and lane 3 rise  9.084 ns                      1.933 ns
-fast     1.256 ns      lane 2 rise and lane 3 rise  12.795 ns                     1.271 ns
-=======  ============  ===========================  ============================  ==================
+The falling edges follow one high time later. The check judges each corner
+at both ends of the high time and gives the least gap of each:
+
+=======  ==========================================  ==========================================  ============================  ===========
+Corner   Least gap at 19.75 ns high                  Least gap at 20.25 ns high                  Lane 3 rise before top fall   Release 1.2
+                                                                                                 (19.75 ns high)               (20 ns)
+=======  ==========================================  ==========================================  ============================  ===========
+slow     1.650 ns, top fall and lane 3 rise          1.822 ns, top rise and lane 3 fall          1.650 ns                      2.060 ns
+typical  1.923 ns, top rise and lane 0 rise          1.923 ns, top rise and lane 0 rise          8.720 ns                      1.910 ns
+fast     1.257 ns, top rise and lane 0 rise          1.257 ns, top rise and lane 0 rise          12.453 ns                     1.256 ns
+=======  ==========================================  ==========================================  ============================  ===========
 
 Where two groups share the chain up to the earlier group's tap, the check
 gives back the derate on that shared part, as common path pessimism removal
 does, and the least gaps above are read that way. With the full derate the
-least gap is 1.134 ns typical and 0.743 ns fast, between lanes 2 and 3. The
-requirement is met at the slow corner with 0.56 ns to spare; the plan's aim
-misses at the fast corner and stays open (Open misses). The check's search
-over 148,176 choices of the four taps on this layout ranks 40, 39, 37 and 35
-pairs first (fast 1.281 ns), 0.025 ns more than the RTL's taps, inside the
-search's own error on new wires, and no choice reaches 1.5 ns at fast.
+least gap is 1.170 ns typical and 0.770 ns fast, between lanes 2 and 3. The
+requirement is met at the slow corner with 0.150 ns to spare at the least
+high time, where the top group's fall comes 0.25 ns earlier than at 20 ns;
+the plan's aim misses at the fast corner and stays open (Open misses). The
+check finds no step length from 1 to 200 pairs that passes every corner
+(24 to 40 pairs pass at slow, 46 to 102 at fast).
 
 Scan chains
 ^^^^^^^^^^^
 
-Every flop is a scan flop (``sg13g2_sdfrbp_1``), and no chain leaves its
-group. ``rsmp_pkg`` sets ``TOP_CHAINS`` = 23 and ``LANE_CHAINS`` = 8, so the
-block has 55 chains and ``scan_in`` and ``scan_out`` are 55 bits wide
+Every flop is a scan flop (``sg13g2_sdfrbp_1``) but three in each lane, and
+no chain leaves its group. The three are the two flops of the co-adder's
+reset synchronizer (``u_coadder_reset``, ``rsmp_sync_reset``) and the
+accumulator's enable, which clear while ``scan_en`` is high so that
+shifted data cannot write the accumulator (``scan_excluded`` in
+``flow/lane/settings.tcl``). ``rsmp_pkg`` sets ``TOP_CHAINS`` = 23 and
+``LANE_CHAINS`` = 8, so the block has 55 chains and ``scan_in`` and ``scan_out`` are 55 bits wide
 (``build/rsmp_top/chains_report.txt``, ``build/rsmp_lane/chains_report.txt``):
 
 =======  ======  ===========  ===============================  ==========
 Group    Chains  Port bits    Flops a chain                    Scan flops
 =======  ======  ===========  ===============================  ==========
 top      23      0 to 22      363 (chains 0 to 9), else 362    8,336
-lane 0   8       23 to 30     340 (chains 0 to 3), else 339    2,716
-lane 1   8       31 to 38     as lane 0                        2,716
-lane 2   8       39 to 46     as lane 0                        2,716
-lane 3   8       47 to 54     as lane 0                        2,716
+lane 0   8       23 to 30     341 (chain 0), else 340          2,721
+lane 1   8       31 to 38     as lane 0                        2,721
+lane 2   8       39 to 46     as lane 0                        2,721
+lane 3   8       47 to 54     as lane 0                        2,721
 =======  ======  ===========  ===============================  ==========
 
 * The longest chain holds 363 flops, against at most 400.
@@ -453,7 +462,7 @@ Scan windows at the pins
 
 The interface note (Test control) gives scan ports a quarter of the period on
 each side of the clock, 10 ns in shift. As the SDC states it, that clock is
-the top group's mean arrival A (3.216 ns slow, 1.996 ns typical and 1.322 ns
+the top group's mean arrival A (3.589 ns slow, 2.221 ns typical and 1.466 ns
 fast, from the insertion table). Seen at the pins in shift:
 
 * ``scan_in`` may change from A to A + 10 ns after a rising edge of ``clk``
@@ -462,62 +471,74 @@ fast, from the insertion table). Seen at the pins in shift:
   and have settled 10 ns before A after the next edge, so the tester strobes
   them from A + 30 ns to A + 40 ns. Each lane's ``scan_out`` is timed the
   same way against its group's clock. Sign-off's least output setup
-  slack in shift is +25.39 ns at the slow corner (``scan_out[48]``, lane 3).
+  slack in shift is +25.00 ns at the slow corner (``scan_out[30]``, lane 0).
 * In func and capture the same rules hold with 2.174 ns in place of 10 ns
   and a period of 8.695 ns.
 
 A tester may also launch ``scan_in`` on the rising edge at the pin itself.
-Each ``scan_in`` passes delay cells (``sg13g2_dlygate4sd3_1``, 355 in all)
+Each ``scan_in`` passes delay cells (``sg13g2_dlygate4sd3_1``, 400 in all)
 ahead of its first latch or flop, sized in the top's tree stage so that hold
-is met that way, and kept do-not-touch through later repairs; all 355 are in
-the final netlist. Timed from the pins the contract reads:
+is met that way with ``test_mode`` low and high, and kept do-not-touch
+through later repairs; all 400 are in the final netlist. Timed from the pins the contract reads:
 
 * ``scan_in`` may change from 0 to 10 ns after each rising edge of ``clk``
   at the pin, and is taken at the next one.
 
 In release 1.1, without the delay cells, the lockup latches missed hold by
-2.773 ns slow and 1.232 ns fast when timed that way. In release 1.2 the
-project's scan port check passes at every corner with ``scan_in`` launched
-from ``clk`` at the pins in shift. Least slack over each lane's eight
-chains, in ns (``build/checks/scan_ports/report.txt``):
+2.773 ns slow and 1.232 ns fast when timed that way. The project's scan port
+check launches ``scan_in`` from ``clk`` at the pins in shift and passes at
+every corner at both ends of the high time. Least slack over each lane's
+eight chains at the least high time (19.75 ns), in ns
+(``build/checks/scan_ports/report.txt``):
 
 ======  ====  ========  =======  =========  ========  =========
 Corner  Lane  In setup  In hold  Out setup  Out hold  Lane clk
 ======  ====  ========  =======  =========  ========  =========
-slow    0     6.758     1.626    20.944     17.369    6.093
-slow    1     6.643     1.759    24.912     12.915    10.414
-slow    2     6.876     1.648    28.875     8.719     14.571
-slow    3     6.622     1.742    32.485     4.817     18.504
-typ     0     7.933     0.989    20.455     18.353    3.845
-typ     1     7.871     1.062    22.937     15.566    6.557
-typ     2     8.013     0.995    25.439     12.921    9.177
-typ     3     7.845     1.071    27.739     10.441    11.665
-fast    0     8.543     0.663    20.245     18.848    2.607
-fast    1     8.511     0.697    21.913     16.972    4.444
-fast    2     8.603     0.662    23.616     15.170    6.225
-fast    3     8.479     0.715    25.191     13.470    7.915
+slow    0     6.183     1.776    21.125     16.606    6.490
+slow    1     6.450     1.309    24.879     12.398    10.725
+slow    2     6.334     1.743    29.154     7.897     14.904
+slow    3     6.180     1.325    32.680     3.766     18.967
+typ     0     7.477     1.097    20.660     17.783    4.090
+typ     1     7.641     0.799    23.025     15.133    6.752
+typ     2     7.582     1.077    25.705     12.311    9.382
+typ     3     7.475     0.820    27.943     9.702     11.947
+fast    0     8.147     0.744    20.470     18.384    2.768
+fast    1     8.254     0.528    22.080     16.581    4.575
+fast    2     8.232     0.732    23.875     14.670    6.359
+fast    3     8.146     0.547    25.416     12.892    8.104
 ======  ====  ========  =======  =========  ========  =========
 
 "In" is ``scan_in`` to the lockup latch, "out" the latch to the lane's
 ``scan_in`` pin against that lane's staggered edge, and "lane clk" the lane's
-clock pin arrival in shift. The top's own chain heads keep at least 0.509,
-0.335 and 0.259 ns of hold at slow, typical and fast (chain 22), with
-26.971 ns of setup or more. Lane 3's latch-to-head hold, the path that a
-latch clocked earlier would break, keeps 4.817 ns at slow. The latches'
-clocking is the plan's, unchanged.
+clock pin arrival in shift. At the greatest high time (20.25 ns) the
+latches close 0.5 ns later: in setup and out hold gain 0.5 ns and out setup
+loses 0.5 ns, and in hold is unchanged. The top's own chain heads keep at
+least 0.650, 0.415 and 0.317 ns of hold at slow, typical and fast (chain
+22), with 26.791 ns of setup or more; two of them, chains 12 and 13, begin in
+the ring domain, which runs on ``clk`` through the ring mux in shift, and
+their delay cells are sized with ``test_mode`` high. Lane 3's latch-to-head
+hold, the path that a latch clocked earlier would break, keeps 3.766 ns at
+slow. The latches' clocking is the plan's, unchanged.
 
-Outside shift the setup checks at the lockup latches' D and from their Q to
-the lanes are false in the SDC, because every chain head takes D there; each
-latch drives only a lane's ``scan_in``, which reaches only chain heads' scan
-data pins (``make check-scan-inputs``, which passes and rejects a broken
-copy). Without the check at D, the delay left the latches borrowing up to
-4.271 ns of their open phase in func at slow in release 1.2's first run.
-Both hold checks stay.
+Outside shift the setup checks at the lockup latches' D pins, and from
+their Q pins to the lanes, are false in the SDC, and in capture so are those
+at the top chains' heads' scan data pins, because every chain head takes D
+there. Each ``scan_in`` reaches only lockup latches' D pins and the top
+chains' heads' scan data pins, each latch drives only a lane's ``scan_in``,
+and that reaches only chain heads' scan data pins (``make
+check-scan-inputs``, which passes and rejects a broken copy). Without these
+exceptions the delay cells left the latches borrowing up to 4.271 ns of
+their open phase in func at slow in release 1.2's first run, and a top chain
+head in the ring domain, where the ring domain runs on ``clk``, missed setup
+by 0.028 ns in capture at slow in release 1.3's first sign-off. The
+exception at the heads names their pins, not the ports, so that every
+``scan_in`` stays a synchronous input of ``clk``; in func the heads in the
+ring domain are timed from ``clk`` to ``ring_clk``. All hold checks stay.
 
 Lane partition
 --------------
 
-The lane is 969.6 x 1,568.7 um (``build/rsmp_lane/views/rsmp_lane.lef``,
+The lane is 969.6 x 1,546.02 um (``build/rsmp_lane/views/rsmp_lane.lef``,
 class BLOCK). It routes signals on Metal2 to Metal5 and puts its supply pins
 on TopMetal1, and its abstract obstructs Metal1 to TopMetal1 from
 x = 4.175 um to 964.8 um over the whole height. It is signed off at its level
@@ -565,9 +586,11 @@ VDD   35      27.3 to 945.3
 VSS   36      13.8 to 958.8
 ====  ======  ==========================
 
-The lane's IR run feeds the straps only at their north and south ends
-(y = 2.2 um and 1,566.5 um, ``[power]`` in ``signoff/rsmp_lane.toml``), as
-the top does, and reads 0.141% in func and 0.053% in shift against 0.6%.
+The lane's IR run feeds the straps only near their north and south ends
+(y = 2.2 um and 1,540.04 um, ``[power]`` in ``signoff/rsmp_lane.toml``; the
+north points lie 5.98 um inside the released lane's north edge), as the top
+does, and reads 0.148% in func and 0.052% in shift against 0.6% (VDD, the
+worse rail in both modes).
 
 Lane timing
 ^^^^^^^^^^^
@@ -576,14 +599,18 @@ Lane timing
   60% of the period on each side, 5.217 ns in func and capture and 24 ns in
   shift, counted from the lane's mean clock arrival
   (``constraints/rsmp_lane.sdc``).
-* Pin-to-register insertion averages 1.737 ns slow, 1.066 ns typical and
-  0.691 ns fast, with 0.246 ns of skew and 0.165 ns of port skew
-  (``build/signoff/rsmp_lane-func/report.json``). The flow reads 1.506 to
-  1.739 ns slow and 0.638 to 0.739 ns fast
+* Pin-to-register insertion averages 1.726 ns slow, 1.057 ns typical and
+  0.684 ns fast, with 0.255 ns of skew and 0.188 ns of port skew
+  (``build/signoff/rsmp_lane-func/report.json``). The flow reads 1.475 to
+  1.717 ns slow and 0.621 to 0.735 ns fast
   (``build/rsmp_lane/final_report.txt``).
 * ``rst_n`` asserts asynchronously and is released synchronously by the top.
   The lane takes the release at 60% of the period after its clock, and the
-  top's part of that path has the same 60%.
+  top's part of that path has the same 60%. The co-adder's reset
+  synchronizer (``rsmp_sync_reset``) also samples ``rst_n`` as data, so
+  that the co-adder takes the reset at a ``clk`` edge (plan, Accumulator
+  timing). In capture the co-adder takes ``rst_n``
+  through a select, which sign-off times as recovery in that mode.
 
 Views
 -----
@@ -609,8 +636,9 @@ Supply pins         TopMetal2, in the LEF                         TopMetal1
 The target reads the final databases in ``build/rsmp_top/`` and
 ``build/rsmp_lane/``. On a clean checkout those come from the flow, and
 ``make signoff`` rebuilds both levels from RTL and signs them off (4 h
-23 min with twelve threads in the run record *Release 1.2*, then 6 min for
-``make handoff``, whose manifest names commit e470b56, clean). The top and
+26 min with twelve threads to the top's first sign-off in the run record
+*Release 1.3*, then 5 min for ``make handoff``, whose manifest names
+commit a09cabc, clean). The top and
 its sign-off used the lane's views in ``build/rsmp_lane/views/`` (LEF,
 Liberty at three corners, each written in a session of its own, and pin
 order), which ``make lane-handoff`` writes. The figures in these notes
@@ -620,24 +648,35 @@ hand-off files.
 Open misses
 -----------
 
-``signoff/pending`` lists one item, from the release 1.2 run:
+``signoff/pending`` lists two items, from the release 1.3 run:
 
 ===============================  ================================================  ====================  ======================================
 Item                             Figure                                            Target                Report
 ===============================  ================================================  ====================  ======================================
-stagger_separation_every_corner  typical 1.910 ns, fast 1.256 ns (lane 2's and     1.5 ns at every       ``build/checks/stagger/report.txt``
-                                 lane 3's rises); the requirement's slow corner    corner (plan's aim)
-                                 is met with 2.060 ns (release 1.1: 1.728 ns)
+stagger_separation_every_corner  typical 1.923 ns, fast 1.257 ns (the top          1.5 ns at every       ``build/checks/stagger/report.txt``
+                                 group's and lane 0's rises); the requirement's    corner (plan's aim)
+                                 slow corner is met with 1.650 ns at the least
+                                 high time (release 1.2: 2.060 ns at 20 ns)
+flat_capture_fast_ring_in_hold   hold -0.014 ns in capture at the fast corner,     no violation          ``build/checks/flat/report.txt``
+                                 ``ring_in`` to ``u_ring.rx_bit_reg/D``, in the
+                                 project's flat timing check
 ===============================  ================================================  ====================  ======================================
 
-Setup and hold pass in every mode at every corner, both in sign-off and in
-the flat timing check. Every other sign-off check passes in both power
-modes (``build/signoff/rsmp_top-func`` and ``build/signoff/rsmp_top-shift``,
+Setup and hold pass in every mode at every corner in sign-off, and in the
+flat timing check everywhere but the one port path above. There the port's
+input delay counts from the flat mean clock arrival (1.457 ns at fast),
+while ``rx_bit_reg`` sees the clock at 1.667 ns through the ring mux's
+padded test input; sign-off, which takes its mean with the lanes timed by
+their views, passes the same path. A delay cell ahead of ``rx_bit_reg``,
+placed by a scripted ECO on the routed top, would mend it; it has not been
+made. Every other sign-off check passes in both power modes
+(``build/signoff/rsmp_top-func`` and ``build/signoff/rsmp_top-shift``,
 SIGNOFF PASS), DRC, LVS, antenna and clock-pin slew among them. The scan
-port timing from the pins and the strict antenna deck, open in release 1.1,
-pass in release 1.2 (``make check-scan-ports``, ``make
-check-antenna-strict``: no gate over a ratio of 200 on the top's GDS with
-the lanes). The plan's stagger aim stays open: at fast, where a step of 40
-pairs gives 1.673 ns nominal, the groups' spreads of rising edges at their
-flops take the rest, and no tap choice reaches 1.5 ns (run records *Shift
-stagger* and *Release 1.2*).
+port timing from the pins and the strict antenna deck pass (``make
+check-scan-ports``, ``make check-antenna-strict``: no gate over a ratio of
+200 on the top's GDS with the lanes). The plan's stagger aim stays open: at
+fast, where a step of 40 pairs gives 1.679 ns nominal, the groups' spreads
+of rising edges at their flops take the rest; no step length from 1 to
+200 pairs passes every corner, and release 1.2's search over 148,176 tap
+choices found none that reaches 1.5 ns at fast (run records *Shift
+stagger*, *Release 1.2* and *Release 1.3*).

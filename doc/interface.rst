@@ -289,23 +289,22 @@ shift      1              1            40 ns     on ``clk`` through ``rsmp_clock
 * In shift each ``scan_out`` changes after its own group's edge, so its
   window at the pins follows that group's clock. The group's rising edge
   reaches its flops in these windows, in ns after the rising edge at the
-  ``clk`` pin (stagger separation check, release 1.1 working build; falling
-  edges one high time later). The bits are 0 to 22 for the top group and
-  23 + 8n to 30 + 8n for lane n:
+  ``clk`` pin (stagger separation check, release 1.3 run; falling edges one
+  high time later). The bits are 0 to 22 for the top group and 23 + 8n to
+  30 + 8n for lane n:
 
-  ======  ================  ================  ==================================
-  Group   Slow              Fast              Release 1.0, slow / fast
-  ======  ================  ================  ==================================
-  top     3.283 to 4.115    1.348 to 1.688    unchanged
-  lane 0  7.314 to 8.343    2.960 to 3.375    unchanged
-  lane 1  11.313 to 12.761  4.582 to 5.167    unchanged
-  lane 2  15.225 to 17.086  6.149 to 6.900    15.371 to 17.247 / 6.214 to 6.972
-  lane 3  19.146 to 21.421  7.721 to 8.638    19.438 to 21.742 / 7.858 to 8.789
-  ======  ================  ================  ==================================
+  ======  ================  ================  ================
+  Group   Slow              Typical           Fast
+  ======  ================  ================  ================
+  top     3.132 to 4.066    1.934 to 2.509    1.262 to 1.662
+  lane 0  7.243 to 8.286    4.432 to 5.078    2.919 to 3.345
+  lane 1  11.178 to 12.633  6.845 to 7.745    4.528 to 5.123
+  lane 2  15.079 to 16.947  9.222 to 10.372   6.097 to 6.858
+  lane 3  18.892 to 21.162  11.541 to 12.936  7.627 to 8.549
+  ======  ================  ================  ================
 
   Each group's ``scan_out`` bits change no earlier than that group's mean
   arrival after a rising edge at ``clk`` and have settled 10 ns before the
-  same arrival after the next edge. Lane 3's window therefore opens about
-  0.3 ns earlier at slow than in release 1.0, and lane 2's about 0.15 ns.
+  same arrival after the next edge.
 * SRAMs are disabled while ``scan_en`` is high, so shifting keeps their
   contents.
