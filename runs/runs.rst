@@ -343,3 +343,39 @@ clock tree. Area is standard-cell area.
      - 0
      - 0 router markers
      - 993,032
+   * - release_1_3, lane, first run (393c186, clean checkout, twelve threads)
+     - lane
+     - signed off in both power modes (SIGNOFF PASS)
+     - +0.124
+     - 0
+     - +0.144 slow, +0.030 fast
+     - 0
+     - 0 router markers
+     - 528,266
+   * - release_1_3, top, first run (393c186, clean checkout, twelve threads)
+     - top
+     - signed off in both power modes (SIGNOFF PASS); own scan port check failed (-2.031 ns hold at two chain heads in the ring domain)
+     - +0.159
+     - 0
+     - +0.108 slow, +0.024 fast
+     - 0
+     - 0 router markers
+     - 1,001,879
+   * - release_1_3, lane (70aed7b, clean checkout, twelve threads)
+     - lane
+     - signed off in both power modes (SIGNOFF PASS)
+     - +0.080
+     - 0
+     - +0.092 slow, +0.031 fast
+     - 0
+     - 0 router markers
+     - 528,502
+   * - release_1_3, top (70aed7b, clean checkout, twelve threads; SDC of e0d36a3)
+     - top
+     - signed off in both power modes (SIGNOFF PASS); first failed at 70aed7b (capture setup -0.028 ns) and at 9acfd6d (crossings, constrained); own flat check fails one path (hold -0.014 ns, capture, fast)
+     - +0.104
+     - 0
+     - +0.136 slow, +0.016 fast
+     - 0
+     - 0 router markers
+     - 1,014,333
