@@ -8,43 +8,60 @@ into a tile accumulator. It is built for IHP SG13G2 at 115 MHz as one lane
 partition (`rsmp_lane`, five SRAMs) placed four times under the top
 (`rsmp_top`), with staggered-shift scan. The specification is in `doc/`.
 
-![The routed block, 3,999 x 2,000 um: four lanes on the north edge, the band below](runs/release_1_2_top.png)
+![The routed block, 3,999 x 2,000 um: four lanes on the north edge, the band below](runs/release_1_3_top.png)
 
 ## Targets and results
 
-The figures come from the release 1.2 run, a clean checkout of commit
-8abf496 with twelve threads, whose recorded figures are commit e470b56
-(`runs/release_1_2.rst`); the last column names the record in `runs/` or
+The figures come from the release 1.3 run, a clean checkout of commit
+70aed7b with twelve threads, whose top was signed off with the SDC of
+commit e0d36a3 and whose recorded figures are commit a09cabc
+(`runs/release_1_3.rst`); the last column names the record in `runs/` or
 the check.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, func and capture | 115 MHz (8.695 ns), slow corner | lane +0.114 ns, top +0.289 ns (sign-off, every mode and corner), flat +0.114 ns | release_1_2 |
-| Hold, slow and fast | no violation | lane +0.044 ns, top +0.042 ns fast and +0.119 ns slow, flat +0.018 ns (capture, fast) | release_1_2 |
+| Clock, func and capture | 115 MHz (8.695 ns), slow corner | lane +0.080 ns, top +0.104 ns (sign-off, every mode and corner), flat +0.080 ns | release_1_3 |
+| Hold, slow and fast | no violation | lane +0.031 ns fast and +0.092 ns slow, top +0.016 ns fast and +0.136 ns slow; flat -0.014 ns (capture, fast, `ring_in` to the ring node), a listed miss | release_1_3 |
 | Throughput, four output pixels | at most 7 cycles at TAPS 6 | 7.000 cycles at 22-row and 32-row windows | bench `workload` |
-| Insertion and skew, func, flat | at most 5.1 ns, skew within 0.6 ns | 3.181 to 3.730 ns, skew 0.549 ns slow and 0.252 ns fast | release_1_2 |
-| Shift-group separation | 1.5 ns at the flops, slow corner (plan: every corner) | 2.060 ns slow; typical 1.910 ns and fast 1.256 ns | release_1_2, stagger |
-| Starting utilization | 52% | 52.0% (lane 969.6 x 1,568.7 um) | lane_placement |
+| Insertion and skew, func, flat | at most 5.1 ns, skew within 0.6 ns | 3.519 to 4.117 ns, skew 0.598 ns slow and 0.254 ns fast | release_1_3 |
+| Shift-group separation | 1.5 ns at the flops, slow corner, at 19.75 to 20.25 ns high (plan: every corner) | 1.650 ns slow (19.75 ns high), 1.822 ns (20.25 ns high); typical 1.923 ns and fast 1.257 ns | release_1_3, stagger |
+| Starting utilization | 52% | 52.0% (lane 969.6 x 1,546.02 um) | lane_placement |
 | Block outline | 2:1, channels at most 40 um | 3,999 x 2,000 um, 39.8 um channels | top_placement |
 | Accumulator update | at most 6 cycles | 4 cycles, proved by k-induction on z3 | `make formal` |
-| Static IR drop | 2% at 1.25 x peak (lane 0.6%, top 1.0%) | lane 0.141% (func, 38.5 mW) and 0.053% (shift, 10.8 mW); top 0.157% (func, 190.5 mW) and 0.065% (shift, 71.2 mW) | release_1_2, ir |
-| Scan chains | at most 400 flops, none across groups | lane 8 x 339 to 340, top 23 x 362 to 363, all 55 flushed on the final netlists | release_1_2 |
-| Lane size | about 18,000 cells (plan: about 36,000) | 35,772 logic cells, 41,122 placed | release_1_2 |
-| Top size | about 13,000 cells (plan: about 36,000) | 35,866 logic cells, 51,150 placed | release_1_2 |
+| Static IR drop | 2% at 1.25 x peak (lane 0.6%, top 1.0%) | lane 0.148% (func, 38.2 mW) and 0.052% (shift, 10.7 mW); top 0.155% (func, 190.0 mW) and 0.066% (shift, 71.8 mW) | release_1_3, ir |
+| Scan chains | at most 400 flops, none across groups | lane 8 x 340 to 341, top 23 x 362 to 363, all 55 flushed on the final netlists | release_1_3 |
+| Lane size | about 18,000 cells (plan: about 36,000) | 34,374 logic cells, 39,796 placed | release_1_3 |
+| Top size | about 13,000 cells (plan: about 36,000) | 35,612 logic cells, 52,070 placed | release_1_3 |
 
 ## Status
 
-Release 1.2 (commit e470b56, `runs/release_1_2.rst`) is the release, a
-base-layer respin of both levels with the stagger taps in the RTL. Its
-clean-checkout run gave SIGNOFF PASS for both levels in both power modes,
-and every own check passed but the plan's stagger aim: the scan inputs
-timed from the pins (hold into the lockup latches at least 0.662 ns fast)
-and the strict antenna deck (no gate over 200) pass, both open in release
-1.1. The top's hand-off manifest names e470b56, clean.
+Release 1.3 (commit a09cabc, `runs/release_1_3.rst`) is the release, a
+new layout of both levels from RTL. The ring node refuses a write from the
+moment the core reset asserts; the accumulator's inputs change only at
+clock edges when it asserts, so a write-back under way completes at its own
+address or does not take place; the shift clock's high time at the pin is
+stated (19.75 to 20.25 ns) and timed at both ends; and the co-adder's reset
+synchronizer is a wrapper (`rsmp_sync_reset`) like every other. The layout
+was built at 70aed7b. Its top failed sign-off there by one capture path
+(setup -0.028 ns at a chain head's scan data pin); commit e0d36a3 makes
+that check false in capture alone, and the top was signed off again on the
+same databases. The top's flow reads the SDC in func only, where e0d36a3's
+constraints equal 70aed7b's, but the flow's content stamps see the changed
+file, so `make signoff` at a09cabc rebuilds the top; that rebuild was not
+run. `signoff` gives SIGNOFF PASS for both levels in both power modes.
+Every own check passes but two, which stay open in `signoff/pending`:
 
-Open in `signoff/pending`: `stagger_separation_every_corner`, the plan's
-aim of 1.5 ns at every corner; fast reads 1.256 ns, and no tap choice
-reaches 1.5 ns there.
+* `stagger_separation_every_corner`: the plan's aim of 1.5 ns at every
+  corner; fast reads 1.257 ns, and no tap choice reaches 1.5 ns there.
+  The requirement's slow corner passes with 1.650 ns.
+* `flat_capture_fast_ring_in_hold`: the flat timing check misses hold by
+  0.014 ns in capture at fast from `ring_in` to `u_ring.rx_bit_reg/D`,
+  which sign-off, timing the lanes by their views, passes (+0.016 ns). A
+  delay cell ahead of the register, by a scripted ECO on the routed top,
+  would mend it; it is not made in this release.
+
+The hand-off manifest (`make handoff` on the release databases) names
+a09cabc, clean.
 
 ## Build and test
 
@@ -53,7 +70,7 @@ The test command, which `.ci/run` calls on a clean checkout:
     make ci
 
 It runs the function checks, the accumulator proof, the lane's flow through
-placement and the early sign-off of both levels (about 20 minutes).
+placement and the early sign-off of both levels (about 25 minutes).
 
 * `make signoff` rebuilds both levels to GDS, runs `signoff` on each in
   both power modes and runs the own checks. `RECORD=1` writes the figures to
@@ -61,11 +78,14 @@ placement and the early sign-off of both levels (about 20 minutes).
 * `make handoff` writes the views of both levels under `build/handoff/`.
 * `make checks` runs the own checks (`make check-stagger` and the like).
 
-`FLOW_THREADS` pins the thread count (default 4); the release 1.2 run
-took 4 h 23 min for `make signoff` at twelve threads. Release 1.1, whose top
-is a metal-only ECO of release 1.0's layout, builds from its own commit:
-`git checkout e567aec`, then `make signoff`. Release histories:
-`runs/release_1_0.rst`, `runs/release_1_1.rst`, `runs/release_1_2.rst`.
+`FLOW_THREADS` pins the thread count (default 4); the release 1.3 run took
+4 h 26 min from an empty build folder to the top's first sign-off at twelve
+threads. Earlier releases
+build from their own commits with `git checkout COMMIT`, then
+`make signoff`: release 1.2 from e470b56, release 1.1 (a metal-only ECO of
+release 1.0's layout) from e567aec. Release histories:
+`runs/release_1_0.rst`, `runs/release_1_1.rst`, `runs/release_1_2.rst`,
+`runs/release_1_3.rst`.
 
 ## Tools
 
