@@ -19,7 +19,8 @@ HANDOFF_TOP_SDC = $(HANDOFF_MODES:%=$(HANDOFF_TOP)/rsmp_top_%.sdc)
 HANDOFF_TOP_FILES = $(HANDOFF_TOP)/rsmp_top.gds $(HANDOFF_TOP)/rsmp_top.v $(HANDOFF_TOP)/rsmp_top.lef \
 	$(HANDOFF_TOP_LIBS) $(HANDOFF_TOP_SPEF) $(HANDOFF_TOP_SDC)
 
-HANDOFF_TOP_BUILD = $(TOP_BUILD)
+# The top's hand-off is the hold ECO of the routed top, the top that is signed off.
+HANDOFF_TOP_BUILD = $(TOP_ECO_BUILD)
 
 HANDOFF_TCL = flow/top/handoff_views.tcl flow/common/platform.tcl flow/common/openroad.tcl
 HANDOFF_OPENROAD = TMPDIR=/tmp HANDOFF_WORK=$(HANDOFF_WORK) openroad -exit -no_init -no_splash
@@ -45,7 +46,7 @@ scale_spef = test "$$(grep -c '^\*C_UNIT 1 PF$$' $(1))" = 1 || { echo "$(1): exp
 .PHONY: handoff handoff-lane handoff-top handoff-lane-spef handoff-lane-sdc handoff-top-views handoff-top-spef \
 	handoff-top-sdc handoff-readback handoff-clean
 
-handoff: lane-handoff top-gds $(HANDOFF_BUILD)/manifest.txt
+handoff: lane-handoff top-hold-gds $(HANDOFF_BUILD)/manifest.txt
 	head -2 $(HANDOFF_BUILD)/manifest.txt
 
 handoff-lane: $(HANDOFF_LANE_FILES)
@@ -156,8 +157,8 @@ HANDOFF_ENTRIES = \
 	$(foreach file,$(HANDOFF_LANE_VIEWS),--entry $(file) lane-views $(LANE_VIEWS)/$(notdir $(file))) \
 	$(call handoff_entries,handoff-lane-spef,$(HANDOFF_LANE_SPEF),$(LANE_BUILD)/final.spef) \
 	$(call handoff_entries,handoff-lane-sdc,$(HANDOFF_LANE_SDC),$(LANE_BUILD)/final.odb) \
-	$(call handoff_entries,top-gds,$(HANDOFF_TOP)/rsmp_top.gds,$(HANDOFF_TOP_BUILD)/final.gds) \
-	$(call handoff_entries,top-final,$(HANDOFF_TOP)/rsmp_top.v,$(HANDOFF_TOP_BUILD)/final.v) \
+	$(call handoff_entries,top-hold-gds,$(HANDOFF_TOP)/rsmp_top.gds,$(HANDOFF_TOP_BUILD)/final.gds) \
+	$(call handoff_entries,top-hold,$(HANDOFF_TOP)/rsmp_top.v,$(HANDOFF_TOP_BUILD)/final.v) \
 	$(call handoff_entries,handoff-top-views,$(HANDOFF_TOP)/rsmp_top.lef $(HANDOFF_TOP_LIBS),$(HANDOFF_TOP_BUILD)/final.odb) \
 	$(foreach corner,$(HANDOFF_CORNERS),--entry $(HANDOFF_TOP)/rsmp_top_$(corner).spef handoff-top-spef \
 		$$(ls $(HANDOFF_TOP_BUILD)/final_$(corner).spef 2>/dev/null || echo $(HANDOFF_TOP_BUILD)/final.spef)) \

@@ -16,8 +16,9 @@ define signoff_step
 	@$(2) > $(SIGNOFF_LOG)/$(1).log 2>&1; echo $$? > $(SIGNOFF_STATUS)/$(1).status; tail -3 $(SIGNOFF_LOG)/$(1).log
 endef
 
-FINAL_CHECKS = CHECK_TOP_ODB=$(TOP_BUILD)/final.odb CHECK_TOP_SPEF=$(TOP_BUILD)/final.spef \
-	CHECK_TOP_FINAL=$(TOP_BUILD)/final CHECK_TM2_GDS=$(TOP_BUILD)/final.gds CHECK_ANTENNA_GDS=$(TOP_BUILD)/final.gds \
+# The own checks read the top that is signed off, the hold ECO of the routed top.
+FINAL_CHECKS = CHECK_TOP_ODB=$(TOP_ECO_BUILD)/final.odb CHECK_TOP_SPEF=$(TOP_ECO_BUILD)/final.spef \
+	CHECK_TOP_FINAL=$(TOP_ECO_BUILD)/final CHECK_TM2_GDS=$(TOP_ECO_BUILD)/final.gds CHECK_ANTENNA_GDS=$(TOP_ECO_BUILD)/final.gds \
 	XCHECK_NETLIST=
 
 .PHONY: signoff signoff-build signoff-lane-runs signoff-checks signoff-summary \
@@ -34,7 +35,7 @@ signoff:
 	$(MAKE) -j 2 signoff-top-func signoff-top-shift
 	$(MAKE) signoff-summary
 
-signoff-build: lane-handoff top-gds top-image
+signoff-build: lane-handoff top-gds top-image top-hold-gds top-hold-image
 
 signoff-lane-runs: signoff-lane-func signoff-lane-shift
 

@@ -172,6 +172,51 @@ $(TOP_BUILD)/top.png: $(TOP_BUILD)/final.gds flow/common/layout_image.py
 	klayout -zz -rd gds_file=$< -rd png_file=$@ -rd lyp=$(TOP_KIT)/sg13g2.lyp -rd width=1000 -rd height=500 \
 	  -r flow/common/layout_image.py > $(TOP_BUILD)/image.log 2>&1 || (tail -20 $(TOP_BUILD)/image.log; false)
 
+# HOLD ECO
+# The layout above is release 1.3's and stays as it is. The top that is signed off is a scripted ECO on
+# its final database: a delay cell ahead of each endpoint in HOLD_ECO_ENDPOINTS, placed in a run of fill
+# cells beside the endpoint's driver, with only the split nets routed (flow/top/hold_eco.py). The final
+# stage then fills, extracts and reports it as it does the base layout.
+TOP_ECO_BUILD ?= $(BUILD)/rsmp_top_eco
+TOP_ECO_ENV = $(subst STAGE_DIR=$(TOP_BUILD),STAGE_DIR=$(TOP_ECO_BUILD),$(TOP_ENV))
+HOLD_ECO_ENDPOINTS ?= u_ring.rx_bit_reg/D
+
+.PHONY: top-hold top-hold-gds top-hold-image
+top-hold: $(TOP_ECO_BUILD)/final.odb
+top-hold-gds: $(TOP_ECO_BUILD)/final.gds
+top-hold-image: $(TOP_ECO_BUILD)/top.png
+
+$(TOP_ECO_BUILD)/eco.stamp: $(TOP_BUILD)/final.odb flow/top/hold_eco.py FORCE
+	$(call content_stamp,$(FLOW_THREADS) $(HOLD_ECO_ENDPOINTS))
+
+$(TOP_ECO_BUILD)/eco.odb: $(TOP_ECO_BUILD)/eco.stamp
+	TMPDIR=/tmp STAGE_DIR=$(TOP_ECO_BUILD) ECO_START=$(TOP_BUILD)/final.odb HOLD_ECO_ENDPOINTS="$(HOLD_ECO_ENDPOINTS)" \
+		openroad -python -no_splash -exit flow/top/hold_eco.py > $(TOP_ECO_BUILD)/eco.log 2>&1 \
+		|| (tail -30 $(TOP_ECO_BUILD)/eco.log; false)
+	cat $(TOP_ECO_BUILD)/eco_report.txt
+
+$(TOP_ECO_BUILD)/final.stamp: $(TOP_ECO_BUILD)/eco.odb $(TOP_SDC) flow/top/final.tcl flow/top/parasitics.tcl flow/top/clocks.tcl \
+		flow/common/clock_report.tcl $(TOP_TCL) FORCE
+	$(call content_stamp,$(FLOW_THREADS))
+
+$(TOP_ECO_BUILD)/final.odb $(TOP_ECO_BUILD)/final.def $(TOP_ECO_BUILD)/final.v &: $(TOP_ECO_BUILD)/final.stamp
+	$(TOP_ECO_ENV) openroad -exit -no_init -no_splash flow/top/final.tcl \
+		> $(TOP_ECO_BUILD)/final.log 2>&1 || (tail -30 $(TOP_ECO_BUILD)/final.log; false)
+	cat $(TOP_ECO_BUILD)/final_report.txt
+
+$(TOP_ECO_BUILD)/final.gds: $(TOP_ECO_BUILD)/final.def $(TOP_LANE_LEF) $(LANE_BUILD)/final.gds flow/common/stream_gds.py
+	klayout -zz -rd design=rsmp_top -rd def_file=$< -rd out_file=$(TOP_ECO_BUILD)/final.tmp.gds \
+	  -rd lyt=$(TOP_KIT)/sg13g2.lyt -rd map_file=$(TOP_KIT)/sg13g2.map \
+	  -rd lef_files="$(TOP_KIT)/lef/sg13g2_tech.lef $(TOP_KIT)/lef/sg13g2_stdcell.lef $(TOP_MACROS:%=$(TOP_SRAM)/lef/%.lef) $(TOP_LANE_LEF)" \
+	  -rd gds_files="$(TOP_KIT)/gds/sg13g2_stdcell.gds $(TOP_MACROS:%=$(TOP_SRAM)/gds/%.gds) $(LANE_BUILD)/final.gds" \
+	  -r flow/common/stream_gds.py > $(TOP_ECO_BUILD)/gds.log 2>&1 || (tail -20 $(TOP_ECO_BUILD)/gds.log; false)
+	mv -f $(TOP_ECO_BUILD)/final.tmp.gds $@
+	tail -1 $(TOP_ECO_BUILD)/gds.log
+
+$(TOP_ECO_BUILD)/top.png: $(TOP_ECO_BUILD)/final.gds flow/common/layout_image.py
+	klayout -zz -rd gds_file=$< -rd png_file=$@ -rd lyp=$(TOP_KIT)/sg13g2.lyp -rd width=1000 -rd height=500 \
+	  -r flow/common/layout_image.py > $(TOP_ECO_BUILD)/image.log 2>&1 || (tail -20 $(TOP_ECO_BUILD)/image.log; false)
+
 # CORRELATION WITH SIGN-OFF
 # Slack at each corner and at the endpoints named, on the final database extracted as sign-off does.
 CORRELATION_ENDPOINTS ?=

@@ -7,10 +7,19 @@ patience = 4
 [vars]
 powermode = "func"
 
+# The top that is signed off is the hold ECO on the routed top's final database (make top-hold).
 [files]
 synth = "build/rsmp_top/synth.v"
-odb = "build/rsmp_top/final.odb"
-gds = "build/rsmp_top/final.gds"
+odb = "build/rsmp_top_eco/final.odb"
+gds = "build/rsmp_top_eco/final.gds"
+
+# The ECO adds a delay cell where fill stood and routes only the two nets that it splits, on Metal2 and
+# Metal3 with their vias: every other cell, place, port, pin and the outline stay as they were, and so
+# do the layers from Via3 up. The check counts no fill cell.
+[frozen]
+start = "build/rsmp_top/final.odb"
+keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
+layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 
 [[mode]]
 name = "func"
