@@ -41,12 +41,12 @@ rsmp_top-func,bench_quad_cycles,7
 rsmp_top-func,bench_shift_from_ns,92047
 rsmp_top-func,bench_shift_to_ns,140047
 rsmp_top-func,bench_taps,6
-rsmp_top-func,cell_area_um2,1.01433e+06
+rsmp_top-func,cell_area_um2,1.01435e+06
 rsmp_top-func,core_area_um2,7.9641e+06
 rsmp_top-func,die_area_um2,7.99696e+06
 rsmp_top-func,excepted_endpoints,34761
 rsmp_top-func,exceptions,17
-rsmp_top-func,hold_slack_ns,0.01596
+rsmp_top-func,hold_slack_ns,0.020088
 rsmp_top-func,max_delays_ns,127.912
 rsmp_top-func,period_ns,8.695
 rsmp_top-func,power_mw,190.013
@@ -61,12 +61,12 @@ rsmp_top-shift,bench_quad_cycles,7
 rsmp_top-shift,bench_shift_from_ns,92047
 rsmp_top-shift,bench_shift_to_ns,140047
 rsmp_top-shift,bench_taps,6
-rsmp_top-shift,cell_area_um2,1.01433e+06
+rsmp_top-shift,cell_area_um2,1.01435e+06
 rsmp_top-shift,core_area_um2,7.9641e+06
 rsmp_top-shift,die_area_um2,7.99696e+06
 rsmp_top-shift,excepted_endpoints,34761
 rsmp_top-shift,exceptions,17
-rsmp_top-shift,hold_slack_ns,0.01596
+rsmp_top-shift,hold_slack_ns,0.020088
 rsmp_top-shift,max_delays_ns,127.912
 rsmp_top-shift,period_ns,8.695
 rsmp_top-shift,power_mw,71.7509
