@@ -62,7 +62,7 @@ First round
      - major
      - Generated clock per group in shift; inter-group functional paths false in shift only
      - signoff timing in ``shift``, chain check
-     - lane pass; top: setup and hold met in shift, func and capture at every corner (release 1.3 run, commit a09cabc, sign-off passes)
+     - lane pass; top: setup and hold met in shift, func and capture at every corner (release 1.3 run, commit a8f30ec, sign-off passes)
    * - R8
      - A reset of one domain alone replays the last ring write
      - major

@@ -15,15 +15,21 @@ TopMetal2 along the north and south edges.
 
 The figures below come from the release 1.3 run (run record *Release 1.3*),
 which rebuilt both levels from RTL on a clean checkout of commit 70aed7b
-with twelve threads and signed off the lane and the top in both power
-modes, the top with the SDC of commit e0d36a3; commit a09cabc holds the
-figures that it recorded. Release 1.3 is a new layout of both levels: the
-ring node refuses a write from the moment the core reset asserts, the
+with twelve threads, added the top's hold ECO (``make top-hold``, commit
+e87ec74) and signed off the lane and the ECO'd top in both power modes,
+with the top's SDC of commit e0d36a3; commit a8f30ec holds the figures
+that it recorded. Release 1.3 is a new layout of both levels: the ring
+node refuses a write from the moment the core reset asserts, the
 accumulator's inputs change only at clock edges when the core reset
 asserts, and the shift clock's high time is stated and timed at both ends.
-Each figure names the report or run that produced it, with ``build/`` the release run's build folder:
-``build/rsmp_top/`` holds the released top and ``build/rsmp_lane/`` the
-lane. The misses that are still open are listed at the end of these notes.
+The hold ECO puts one delay cell (``sg13g2_dlygate4sd1_1``) ahead of
+``u_ring.rx_bit_reg/D`` in place of fill, and routes only the two nets
+that it splits, on Metal2 and Metal3; every other cell, place and wire of
+the routed top stays as it was (sign-off's ``frozen`` check). Each figure
+names the report or run that produced it, with ``build/`` the release
+run's build folder: ``build/rsmp_top_eco/`` holds the released top,
+``build/rsmp_top/`` the routed top that the ECO starts from, and
+``build/rsmp_lane/`` the lane. The misses that are still open are listed at the end of these notes.
 
 Outline
 -------
@@ -88,15 +94,15 @@ Layers and keep-outs
 The top routes signals on Metal2 to TopMetal1 and puts only supply on
 TopMetal2, as the specification's limits require (signals up to TopMetal1,
 supply up to TopMetal2). Sign-off's routing check finds 0 nets above
-TopMetal1 on the routed top, with this signal wire on each layer
+TopMetal1 on the released top, with this signal wire on each layer
 (``build/signoff/rsmp_top-func/report.json``):
 
 =========  ==============
 Layer      Signal wire
 =========  ==============
 Metal1     0 um
-Metal2     611,129 um
-Metal3     1,230,495 um
+Metal2     611,131 um
+Metal3     1,230,492 um
 Metal4     455,511 um
 Metal5     1,086,350 um
 TopMetal1  408 um
@@ -633,12 +639,12 @@ Pin order           in the LEF                                    order of ``flo
 Supply pins         TopMetal2, in the LEF                         TopMetal1
 ==================  ============================================  ===================================
 
-The target reads the final databases in ``build/rsmp_top/`` and
-``build/rsmp_lane/``. On a clean checkout those come from the flow, and
+The target reads the final databases in ``build/rsmp_top_eco/`` (the
+top's hold ECO) and ``build/rsmp_lane/``. On a clean checkout those come from the flow, and
 ``make signoff`` rebuilds both levels from RTL and signs them off (4 h
 26 min with twelve threads to the top's first sign-off in the run record
 *Release 1.3*, then 5 min for ``make handoff``, whose manifest names
-commit a09cabc, clean). The top and
+commit a8f30ec, clean). The top and
 its sign-off used the lane's views in ``build/rsmp_lane/views/`` (LEF,
 Liberty at three corners, each written in a session of its own, and pin
 order), which ``make lane-handoff`` writes. The figures in these notes
@@ -648,7 +654,7 @@ hand-off files.
 Open misses
 -----------
 
-``signoff/pending`` lists two items, from the release 1.3 run:
+``signoff/pending`` lists one item, from the release 1.3 run:
 
 ===============================  ================================================  ====================  ======================================
 Item                             Figure                                            Target                Report
@@ -657,19 +663,10 @@ stagger_separation_every_corner  typical 1.923 ns, fast 1.257 ns (the top       
                                  group's and lane 0's rises); the requirement's    corner (plan's aim)
                                  slow corner is met with 1.650 ns at the least
                                  high time (release 1.2: 2.060 ns at 20 ns)
-flat_capture_fast_ring_in_hold   hold -0.014 ns in capture at the fast corner,     no violation          ``build/checks/flat/report.txt``
-                                 ``ring_in`` to ``u_ring.rx_bit_reg/D``, in the
-                                 project's flat timing check
 ===============================  ================================================  ====================  ======================================
 
-Setup and hold pass in every mode at every corner in sign-off, and in the
-flat timing check everywhere but the one port path above. There the port's
-input delay counts from the flat mean clock arrival (1.457 ns at fast),
-while ``rx_bit_reg`` sees the clock at 1.667 ns through the ring mux's
-padded test input; sign-off, which takes its mean with the lanes timed by
-their views, passes the same path. A delay cell ahead of ``rx_bit_reg``,
-placed by a scripted ECO on the routed top, would mend it; it has not been
-made. Every other sign-off check passes in both power modes
+Setup and hold pass in every mode at every corner in sign-off and in the
+flat timing check. Every other sign-off check passes in both power modes
 (``build/signoff/rsmp_top-func`` and ``build/signoff/rsmp_top-shift``,
 SIGNOFF PASS), DRC, LVS, antenna and clock-pin slew among them. The scan
 port timing from the pins and the strict antenna deck pass (``make
