@@ -21,11 +21,11 @@ co-adder's two reset flops and their ``test_mode`` select form the wrapper
 the plan and the interface note take the shift clock's high time from its
 stated range (commit 969e953, documents only).
 
-Release 1.3 is commit a09cabc. Its layout was built from a clean checkout
-of commit 70aed7b; the lane was signed off there, and the top with the SDC
-of commit e0d36a3, on the same databases (below). Both levels give SIGNOFF
-PASS in both power modes. Two own checks fail and stay open: the plan's
-stagger aim at the fast corner, and one hold path in the flat timing check.
+Release 1.3 is commit a8f30ec. Its layout was built from a clean
+checkout of commit 70aed7b, and its top is a hold ECO of that routed top
+(commit e87ec74), signed off with the top's SDC of commit e0d36a3 (below).
+The lane and the ECO'd top give SIGNOFF PASS in both power modes. One own
+check fails and stays open: the plan's stagger aim at the fast corner.
 
 Tests of the mends
 ------------------
@@ -191,10 +191,11 @@ detailed router after its first antenna repair (38 diodes on 22 nets),
 where a single worker ran alone; the iteration then ended with no
 violation, and the stage routed clean.
 
-Verdicts
-^^^^^^^^
+Verdicts on the base layout
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The summary of ``make signoff-summary`` after the last runs
+The summary of ``make signoff-summary`` on the routed top, before its hold
+ECO
 (``build/signoff_summary.txt``; the sign-off runs and the flat and scan
 input checks at e0d36a3, the other checks at 70aed7b, all on the same
 databases)::
@@ -226,6 +227,8 @@ The sign-off command's last lines::
 Figures against release 1.2
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
+The top's rows are the released top's, the hold ECO (below).
+
 ==================================  ===========================  ===========================
 Figure                              Release 1.3                  Release 1.2
 ==================================  ===========================  ===========================
@@ -234,10 +237,10 @@ lane power, func / shift            38.18 / 10.72 mW             38.47 / 10.83 m
 lane IR, func / shift               0.148% / 0.052%              0.141% / 0.053%
 lane placed cells / cell area       39,796 / 528,502 um2         41,122 / 539,321 um2
 lane outline                        969.6 x 1,546.02 um          969.6 x 1,568.7 um
-top setup / hold fast / hold slow   +0.104 / +0.016 / +0.136 ns  +0.289 / +0.042 / +0.119 ns
+top setup / hold fast / hold slow   +0.104 / +0.020 / +0.170 ns  +0.289 / +0.042 / +0.119 ns
 top power, func / shift             190.0 / 71.75 mW             190.5 / 71.2 mW
 top IR, func / shift                0.155% / 0.066%              0.157% / 0.065%
-top placed cells                    52,070                       51,150
+top placed cells                    52,071                       51,150
 flat insertion, slow                3.519 to 4.117 ns            3.181 to 3.730 ns
 flat skew, slow / fast              0.598 / 0.254 ns             0.549 / 0.252 ns
 stagger, slow / typical / fast      1.650 / 1.923 / 1.257 ns     2.060 / 1.910 / 1.256 ns
@@ -254,8 +257,8 @@ edge at 3.132 against 2.840 ns), and the lanes' ``clk`` pins see the functional 
 the lane's own insertion is about the same (sign-off mean 1.726 ns against
 1.737 ns).
 
-Own checks
-^^^^^^^^^^
+Own checks on the base layout
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 * Stagger: pass at slow, 1.650 ns at 19.75 ns high (top group's fall
   against lane 3's rise) and 1.822 ns at 20.25 ns (top group's rise against
@@ -276,11 +279,124 @@ Own checks
   with that of 70aed7b capture setup read +0.032 ns at
   ``u_ring.address[5]_reg/SCD``. The first layout's top (commit
   da8ce25) had shown the same path at -0.009 ns; the first release run's
-  top passed it. The miss is listed in ``signoff/pending``; a scripted ECO
-  that puts a delay cell ahead of the register is the mend, not made in
-  this release.
+  top passed it. The hold ECO below mends it.
 * Flush (55 chains), floorplan, strict antenna deck (0 items), TopMetal2
   spacing, scan inputs (with its broken copy rejected) and the reset X
   check pass.
 
 
+Hold ECO
+--------
+
+The release's top is a scripted ECO on the routed top above, which mends
+the flat check's one miss. ``make top-hold`` (``flow/top/hold_eco.py``,
+commit e87ec74) puts a ``sg13g2_dlygate4sd1_1`` (``hold_eco_0``) ahead of
+``u_ring.rx_bit_reg/D``, in the run of fill cells beside the endpoint's
+driver ``place11083`` at (2,196.48, 30.24) um, where it takes the place of
+one ``sg13g2_fill_8``. Only the two nets that it splits are routed
+(``net11078`` and ``hold_eco_0_net``, 4 um on Metal2 and 2 um on Metal3),
+around every other wire held as fixed wiring, with 0 router and 0 antenna
+violations (``build/rsmp_top_eco/eco_report.txt``). The final stage then
+fills, extracts and reports it as for the base layout, and the GDS and
+picture follow. The ECO took 2 min, the final stage 2 min and the GDS half
+a minute at twelve threads.
+
+Two tries of the routing session failed before that: with the access
+points computed in the session that routes, the router either read every
+net as routable and began to route the whole top again (2,173 violations
+in the untouched wiring; stopped), or, with the untouched nets fixed first,
+failed to write the access points back (DRT-0300). A first session of its
+own now adds the cell, routes the split nets globally and computes the
+access points; the routing session reads its database.
+
+A first ``make top-hold-gds`` ran with ``FLOW_THREADS=4``. The lane's stage
+stamps hold the thread count, so make ran the lane's stages from scan
+insertion to the chains again and was stopped in the tree stage; the lane's
+routed and final databases were not touched. Those stages then ran again
+at twelve threads, and the tree stage's database came out byte-identical to
+the release run's (sha256 7af250dd...), as the next stage's stamp records,
+so no later lane stage ran. ``make top-hold-gds`` then ran at twelve
+threads, with ``make -o`` on the base top's and the lane's final files.
+
+The top's sign-off configuration now reads the ECO's database and GDS,
+with ``[frozen]`` against the routed top (ports, logic, clock tree,
+placement, pins, pin order, outline, and every layer from Via3 up), and
+the own checks and the hand-off read it too.
+
+The first sign-off of the ECO'd top in func (17:42 to 18:47, beside the own
+checks and, from 18:31, the shift run) failed three checks. ``drc``: the
+sign-off command's KLayout run was killed (exit -9) for want of memory, as
+the build notes warn when other runs share the machine. ``lvs`` and
+``levels``: the lane's GDS, which ``make handoff`` had streamed again, was
+not the file that the lane's sign-off had judged. The shift run was
+stopped; the lane's two sign-off runs ran again on that GDS (``RECORD=1``),
+then the top's two runs side by side with nothing else.
+
+===========================  ==========  ==============================================
+Step                         Ended       Result
+===========================  ==========  ==============================================
+hold ECO, final, GDS         17:36       1 cell, 2 nets, 0 router violations
+own checks on the ECO'd top  18:08       every check passes but the stagger aim
+lane sign-off on its GDS     19:07       SIGNOFF PASS, func and shift (29 passed each)
+top sign-off                 19:48       SIGNOFF PASS, func and shift (31 passed each)
+``make handoff``             19:58       manifest names a8f30ec, clean
+===========================  ==========  ==============================================
+
+``make handoff`` ran on a clone reset to a8f30ec, from an emptied hand-off
+folder, with ``make -o`` on both levels' final files so that make would
+rebuild neither level for the stamps' sake; it wrote the top's views from
+the ECO's database (``build/rsmp_top_eco/``) and the lane's from the GDS
+that the lane's last sign-off judged.
+
+Own checks on the ECO'd top, with the routed top's databases for the
+chains and the floorplan (``build/checks/``):
+
+* Flat: passes every mode and corner. The least hold is +0.020 ns at fast
+  (``u_frame_ctrl.entry_wy[48]_reg/SCD``), and ``ring_in`` to
+  ``u_ring.rx_bit_reg/D`` is no longer among the worst paths; the least
+  setup is +0.080 ns at slow (``u_lane0/u_hfilter.product[177]_reg/D``).
+  Insertion and skew are the base layout's (3.519 to 4.117 ns and 0.598 ns
+  slow, 1.428 to 1.682 ns and 0.254 ns fast).
+* Stagger: pass at slow with 1.650 ns at 19.75 ns high (1.822 ns at 20.25
+  ns); the aim fails at fast with 1.257 ns; typical 1.923 ns.
+* Scan ports, scan inputs, flush (55 chains), floorplan, strict antenna
+  deck (0 items), TopMetal2 spacing and the reset X check pass.
+
+Verdicts
+^^^^^^^^
+
+The summary of ``make signoff-summary`` on the ECO'd top
+(``build/signoff_summary.txt``; the own checks at e87ec74's content on the
+ECO'd top, the lane's and the top's sign-off runs after them)::
+
+    step           status  result
+    lane_func      pass    SIGNOFF PASS
+    lane_shift     pass    SIGNOFF PASS
+    top_func       pass    SIGNOFF PASS
+    top_shift      pass    SIGNOFF PASS
+    stagger        pass    STAGGER PASS: slow_1p08V_125C (gaps with common path pessimism removed)
+    stagger-aim    FAIL    STAGGER AIM FAIL: separation missed at fast_1p32V_m40C
+    scan-ports     pass    SCAN PORTS PASS: every corner
+    xreset         pass    XCHECK PASS: rtl
+    tm2            pass    TM2 PASS: no TopMetal2 line wider than 5.0 um within 5.0 um of another shape over 50.0 um
+    flat           pass    FLAT PASS: every mode and corner
+    flush          pass    FLUSH PASS: 55 chains
+    floorplan      pass    FLOORPLAN PASS: lane and top
+    antenna-strict pass    ANTENNA STRICT PASS: no gate over its limit
+    scan-inputs    pass    SCAN INPUTS PASS: the check also rejects the broken copy
+    1 of 14 steps failed
+
+The sign-off command's last lines::
+
+    SIGNOFF PASS rsmp_lane-func: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS rsmp_lane-shift: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS rsmp_top-func: 31 passed; not applicable: rebuilt, faults, record
+    SIGNOFF PASS rsmp_top-shift: 31 passed; not applicable: rebuilt, faults, record
+
+The top's ``frozen`` check finds 0 changes in ports, logic, clock tree,
+placement, pins, pin order, outline and every layer from Via3 up, with 1
+cell added and 2 nets rerouted (its figures). Against the routed top, sign-off
+reads the same setup (+0.104 ns, func, slow) and power, hold at fast
++0.020 ns (``u_frame_ctrl.entry_wy[48]_reg/SCD``) where it read +0.016 ns
+at ``u_ring.rx_bit_reg/D``, and hold at slow +0.170 ns where it read
++0.136 ns on the same path.

@@ -379,3 +379,12 @@ clock tree. Area is standard-cell area.
      - 0
      - 0 router markers
      - 1,014,333
+   * - release_1_3, top hold ECO (e87ec74 on the routed top of 70aed7b; SDC of e0d36a3)
+     - top
+     - signed off in both power modes (SIGNOFF PASS); frozen against the routed top; every own check passes but the stagger aim
+     - +0.104
+     - 0
+     - +0.170 slow, +0.020 fast
+     - 0
+     - 0 router markers
+     - 1,014,348
