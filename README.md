@@ -12,16 +12,16 @@ partition (`rsmp_lane`, five SRAMs) placed four times under the top
 
 ## Targets and results
 
-The figures come from the release 1.3 run, a clean checkout of commit
-70aed7b with twelve threads, whose top was signed off with the SDC of
-commit e0d36a3 and whose recorded figures are commit a09cabc
-(`runs/release_1_3.rst`); the last column names the record in `runs/` or
-the check.
+The figures come from the release 1.3 run: a clean checkout of commit
+70aed7b built with twelve threads, the top's hold ECO of commit e87ec74 on
+its routed top, and sign-off with the top's SDC of commit e0d36a3. The
+recorded figures are commit a8f30ec (`runs/release_1_3.rst`); the last
+column names the record in `runs/` or the check.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Clock, func and capture | 115 MHz (8.695 ns), slow corner | lane +0.080 ns, top +0.104 ns (sign-off, every mode and corner), flat +0.080 ns | release_1_3 |
-| Hold, slow and fast | no violation | lane +0.031 ns fast and +0.092 ns slow, top +0.016 ns fast and +0.136 ns slow; flat -0.014 ns (capture, fast, `ring_in` to the ring node), a listed miss | release_1_3 |
+| Hold, slow and fast | no violation | lane +0.031 ns fast and +0.092 ns slow, top +0.020 ns fast and +0.170 ns slow, flat +0.020 ns (fast) | release_1_3 |
 | Throughput, four output pixels | at most 7 cycles at TAPS 6 | 7.000 cycles at 22-row and 32-row windows | bench `workload` |
 | Insertion and skew, func, flat | at most 5.1 ns, skew within 0.6 ns | 3.519 to 4.117 ns, skew 0.598 ns slow and 0.254 ns fast | release_1_3 |
 | Shift-group separation | 1.5 ns at the flops, slow corner, at 19.75 to 20.25 ns high (plan: every corner) | 1.650 ns slow (19.75 ns high), 1.822 ns (20.25 ns high); typical 1.923 ns and fast 1.257 ns | release_1_3, stagger |
@@ -31,37 +31,36 @@ the check.
 | Static IR drop | 2% at 1.25 x peak (lane 0.6%, top 1.0%) | lane 0.148% (func, 38.2 mW) and 0.052% (shift, 10.7 mW); top 0.155% (func, 190.0 mW) and 0.066% (shift, 71.8 mW) | release_1_3, ir |
 | Scan chains | at most 400 flops, none across groups | lane 8 x 340 to 341, top 23 x 362 to 363, all 55 flushed on the final netlists | release_1_3 |
 | Lane size | about 18,000 cells (plan: about 36,000) | 34,374 logic cells, 39,796 placed | release_1_3 |
-| Top size | about 13,000 cells (plan: about 36,000) | 35,612 logic cells, 52,070 placed | release_1_3 |
+| Top size | about 13,000 cells (plan: about 36,000) | 35,612 logic cells, 52,071 placed | release_1_3 |
 
 ## Status
 
-Release 1.3 (commit a09cabc, `runs/release_1_3.rst`) is the release, a
+Release 1.3 (commit a8f30ec, `runs/release_1_3.rst`) is the release, a
 new layout of both levels from RTL. The ring node refuses a write from the
 moment the core reset asserts; the accumulator's inputs change only at
 clock edges when it asserts, so a write-back under way completes at its own
 address or does not take place; the shift clock's high time at the pin is
 stated (19.75 to 20.25 ns) and timed at both ends; and the co-adder's reset
-synchronizer is a wrapper (`rsmp_sync_reset`) like every other. The layout
-was built at 70aed7b. Its top failed sign-off there by one capture path
-(setup -0.028 ns at a chain head's scan data pin); commit e0d36a3 makes
-that check false in capture alone, and the top was signed off again on the
-same databases. The top's flow reads the SDC in func only, where e0d36a3's
-constraints equal 70aed7b's, but the flow's content stamps see the changed
-file, so `make signoff` at a09cabc rebuilds the top; that rebuild was not
-run. `signoff` gives SIGNOFF PASS for both levels in both power modes.
-Every own check passes but two, which stay open in `signoff/pending`:
+synchronizer is a wrapper (`rsmp_sync_reset`) like every other.
 
-* `stagger_separation_every_corner`: the plan's aim of 1.5 ns at every
-  corner; fast reads 1.257 ns, and no tap choice reaches 1.5 ns there.
-  The requirement's slow corner passes with 1.650 ns.
-* `flat_capture_fast_ring_in_hold`: the flat timing check misses hold by
-  0.014 ns in capture at fast from `ring_in` to `u_ring.rx_bit_reg/D`,
-  which sign-off, timing the lanes by their views, passes (+0.016 ns). A
-  delay cell ahead of the register, by a scripted ECO on the routed top,
-  would mend it; it is not made in this release.
+The layout was built at 70aed7b. Its top first failed sign-off by one
+capture path (setup -0.028 ns at a chain head's scan data pin), which
+commit e0d36a3 makes false in capture alone, and the flat timing check
+failed one hold path (-0.014 ns in capture at fast, `ring_in` to
+`u_ring.rx_bit_reg/D`). The released top is a scripted ECO of the routed
+top (`make top-hold`, commit e87ec74): one delay cell ahead of that
+register in place of fill, and two nets routed; sign-off's `frozen` check
+finds nothing else changed. `signoff` gives SIGNOFF PASS for the lane and
+the ECO'd top in both power modes, and every own check passes but the
+plan's stagger aim, open in `signoff/pending`: fast reads 1.257 ns against
+1.5 ns at every corner, and no tap choice reaches 1.5 ns there; the
+requirement's slow corner passes with 1.650 ns.
 
-The hand-off manifest (`make handoff` on the release databases) names
-a09cabc, clean.
+The top's flow reads its SDC in func only, where e0d36a3's constraints
+equal 70aed7b's, but the content stamps see the changed file, so `make
+signoff` at a8f30ec rebuilds the top before its ECO; that rebuild was not
+run. The hand-off manifest (`make handoff` on the release databases) names
+a8f30ec, clean.
 
 ## Build and test
 
@@ -72,8 +71,9 @@ The test command, which `.ci/run` calls on a clean checkout:
 It runs the function checks, the accumulator proof, the lane's flow through
 placement and the early sign-off of both levels (about 25 minutes).
 
-* `make signoff` rebuilds both levels to GDS, runs `signoff` on each in
-  both power modes and runs the own checks. `RECORD=1` writes the figures to
+* `make signoff` rebuilds both levels to GDS, adds the top's hold ECO
+  (`make top-hold`), runs `signoff` on the lane and the ECO'd top in both
+  power modes and runs the own checks. `RECORD=1` writes the figures to
   `runs/signoff.csv`.
 * `make handoff` writes the views of both levels under `build/handoff/`.
 * `make checks` runs the own checks (`make check-stagger` and the like).
